@@ -1,0 +1,320 @@
+ILRX specification
+==================
+
+ILRX is the receive segment splitter of one 600G Interlaken host port of the
+switch. It takes eight 8-byte words per core_clk cycle from the PCS, sorts the
+bursts of 16 channels into per-channel queues in a shared buffer of ten
+1R1W 128x64 SRAMs, and hands one 64-byte line with its packet descriptors to
+the switch per sw_clk cycle. Ports, formats and registers are given in the
+interface document (interface.rst). This document gives the behaviour, the
+main sizes and the implementation plan.
+
+Clocks and modes
+----------------
+
+===========  ==========  ===========================  ================================================
+clock        period      uncertainty setup / hold     contents
+===========  ==========  ===========================  ================================================
+core_clk     833.3 ps    25.0 / 10 ps                 input, decoder, burst tracker, crossbar, write
+                                                      queues, descriptor writer, line pool, XOFF,
+                                                      SRAM write ports, counters
+sw_clk       800 ps      24.0 / 10 ps                 dequeue pipeline, SRAM read ports
+ring_clk     5 ns        150 / 10 ps                  ring node, register file
+scan_clk     10 ns       300 / 10 ps                  every flop in shift mode
+===========  ==========  ===========================  ================================================
+
+The functional clocks are asynchronous to each other. In mode ``func``
+``scan_mode`` = 0. In mode ``shift`` ``scan_mode`` = 1 and ``scan_en`` = 1; a
+clock mux at the root of each functional tree then selects scan_clk.
+
+Buffer organisation
+-------------------
+
+The buffer holds 128 lines of 64 bytes. Line L is address L of the eight data
+SRAMs, and segment s of the line (bytes 8s to 8s+7) is held in data bank s.
+Each line has two descriptor slots at address L, slot 0 in descriptor SRAM D0
+and slot 1 in D1.
+
+Each channel's queue is a chain of lines, in the manner of the buffer-fill
+receive mode of the 1394 Open Host Controller Interface (Asynchronous Receive,
+"BufferFill Mode" and "BufferFill Mode (3)"): packets are packed back to back
+at segment granularity, a packet may cross any number of line boundaries, and
+when no buffer is left the rest of the packet is dropped. A line table in
+flops holds for each line the next line of its chain (7 bits), the number of
+packet ends in it (2 bits) and whether a packet continues into the next line
+(1 bit).
+
+Lines that no channel holds are kept in a free list on the write side. Every
+channel holds a current line, into which it writes, and one line allocated
+ahead, into which its data crosses. A channel takes a line from the free list
+only while its lines in use (every line from its oldest unread line to its
+ahead line) are below its line cap and the free list is not empty. After a
+reset channel c holds line c as its current line and line 16 + c as its ahead
+line, and the free list holds lines 32 to 127.
+
+Input decoding
+--------------
+
+A cycle with ``pcs_valid`` = 1 carries eight words, word 0 first. Control
+words divide the cycle into fragments: runs of data words between control
+words. An event is a burst control word or a control word with a nonzero
+eop_format. The link carries at most two events per cycle (the transmitter
+keeps burst control words at least 32 bytes apart, BurstShort = 32). Idle
+control words without an end of packet carry no event.
+
+A control word is processed in link order:
+
+1. If its ``pcs_crc_err`` bit is 1, or it is the third or later event of its
+   cycle, its fields are ignored, every open packet of every channel is marked
+   errored, and data words are discarded until the next control word that is
+   accepted.
+2. Otherwise a nonzero eop_format ends the open packet of the current burst's
+   channel. eop_format 0001 ends it with error. 1xyz ends it good (unless it
+   is already marked errored or truncated) and sets the byte count of its last
+   data word.
+3. A burst control word then opens a burst of its channel. With sop = 1 a new
+   packet starts; an open packet of that channel is first closed with error.
+   With sop = 0 the burst continues the open packet; if none is open, the
+   burst's data is discarded. A channel of 16 or more, or a channel whose
+   enable is 0, discards the burst's data and starts no packet.
+
+Data words belong to the burst opened by the last accepted burst control
+word, and are discarded when no burst is open. An idle control word closes the
+current burst.
+
+Packets and buffer space
+------------------------
+
+A packet claims at least four segments of buffer space. When a packet starts
+at segment position P (line and segment) of its channel, the four segments
+from P are reserved. Its data words are written to consecutive segments from
+P. When it ends, the channel's next packet starts at the larger of P + 4 and
+the segment after its last data word. Segments that are reserved and not
+written are left unwritten.
+
+A packet's descriptor is written to the line that holds its last claimed
+segment (the last reserved or written segment). Since ends in one line are at
+least four segments apart, a line holds at most two descriptors: the first
+end takes slot 0 and the second slot 1. Every packet that has at least one
+byte in the buffer gets exactly one descriptor.
+
+A packet is refused at its start, and counted in the channel's TRNC counter
+with no descriptor, when its four reserved segments need the ahead line and
+the channel holds none. A packet is truncated when one of its data words
+finds no space: its bank write queue is full, or the word crosses into the
+next line and the channel holds no ahead line. That word and the rest of the
+packet are dropped, the packet's descriptor has status 2, its length counts
+the bytes written, and it takes its slot at once.
+
+Write-side events at one position follow link order; two events of one
+channel in one cycle are applied in turn, as if one cycle apart.
+
+Lane alignment loss
+-------------------
+
+When ``pcs_aligned`` is 0 in a valid or idle cycle after being 1, the write
+side counts one alignment loss, discards input, and closes every open packet
+with an error descriptor, at most two a cycle, lowest channel first. Input is
+taken again from the first cycle with ``pcs_aligned`` = 1 after the last close,
+and a burst then needs a burst control word with sop = 1.
+
+Closing, flushing and committing lines
+--------------------------------------
+
+A line is closed when no later event of its channel can place anything in it:
+the channel's next claimed segment lies in a later line, and no open packet has
+its last claimed segment in the line. In practice a line closes on the
+channel's next data word beyond it, or on the end, truncation or error close
+of the packet whose last claimed segment is the line's last.
+
+A line that holds at least one packet end, and whose channel has no open
+packet, is also closed when the channel has been idle for the flush interval
+(FLUSH, default 256 core_clk cycles). The rest of the line is left unused, and
+the channel's next packet starts in its ahead line at segment c mod 8, as
+after reset. A line is never closed inside a packet for idleness.
+
+A closed line is committed once all its data and descriptor writes have
+reached their SRAMs. Each channel keeps a count of committed lines, which
+rises by one for each committed line and crosses to the read side in Gray
+code. A channel closes at most one line a cycle.
+
+Read side
+---------
+
+The switch grants one channel per sw_clk cycle. A grant sampled at rising
+edge n is answered after rising edge n + 4, so the response stands on the
+outputs during the cycle that the switch samples at edge n + 5 (dequeue latency
+4 cycles, within the bound of 5). The read side answers with the oldest
+committed, unread line of the channel: ``deq_valid`` = 1, the line number and
+its data, and the descriptors of its slots below the line's end count. A grant
+of a channel with nothing committed gives no response. Back-to-back grants of
+one channel read consecutive lines. After its read a line returns to the write
+side's free list through an asynchronous FIFO of line and channel numbers.
+``deq_ready[c]`` is 1 when channel c has a committed unread line, counted
+after every grant already sampled; it is 0 while the free FIFO is full.
+
+XOFF
+----
+
+``xoff[c]`` is set when channel c's lines in use reach CHAN_c.xoff, and cleared
+when they fall to CHAN_c.xon or below. All sixteen bits are also asserted while
+the free list holds fewer than POOL.pool_xoff lines, until it holds POOL.pool_xon
+or more; and while channel c's enable is 0, while the write side is in reset
+and until its first configuration arrives.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop reset synchronizer. All other flops have synchronous resets
+or none. In ``shift`` the synchronizers are bypassed by ``scan_mode``.
+
+The queue state of both data domains (line table, free list, channel state,
+commit counts, read pointers, free FIFO) is held in reset while either data
+domain is in reset, and released only after both sides have acknowledged,
+through synchronized levels, that their own queue state is clear. Neither side
+takes a transfer before that: pcs input is ignored and ``xoff`` is all ones,
+and ``deq_ready`` and responses are 0.
+
+After a reset of the write side alone, the read side answers the next grant of
+each channel whose last delivered line continued into a packet (line table
+continue bit) with one aborted descriptor (``deq_valid`` = 0, ``deq_desc_valid``
+= 01, status 3). ``deq_ready`` of such a channel is 1 until that grant.
+
+After a reset of the read side alone, the write side drops every open packet
+without a descriptor; the rest of such a packet is discarded until the next
+start.
+
+A ring reset restores the register reset values and ends with a forced
+configuration transfer. A core reset also ends with a configuration transfer
+that the write side requests; the write side takes traffic only after it.
+Counters are cleared by the core reset.
+
+Derived sizes
+-------------
+
+This section is completed from the reference model (model/) and the first
+synthesis. Each entry gives the figure and its derivation.
+
+- Line round trip, line caps and XOFF thresholds.
+- Bank write-queue depth (WQ_DEPTH) and the traffic that can exceed it.
+- Descriptor write-queue depth.
+- Flush interval.
+- Write latency (8 core cycles or fewer) and dequeue latency (5 sw cycles or
+  fewer), counted edge by edge.
+
+Implementation plan
+-------------------
+
+Write side (core_clk):
+
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+C0     input register at the west edge
+C1     decoder: events, fields and the up to three fragments of the cycle
+C2     burst tracker: per fragment, the channel's write pointer, rotation
+       (pointer segment minus the fragment's first word position, modulo 8),
+       space and line crossing; writes back the new pointer in one cycle
+C3     crossbar: each bank's write queue takes up to three words a cycle
+C4     each queue's head is launched from a falling-edge register and written at
+       the next rising edge
+=====  ==========================================================================
+
+Read side (sw_clk): R0 grant register, R1 lookup of head line and commit
+count, R2 falling-edge read address, R3 capture of SRAM outputs, R4 descriptor
+select and output register.
+
+Module partition:
+
+=====================  ==========  ===============================================
+module                 clock       contents
+=====================  ==========  ===============================================
+ilrx                   all         top: clock muxes, reset control, SRAMs,
+                                   crossings, the three domains
+ilrx_write             core_clk    C0 to C4, descriptor writer, line pool, commit,
+                                   XOFF, counters
+ilrx_read              sw_clk      R0 to R4, read pointers, abort descriptors
+ilrx_ring              ring_clk    ring node and register file
+ilrx_free_fifo         both        asynchronous FIFO of freed lines
+ilrx_cfg_sync          ring, core  configuration transfer
+ilrx_stat_sync         core, ring  counter copies
+ilrx_reset_ctrl        all         reset synchronizers and queue reset handshake
+ilrx_sram_128x64       both        wrapper of one SRAM macro
+ilrx_clock_gate        one         wrapper of the ICG cell
+ilrx_sync              one         two-flop synchronizer
+ilrx_clock_mux         one         scan clock mux
+ilrx_reset_sync        one         reset synchronizer
+=====================  ==========  ===============================================
+
+Module interfaces
+-----------------
+
+Vectors of per-channel or per-line fields are packed with channel c (or line
+L, bank b) in the c-th slice, for example ``cfg_xoff[7c+6:7c]``. Resets named
+``rst`` and ``queue_rst`` are active high and synchronous to the module's clock.
+
+ilrx_write (core_clk):
+
+==================  =====  ==============  ===============================================
+port                dir    width           function
+==================  =====  ==============  ===============================================
+clk                 in     1               core_clk tree
+rst                 in     1               core domain reset (counters, timestamp, config state)
+queue_rst           in     1               queue state reset from the reset handshake
+pcs_*               in                     the PCS ports, registered in C0
+xoff                out    16              registered
+cfg_ready           in     1               a configuration has arrived since the last reset
+cfg_enable          in     16
+cfg_line_cap        in     16x7
+cfg_xoff            in     16x7
+cfg_xon             in     16x7
+cfg_flush           in     10
+cfg_pool_xoff       in     7
+cfg_pool_xon        in     7
+stat_packets        out    16x16           PKTS counters
+stat_truncated      out    16x16           TRNC counters
+stat_errors         out    16x16           ERRS counters
+stat_align          out    16              ALIGN counter
+bank_wen            out    8               from falling-edge registers
+bank_waddr          out    8x7             from falling-edge registers
+bank_wdata          out    8x64            from falling-edge registers
+desc_wen            out    2               slot 0 and slot 1, from falling-edge registers
+desc_waddr          out    2x7
+desc_wdata          out    2x64
+table_next          out    128x7           line table, read by the read side after commit
+table_ends          out    128x2
+table_cont          out    128
+commit_gray         out    16x8            committed line counts, Gray code, registered
+free_valid          in     1               freed-line FIFO is not empty
+free_line           in     7
+free_channel        in     4
+free_pop            out    1
+==================  =====  ==============  ===============================================
+
+ilrx_read (sw_clk):
+
+==================  =====  ==============  ===============================================
+port                dir    width           function
+==================  =====  ==============  ===============================================
+clk, rst, queue_rst in     1 each
+deq_*               both                   the dequeue ports
+commit_gray_sync    in     16x8            commit_gray after a two-flop synchronizer
+table_next          in     128x7
+table_ends          in     128x2
+table_cont          in     128
+read_en             out    1               from a falling-edge register, to all ten SRAMs
+read_addr           out    7               from a falling-edge register
+bank_rdata          in     8x64
+desc_rdata          in     2x64
+free_push           out    1
+free_line           out    7
+free_channel        out    4
+free_full           in     1
+write_reset_seen    in     1               one-cycle pulse: the write side was reset alone
+==================  =====  ==============  ===============================================
+
+ilrx_sram_128x64 wraps fakeregfile_128x64 with ports ``wclk``, ``wen``,
+``waddr[6:0]``, ``wdata[63:0]``, ``rclk``, ``ren``, ``raddr[6:0]`` and
+``rdata[63:0]``; it ties every write mask bit to 1. The macro's model reads X
+when a read and a write of one address fall in the same time step.
