@@ -1,0 +1,366 @@
+ILRX derived sizes
+==================
+
+The main sizes of ILRX follow from a cycle-level reference model of the write
+side and a transaction-level model of the read side, both run at their real
+clock periods (core_clk 833.3 ps, sw_clk 800 ps). The model is the Python
+package ``model`` of this repository. Every figure below names its key in the
+output of ``python3 model/sizing.py``, which prints the figures section by
+section (a section name as argument runs that section alone). Where the model
+decides a rule that the ILRX specification leaves open, the rule is listed in
+the last section. The model tests (``python3 -m pytest tests/test_model.py``)
+run each design-review case and check that a model with the corresponding rule
+removed fails it.
+
+Model
+-----
+
+The write side is modelled cycle by cycle from the decoder events to the SRAM
+writes. Each channel has its write pointer with the four-segment reservation,
+its current and ahead line, its open packet and its closed and committed
+lines. The free list, the line caps, the XOFF hysteresis and the pool rule
+act on these. The eight bank write queues hold WQ_DEPTH entries each, and the
+two descriptor write queues hold the slot writes. The read side is modelled per
+grant: a grant sampled at sw edge n reads the SRAMs at edge n + 2, pushes the
+line into the free FIFO at that edge and answers at edge n + 4. Commit counts
+and FIFO pointers cross through two flops of the receiving clock. The switch
+is a policy object (a channel granted every cycle, round robin over
+``deq_ready``, or pauses). The source is an Interlaken burst scheduler with
+bursts of at most 256 bytes, BurstShort of 32 bytes, at most two events a cycle
+and per-channel XOFF.
+
+Two figures are not given by the specification and are assumed here.
+
+=====================  =====================================================
+assumption             value
+=====================  =====================================================
+BurstMax               256 bytes
+PCS reaction to xoff   no burst of the channel starts from the cycle after
+                       the PCS samples ``xoff``, and the burst in flight ends
+=====================  =====================================================
+
+The loop from a change of the lines in use in C2 to the first input that C2
+sees under the new ``xoff`` is then five cycles (the xoff register, the PCS
+register, C0, C1 and C2).
+
+Rates and read margin
+---------------------
+
+===========================  ==========  ===============================
+figure                       value       key
+===========================  ==========  ===============================
+input, eight words a cycle   76.8 GB/s   ``link_gbyte_s``
+read side, one line a cycle  80 GB/s     ``read_gbyte_s``
+reads per core cycle         1.042       ``read_slots_per_core_cycle``
+read margin                  4.16 %      ``read_margin_percent``
+===========================  ==========  ===============================
+
+Every line that is read returns through the free FIFO, and the write side
+takes one entry a core cycle from it (``free_pop``). Over any period longer
+than the FIFO can absorb, no more than one line a core cycle is read, which is
+the input's own rate. The read side's margin of 4.16 % lasts only until the
+FIFO fills, about 25 lines read back to back per FIFO entry. In steady state
+the margin is what the link leaves, chiefly its control words (one in 33 words
+with 256-byte bursts). Lines read partly filled (flushed lines) and grants
+that find nothing committed must fit in that margin. A switch that grants only
+on ``deq_ready`` makes no empty grants, since ``deq_ready`` counts every grant
+already sampled (``dr6_empty_grants_256`` is 0).
+
+The free path should therefore take up to two entries a core cycle, so that
+the read side's margin adds to the link's. The model runs with one
+(``free_pops`` 1, as the interface gives ``free_pop``) unless a figure names
+two. In the 16-channel workload at FLUSH 20, where the lines to read exceed
+one a cycle, one entry a cycle holds the reads at 1.033 lines a core cycle
+only by filling an unbounded FIFO to 41 entries, while two entries a cycle
+read 1.072 with at most 5 entries (``overload_reads_per_cycle_pop1``,
+``overload_fifo_peak_pop1``, ``overload_reads_per_cycle_pop2``,
+``overload_fifo_peak_pop2``).
+
+Write and dequeue latency
+-------------------------
+
+A word launched by the PCS at core edge 0 is written to its SRAM at edge
+5 + w, where w is its wait in the bank write queue.
+
+=====  ====================================================================
+edge   step
+=====  ====================================================================
+0      PCS launches the word
+1      C0 input register
+2      C1 decoder register
+3      C2 write pointer and line state
+4      C3 the word enters its bank write queue
+4.5    C4 queue head into the falling-edge register (w = 0)
+5      SRAM write
+=====  ====================================================================
+
+The queue holds at most WQ_DEPTH words including the head, and drains one a
+cycle, so w is at most WQ_DEPTH - 1 and the write latency is at most
+4 + WQ_DEPTH core cycles, which is 7 for WQ_DEPTH 3 and 8 for WQ_DEPTH 4
+(``write_latency_bound_wq3``, ``write_latency_bound_wq4``). The DR2, DR3 and
+random runs reach exactly these bounds (``write_latency_seen_wq3``,
+``write_latency_seen_wq4``).
+
+A grant sampled at sw edge n is registered in R0, looked up in R1 (cycle n to
+n + 1), its address leaves the R2 falling-edge register at n + 1.5, the SRAMs
+read at n + 2, R3 captures at n + 3 and R4 drives the outputs from n + 4. The
+model measures 4 cycles for every response (``deq_latency_cycles``).
+
+Descriptor writes wait in their own queues and can take far longer than 8
+cycles (see below). The 8-cycle bound applies to data words only.
+
+Line round trip and lines per channel
+-------------------------------------
+
+The round trip runs from the C2 edge that closes a line to the edge at which
+the line is back in the free list. A line commits at the edge of its last data
+or slot write, and a channel commits at most one line a cycle.
+
+======================================  ==========  ==========
+stage (core cycles)                     least       most
+======================================  ==========  ==========
+close to last write (C3, C4, queue)     2           5
+commit count to first sw flop           0           0.96
+second sw flop, grant sampled           0.96        0.96
+grant to SRAM read and FIFO push        1.92        1.92
+FIFO pointer to first core flop         0           1
+second core flop                        1           1
+pop, entry into the free list           2           2
+total                                   7.88        12.84
+======================================  ==========  ==========
+
+The totals are ``round_trip_min_cycles`` and ``round_trip_max_cycles``. One
+channel at full rate, granted every cycle, sees 8 to 9 cycles
+(``round_trip_seen_min``, ``round_trip_seen_max``), since its words never wait
+in a bank queue. A channel holds its ahead line, its current line and every
+line of the round trip, so it needs 12 lines at full rate
+(``lines_full_rate_granted``) and 13 when the switch grants on ``deq_ready``
+(``lines_full_rate_ready``). It delivers 74.45 GB/s of payload for 74.41 GB/s
+in (the link carries one control word per 256-byte burst) with no truncation
+(``full_rate_in_gbyte_s``, ``full_rate_out_gbyte_s``,
+``full_rate_truncations``). Runs of 2 and 4 channels at full rate give the
+same (``channels_2_out_gbyte_s``, ``channels_4_out_gbyte_s``).
+
+The commit count must not rise before the last slot write of the line. If the
+commit is instead made a fixed number of cycles after the close, that number
+must cover a full D0 queue, 1 + 17 cycles, and one channel then needs 28
+lines (``lines_full_rate_commit_18``). A delay of 5 cycles, which covers data
+words only, gives 15 lines (``lines_full_rate_fixed_commit``). A line cap of 11
+still carries one channel granted every cycle, and a cap of 8 truncates 20 of
+its packets (``truncations_cap_11``, ``truncations_cap_8``).
+
+Line cap, XOFF and XON
+----------------------
+
+``xoff`` must not be asserted by a channel that runs at full rate while the
+switch reads it, so CHAN_c.xoff must be above 13 lines. The reset value of 36
+leaves 23 lines, about 19 ns, for the switch to fall behind before the
+channel is stopped.
+
+After ``xoff`` rises the channel still receives the loop of five cycles and
+the burst in flight. One channel at full rate whose grants stop reaches 43
+lines (``lines_after_xoff``), and each cycle that the PCS takes beyond the
+assumed reaction adds one line. With the reset values 36 and 48 the channel
+is not truncated for a PCS reaction of up to 6 extra cycles
+(``pcs_reaction_tolerated``). The line cap must therefore be about
+CHAN_c.xoff + 7 plus the PCS reaction in cycles.
+
+CHAN_c.xon must leave the switch enough committed lines to read while the
+restarted input passes the five-cycle loop and the round trip of its first
+line. At the reset value of 28 the line stream after a pause shows no longer
+gap than the same stream without a pause, 2 sw cycles
+(``largest_gap_after_xon``, ``largest_gap_steady``).
+
+Pool thresholds
+---------------
+
+After reset the free list holds 96 lines (``free_list_after_reset``). With
+no grants, the pool rule stops 4 or 16 channels at full rate with 17 and 18
+lines still free (``pool_free_min_4``, ``pool_free_min_16``) and no packet
+truncated. Without the rule the free list runs empty with no ``xoff`` asserted
+and 32 packets are truncated or refused (``pool_free_min_no_rule``,
+``pool_truncated_no_rule``). POOL.pool_xoff must cover what the link delivers
+after the pool rule asserts ``xoff``. That took 7 lines here, and each cycle
+of PCS reaction adds at most one, since the link fills at most one line a
+cycle. The reset value 24 therefore holds beyond the 6 extra cycles that the
+line cap allows. POOL.pool_xon must lie below the 96 lines that the free list can reach when
+every channel holds only its current and ahead line, and 48 does.
+
+The refill of ahead lines takes up to 3 lines from the free list in one cycle
+(``allocations_per_cycle_peak``). A channel closes at most one line a cycle
+(``closes_per_channel_cycle_peak``). The free FIFO holds at most 7 entries in
+the random runs (``free_fifo_peak``), but 13 when one channel's 43 lines are
+read back to back after a pause (``free_fifo_peak_after_pause``). With one
+entry taken a cycle a depth of 16 blocks ``deq_ready`` in longer backlogs,
+which slows their drain to one line a core cycle. With two entries a cycle 8
+entries suffice.
+
+Bank write-queue depth
+----------------------
+
+A cycle can send three words to one bank (one per fragment) and a queue
+writes one a cycle, so WQ_DEPTH is at least 3. The latency bound of 8 cycles
+allows at most 4. The runs of the design review decide between the two.
+
+=====================================  ==========  ==========  ==========
+traffic                                unbounded   WQ_DEPTH 3  WQ_DEPTH 4
+                                       peak        truncated   truncated
+=====================================  ==========  ==========  ==========
+16 channels in step, 65-byte packets   1           0           0
+16 channels in step, 96-byte packets   4           39          0
+72/32-byte mix, 16 channels            3           0           0
+72/8-byte mix, 16 channels             1           0           0
+16-channel 100-byte workload           3           0           0
+channels aligned to segment 0,         13          19          14
+65-byte packets in step
+=====================================  ==========  ==========  ==========
+
+The figures are ``bank_peak_NAME`` and ``bank_truncated_NAME_wqD``. WQ_DEPTH 3
+truncates the 96-byte packets of DR2, so WQ_DEPTH is 4.
+
+A queue overflows when, over some run of cycles, the words for its bank
+exceed the cycles by more than WQ_DEPTH. The words of one burst fall on
+consecutive segments, so one channel alone loads every bank evenly. Overflow
+needs bursts of several channels that cover one segment more often than once
+a cycle, which happens when the write pointers of several channels stand on
+or near one segment and their bursts are short or of nearly equal length.
+The stated overflow traffic for the testbench is the last row. Each channel c
+first receives one packet of 64 + 8 * ((8 - c) mod 8) bytes, one every 8
+cycles, which leaves every write pointer at segment 0. Channels 0 to 15 then
+receive 65-byte packets in turn at full rate. Bank 0 receives 32 words in 20
+cycles, a backlog of 12, and at WQ_DEPTH 4 the model truncates 14 packets in
+20 rounds, the first on channel 5 in the first round. Most lose their first
+word and so have no descriptor. Random traffic on 16 channels overflows
+rarely. Of 3,000 packets each of 1 to 120, 1 to 300 and 1 to 1,500 bytes,
+WQ_DEPTH 3 truncates 6, 8 and 1, and WQ_DEPTH 4 truncates 0, 0 and 1
+(``random_120_truncated_wqD``, ``random_300_truncated_wqD``,
+``random_1500_truncated_wqD``). Depths 5 and 6 truncate none of them but
+exceed the latency bound.
+
+Descriptor write-queue depth
+----------------------------
+
+Slot 0 of a line goes to D0 and slot 1 to D1, each written once a cycle. The
+first packet end in each line goes to D0, so a sequence that puts its ends in
+fresh lines loads D0 with up to two descriptors a cycle. The worst legal
+sequence is bounded by counting, per channel, the ends that can be the first
+in their line for a given number of link words. Each packet claims at least
+four segments and costs at least five link words (its burst control word and
+BurstShort), and two ends of one channel in one line are at least four
+segments apart. The best a channel can do is two first ends at five words
+each, a third at six words, and one per nine words after that. Summed over
+16 channels, the D0 queue can hold 17 entries and the D1 queue 7
+(``desc_bound_slot0``, ``desc_bound_slot1``). A legal sequence that reaches
+16 entries in D0 with no truncation at WQ_DEPTH 4 is built by ending one open
+packet per channel at segment 7 and then sending a 4-word and a 5-word packet
+per channel in turn (``desc_seen_slot0``). Its last descriptor is written 20
+core cycles after its control word (``desc_write_latency_seen``).
+
+The descriptor queues are therefore 17 entries for D0 and 7 for D1. The
+design-review workloads need at most 4 and 3 (``desc_peak_workloads``).
+Alignment loss closes packets only as fast as the queues take their
+descriptors, so it needs no further depth.
+
+Flush interval
+--------------
+
+A channel that keeps sending must not be flushed between its packets. In the
+16-channel workload with 100-byte packets a channel is idle 26 cycles
+between packets (``gap_dr6_cycles``), and with 16 channels and 256-byte
+bursts at most 62 (``gap_burst_max_cycles``). FLUSH 256 keeps every such
+workload free of flushes. The 16-channel workload reads 0.937 lines a core
+cycle against 1.042 available, with no ``xoff``, and its 14 flushes come after
+the input ends (``dr6_reads_per_cycle_256``, ``dr6_xoff_cycles_256``,
+``dr6_flushes_256``). With FLUSH 20 every packet is flushed, the reads rise to
+1.033 a cycle and the input is stopped for 8,864 channel-cycles
+(``dr6_reads_per_cycle_20``, ``dr6_xoff_cycles_20``).
+
+The margin bounds FLUSH from below for the worst legal pattern, in which one
+channel runs at full rate while the 15 others each send one packet that ends
+one segment into a fresh line and then idle for the flush interval. After each
+flush a channel restarts at segment c mod 8, so the 15 packets cost 126 link
+words and 34 line reads per period (``flush_small_words``,
+``flush_small_lines``).
+
+==========================  ===================  ===================
+busy channel's bursts       one entry a cycle    two entries a cycle
+==========================  ===================  ===================
+256 bytes                   FLUSH 615 or more    FLUSH 258 or more
+unlimited                   no interval          FLUSH 436 or more
+==========================  ===================  ===================
+
+The keys are ``flush_guarantee_256_pop1`` and its three neighbours. In the
+model, with one entry a cycle, the pattern fills the free FIFO and stops the
+busy channel for 46 of 1,572 cycles at FLUSH 256 (``flush_worst_xoff_256_pop1``,
+``flush_worst_fifo_256_pop1``). With two entries a cycle it runs at 1.04 lines
+a core cycle with no ``xoff`` (``flush_worst_reads_256_pop2``,
+``flush_worst_xoff_256_pop2``). A flush interval of 256 cycles is kept, with
+two entries taken a cycle: it holds the design-review workload with a wide
+margin, bounds the wait of a packet tail at 213 ns, and holds the worst
+pattern with 256-byte bursts.
+
+Reset values
+------------
+
+=================  ======  ==========================================  =====================
+field              reset   requirement                                 verdict
+=================  ======  ==========================================  =====================
+CHAN_c.line_cap    48      xoff + 7 + PCS reaction, 43 at reaction 0   holds to 6 cycles
+CHAN_c.xoff        36      above 13, the lines of one channel at full  holds
+                           rate
+CHAN_c.xon         28      committed lines for the restart             holds
+POOL.pool_xoff     24      lines delivered after the pool ``xoff``     holds to 6 cycles
+POOL.pool_xon      48      below the 96 lines the free list can reach  holds
+FLUSH              256     above 62, DR6 inside the read margin        holds, worst pattern
+                                                                       needs two freed lines
+                                                                       a cycle
+=================  ======  ==========================================  =====================
+
+The verdicts are ``reset_NAME_holds`` in the last section of the output.
+
+Rules fixed by the model
+------------------------
+
+The model takes the following rules where the specification is silent. They
+are part of the reference behaviour.
+
+- A channel that needs a line while it holds no ahead line (its data crossed
+  into the ahead line earlier in the same cycle, and a packet of the channel
+  then starts at segment 5 or later) takes the head of the free list in that
+  cycle, under the same line cap and free-list conditions. At most one line
+  is taken this way per cycle. Without this rule legal traffic is refused
+  with an empty buffer.
+- Ahead lines are refilled at the end of each cycle, lowest channel first.
+  The free list is first in, first out.
+- A line closes only while the channel holds the line after it, so that its
+  ``table_next`` is valid when the read side follows it. A flush waits for
+  the ahead line in the same way, and the ahead line becomes the current line.
+- A packet with no byte in the buffer gets no descriptor and counts in TRNC.
+- eop_format 0010 to 0111 ends the packet with error.
+- The third-event rule counts every control word that is an event by its
+  fields, with or without a CRC error.
+- A burst of a disabled channel leaves an open packet of that channel open.
+- Alignment loss closes at most two packets a cycle and only as fast as the
+  descriptor queues take them.
+- A descriptor that finds its queue full (possible only outside the
+  Interlaken packet rules) is dropped with its packet, which counts in TRNC.
+- A bank write queue is full when it holds WQ_DEPTH words after the write of
+  the cycle. The word in the falling-edge register counts as one of them.
+- A grant while the free FIFO is full gives no response.
+- The timestamp is the index of the input cycle that carried the start. The
+  RTL counter differs by a constant.
+- Bytes of a data word are taken in link order from bit 63 down.
+- The queue-state reset and the bank, descriptor and free FIFO queues clear
+  together. The line table and the SRAMs keep their contents, so a grant in
+  the two synchronizer cycles before the read side sees a write-side reset is
+  answered with the line as it was.
+- A read-side reset also drops the partial packets held by the switch port.
+
+What was run
+------------
+
+``python3 model/sizing.py`` (all sections, about 90 s) produced every figure
+above, and ``python3 -m pytest tests/test_model.py`` passes. The model has not
+been compared against the RTL. The ring node is not modelled, and a
+configuration transfer takes a fixed 60 core cycles. Flush patterns and XOFF
+loops other than those above were not searched.
