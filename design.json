@@ -1,0 +1,51 @@
+{
+  "top": "ilrx",
+  "files": [
+    "rtl/ilrx_sync.sv",
+    "rtl/ilrx_reset_sync.sv",
+    "rtl/ilrx_clock_mux.sv",
+    "rtl/ilrx_sram_128x64.sv",
+    "rtl/ilrx_*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},
+    {"port": "sw_clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "sw_rst_n", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ilrx_tb",
+    "files": ["tb/ilrx_tb_pkg.sv", "tb/ilrx_tb_pcs.sv", "tb/ilrx_tb_switch.sv", "tb/ilrx_tb_ring.sv", "tb/ilrx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=channels",
+      "+test=in_step",
+      "+test=short_mix",
+      "+test=line_ends",
+      "+test=bank_overflow",
+      "+test=queue_full",
+      "+test=align_crc",
+      "+test=reset_core",
+      "+test=reset_sw",
+      "+test=ring",
+      "+test=flush"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ilrx_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/ilrx_func.sdc"]},
+  "goal": {"figure": "bench_throughput_gbyte_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
