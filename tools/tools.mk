@@ -1,0 +1,29 @@
+SYNTHESIS = gatesyn
+LAYOUT = laypnr
+EQUIVALENCE = eqcheck
+
+# synthesis: sources in $(1)
+define synthesize
+SYNTH_RTL="$(1)" SYNTH_SDC=$(SDC_FUNC) $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+endef
+
+# one layout stage: flow/$(1).tcl, in mode $(2) where it is given
+define layout
+@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+REPORT_MODE=$(2) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl \
+  > $(FLOW_DIR)/logs/$(1)$(2).log 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(1)$(2).log; exit 1)
+endef
+
+# equivalence of the flow's last netlist with the sources, scan held off and scan_out left out
+EQUIVALENCE_DIR = $(shell realpath -m $(BUILD))/equivalence
+define equivalence
+rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+$(SYNTHESIS) ref --top $(DESIGN) $(foreach file,$(LIBERTY),--lib $(file)) --remove-port scan_out \
+  --findings $(EQUIVALENCE_DIR)/ref.findings -o $(EQUIVALENCE_DIR)/inputs/ref.v $(1) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
+$(PYTHON) tools/eqcheck_inputs.py --work $(EQUIVALENCE_DIR) --netlist $(2) --stages $(SYNTH_DIR)/stages \
+  --template tools/eqcheck.yaml --findings $(EQUIVALENCE_DIR)/ref.findings --top $(DESIGN) --liberty "$(LIBERTY)" --clocks "$(EQUIVALENCE_CLOCKS)" \
+  --remove-port scan_out --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
+cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+  echo "equivalence: exit $$status"; test $$status -eq 0
+endef
