@@ -1,0 +1,106 @@
+RTL_DIR ?= rtl
+BUILD ?= build
+PYTHON ?= python3
+
+export SYNTH_DIR = $(BUILD)/synth
+export FLOW_DIR = $(BUILD)/flow
+export NETLIST = $(SYNTH_DIR)/ilrx.v
+export SDC_FUNC = constraints/ilrx_func.sdc
+export SDC_SHIFT = constraints/ilrx_shift.sdc
+STAMPS = $(BUILD)/stamps
+RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+include flow/settings.mk
+include tools/tools.mk
+
+# a stage is redone when its inputs or its sections of the settings change
+stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
+FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
+
+.PHONY: synth floorplan place reports picture ci-flow check-timing check-layout test-checks equivalence signoff-early clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/placed.def
+reports: $(FLOW_DIR)/reports/checks.rpt
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,every synthesis)
+
+# the sources are copied first, so that equivalence compares with exactly what was synthesized
+$(NETLIST): $(STAMPS)/synth.sha
+	@test -n "$(RTL)" || (echo "no sources in $(RTL_DIR)"; exit 1)
+	@rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL) $(SYNTH_DIR)/rtl/
+	$(call synthesize,$(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL))))
+
+# floorplan: outline, srams, rows, taps, grid and pins
+$(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
+	$(call stamp,$(NETLIST) $(FLOW_COMMON) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,every floorplan pins power)
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call layout,floorplan)
+
+# scan flops
+$(STAMPS)/scan.sha: FORCE | $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl,every)
+
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan.sha
+	$(call layout,scan_swap)
+
+# global placement and scan chains
+$(STAMPS)/global.sha: FORCE | $(FLOW_DIR)/2_scan.odb
+	$(call stamp,$(FLOW_DIR)/2_scan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl,every pins scan placement)
+
+$(FLOW_DIR)/3_global.odb: $(STAMPS)/global.sha
+	$(call layout,global_place)
+
+# repair and legal placement
+$(STAMPS)/place.sha: FORCE | $(FLOW_DIR)/3_global.odb
+	$(call stamp,$(FLOW_DIR)/3_global.odb $(FLOW_COMMON) flow/place.tcl,every placement)
+
+$(FLOW_DIR)/placed.def: $(STAMPS)/place.sha
+	$(call layout,place)
+
+# reports of the placed design in both modes
+$(STAMPS)/reports.sha: FORCE | $(FLOW_DIR)/placed.def
+	$(call stamp,$(FLOW_DIR)/4_placed.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/report.tcl,every)
+
+$(FLOW_DIR)/reports/checks.rpt: $(STAMPS)/reports.sha
+	$(call layout,report,func)
+	$(call layout,report,shift)
+	cat $(FLOW_DIR)/reports/checks_func.rpt $(FLOW_DIR)/reports/checks_shift.rpt > $@
+
+# checks of the placed design
+check-timing: $(FLOW_DIR)/reports/checks.rpt
+	$(PYTHON) scripts/check_timing_setup.py $(FLOW_DIR)
+
+check-layout: $(FLOW_DIR)/placed.def
+	$(PYTHON) scripts/check_layout.py --def $(FLOW_DIR)/placed.def --settings flow/settings.mk
+
+test-checks:
+	$(PYTHON) -m pytest -q tests/test_checks.py
+
+# equivalence of the placed netlist with the sources
+equivalence: $(FLOW_DIR)/placed.def
+	$(call equivalence,$(SYNTH_DIR)/rtl/*.sv,$(FLOW_DIR)/placed.v)
+
+signoff-early: $(FLOW_DIR)/placed.def
+	signoff run signoff/ilrx.toml --early $(FLOW_DIR)/placed.def
+
+ci-flow: test-checks check-timing check-layout equivalence signoff-early
+
+# layout picture
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_DIR)/placed.def flow/picture.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/picture.log; exit 1)
+	magick $(PICTURE) -colors 16 $(PICTURE)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence
+
+FORCE:

@@ -1,0 +1,65 @@
+# every step
+export DESIGN = ilrx
+export THREADS = 8
+export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export FLAVOURS = LVT RVT
+export MACRO_MASTER = fakeregfile_128x64
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export LIBERTY = $(foreach flavour,$(FLAVOURS),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/$(MACRO_MASTER).lib
+export LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,$(FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(flavour))_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+export SIGNAL_LAYERS = M2-M7
+export TOP_LAYER = M7
+
+# synthesis
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION = 0.53
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 2.16
+export FLOORPLAN_GRID = 2.16
+export MACRO_GRID_X = 0.432
+export BANK_PATTERN = bank
+export DESC_PATTERN = desc
+export MACRO_HALO = 2.16
+export CHANNEL_MIN = 20
+export COLUMN_CLEARANCE = 10.8
+export ROW_MIN_WIDTH = 14
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# pins, by the start of their names
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export PINS_WEST = pcs_
+export PINS_EAST = deq_
+export PINS_SOUTH = xoff ring_in_ ring_out_
+export PINS_NORTH = core_clk sw_clk ring_clk scan_clk core_rst_n sw_rst_n ring_rst_n scan_
+
+# power grid
+export GRID_PIN_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_CLOCKS = core_clk sw_clk ring_clk
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# checks
+export CORE_ASPECT_TOLERANCE = 0.15
+export PLACED_UTILIZATION_MAX = 0.60
+export SCAN_ENABLE_FANOUT_MAX = 64
+
+# equivalence
+export EQUIVALENCE_CLOCKS = core_clk sw_clk ring_clk scan_clk
+export EQUIVALENCE_BUDGET = 900
+
+# picture
+export PICTURE = doc/images/ilrx_placed.png
+export PICTURE_WIDTH = 800
