@@ -17,7 +17,7 @@ include tools/tools.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place reports picture ci-flow check-timing check-layout test-checks equivalence signoff-early clean FORCE
+.PHONY: synth floorplan place reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -90,6 +90,19 @@ signoff-early: $(FLOW_DIR)/placed.def
 	signoff run signoff/ilrx.toml --early $(FLOW_DIR)/placed.def
 
 ci-flow: test-checks check-timing check-layout equivalence signoff-early
+
+# testbench, mutants and the reference model
+function:
+	signoff run signoff/ilrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C formal model
+
+ci: function test ci-flow
 
 # layout picture
 picture: $(PICTURE)

@@ -1,0 +1,62 @@
+RUMUR ?= rumur
+THREADS ?= 4
+LIMIT ?= 300
+WORK ?= /var/cache/ilrx/formal
+
+RUMUR_FLAGS = --threads $(THREADS) --pack-state off --deadlock-detection stuttering
+MODEL_CFLAGS = -O2 -mcx16 -pthread
+
+# line_pool.m also runs with two resets, where the drain check would exceed the time limit
+TWO_RESETS = s/^  RESETS: [0-9]*;/  RESETS: 2;/;s/^  DRAIN: [a-z]*;/  DRAIN: false;/
+SMALLEST_CAP = s/^  CAP: [0-9]*;/  CAP: 2;/
+
+# $(1) run name, $(2) model, $(3) sed script
+define build
+	sed -e '$(3)' $(2) > $(WORK)/$(1).m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(WORK)/$(1).c $(WORK)/$(1).m
+	cc $(MODEL_CFLAGS) -o $(WORK)/$(1) $(WORK)/$(1).c
+endef
+
+define verify
+	$(call build,$(1),$(2),$(3))
+	@cd $(WORK) && status=0 && timeout $(LIMIT) ./$(1) > $(1).log 2>&1 || status=$$?; \
+	grep -E 'states, .* rules fired' $(1).log || true; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(1).log; then \
+	  grep -A 3 'error trace for' $(1).log || tail -5 $(1).log; \
+	  echo "$(1): failed, exit status $$status"; exit 1; fi; \
+	echo "$(1): passed"
+endef
+
+# $(4) the message that the fault must produce
+define expect_failure
+	$(call build,$(1),$(2),$(3))
+	@cd $(WORK) && status=0 && timeout $(LIMIT) ./$(1) > $(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'error(s) found' $(1).log && grep -qF '$(4)' $(1).log; then \
+	  echo "$(1): failed as expected on: $(4)"; \
+	else \
+	  tail -5 $(1).log; echo "$(1): did not fail on its property, exit status $$status"; exit 1; fi
+endef
+
+.PHONY: model model-faults rumur
+
+model: rumur
+	mkdir -p $(WORK)
+	$(call verify,burst,burst.m,)
+	$(call verify,line_pool,line_pool.m,)
+	$(call verify,line_pool_resets,line_pool.m,$(TWO_RESETS))
+	$(call verify,line_pool_cap2,line_pool.m,$(SMALLEST_CAP))
+
+model-faults: rumur
+	mkdir -p $(WORK)
+	$(call expect_failure,burst_flush_in_packet,burst.m,s/^  FAULT: 0;/  FAULT: 1;/,line closed while an open packet claims it)
+	$(call expect_failure,burst_close_in_practice,burst.m,s/^  FAULT: 0;/  FAULT: 2;/,no line left open after its channel moved past it)
+	$(call expect_failure,burst_truncated_stays_open,burst.m,s/^  FAULT: 0;/  FAULT: 3;/,second descriptor for one packet)
+	$(call expect_failure,burst_disabled_keeps_packet,burst.m,s/^  FAULT: 0;/  FAULT: 4;/,packet with lost or foreign data closed good)
+	$(call expect_failure,line_pool_no_acknowledge,line_pool.m,$(TWO_RESETS);s/^  FAULT: 0;/  FAULT: 1;/,line delivered that is not committed or was read before)
+	$(call expect_failure,line_pool_synchronized_entry,line_pool.m,$(TWO_RESETS);s/^  FAULT: 0;/  FAULT: 2;/,line delivered that is not committed or was read before)
+	$(call expect_failure,line_pool_ready_ignores_inflight,line_pool.m,s/^  FAULT: 0;/  FAULT: 3;/,deq_ready was 1 and the grant got no response)
+	$(call expect_failure,line_pool_close_without_ahead,line_pool.m,s/^  FAULT: 0;/  FAULT: 4;/,read of undefined value in next_line)
+	$(call expect_failure,line_pool_no_table_reset,line_pool.m,s/^  FAULT: 0;/  FAULT: 5;/,read of undefined value in next_line)
+
+rumur:
+	command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
