@@ -115,7 +115,10 @@ module ilrx_read (
     logic       hit;
     logic       delivered;
     logic [7:0] read_next;
+    logic [7:0] read_after;
     logic       waiting;
+    logic       waiting_two;
+    logic       pin_hit;
 
     assign hit = line_hit && channel_r0 == 4'(c);
     assign delivered = line_hit_r3 && channel_r3 == 4'(c);
@@ -123,6 +126,12 @@ module ilrx_read (
 
     // the counts are compared in Gray code, which is exact and keeps the decoder off the path
     assign waiting = commit_gray_sync[8*c +: 8] != (read_next ^ (read_next >> 1));
+    assign read_after = read_next + 8'd1;
+    assign waiting_two = waiting && commit_gray_sync[8*c +: 8] != (read_after ^ (read_after >> 1));
+
+    // the switch grants combinationally from deq_ready, so the ready flop also counts
+    // the grant that the same edge samples at the pins
+    assign pin_hit = deq_grant && deq_channel == 4'(c);
 
     always_ff @(posedge clk) begin
       if (queue_rst) begin
@@ -161,7 +170,13 @@ module ilrx_read (
       end
     end
 
-    assign ready_next[c] = !stopped && !free_full && (abort_next[c] || waiting);
+    always_comb begin
+      if (pin_hit) begin
+        ready_next[c] = !stopped && !free_full && (abort_next[c] ? waiting : waiting_two);
+      end else begin
+        ready_next[c] = !stopped && !free_full && (abort_next[c] || waiting);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

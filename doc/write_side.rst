@@ -1,0 +1,323 @@
+Write side
+==========
+
+The write side (``ilrx_write``) runs on the core_clk tree. It takes eight words
+a cycle from the PCS, decodes the control words, places the data of the 16
+channels in their queue lines, writes the eight data banks and the two
+descriptor SRAMs through falling-edge launch registers, and keeps the line pool
+(free list, line table and commit counts), XOFF and the event counters. Its
+ports are those given for ``ilrx_write`` in the ILRX specification (Module
+interfaces). The only parameter is WQ_DEPTH, the entries of each bank write
+queue (default 4).
+
+=======================  ========================================================
+module                   contents
+=======================  ========================================================
+``ilrx_write``           pipeline registers between the units, timestamp, resets
+``ilrx_decoder``         C0 input register and C1 decoder
+``ilrx_burst_plan``      C2 planning of the channels and fragments of a cycle
+``ilrx_burst_tracker``   C3 write pointer loop, line closing, flush, close-out
+``ilrx_crossbar``        C4 bank admission and rotation of the words onto banks
+``ilrx_bank_queue``      one bank write queue and its launch register (8 of them)
+``ilrx_desc_writer``     C5 packet state, descriptors and close records
+``ilrx_desc_queue``      one descriptor write queue and its launch register (2)
+``ilrx_line_pool``       free list, line map, line table, commit counts
+``ilrx_xoff``            XOFF hysteresis per channel and for the pool
+``ilrx_counters``        PKTS, TRNC, ERRS and ALIGN
+=======================  ========================================================
+
+Pipeline
+--------
+
+Edges are counted from the rising edge at which the input register captures a
+PCS cycle (edge 0).
+
+======  ==============  ==========================================================
+stage   registered at   work
+======  ==============  ==========================================================
+C0      edge 0          ``pcs_*`` into the input register, with no logic in front
+C1      edge 1          events, their fields, the three fragments (a, b and c) and
+                        the error marks of ignored control words
+C2      edge 2          each channel of the cycle becomes a role (at most three),
+                        with its fragments in link order and the segment amounts
+                        that its packets can claim
+C3      edge 3          write pointer, reservation, line crossing, refusal at start,
+                        line truncation, line close, flush and allocation per role
+C4      edge 4          bank admission, rotation and insertion into the bank write
+                        queues
+launch  edge 4.5        the head of each non-empty bank queue enters its
+                        falling-edge register
+C5      edge 5          descriptors into the two descriptor queues, close records
+======  ==============  ==========================================================
+
+C2 exists for timing. It turns the decoded cycle into per-role inputs of the
+pointer loop, so that C3 holds only the loop itself.
+
+Write latency
+~~~~~~~~~~~~~
+
+A data word is written at edge 5 + w, where w is the number of words ahead of
+it in its bank queue.
+
+=========  ===============================================================
+edge       step
+=========  ===============================================================
+0          input register
+1          decoder register
+2          plan register
+3          write pointer and slot results
+4          the word enters its bank write queue
+4.5        the queue head enters the falling-edge register (w = 0)
+5 + w      SRAM write
+=========  ===============================================================
+
+A queue holds at most min(WQ_DEPTH, 4) words including its head and writes one
+a cycle, so w is at most 3 and every data word is written at edge 8 or
+earlier, 8 core cycles after the input register took it. Counted from the
+edge at which the PCS launches the word, as in the ILRX derived sizes, the
+bound is 9, one more than there because of C2. WQ_DEPTH 5 and 6 are accepted
+and act as 4, since a fifth entry would be written after the bound. WQ_DEPTH 3
+gives a bound of 7 (8 from the PCS edge), but it truncates packets in the
+in-step and workload traffic of the testbench.
+
+Channel state
+-------------
+
+=====================  =======================  ========================================
+state                  unit                     meaning
+=====================  =======================  ========================================
+write pointer          burst tracker            17-bit thermometer over the current and
+                                                ahead line (0 to 16 segments)
+reservation end        burst tracker            end of the four segments of the open
+                                                packet, same code
+open, ahead, end seen  burst tracker            open packet, ahead line held, a
+                                                descriptor in the current line
+idle count             burst tracker            10 bits, cycles without an event, data
+                                                word or end of the channel
+drop                   crossbar                 the open packet lost a word to a full
+                                                bank queue
+packet state           descriptor writer        pending, start line and segment,
+                                                timestamp, words (11 bits, saturating),
+                                                errored
+line ends              descriptor writer        ends so far in the current and ahead
+                                                line, continue bits
+line map, lines used   line pool                current line, ahead line, lines in use
+commit                 line pool                commit count, Gray copy, commits owed
+XOFF                   XOFF                     channel hysteresis state
+=====================  =======================  ========================================
+
+Write pointer loop
+------------------
+
+A position counts segments from the start of the channel's current line: 0
+to 7 in the current line, 8 to 15 in the ahead line and 16 to 23 in a line
+granted in the same cycle. Positions are thermometer codes (bit q set when the
+position exceeds q), so that adding one of the few amounts that C2 provides is
+a shift and an OR, and the larger of two positions is their OR.
+
+Up to three fragments of one channel in a cycle are chained in one role. C2
+computes, for each role, the segments that its open packet writes, the claim of
+each packet started in the cycle (four segments or its words, whichever is
+more) and their sums, each as a one-hot amount. C3 forms every candidate
+position (pointer plus amount, reservation end plus amount) at once and
+selects among them with the refusal and truncation bits of the packets. The
+state of the three role channels is read in C2 from the state registers, and
+the results of the previous cycle replace it where the channel was just
+updated, so that a channel may have words in every cycle.
+
+A packet that starts where its four reserved segments need a line that the
+channel does not hold is refused. A word that needs such a line truncates its
+packet, and the pointer stops at the end of the last line held. A line taken in
+the same cycle counts as held when a spare line is ready and the channel's
+lines in use, as counted a cycle earlier, are at least three below its line
+cap. When the pointer leaves the current line, and no open packet has its last
+claimed segment in it, the line is closed and the ahead line becomes current.
+The close waits while the channel holds no next line, and the maintenance slot
+of C3 records it later. The maintenance slot also serves one idle channel a
+cycle for a flush or for the allocation of its ahead line, lowest channel
+first.
+
+Bank write queues and admission
+-------------------------------
+
+The bank space check is made in C4, against the occupancy of the queue in
+that cycle, and is not part of the pointer loop. Each queue holds
+min(WQ_DEPTH, 4) entries, takes up to three words a cycle (one per fragment)
+and writes its head once a cycle. Its room in a cycle is the capacity minus
+its occupancy, plus one when it is not empty, since the head leaves as the new
+words enter.
+
+The admission rule is as follows.
+
+- Each fragment that covers a bank claims the next entry of that bank's queue
+  in fragment order, whether its word is admitted or not. The claim rank of a
+  word is the number of earlier fragments of the cycle that cover its bank.
+- A word is admitted when its claim rank is below the room of its bank and
+  every earlier word of its packet was admitted.
+- A claimed entry whose word is not admitted stays empty and is passed over
+  when it reaches the head.
+
+The first word of a packet that is not admitted truncates the packet. The
+descriptor (status 2, length the bytes written) is placed at once in the line
+of the packet's last claimed segment at that point, and the rest of the packet
+is dropped. Because the pointer loop has already advanced over the words of
+the cycle, the dropped words still advance the channel's pointer, and the
+next packet starts after the last data word received, not after the last word
+written. The rule keeps every queue within its capacity and adds nothing to
+the pointer loop.
+
+Descriptors
+-----------
+
+The descriptor writer processes the fragments of a cycle in link order, with
+the packet state of a channel passed from one fragment to the next. It forms up
+to five descriptors a cycle: the end or truncation of fragment a, the error
+close and the end or truncation of fragment b, and the error close and the
+truncation of fragment c. The slot of a descriptor is the number of ends
+already in its line. Slot 0 descriptors go to the D0 queue and slot 1
+descriptors to the D1 queue. Each queue takes all five in one cycle and writes
+one a cycle through its falling-edge register.
+
+The queues hold 17 (D0) and 7 (D1) entries, the largest backlogs of any legal
+link sequence as counted in the ILRX derived sizes (Descriptor write-queue
+depth). The runs of the ILRX testbench reach 10 and 4.
+
+A good end has the length 8(n - 1) + xyz for n words written (xyz = 0 counts
+8). An error end, an error close and a close-out count 8n. A packet that is
+truncated at its first word gets a descriptor of length 0. The timestamp is
+the number of core cycles since the core reset at the cycle in which the start
+of packet was decoded (C1).
+
+Closing and commit
+------------------
+
+A close decided in C3 is registered at edge 3. The descriptor writer adds the
+line's end count and continue bit and passes the close record at edge 5. The
+line table entry (next line, ends, continue) is written at edge 6, and the
+close enters a 16-entry close queue with its cycle stamp and channel. The
+oldest close is ready when it is four cycles old, which covers the longest wait
+of a data word in its bank queue, and when neither descriptor queue holds a
+descriptor that entered at or before it. A ready close raises the channel's
+commit count by one, and ``commit_gray`` shows the new count at edge 11 at the
+earliest (8 edges after the close was decided). A channel gains at most one
+commit a cycle, so its Gray count changes in one bit. The unit testbench sees
+8 edges from close to commit for every line of its one-channel and
+16-channel traffic.
+
+A line that holds a packet end, whose channel has no open packet and has been
+idle for FLUSH cycles, is flushed: it closes as soon as the next line is held,
+and the channel's next packet starts at segment c mod 8 of that line.
+
+Free list
+~~~~~~~~~
+
+The free list is a bitmap of the 128 lines with a registered summary per group
+of 16 lines. Each cycle the lowest and the highest free line move through a
+four-entry staging register into eight spare lines, from which up to four
+grants a cycle are taken (three roles and the maintenance slot). Lines 32 to 127
+are free after a reset. ``free_pop`` is 1 in every cycle out of reset, and a
+freed line enters the bitmap one cycle after it leaves the FIFO.
+
+Errors, alignment loss and resets
+---------------------------------
+
+A control word with a CRC error, or the third or later event of its cycle
+(events counted from their raw fields), is ignored. Every open packet is
+marked errored, data words are discarded until the next accepted control word,
+and the current burst stays open, so that the next accepted end of packet ends
+its packet. A mark in a fragment takes effect before the end that closes the
+fragment's packet.
+
+On an alignment loss the decoder stops taking input. C3 closes the open
+packets two a cycle, lowest channel first, with the picks made a cycle ahead.
+Input is taken again from the first aligned cycle after the last close, and a
+burst then needs a burst control word with sop = 1.
+
+Queue state is cleared by ``rst`` or ``queue_rst``, registered once. Open
+packets are dropped with no descriptor, and the input is ignored while
+``queue_rst`` is 1 or ``cfg_ready`` is 0. The counters and the timestamp are
+cleared by ``rst`` alone. The line table has no reset, since the read side
+reads only entries of committed lines.
+
+XOFF and counters
+-----------------
+
+``xoff[c]`` is set when channel c's lines in use reach CHAN_c.xoff and cleared
+when they fall to CHAN_c.xon or below. All bits are set while the free list
+holds fewer than POOL.pool_xoff lines, until it holds POOL.pool_xon or more,
+and a bit is set while its channel is disabled. ``xoff`` is all ones while the
+queue state is in reset or no configuration has arrived. The counters wrap at
+16 bits. PKTS counts good descriptors, ERRS error descriptors, TRNC truncated
+descriptors and refused packets, and ALIGN alignment losses. The events of a
+cycle are registered before they are added.
+
+Assertions
+----------
+
+====================================================  ===================
+property                                              module
+====================================================  ===================
+a data word is written 8 cycles or fewer after C0     bank queue
+no word enters a queue beyond its room                bank queue
+no descriptor queue overflows                         descriptor queue
+no line receives a third packet end                   descriptor writer
+commit count rises by at most one a cycle, in one     line pool
+Gray bit, and never passes the lines closed
+no data or descriptor write to a committed line       line pool
+no close queue overflow                               line pool
+a word beyond the ahead line has its line granted     burst tracker
+====================================================  ===================
+
+Rules where the specification is open
+-------------------------------------
+
+- Words of a packet after its first word refused by a full bank queue are
+  dropped but still advance the write pointer (see Bank write queues and
+  admission). The reference model instead starts the next packet after the
+  last word written.
+- A packet truncated at its first word gets a length-0 truncated descriptor,
+  where the reference model gives none. Both count in TRNC.
+- A line granted in the same cycle counts as held only when the lines in use,
+  counted a cycle earlier, are at least three below the line cap. The
+  reference model needs one below the cap at that moment.
+- The free list hands out the lowest and highest free lines, not the oldest.
+- An ignored control word leaves the current burst open.
+- A burst of a disabled channel, or of channel 16 or above, starts no packet
+  and leaves the channel's open packet open.
+- The alignment close-out is not slowed by the descriptor queues. With 16
+  open packets it adds 16 descriptors in 8 cycles, which D0 holds unless it
+  already holds more than 9.
+- The link can carry more than two events in a cycle when packets of one to
+  three words follow each other, since an idle control word that carries an
+  end of packet is an event. The third is then ignored like a control word
+  with a CRC error.
+
+Results
+-------
+
+The write side is free of Verilator lint warnings with ``-Wall`` for
+WQ_DEPTH 3, 4 and 6, and reads in Yosys (read_slang) with no problem found by
+``check``. A unit testbench outside the repository checks single and multiple
+channels, line crossing, line cap refusal and truncation, flush, alignment
+loss, CRC errors, the third-event rule, queue reset and XOFF (14 scenarios,
+all passing). The ILRX testbench, run with seeds 1 to 12, passes eleven of its
+twelve runs. The ``bank_overflow`` run fails at the start of the first packet
+after a bank truncation, because of the first rule above.
+
+Synthesis of ``ilrx_write`` alone against the SS libraries (LVT and RVT) with
+the core_clk period of 833.3 ps and 25 ps uncertainty gives the following.
+
+=================================  ====================
+figure                             value
+=================================  ====================
+cells                              83,537
+registers                          14,202
+cell area                          9,904 um2
+setup slack, layout estimate       1 ps
+=================================  ====================
+
+The timing is met only by the synthesis estimate and with no margin, where
+about 100 ps were aimed at. The latest paths run through C3, from the close-out
+picks to the early read of the role state and from the bypass of the previous
+results to the slot results. Four-state simulation, gate-level simulation,
+layout and the equivalence check have not been run on the write side alone.
