@@ -181,8 +181,8 @@ Requests that meet
 ==========================================================  ======================================================================
 case                                                        outcome
 ==========================================================  ======================================================================
-two packet ends in one cycle                                both descriptors are written; they go to slot 0 and slot 1 of their
-                                                            lines in the order of the ends on the link
+two packet ends in one cycle                                both descriptors are written; each takes the next free slot of its own
+                                                            line, in the order of the ends on the link
 two packet ends in one line                                 the first end on the link takes slot 0, the second slot 1;
                                                             deq_desc_valid is 11 when that line is read
 a third packet end that would fall in one line              cannot occur: every packet claims at least four segments
@@ -202,6 +202,7 @@ a PCS word in the first core cycle after a core reset ends  ignored while xoff i
                                                             xoff has a 0 (configuration received)
 a grant in the first sw cycle after a read side reset ends  ignored until deq_ready has been low for the reset handshake; a grant
                                                             of a channel with nothing committed then gives no response
-a ring frame in the first ring cycle after a ring reset     answered or forwarded as usual; the reset values are then in force
-                                                            on the write side once the forced configuration transfer completes
+a ring frame in the first ring cycles after a ring reset    may be lost for the three ring_clk cycles of the reset synchronizer;
+                                                            after that answered or forwarded as usual, with the reset values in
+                                                            force on the write side once the forced transfer completes
 ==========================================================  ======================================================================

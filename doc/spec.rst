@@ -75,8 +75,18 @@ A control word is processed in link order:
 3. A burst control word then opens a burst of its channel. With sop = 1 a new
    packet starts; an open packet of that channel is first closed with error.
    With sop = 0 the burst continues the open packet; if none is open, the
-   burst's data is discarded. A channel of 16 or more, or a channel whose
-   enable is 0, discards the burst's data and starts no packet.
+   burst's data is discarded. A channel of 16 or more discards the burst's
+   data and starts no packet. A burst control word of a channel whose enable
+   is 0 discards the burst's data, starts no packet, and closes that
+   channel's open packet with error. Enable is sampled when the burst control
+   word is accepted.
+
+An end of packet is ignored when no burst is open or the burst's channel has
+no open packet. A truncated packet already has its descriptor: its end of
+packet, a new start on its channel, an alignment loss or a CRC error writes no
+second one. eop_format 0010 to 0111 ends the packet with error. A good end
+counts 8(n - 1) + xyz bytes for n words written (xyz = 000 counts 8), and
+every other close counts 8n.
 
 Data words belong to the burst opened by the last accepted burst control
 word, and are discarded when no burst is open. An idle control word closes the
@@ -100,11 +110,23 @@ byte in the buffer gets exactly one descriptor.
 
 A packet is refused at its start, and counted in the channel's TRNC counter
 with no descriptor, when its four reserved segments need the ahead line and
-the channel holds none. A packet is truncated when one of its data words
-finds no space: its bank write queue is full, or the word crosses into the
-next line and the channel holds no ahead line. That word and the rest of the
-packet are dropped, the packet's descriptor has status 2, its length counts
-the bytes written, and it takes its slot at once.
+the channel holds none. A line taken from the free list in the same cycle
+counts as held when a spare line is ready and the channel's lines in use,
+counted a cycle earlier, are at least three below its line cap.
+
+A packet is truncated when one of its data words finds no space: the word
+crosses into the next line and the channel holds no ahead line, or its bank
+write queue is full. That word and the rest of the packet are dropped, the
+packet's descriptor has status 2, its length counts the bytes written, and it
+takes its slot at once in the line of the packet's last claimed segment. A
+packet truncated at its first word gets a descriptor of length 0.
+
+Bank-queue admission is decided after the write-pointer update (see the write
+side document), so on a truncation by a full bank queue the words of the packet
+that had already passed the pointer update keep their segments claimed and
+unwritten. The channel's next packet then starts at a segment between the one
+after the last word written and the one after the last word received, and
+never earlier than the truncated packet's start plus four.
 
 Write-side events at one position follow link order; two events of one
 channel in one cycle are applied in turn, as if one cycle apart.
@@ -123,15 +145,20 @@ Closing, flushing and committing lines
 
 A line is closed when no later event of its channel can place anything in it:
 the channel's next claimed segment lies in a later line, and no open packet has
-its last claimed segment in the line. In practice a line closes on the
-channel's next data word beyond it, or on the end, truncation or error close
-of the packet whose last claimed segment is the line's last.
+its last claimed segment in the line. The rule is applied after every data
+word, packet end, truncation, error close and allocation of the channel. A
+line is closed only while its channel holds an ahead line, because the line's
+next pointer is written when that line is allocated. A line that meets the
+rule without one stays current until the allocation. After the queue reset,
+the next line of line c (c below 16) is 16 + c.
 
 A line that holds at least one packet end, and whose channel has no open
 packet, is also closed when the channel has been idle for the flush interval
 (FLUSH, default 256 core_clk cycles). The rest of the line is left unused, and
 the channel's next packet starts in its ahead line at segment c mod 8, as
-after reset. A line is never closed inside a packet for idleness.
+after reset. A flush waits while the channel holds no ahead line. A line is
+never closed inside a packet for idleness, and a truncated packet counts as
+open until its end.
 
 A closed line is committed once all its data and descriptor writes have
 reached their SRAMs. Each channel keeps a count of committed lines, which
@@ -149,9 +176,15 @@ committed, unread line of the channel: ``deq_valid`` = 1, the line number and
 its data, and the descriptors of its slots below the line's end count. A grant
 of a channel with nothing committed gives no response. Back-to-back grants of
 one channel read consecutive lines. After its read a line returns to the write
-side's free list through an asynchronous FIFO of line and channel numbers.
-``deq_ready[c]`` is 1 when channel c has a committed unread line, counted
-after every grant already sampled; it is 0 while the free FIFO is full.
+side's free list through an asynchronous FIFO of line and channel numbers
+(16 entries, one taken a core_clk cycle).
+
+``deq_ready[c]`` is 1 when channel c has a committed unread line or an aborted
+descriptor waiting, counted after every grant already sampled, including the
+grant sampled at the pins by the same edge that registers ``deq_ready``. The
+switch grants combinationally from ``deq_ready``, so a grant of a ready channel
+is always answered. ``deq_ready`` is 0 while the free FIFO holds 12 or more
+entries, which leaves room for the lines of every grant in flight.
 
 XOFF
 ----
@@ -172,9 +205,13 @@ or none. In ``shift`` the synchronizers are bypassed by ``scan_mode``.
 The queue state of both data domains (line table, free list, channel state,
 commit counts, read pointers, free FIFO) is held in reset while either data
 domain is in reset, and released only after both sides have acknowledged,
-through synchronized levels, that their own queue state is clear. Neither side
-takes a transfer before that: pcs input is ignored and ``xoff`` is all ones,
-and ``deq_ready`` and responses are 0.
+through synchronized levels, that their own queue state is clear. A side that
+is reset first stops, the other side then holds and acknowledges, and only
+then does the reset side clear its queue state, so that neither side reads
+state that the other is clearing. A reset pulse of one cycle runs the whole
+handshake. The sequence and its timing are given in the read side document.
+Neither side takes a transfer before the handshake ends: pcs input is ignored
+and ``xoff`` is all ones, and ``deq_ready`` and responses are 0.
 
 After a reset of the write side alone, the read side answers the next grant of
 each channel whose last delivered line continued into a packet (line table
@@ -193,15 +230,38 @@ Counters are cleared by the core reset.
 Derived sizes
 -------------
 
-This section is completed from the reference model (model/) and the first
-synthesis. Each entry gives the figure and its derivation.
+The sizes below are derived in the derived sizes document from the reference
+model, and the latencies are counted edge by edge in the write side and read
+side documents.
 
-- Line round trip, line caps and XOFF thresholds.
-- Bank write-queue depth (WQ_DEPTH) and the traffic that can exceed it.
-- Descriptor write-queue depth.
-- Flush interval.
-- Write latency (8 core cycles or fewer) and dequeue latency (5 sw cycles or
-  fewer), counted edge by edge.
+==============================  ===========================================================
+size                            value
+==============================  ===========================================================
+bank write queue (WQ_DEPTH)     4 entries. Three words can reach one bank in a cycle, and
+                                sixteen channels in step with 96-byte packets from reset
+                                reach four.
+traffic that overflows a bank   bursts of several channels whose write pointers stand on or
+queue                           near one segment, for example channel c receiving one packet
+                                of 64 + 8((8 - c) mod 8) bytes, then channels 0 to 15 in
+                                turn receiving 65-byte packets at full rate. It ends in
+                                truncation as stated above.
+descriptor write queues         17 entries for slot 0 and 7 for slot 1, from the worst
+                                legal sequence
+line round trip                 about 9 core cycles from close to the free list; one channel
+                                at full rate needs 12 lines
+line cap, XOFF, XON             48, 36 and 28 lines; POOL 24 and 48 free lines
+flush interval                  256 core_clk cycles, longer than the channel period of the
+                                16-channel workload
+write latency                   8 core cycles or fewer, from the edge at which the input
+                                register takes a word to the edge that writes it into its
+                                SRAM (9 counted from the edge at which the PCS launches it)
+dequeue latency                 4 sw_clk cycles, within the bound of 5
+==============================  ===========================================================
+
+The free FIFO gives back one line a core_clk cycle. The read side can read up
+to 1.25 lines a nanosecond against 1.2 written, so lines wasted by flushes are
+returned no faster than lines are written. The worst flush pattern found by
+the model asserts XOFF on a busy channel at FLUSH 256, and no packet is lost.
 
 Implementation plan
 -------------------
@@ -213,12 +273,17 @@ stage  work
 =====  ==========================================================================
 C0     input register at the west edge
 C1     decoder: events, fields and the up to three fragments of the cycle
-C2     burst tracker: per fragment, the channel's write pointer, rotation
-       (pointer segment minus the fragment's first word position, modulo 8),
-       space and line crossing; writes back the new pointer in one cycle
-C3     crossbar: each bank's write queue takes up to three words a cycle
-C4     each queue's head is launched from a falling-edge register and written at
-       the next rising edge
+C2     plan: per fragment, word counts and their sums, and the state of the
+       channels involved
+C3     burst tracker: per fragment, the channel's write pointer, reservation,
+       line crossing, refusal, truncation, close and flush; writes back the
+       new pointer in one cycle
+C4     crossbar: rotation (pointer segment minus the fragment's first word
+       position, modulo 8) and admission; each bank's write queue takes up to
+       three words a cycle
+C5     descriptors into the two descriptor queues; each queue's head is
+       launched from a falling-edge register and written at the next rising
+       edge
 =====  ==========================================================================
 
 Read side (sw_clk): R0 grant register, R1 lookup of head line and commit

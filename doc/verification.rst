@@ -91,7 +91,10 @@ scoreboard checks the following.
 - The start follows the previous packet's claimed segments (four, or its
   words if more). After an idle period longer than the flush interval it is
   instead segment c mod 8 of the next line. A packet skipped without a
-  descriptor may have reserved four segments.
+  descriptor may have reserved four segments. After a truncated packet the
+  start may lie anywhere from the end of its written words to the end of the
+  words sent, since words that had passed the pointer update keep their
+  segments.
 - Status and length match the model. A truncated length is a multiple of 8
   and shorter than the packet.
 - Every word from the start to the length matches the packet.

@@ -55,6 +55,7 @@ module ilrx_tb_switch
   bit [6:0] line_number [CHANNELS][WINDOW];
   bit [63:0] line_word [CHANNELS][WINDOW][8];
   int next_pos [CHANNELS];
+  int next_far [CHANNELS];
   int low_line [CHANNELS];
   bit started [CHANNELS];
   int abort_state [CHANNELS];
@@ -95,6 +96,7 @@ module ilrx_tb_switch
     for (int c = 0; c < channel_count; c++) begin
       line_count[c] = 0;
       next_pos[c] = c % 8;
+      next_far[c] = c % 8;
       low_line[c] = 0;
       started[c] = 0;
     end
@@ -264,20 +266,25 @@ module ilrx_tb_switch
 
     // The packet starts after the previous one, or in the next line after a flush. Each packet
     // skipped without a descriptor may have reserved four segments.
+    // After a truncation by a full bank queue the words of the packet that were
+    // already past the pointer update keep their segments, so the next start may
+    // lie anywhere up to the end of the packet as sent.
     placed = 0;
     for (int k = 0; k <= skipped; k++) begin
-      after = (started[c] ? next_pos[c] : c % 8) + 4 * k;
-      flushed = ((!started[c] && k == 0) || after % 8 == 0) ? after : (after / 8 + 1) * 8 + c % 8;
-      may_e = 1;
-      may_f = 1;
-      if (skipped == 0 && started[c] && after != flushed && !packets[id].lossy) begin
-        if (packets[id].gap >= 0 && packets[id].gap < packets[id].flush_low - 12)
-          may_f = 0;
-        if (packets[id].gap > packets[id].flush_high + 12)
-          may_e = 0;
+      for (int extra = 0; extra <= next_far[c] - next_pos[c]; extra++) begin
+        after = (started[c] ? next_pos[c] + extra : c % 8) + 4 * k;
+        flushed = ((!started[c] && k == 0) || after % 8 == 0) ? after : (after / 8 + 1) * 8 + c % 8;
+        may_e = 1;
+        may_f = 1;
+        if (skipped == 0 && started[c] && after != flushed && !packets[id].lossy) begin
+          if (packets[id].gap >= 0 && packets[id].gap < packets[id].flush_low - 12)
+            may_f = 0;
+          if (packets[id].gap > packets[id].flush_high + 12)
+            may_e = 0;
+        end
+        if ((start == after && may_e) || (start == flushed && may_f))
+          placed = 1;
       end
-      if ((start == after && may_e) || (start == flushed && may_f))
-        placed = 1;
     end
     if (!placed) begin
       after = started[c] ? next_pos[c] : c % 8;
@@ -330,6 +337,9 @@ module ilrx_tb_switch
     end
 
     next_pos[c] = start + (words > 4 ? words : 4);
+    next_far[c] = next_pos[c];
+    if (status == 2 && packets[id].words > words)
+      next_far[c] = start + (packets[id].words > 4 ? packets[id].words : 4);
     low_line[c] = next_pos[c] / 8;
     started[c] = 1;
     set_result(id, status, length);
