@@ -1,0 +1,64 @@
+ILRX runs
+=========
+
+Each row is one run that decided something. Slack is the worst setup slack at
+SS (0.63 V, 100 C) with ideal clocks, the scan flops and the derates of the
+constraints. Hold, overflow and DRC have no figure before the clock tree and
+routing, which have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk / sw_clk (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 01 trial synthesis of the write side
+     - before 9ce5908
+     - synthesis (write side alone)
+     - -761 / n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 96,543 cells (whole design)
+   * - 02 write side restructured
+     - 9ce5908
+     - synthesis (write side alone)
+     - +1 (estimate) / n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 83,537 cells, 9,904 um2
+   * - 03 first placement of the real RTL
+     - 03bcd25
+     - placement
+     - -28.1 / +19.2
+     - -47.4
+     - n/a
+     - n/a
+     - n/a
+     - 14,309 um2 cells, 110,378 placed
+   * - 04 ci-flow from a clean build
+     - 30073c4
+     - placement, equivalence
+     - -31.4 / +60.7
+     - -31.4
+     - n/a
+     - n/a
+     - n/a
+     - 14,365 um2 cells, 101,222 synthesized
+
+Records
+-------
+
+- ``01_trial_synthesis.rst``: the write side's pointer loop and its fix.
+- ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
+- ``03_placement.rst``: the first placement on the designed floorplan.
+- ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
