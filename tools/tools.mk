@@ -1,6 +1,7 @@
 SYNTHESIS = gatesyn
 LAYOUT = laypnr
 EQUIVALENCE = eqcheck
+SIMULATION = poppy
 
 # synthesis: sources in $(1)
 define synthesize
@@ -26,4 +27,9 @@ $(PYTHON) tools/eqcheck_inputs.py --work $(EQUIVALENCE_DIR) --netlist $(2) --sta
   --remove-port scan_out --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
 cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
   echo "equivalence: exit $$status"; test $$status -eq 0
+endef
+
+# four-state simulation of the testbench $(1) on the sources $(2), log in $(3)
+define fourstate_sim
+$(SIMULATION) sim --timescale 1ns/1fs --threads $(THREADS) --top $(basename $(notdir $(1))) $(2) $(1) > $(3) 2>&1
 endef
