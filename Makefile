@@ -17,7 +17,7 @@ include tools/tools.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early clean FORCE
+.PHONY: synth floorplan place reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -97,6 +97,25 @@ function:
 
 test:
 	$(PYTHON) -m pytest -q tests
+
+# four-state reset check, and the same check on a copy with a planted reset fault
+FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE_TB = tests/fourstate/ilrx_fourstate_tb.sv
+FOURSTATE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") rtl/macros/$(MACRO_MASTER).sv
+
+fourstate:
+	@mkdir -p $(FOURSTATE_DIR)
+	$(call fourstate_sim,$(FOURSTATE_TB),$(FOURSTATE_RTL),$(FOURSTATE_DIR)/good.log); status=$$?; \
+	  grep "FOURSTATE" $(FOURSTATE_DIR)/good.log; echo "fourstate: exit $$status"; \
+	  test $$status -eq 0 && grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/good.log
+
+fourstate-fault:
+	@rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
+	cp -r rtl $(FOURSTATE_DIR)/bad/
+	patch -p1 -d $(FOURSTATE_DIR)/bad < tests/fourstate/bad_reset.patch
+	$(call fourstate_sim,$(FOURSTATE_TB),$(addprefix $(FOURSTATE_DIR)/bad/,$(FOURSTATE_RTL)),$(FOURSTATE_DIR)/bad.log); status=$$?; \
+	  grep "FOURSTATE" $(FOURSTATE_DIR)/bad.log; echo "fourstate-fault: exit $$status, a failure is expected"; \
+	  test $$status -ne 0 && grep -q "^FOURSTATE FAIL" $(FOURSTATE_DIR)/bad.log
 
 # protocol models, outside CI
 model:
