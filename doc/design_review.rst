@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. A second review of the plan
-followed with six more cases (R1 to R6). Each row gives the failing case, its
+followed with six more cases (R1 to R6). The specification as changed during
+design was reviewed again by a reviewer who read only the requirements, the
+specification, the interface and the derived sizes (S1 to S12). Rows whose
+cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
 the reference model's test file; the two protocol models are described in the
@@ -136,3 +139,63 @@ protocol model document.
      - Every core reset ends with a configuration transfer that the write
        side requests, and the write side takes traffic only after it.
      - ``ring``
+   * - S1
+     - Legal Interlaken traffic can carry more than two events in a cycle: a one-word packet ends in an idle control word, padding idle words follow, and the next burst starts 32 bytes after the last. The third event is then ignored like a CRC failure and every open packet is marked errored, and three packet ends can fall in one cycle.
+     - high
+     - Count only burst control words against the limit of two, decode up to three ends a cycle and re-derive the descriptor queue depths; or state BurstShort of 64 bytes as a link requirement. Not yet decided.
+     - open; no testbench run sends this pattern
+   * - S2
+     - The next start after a truncation by a full bank queue is given as a range. Its low end could place a packet in a line that is already closed, and a third descriptor in one line.
+     - medium
+     - The write side starts the next packet after the last word that passed the pointer update, the high end of the range; the specification is to state that one outcome.
+     - ``bank_overflow`` checks the range only; open
+   * - S3
+     - The specification and the reference model differ: a packet truncated at its first word (descriptor of length 0 against none), a burst of a disabled channel (error close against left open), and the line taken in the same cycle (three below the cap against below the cap).
+     - medium
+     - The specification's rules stand; the model is to follow them and be rerun. The RTL also leaves a disabled channel's packet open.
+     - open (pending row ``disabled_channel_close``)
+   * - S4
+     - The sizing model has one pipeline stage fewer than the write side as built, so the XOFF loop, the lines after XOFF and the round trip are one cycle short, and one channel granted on ``deq_ready`` needs 13 or 14 lines, not 12.
+     - medium
+     - Rerun the model with the built stage table and restate the figures; the reset thresholds keep margin.
+     - open
+   * - S5
+     - With one freed line taken a core cycle, the worst flush pattern asserts XOFF on a busy channel for 46 of 1,572 cycles at FLUSH 256.
+     - medium
+     - No packet is lost. Two returns a cycle, or FLUSH of 615, would remove the XOFF; neither is built.
+     - open; model test of the flush pattern
+   * - S6
+     - The aborted descriptor after a write-side reset reads the continue bit of a line that may already be reused.
+     - medium
+     - The read side latches, at each line it delivers, whether the line continued into a packet, per channel, and that record survives the queue reset; the specification now says so.
+     - ``reset_core``
+   * - S7
+     - Which line is current when a reservation, not data, crosses a line boundary is not defined, so a flush could close the line a packet has just claimed.
+     - medium
+     - A line becomes current when the next claimed segment enters it; to be stated and tested.
+     - open
+   * - S8
+     - Register values can wedge the port: a line cap of 2 leaves no line to take after the first crossing, a pool_xon above 96 can never be reached, and xon at or above xoff sets and clears together.
+     - medium
+     - Clamp the line cap to 3 and pool_xon to 96, and let setting win over clearing. Not built.
+     - open
+   * - S9
+     - The interface ignores ``pcs_aligned`` when ``pcs_valid`` is 0, while the specification counts a loss in an idle cycle, so a loss during an idle gap may go unseen.
+     - medium
+     - Sample ``pcs_aligned`` in every cycle; the interface sentence is to be corrected and the case tested.
+     - open
+   * - S10
+     - The dequeue output budget leaves 256 ps from the sw_clk root to the pins, less than the 350 ps insertion allowed, and the ``deq_ready`` register samples the grant pins directly, which needs hold delay at FF.
+     - medium
+     - Short clock branches to the east-edge output and ready registers, set in the clock tree step.
+     - open; the clock tree has not been built
+   * - S11
+     - Grants while ``deq_ready`` is low with lines committed, the stage at which a line enters the free FIFO, read enables on empty grants and the order of commits were not stated.
+     - low
+     - The read side document states what was built; the specification is to carry it.
+     - open
+   * - S12
+     - The length field's overflow, counters of a truncated packet that later ends with error, the timestamp stage and the lost ring frames after a ring reset are not single outcomes.
+     - low
+     - To be fixed in the interface document.
+     - open

@@ -214,9 +214,12 @@ Neither side takes a transfer before the handshake ends: pcs input is ignored
 and ``xoff`` is all ones, and ``deq_ready`` and responses are 0.
 
 After a reset of the write side alone, the read side answers the next grant of
-each channel whose last delivered line continued into a packet (line table
-continue bit) with one aborted descriptor (``deq_valid`` = 0, ``deq_desc_valid``
+each channel whose last delivered line continued into a packet with one
+aborted descriptor (``deq_valid`` = 0, ``deq_desc_valid``
 = 01, status 3). ``deq_ready`` of such a channel is 1 until that grant.
+The read side records, per channel, the line table continue bit of each line
+it delivers, and this record survives the queue reset, since the line itself
+may be reused by then.
 
 After a reset of the read side alone, the write side drops every open packet
 without a descriptor; the rest of such a packet is discarded until the next
