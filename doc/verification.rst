@@ -109,15 +109,22 @@ interval and 80 more while some packet may still be delivered).
 
 ``xoff`` must be all ones from the third core_clk edge of a core reset until
 the configuration is taken, and ``xoff[c]`` must be 1 while channel c is
-disabled. During a read side reset ``deq_ready`` and the responses are 0 from
-the third sw_clk edge. In four-state simulation no output may be unknown once
-checking has started.
+disabled. In ``workload``, ``channels``, ``in_step``, ``short_mix``,
+``line_ends`` and the first phase of ``flush`` every channel is granted and
+none comes near 36 lines in use, so ``xoff`` must be 0 from the cycle in
+which the configuration is taken. During a read side reset ``deq_ready`` and
+the responses are 0 from the third sw_clk edge. In four-state simulation no
+output may be unknown once checking has started.
 
 Ring frames must leave the node exactly two ring_clk cycles after they enter.
 A request to node 5 leaves as an acknowledge with its own data or as a
 response with the register's value, and every other frame leaves unchanged.
 The counters are read over the ring at least 1,020 ns after the last input and
-compared with the scoreboard's results since the last core reset.
+compared with the scoreboard's results since the last core reset. The
+counters are core state, so ``workload``, ``align_crc`` and ``reset_core``
+end by pulsing ``ring_rst_n`` alone and reading them again 205 ring cycles
+later, with the same accepted values. ``ring`` reads them after its ring
+reset too.
 
 =========  ==================================================================
 counter    accepted value for channel c
@@ -166,6 +173,17 @@ run                traffic and what it checks in particular             covers
                    bytes and a fourth is refused. Two 16-byte packets
                    and a third cut by alignment loss after its first
                    word give good, good and an 8-byte error.
+                   Channel 8 alone with 104/112-byte packets, so that
+                   starts at segment 5 or later follow each line
+                   crossing. Two directed cycles after a reset: four
+                   slot 0 descriptors in one cycle (an end, an error
+                   close by a new start, an end in the second fragment
+                   and a truncation at line cap 2 in the third), and
+                   two fragments ending packets of channel 0 in slots
+                   0 and 1 of one line while channel 8 takes slot 1 of
+                   its own line. A third cycle in which each control
+                   word ends one packet and closes another by a new
+                   start. Each outcome exactly.
 ``bank_overflow``  the overflow traffic stated in the ILRX derived      DR2
                    sizes, one packet per channel that brings its
                    pointer to segment 0 and then 20 rounds of 65-byte
@@ -200,7 +218,11 @@ run                traffic and what it checks in particular             covers
                    edge after each pulse. Aborted descriptors, queues
                    restarting at lines c and 16 + c, no line from
                    before the reset, input taken from the first cycle
-                   with a 0 in ``xoff``, counters cleared.
+                   with a 0 in ``xoff``, counters cleared. After the
+                   drain, a last pulse with channel 0's line full,
+                   channel 1's packet open past a crossing and channel
+                   2's end in its next line: aborted descriptors on
+                   channels 1 and 2 only.
 ``reset_sw``       the same with ``sw_rst_n`` (26, 1 and 4.6 sw         DR7, R5
                    cycles). No aborted descriptor, and no response to
                    the grants during and right after the reset.
@@ -318,4 +340,88 @@ aborted descriptors after a read side reset too                ``reset_sw``
 unused register address reading 1                              ``ring``
 =============================================================  ==============================
 
-Not yet run: the RTL, the synthesized and routed netlists, and the mutants.
+On the RTL all twelve runs pass for seeds 1 to 3 (Verilator 5.046, core_clk
+0.8333 ns, 0.1 to 0.5 s of wall time each). The checks added after the RTL
+arrived were seen to fail on these faults injected into a copy of the bench.
+
+=============================================================  ==============================
+fault                                                          runs that fail
+=============================================================  ==============================
+CHAN_13 xoff written as 2 lines during full-rate traffic       ``workload``
+truncated length expected 8 bytes short                        ``line_ends``
+aborted descriptor expected on channel 0 too                   ``reset_core``
+PKTS_3 expected one higher after the ring reset                ``align_crc``, ``reset_core``
+=============================================================  ==============================
+
+The mutant check of the sign-off command, run before the third directed
+cycle of ``line_ends`` was added, caught 24 of 30 mutants over all modules
+(one proved equivalent) and 16 of 20 in control logic. Not yet run: the
+synthesized and routed netlists.
+
+Four-state reset simulation
+---------------------------
+
+The four-state reset simulation checks that no control output of ILRX is
+unknown after reset when every flop and every SRAM word starts unknown. The
+testbench ``ilrx_fourstate_tb`` (``tests/fourstate``) instantiates the design
+with the SRAM model and sets no initial value inside it. ``pcs_valid``,
+``deq_grant``, ``ring_in_valid``, ``scan_mode``, ``scan_en`` and ``scan_in``
+are held at 0, the other inputs at 0 except ``pcs_aligned`` at 1. The four
+clocks run at their periods from time 0. All three resets are low for the
+first 20.3 ns (four ring_clk cycles) and are released together.
+
+The control outputs are sampled on every falling edge of their clock for
+4 us from the release, which covers the reset handshake, the first
+configuration transfer (ILRX specification, Resets) and the idle state after
+them.
+
+====================  ========
+output                clock
+====================  ========
+``xoff``              core_clk
+``deq_ready``         sw_clk
+``deq_valid``         sw_clk
+``deq_desc_valid``    sw_clk
+``deq_line_channel``  sw_clk
+``ring_out_valid``    ring_clk
+``scan_out``          scan_clk
+====================  ========
+
+A sample with an X or Z bit is an error that names the output and the time.
+The run also fails when ``xoff`` has not left all ones by the end of the
+window, since the outputs would then still be held by the handshake. A run
+ends with ``FOURSTATE PASS`` or ``FOURSTATE FAIL`` and exits with 1 on any
+error. The data outputs (``deq_line``, ``deq_data``, ``deq_desc0``,
+``deq_desc1`` and ``ring_out_data``) are not checked.
+
+The design's own assertions are switched off while the resets are low and on
+again at the release. In a four-state start the clear of the line pool is
+unknown for the first eight core_clk cycles of the reset, an unknown ``if``
+takes the assertion branch, and the line pool's assertions then report
+failures (commit count, close queue, write to a committed line) that come from
+the start state alone. After the release they are active and none fires.
+
+``make fourstate`` runs the testbench on the sources in ``build/fourstate``
+and passes only on exit 0 with ``FOURSTATE PASS`` in the log.
+``make fourstate-fault`` copies ``rtl`` to ``build/fourstate/bad``, applies
+``tests/fourstate/bad_reset.patch``, which removes the reset of the ``xoff``
+register, runs the same testbench and passes only when that run fails. A
+simulator that does not compile or run the design fails both targets.
+
+===========================================  ==========================================================
+run                                          result
+===========================================  ==========================================================
+``make fourstate``                           pass: the seven outputs known in each of 4,800 core_clk
+                                             cycles (20.3 ns to 4020.3 ns), ``xoff`` leaves all ones at
+                                             35.8 ns, 2 s of wall time
+``make fourstate-fault``                     the check fails as required: ``xoff`` unknown from
+                                             20.8 ns, 18 unknown samples, exit 1
+reset of the read side's abort flags         fails: ``deq_ready`` unknown from 29.6 ns to the end of
+removed (run by hand)                        the window
+reset of the ``deq_valid`` register          passes: the flag is reloaded with 0 during the reset from
+removed (run by hand)                        pipeline flags that have a reset, so the fault is not seen
+                                             at the outputs
+===========================================  ==========================================================
+
+Only this idle start was run. Resets of one domain alone, resets during
+traffic and the scan mode were not simulated in four states.

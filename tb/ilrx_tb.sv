@@ -179,6 +179,7 @@ module ilrx_tb;
     pcs.idle_valid = 1;
     pcs.send_mask = '1;
     pcs.hold_mask = '0;
+    pcs.xoff_quiet = 0;
     sw.granting = 1;
     sw.grant_mask = '1;
     sw.grant_gap_percent = 0;
@@ -376,6 +377,21 @@ module ilrx_tb;
       fail($sformatf("ALIGN reads %0d, %0d alignment losses sent", ring.read_value[REG_ALIGN], align_losses));
   endtask
 
+  // The counters are core state and survive a ring reset, so a read once the copy has been
+  // renewed returns the core's counts again.
+  task automatic do_ring_recount();
+    ring_rst_n = 0;
+    ring.note_reset();
+    ring_cycles(4);
+    @(negedge ring_clk);
+    #0.2;
+    ring_rst_n = 1;
+    ring.note_release();
+    config_defaults();
+    ring_cycles(205);
+    do_check_counters();
+  endtask
+
   // throughput of a window of full-rate input, scaled by the share delivered intact
   task automatic do_measure(string name, int warm, int window, output int truncations);
     longint valid0;
@@ -465,6 +481,7 @@ module ilrx_tb;
   localparam int DO_CONFIGURE = 6;
   localparam int DO_PULSE = 7;
   localparam int DO_FLUSH_CASE = 8;
+  localparam int DO_RECOUNT = 9;
 
   int command = 0;
   string argument_name = "";
@@ -485,6 +502,7 @@ module ilrx_tb;
         DO_CONFIGURE: do_configure(argument[0], argument_value);
         DO_PULSE: do_pulse(argument[0] != 0, argument_real, argument[1]);
         DO_FLUSH_CASE: do_flush_case(argument[0], argument[1], argument[2], argument_name);
+        DO_RECOUNT: do_ring_recount();
         default: fail("unknown step");
       endcase
       command = 0;
@@ -509,6 +527,10 @@ module ilrx_tb;
 
   task automatic check_counters();
     call(DO_COUNTERS);
+  endtask
+
+  task automatic ring_recount();
+    call(DO_RECOUNT);
   endtask
 
   task automatic measure(string name, int warm, int window, output int truncations);
@@ -558,10 +580,12 @@ module ilrx_tb;
 
   task automatic run_workload();
     int truncations;
+    pcs.xoff_quiet = 1;
     fill_all(1, 64, 64);
     measure("throughput", 600, 4800, truncations);
     figure("xoff_cycles", real'(pcs.xoff_cycles));
     check_counters();
+    ring_recount();
   endtask
 
   task automatic run_channels();
@@ -569,6 +593,7 @@ module ilrx_tb;
     string names [3] = '{"one_channel", "two_channels", "four_channels"};
     bit [15:0] masks [3] = '{16'h0020, 16'h1008, 16'h8241};
     pcs.short_percent = 0;
+    pcs.xoff_quiet = 1;
     for (int p = 0; p < 3; p++) begin
       for (int c = 0; c < channel_count; c++)
         pcs.fill[c] = masks[p][c] ? 1 : 0;
@@ -582,6 +607,7 @@ module ilrx_tb;
 
   task automatic run_in_step();
     int truncations;
+    pcs.xoff_quiet = 1;
     fill_all(2, 65, 96);
     measure("in_step", 0, 1500, truncations);
     core_cycles(100);
@@ -592,6 +618,7 @@ module ilrx_tb;
 
   task automatic run_short_mix();
     int truncations;
+    pcs.xoff_quiet = 1;
     fill_all(2, 72, 32);
     measure("short_mix_72_32", 100, 1200, truncations);
     fill_all(2, 72, 8);
@@ -606,6 +633,7 @@ module ilrx_tb;
     bit [64:0] link [$];
 
     // two ends of one channel in one cycle and in one line
+    pcs.xoff_quiet = 1;
     pcs.fill[8] = 3;
     pcs.size_a[8] = 24;
     core_cycles(300);
@@ -665,7 +693,148 @@ module ilrx_tb;
       expect_result(ids[1], 0, 16, "alignment case, second end");
       expect_result(ids[2], 1, 8, "alignment case, third packet");
     end
+
+    // one channel alone, starts at segment 5 or later right after each line crossing
+    pcs.fill[8] = 2;
+    pcs.size_a[8] = 104;
+    pcs.size_b[8] = 112;
+    core_cycles(400);
+    drain();
     figure("two_descriptor_lines", real'(sw.two_slot_lines));
+    check_counters();
+
+    // Four descriptors for slot 0 in one cycle: an end, an error close by a new start, an end in
+    // the second fragment and a truncation at the line cap in the third.
+    start();
+    pcs.xoff_quiet = 1;
+    configure(REG_CHAN + 8, 32'h801c_2402);
+    sw.grant_mask[8] = 0;
+    lossy_mode = 1;
+    mark = packet_count;
+    link.delete();
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 8, 3)});
+    for (int k = 0; k < 15; k++)
+      link.push_back({1'b0, data_word(8, 60010, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 2, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(2, 60011, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 1, 3)});
+    for (int k = 0; k < 4; k++)
+      link.push_back({1'b0, data_word(1, 60012, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b1000, 2, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(2, 60013, k, 3)});
+    link.push_back({1'b1, control_word(1, 0, 4'b1000, 8, 3)});
+    for (int k = 15; k < 18; k++)
+      link.push_back({1'b0, data_word(8, 60010, k, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
+    for (int k = 0; k < 6; k++)
+      link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    pcs.send_words(link);
+    while (!pcs.idle())
+      core_cycles(1);
+    core_cycles(60);
+    configure(REG_CHAN + 8, register_reset(REG_CHAN + 8));
+    lossy_mode = 0;
+    sw.grant_mask[8] = 1;
+    drain();
+    if (packets_since(mark, 1, ids) != 1)
+      fail("four ends case: channel 1 packet missing");
+    else
+      expect_result(ids[0], 0, 32, "four ends case, end in the first fragment");
+    if (packets_since(mark, 2, ids) != 2) begin
+      fail("four ends case: channel 2 packets missing");
+    end else begin
+      expect_result(ids[0], 1, 24, "four ends case, packet closed by a new start");
+      expect_result(ids[1], 0, 24, "four ends case, end in the second fragment");
+    end
+    if (packets_since(mark, 8, ids) != 1)
+      fail("four ends case: channel 8 packet missing");
+    else
+      expect_result(ids[0], 2, 128, "four ends case, truncation in the third fragment");
+
+    // two fragments of one cycle ending packets of channel 0 in slots 0 and 1 of one line,
+    // while channel 8 fills slot 1 of its own line
+    start();
+    pcs.xoff_quiet = 1;
+    mark = packet_count;
+    link.delete();
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 8, 3)});
+    link.push_back({1'b0, data_word(8, 60014, 0, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
+    for (int k = 0; k < 5; k++)
+      link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 0, 3)});
+    link.push_back({1'b0, data_word(0, 60015, 0, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 8, 3)});
+    for (int k = 0; k < 4; k++)
+      link.push_back({1'b0, data_word(8, 60016, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b1000, 0, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(0, 60017, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b1000, 5, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(5, 60018, k, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
+    for (int k = 0; k < 6; k++)
+      link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    pcs.send_words(link);
+    drain();
+    if (packets_since(mark, 8, ids) != 2) begin
+      fail("shared line case: channel 8 packets missing");
+    end else begin
+      expect_result(ids[0], 0, 8, "shared line case, first end of channel 8");
+      expect_result(ids[1], 0, 32, "shared line case, second end of channel 8");
+    end
+    if (packets_since(mark, 0, ids) != 2) begin
+      fail("shared line case: channel 0 packets missing");
+    end else begin
+      expect_result(ids[0], 1, 8, "shared line case, packet closed by a new start");
+      expect_result(ids[1], 0, 24, "shared line case, end in the second fragment");
+    end
+    if (packets_since(mark, 5, ids) != 1)
+      fail("shared line case: channel 5 packet missing");
+    else
+      expect_result(ids[0], 0, 24, "shared line case, start in the third fragment");
+
+    // both control words of one cycle end a packet and close another by a new start
+    start();
+    pcs.xoff_quiet = 1;
+    mark = packet_count;
+    link.delete();
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 9, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(9, 60019, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 10, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(10, 60020, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b0000, 1, 3)});
+    for (int k = 0; k < 8; k++)
+      link.push_back({1'b0, data_word(1, 60021, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b1000, 9, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(9, 60022, k, 3)});
+    link.push_back({1'b1, control_word(1, 1, 4'b1000, 10, 3)});
+    for (int k = 0; k < 3; k++)
+      link.push_back({1'b0, data_word(10, 60023, k, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
+    for (int k = 0; k < 6; k++)
+      link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    pcs.send_words(link);
+    drain();
+    if (packets_since(mark, 1, ids) != 1)
+      fail("two closes case: channel 1 packet missing");
+    else
+      expect_result(ids[0], 0, 64, "two closes case, end in the first fragment");
+    for (int c = 9; c < 11; c++)
+      if (packets_since(mark, c, ids) != 2) begin
+        fail($sformatf("two closes case: channel %0d packets missing", c));
+      end else begin
+        expect_result(ids[0], 1, 24, "two closes case, packet closed by a new start");
+        expect_result(ids[1], 0, 24, "two closes case, end after a new start");
+      end
     check_counters();
   endtask
 
@@ -944,6 +1113,7 @@ module ilrx_tb;
     if (packets_since(mark, 6, ids) != 0)
       fail("three events case: the ignored burst control word started a packet");
     check_counters();
+    ring_recount();
   endtask
 
   task automatic run_reset(bit core);
@@ -959,10 +1129,35 @@ module ilrx_tb;
     wait_accept();
     core_cycles(800);
     drain();
+
+    // After the drain every last line is complete. Channel 0 then fills one line exactly,
+    // channel 1 leaves a packet open past a crossing and channel 2 ends a packet in its next
+    // line, so only channels 1 and 2 get an aborted descriptor.
+    if (core) begin
+      pcs.burst_words = 16;
+      pcs.add_packet(0, 64);
+      pcs.add_packet(1, 400);
+      pcs.add_packet(2, 72);
+      while (pcs.sent_words[1] < 16 || pcs.busy[0] || pcs.busy[2] || pcs.queue_bytes[0].size() != 0 || pcs.queue_bytes[2].size() != 0)
+        core_cycles(1);
+      pcs.hold_mask[1] = 1;
+      core_cycles(60);
+      pulse(core, 4.0 * core_period + 0.3, 6);
+      pcs.hold_mask[1] = 0;
+      while (sw.switch_pending)
+        core_cycles(1);
+      if (sw.abort_state[0] != ABORT_NONE || sw.abort_state[1] < ABORT_MUST || sw.abort_state[2] < ABORT_MUST)
+        fail($sformatf("abort case: expectations %0d %0d %0d for channels 0 to 2", sw.abort_state[0], sw.abort_state[1], sw.abort_state[2]));
+      pcs.burst_words = 32;
+      wait_accept();
+      core_cycles(100);
+      drain();
+    end
     if (sw.aborts_missing() != 0)
       fail($sformatf("%0d channels never received their aborted descriptor", sw.aborts_missing()));
     figure("aborted_descriptors", real'(sw.aborts));
     check_counters();
+    ring_recount();
   endtask
 
   task automatic run_ring();
@@ -1060,6 +1255,7 @@ module ilrx_tb;
     flush_restore = pcs.cycle + 300;
     core_cycles(300);
     drain();
+    check_counters();
 
     // a write made during a core reset is applied once the reset ends
     core_rst_n = 0;
@@ -1124,6 +1320,7 @@ module ilrx_tb;
     int truncations;
 
     // sixteen channels in turn with 100-byte packets at full rate
+    pcs.xoff_quiet = 1;
     fill_all(3, 100, 100);
     measure("round_robin_100", 100, 1500, truncations);
 

@@ -30,6 +30,7 @@ module ilrx_tb_pcs
   longint core_reset_cycle = 0;
   int accept = WAIT_HIGH;
   bit [15:0] xoff_seen = '1;
+  bit xoff_quiet = 0;
   longint xoff_cycles = 0;
   longint valid_cycles = 0;
   longint driven_cycles = 0;
@@ -499,6 +500,10 @@ module ilrx_tb_pcs
         for (int c = 0; c < channel_count; c++)
           if (!cfg_enable[c] && xoff[c] !== 1'b1)
             fail($sformatf("xoff[%0d] low while channel %0d is disabled", c, c));
+
+      // no channel reaches its threshold and the pool stays full while every channel is granted
+      if (xoff_quiet && accept == TAKE && xoff !== '0)
+        fail($sformatf("xoff %h with no channel near its threshold", xoff));
     end
     if (accept == WAIT_HIGH && xoff === '1)
       accept = WAIT_LOW;
