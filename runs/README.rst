@@ -62,3 +62,4 @@ Records
 - ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
+- ``05_mutants.rst``: the mutant check and the testbench checks it led to.
