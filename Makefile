@@ -17,12 +17,14 @@ include tools/tools.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
+.PHONY: synth floorplan place cts groute reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/placed.def
 reports: $(FLOW_DIR)/reports/checks.rpt
+cts: $(FLOW_DIR)/5_cts.odb
+groute: $(FLOW_DIR)/6_groute.odb
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
@@ -62,6 +64,20 @@ $(STAMPS)/place.sha: FORCE | $(FLOW_DIR)/3_global.odb
 
 $(FLOW_DIR)/placed.def: $(STAMPS)/place.sha
 	$(call layout,place)
+
+# clock trees, and repair in both modes at the slow and fast corners
+$(STAMPS)/cts.sha: FORCE | $(FLOW_DIR)/placed.def
+	$(call stamp,$(FLOW_DIR)/4_placed.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/cts.tcl $(CLOCK_TREE_HOOK),every clock)
+
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.sha
+	$(call layout,cts)
+
+# global route
+$(STAMPS)/groute.sha: FORCE | $(FLOW_DIR)/5_cts.odb
+	$(call stamp,$(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/global_route.tcl,every global)
+
+$(FLOW_DIR)/6_groute.odb: $(STAMPS)/groute.sha
+	$(call layout,global_route)
 
 # reports of the placed design in both modes
 $(STAMPS)/reports.sha: FORCE | $(FLOW_DIR)/placed.def

@@ -327,3 +327,107 @@ Not done yet
 Clock trees, routing and the ECO scripts belong to the next phase. Neither
 setup nor hold is repaired at placement, and the power grid's static drop is
 not yet measured.
+
+Clock trees and global route
+----------------------------
+
+Each functional domain has one clock tree, rooted at the output of its clock
+mux. Synthesis flattens each mux into one gate, so the mux is found as the cell
+that both its functional clock and ``scan_clk`` enter. The SRAM clock pins
+(``wclk`` on the core_clk tree, ``rclk`` on the sw_clk tree) are taken off their
+nets before the trees are built, since the tree builder would otherwise give
+the SRAMs a macro tree clocked well apart from the registers. After the trees
+are built each SRAM clock pin gets a copy of the nearest leaf buffer of its
+tree, driven from that buffer's input and placed at the pin. The tree builder's
+own repair of standing trees is then run with the SRAMs on them, and on the
+present netlist it changed no cell. Clock wires are estimated on M5.
+The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) with a skew
+limit of 80 ps per domain.
+
+Once the trees stand, the functional and shift constraints are read again, so
+that the port delays count from the mean clock arrival of the built trees, and
+the clocks are propagated. Both modes are timed at the slow corner (SS) and the
+fast corner (FF, with the SRAM's typical view at both). Setup is repaired first
+and hold after it, with a hold margin of 10 ps. The repairs do not buffer nets
+against crosstalk, which no limit asks for. Detailed placement then legalizes
+the new cells.
+
+Global routing uses M2 to M7. The capacity of M2 is reduced by 50% and that of
+M3 by 30%, because the rails and the pin access take tracks there that the
+track count does not show, and M4 to M7 by 25%. A reduction of 15% on M4 to M7
+left fewer edges over capacity (37 against 198) but a hot spot of 111% and
+1.2% of the die above what detailed routing can fill, so it was not kept.
+Timing after global route uses parasitics estimated from the routes, and
+nothing is repaired at this stage.
+
+Clock trees
+~~~~~~~~~~~
+
+Latency and skew are given at the slow corner, at the register and SRAM clock
+pins. The tree's own figures count from the mux output and have no derates.
+The timed figures count from the clock port and include the derates of 5%
+early and late, which alone spread a latency of 300 ps by 30 ps.
+
+==========  =====  =======  ==================  ==========  =============================
+domain      sinks  buffers  tree latency        tree skew   timed latency (rise), skew
+==========  =====  =======  ==================  ==========  =============================
+core_clk    15837  677      278.9 to 294.3 ps   33.3 ps     284.2 to 349.8 ps, 65.6 ps
+sw_clk      2129   98       222.8 to 232.5 ps   72.1 ps     244.8 to 337.4 ps, 92.6 ps
+ring_clk    1645   88       250.8 to 252.6 ps   20.0 ps     272.1 to 321.8 ps, 49.7 ps
+==========  =====  =======  ==================  ==========  =============================
+
+The tree's own insertion delay stays under 350 ps in every domain. With the
+late derate the latest core_clk pin is at 349.8 ps on the rising edge and at
+359.9 ps on the falling edge. The sw_clk tree misses
+the skew limit of 80 ps in the timed figures, and its latest pin is the
+``rclk`` of bank 0, whose nearest sw_clk leaf buffer stands 66 um away. In
+shift mode scan_clk passes all three trees, which are not balanced against
+each other, so its skew is 91.9 ps (125.8 ps with the derates).
+
+Slack after the repairs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs added 3,657 hold buffers (60 during the setup repair and 3,597 in
+the hold repair), with an area of 284 um2 for the latter, and the utilization
+rose to 56.0%. The hold repair left ends between 6.5 ps and its margin of 10 ps.
+After global route the setup slack of both fast clocks is negative again, with
+the wire estimates of the routes.
+
+==========  ======  =============  ============  =================  ==================
+clock       mode    setup SS       hold FF       setup SS, routes   hold FF, routes
+==========  ======  =============  ============  =================  ==================
+core_clk    func    +2.8 ps        +10.0 ps      -16.2 ps           +4.9 ps
+sw_clk      func    +0.4 ps        +6.5 ps       -10.2 ps           +6.5 ps
+ring_clk    func    +2528.7 ps     +11.8 ps      +2526.0 ps         +11.8 ps
+scan_clk    shift   +1373.4 ps     +6.5 ps       +1393.6 ps         +4.5 ps
+==========  ======  =============  ============  =================  ==================
+
+Hold at SS and setup at FF have slack in every case (at least +16.3 ps and
++122.8 ps after the repairs). The figures are in ``build/flow/reports/cts.rpt``
+and ``groute.rpt``, the clock latencies in ``cts_latency.rpt`` and
+``groute_latency.rpt`` and the worst paths in ``cts_setup_paths.rpt``,
+``cts_hold_paths.rpt``, ``groute_setup_paths.rpt`` and ``groute_hold_paths.rpt``.
+
+Global route
+~~~~~~~~~~~~
+
+=================================  ==================
+figure                             value
+=================================  ==================
+routed nets                        116,207
+wire length                        1,084,209 um
+vias                               1,076,615
+edges over adjusted capacity       198 (195 on M6, 3 on M2), each with free tracks
+fullest area                       101% of what detailed routing can fill
+die above 100%                     0.0%
+=================================  ==================
+
+The congestion report is ``build/flow/reports/congestion.rpt``, and the log of
+the route with 15% on M4 to M7 is ``build/flow/logs/global_route_upper15.log``.
+
+``make cts`` writes ``5_cts.odb`` and ``make groute`` writes ``6_groute.odb``,
+with their logs in ``build/flow/logs``. The clock tree stage took 5 minutes and
+global route half a minute. Timing at global route was not repaired, the SRAM
+clock pins were not judged against sign-off's clock checks, the netlist after
+the repairs (which rebuilt 943 cones of logic) was not checked for
+equivalence, and detailed routing was not run.

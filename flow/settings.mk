@@ -51,6 +51,17 @@ export SCAN_CLOCKS = core_clk sw_clk ring_clk
 # placement
 export PLACE_DENSITY = 0.62
 
+# clock trees
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_TREE_HOOK = tools/clock_tree.tcl
+export CLOCK_MAX_SKEW = 80
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# global route
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.25
+
 # checks
 export CORE_ASPECT_TOLERANCE = 0.15
 export PLACED_UTILIZATION_MAX = 0.60

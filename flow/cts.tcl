@@ -1,0 +1,187 @@
+source [file dirname [info script]]/lib.tcl
+
+# both modes at the slow and fast corners
+set slow [flow::setting LIBERTY]
+set fast [string map {_SS_ _FF_} $slow]
+foreach file [lsort -unique [concat $slow $fast]] { read_liberty $file }
+read_db [flow::setting FLOW_DIR]/4_placed.odb
+set_thread_count [flow::setting THREADS]
+read_sdc -mode func [flow::setting SDC_FUNC]
+read_sdc -mode shift [flow::setting SDC_SHIFT]
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty $slow
+  define_scene ${mode}_fast -mode $mode -liberty $fast
+}
+source [flow::setting PLATFORM_DIR]/setRC.tcl
+set_dont_use [flow::setting SYNTH_DONT_USE]
+set_mode func
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+set_routing_layers -signal [flow::setting SIGNAL_LAYERS] -clock [flow::setting SIGNAL_LAYERS]
+set_wire_rc -clock -layer [flow::setting CLOCK_WIRE_LAYER]
+set block [ord::get_db_block]
+
+# tree roots at the clock muxes
+# synthesis flattens each clock mux into one gate, so the mux is the cell that both its functional
+# clock and scan_clk enter, and its output is the root of the domain's tree
+set scan_net [[$block findBTerm scan_clk] getNet]
+set roots {}
+foreach clock [flow::setting SCAN_CLOCKS] {
+  set muxes [dict create]
+  foreach load [flow::loads [[$block findBTerm $clock] getNet]] {
+    set inst [$load getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $scan_net} { dict set muxes [$inst getName] $inst }
+    }
+  }
+  if {[dict size $muxes] != 1} { error "clock $clock enters [dict size $muxes] clock muxes" }
+  set muxes [dict values $muxes]
+  foreach iterm [[lindex $muxes 0] getITerms] {
+    if {[$iterm isOutputSignal]} { set root [$iterm getNet] }
+  }
+  dict set roots $clock $root
+  puts "flow: clock $clock root [[lindex $muxes 0] getName] net [$root getName]"
+}
+
+# sram clock pins off the tree
+# the tree builder would give the srams a macro tree of their own, clocked well apart from the
+# registers, so their clock pins are taken off now and joined to the register tree afterwards
+set sram_pins {}
+foreach inst [flow::macros] {
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set clock ""
+    dict for {name root} $roots {
+      if {$root eq $net} { set clock $name }
+    }
+    if {$clock eq ""} { error "[$inst getName]/$pin is not on a clock root" }
+    lappend sram_pins [list $iterm $clock]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -clk_nets [lmap net [dict values $roots] {$net getName}] -max_skew [flow::setting CLOCK_MAX_SKEW] \
+  -buf_list [flow::setting CLOCK_BUFFERS]
+
+# sram clock pins onto their tree
+# each pin gets a copy of the nearest leaf buffer of its tree, driven from that buffer's input and
+# placed at the pin, so that the sram is clocked with the registers and no leaf wire runs to it
+proc leaf_buffers {root} {
+  set leaves {}
+  set work [list $root]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach load [flow::loads $net] {
+      set inst [$load getInst]
+      if {[flow::is_register $inst] || [[$inst getMaster] isBlock]} {
+        lappend leaves [[flow::driver $net] getInst]
+        break
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves [dict create]
+dict for {clock root} $roots {
+  dict set leaves $clock [leaf_buffers $root]
+}
+set index 0
+foreach item $sram_pins {
+  lassign $item iterm clock
+  lassign [centre [$iterm getBBox]] x y
+  set best ""
+  foreach leaf [dict get $leaves $clock] {
+    lassign [centre [$leaf getBBox]] leaf_x leaf_y
+    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $length < $best_length} {
+      set best $leaf
+      set best_length $length
+    }
+  }
+  foreach pin [$best getITerms] {
+    if {[$pin isInputSignal]} { set trunk [$pin getNet] }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $trunk }
+    if {[$pin isOutputSignal]} { $pin connect $net }
+  }
+  $iterm connect $net
+  puts "flow: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $clock, [[$best getMaster] getName] beside [$best getName] at [format %.1f [flow::microns $best_length]] um"
+  incr index
+}
+global_connect
+
+# port budgets from the tree
+set ::clock_tree_built 1
+read_sdc -mode func [flow::setting SDC_FUNC]
+read_sdc -mode shift [flow::setting SDC_SHIFT]
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [flow::setting CLOCK_TREE_HOOK]
+
+# the tree at the slow corner, before the repairs
+report_clock_latency -scenes func_slow -digits 1 > [flow::report cts_latency_tree.rpt]
+report_clock_skew -setup -scenes func_slow -digits 1 > [flow::report cts_skew_tree.rpt]
+set report [open [flow::report cts.rpt] w]
+
+# repairs in both modes at both corners
+repair_timing -setup -setup_margin [flow::setting SETUP_MARGIN]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN]
+set hold_count 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + [flow::area $inst]}]
+  }
+}
+puts $report "hold_buffers $hold_count"
+puts $report "hold_buffer_area [format %.1f $hold_area]"
+
+detailed_placement
+check_placement
+
+# slack by mode, clock and corner
+estimate_parasitics -placement
+foreach mode {func shift} {
+  set_mode $mode
+  foreach corner {slow fast} {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -path_group $name -path_delay $delay -scenes ${mode}_$corner -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+        puts $report "$check $mode $corner $name $slack"
+      }
+    }
+  }
+}
+set_mode func
+report_clock_latency -scenes func_slow -digits 1 > [flow::report cts_latency.rpt]
+report_clock_skew -setup -scenes func_slow -digits 1 > [flow::report cts_skew.rpt]
+report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -digits 1 > [flow::report cts_hold_paths.rpt]
+report_checks -path_delay max -scenes {func_slow shift_slow} -group_path_count 5 -digits 1 > [flow::report cts_setup_paths.rpt]
+puts $report "end"
+close $report
+
+flow::save 5_cts
