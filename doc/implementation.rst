@@ -321,13 +321,6 @@ it gave up without an answer, which fails the target.
 .. image:: images/ilrx_placed.png
    :width: 400
 
-Not done yet
-------------
-
-Clock trees, routing and the ECO scripts belong to the next phase. Neither
-setup nor hold is repaired at placement, and the power grid's static drop is
-not yet measured.
-
 Clock trees and global route
 ----------------------------
 
@@ -431,3 +424,10 @@ global route half a minute. Timing at global route was not repaired, the SRAM
 clock pins were not judged against sign-off's clock checks, the netlist after
 the repairs (which rebuilt 943 cones of logic) was not checked for
 equivalence, and detailed routing was not run.
+
+Not done yet
+------------
+
+Detailed routing, antenna repair, fill, the GDS and the ECO scripts are not
+written. Neither setup nor hold is repaired at placement or after global
+route, and the power grid's static drop is not yet measured.

@@ -54,6 +54,15 @@ routing, which have not been run.
      - n/a
      - n/a
      - 14,365 um2 cells, 101,222 synthesized
+   * - 06 first clock trees and global route
+     - f3546aa
+     - global route
+     - -16.2 / -10.2
+     - n/a
+     - +4.9 ps at FF; 3,597 hold buffers, 283.5 um2
+     - 198 edges over reduced capacity, none over 100%
+     - n/a
+     - utilization 56.0%
 
 Records
 -------
@@ -63,3 +72,4 @@ Records
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
 - ``05_mutants.rst``: the mutant check and the testbench checks it led to.
+- ``06_clock_trees.rst``: the first clock trees, repair and global route.
