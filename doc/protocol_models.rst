@@ -57,7 +57,8 @@ property                                              checked as
 every started packet gets exactly one descriptor      assertion at each descriptor and at each
                                                       return to Idle
 no packet with lost, corrupted or foreign data is     assertion at each good close
-closed good, and a good close is the packet's own end
+closed good, and a good close is the packet's own
+end
 a line holds at most two packet ends                  assertion at each descriptor
 a descriptor goes only to a line that the channel     assertion at each descriptor
 holds and has not closed
@@ -293,9 +294,9 @@ Input decoding, step 3         Channel 7 has an open packet and its enable is   
                                packet on the link, the write side discards it,     descriptor and no good one. After enable 1 a
                                and the next good end closes the old packet good.   burst with sop = 0 is discarded.
 Closing, flushing and          Channel 7's first packet after reset has one word   Channel 7 from reset, one packet of 8 bytes,
-committing lines               and ends. Its descriptor goes to the next line, the then idle. Both lines are delivered within
-                               line with its data holds no end, so the shorter     the flush interval and the round trip.
-                               rule never closes it and no flush applies.
+committing lines               and ends. Its descriptor goes to the next line,     then idle. Both lines are delivered within
+                               the line with its data holds no end, so the         the flush interval and the round trip.
+                               shorter rule never closes it and no flush applies.
 Closing, flushing and          A flush closes a line inside a packet (only in the  A packet paused between bursts for longer than
 committing lines               fault). The checked rule keeps such a line open.    the flush interval, then continued. Its data
                                                                                    is contiguous and its descriptor in place.

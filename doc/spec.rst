@@ -365,7 +365,9 @@ ilrx_read (sw_clk):
 ==================  =====  ==============  ===============================================
 port                dir    width           function
 ==================  =====  ==============  ===============================================
-clk, rst, queue_rst in     1 each
+clk                 in     1               sw_clk tree
+rst                 in     1               switch domain reset
+queue_rst           in     1               queue state reset from the reset handshake
 deq_*               both                   the dequeue ports
 commit_gray_sync    in     16x8            commit_gray after a two-flop synchronizer
 table_next          in     128x7
