@@ -33,3 +33,8 @@ endef
 define fourstate_sim
 $(SIMULATION) sim --timescale 1ns/1fs --threads $(THREADS) --top $(basename $(notdir $(1))) $(2) $(1) > $(3) 2>&1
 endef
+
+# gate-level simulation of the testbench $(1) on the netlist and cell models $(2), includes from $(3), log in $(4)
+define netlist_sim
+$(SIMULATION) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(basename $(notdir $(1))) -I $(3) $(2) $(1) > $(4) 2>&1
+endef
