@@ -12,12 +12,14 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 include flow/settings.mk
 include tools/tools.mk
+include flow/reports.mk
+include tests/scan/scan.mk
 
 # a stage is redone when its inputs or its sections of the settings change
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
+.PHONY: synth floorplan place cts groute route gds signoff own-checks reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -25,6 +27,7 @@ place: $(FLOW_DIR)/placed.def
 reports: $(FLOW_DIR)/reports/checks.rpt
 cts: $(FLOW_DIR)/5_cts.odb
 groute: $(FLOW_DIR)/6_groute.odb
+route: $(FLOW_DIR)/final.def
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
@@ -74,10 +77,17 @@ $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 
 # global route
 $(STAMPS)/groute.sha: FORCE | $(FLOW_DIR)/5_cts.odb
-	$(call stamp,$(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/global_route.tcl,every global)
+	$(call stamp,$(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/global_route.tcl,every clock global)
 
 $(FLOW_DIR)/6_groute.odb: $(STAMPS)/groute.sha
 	$(call layout,global_route)
+
+# detailed route, repair on extracted wires and fill
+$(STAMPS)/route.sha: FORCE | $(FLOW_DIR)/6_groute.odb
+	$(call stamp,$(FLOW_DIR)/6_groute.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/route.tcl $(ROUTE_REPAIR_HOOK) $(ROUTE_FINISH_HOOK),every clock global detailed)
+
+$(FLOW_DIR)/final.def: $(STAMPS)/route.sha
+	$(call layout,route)
 
 # reports of the placed design in both modes
 $(STAMPS)/reports.sha: FORCE | $(FLOW_DIR)/placed.def
@@ -139,10 +149,31 @@ model:
 
 ci: function test ci-flow
 
+# gds of the routed layout, cells from the kit's libraries and the srams as empty abstracts
+GDS_LIBRARIES = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
+	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
+
+# the whole sign-off of the routed layout, then the project's own checks
+SIGNOFF_DIR = $(BUILD)/signoff/ilrx
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/ilrx.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); echo "signoff: exit $$?" > $(BUILD)/signoff/ilrx.exit
+	$(MAKE) own-checks
+
+# the project's own checks of the routed layout: hold buffers by cause, clock trees, cell mix,
+# scan shift and the four-state reset simulation; each runs even when an earlier one fails
+OWN_CHECKS = hold-report clock-report cell-report scan-shift fourstate
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed: $(OWN_CHECKS)"
+
 # layout picture
 picture: $(PICTURE)
 
-$(PICTURE): $(FLOW_DIR)/placed.def flow/picture.tcl
+$(PICTURE): $(PICTURE_DEF) flow/picture.tcl
 	@mkdir -p $(FLOW_DIR)/logs $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/picture.log; exit 1)

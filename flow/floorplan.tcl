@@ -123,6 +123,13 @@ set centre_x [expr {$margin + $core_width / 2}]
 set column_y [flow::snap [expr {$margin + ($core_height - $column_height) / 2}] $grid]
 set west_x [flow::snap [expr {$centre_x - $channel_width / 2 - $macro_width}] $grid_x]
 set east_x [flow::snap [expr {$centre_x + $channel_width / 2}] $grid_x]
+
+# the east column's pins take the same place between the vertical tracks as the west column's,
+# since pins centred on a track drew every escape onto that one track and left it short
+set track_pitch [flow::microns [[[ord::get_db_tech] findLayer [flow::setting PIN_LAYER_VERTICAL]] getPitch]]
+set pin_width [flow::setting MACRO_PIN_WIDTH]
+set phase [expr {fmod($west_x + $macro_width - $pin_width - $east_x, $track_pitch)}]
+set east_x [expr {$east_x + ($phase < 0 ? $phase + $track_pitch : $phase)}]
 foreach item $banks {
   lassign $item index inst
   set row [expr {3 - $index % 4}]

@@ -26,9 +26,27 @@ foreach {layer adjustment} [flow::setting ROUTE_ADJUSTMENTS] {
 
 global_route -allow_congestion -congestion_report_file [flow::report congestion.rpt] -verbose
 
+# repair on the global routes, in both modes at both corners
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [flow::setting SETUP_MARGIN]
+repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN]
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file [flow::report congestion_repaired.rpt]
+check_placement
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { incr added }
+}
+
 # slack by mode, clock and corner on the global routes
 estimate_parasitics -global_routing
 set report [open [flow::report groute.rpt] w]
+puts $report "cells_added $added"
 foreach mode {func shift} {
   set_mode $mode
   foreach corner {slow fast} {

@@ -24,6 +24,7 @@ export CORE_ASPECT = 1.5
 export CORE_MARGIN = 2.16
 export FLOORPLAN_GRID = 2.16
 export MACRO_GRID_X = 0.432
+export MACRO_PIN_WIDTH = 0.024
 export BANK_PATTERN = bank
 export DESC_PATTERN = desc
 export MACRO_HALO = 2.16
@@ -62,6 +63,15 @@ export HOLD_MARGIN = 10
 # global route
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.25
 
+# detailed route and fill
+export ROUTE_ITERATIONS = 64
+export ROUTE_TIME_LIMIT = 600
+export ROUTE_REPAIR_ROUNDS = 3
+export ROUTE_REPAIR_HOOK = tools/route_repair.tcl
+export ROUTE_FINISH_HOOK = tools/route_finish.tcl
+export FILL_CELLS = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
+  DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
+
 # checks
 export CORE_ASPECT_TOLERANCE = 0.15
 export PLACED_UTILIZATION_MAX = 0.60
@@ -72,5 +82,6 @@ export EQUIVALENCE_CLOCKS = core_clk sw_clk ring_clk scan_clk
 export EQUIVALENCE_BUDGET = 900
 
 # picture
-export PICTURE = doc/images/ilrx_placed.png
+export PICTURE = doc/images/ilrx_routed.png
+export PICTURE_DEF = $(FLOW_DIR)/final.def
 export PICTURE_WIDTH = 800
