@@ -1,0 +1,14 @@
+module BUFx2_ASAP7_75t_R (Y, A);
+	output Y;
+	input A;
+	assign Y = A;
+endmodule
+
+module INVx1_ASAP7_75t_R (Y, A);
+	output Y;
+	input A;
+	assign Y = ~A;
+endmodule
+
+module TAPCELL_ASAP7_75t_R;
+endmodule
