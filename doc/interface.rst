@@ -44,9 +44,11 @@ pcs_crc_err       in     8      bit w: CRC24 failed on the span that control wor
 pcs_aligned       in     1      the PCS has lane alignment
 ================  =====  =====  ==========================================================
 
-``pcs_crc_err[w]`` is meaningful only where ``pcs_ctrl[w]`` is 1. The inputs are
-ignored in a cycle with ``pcs_valid`` = 0 and while the write side is in reset
-or has not yet received its configuration (see Resets in the specification).
+``pcs_crc_err[w]`` is meaningful only where ``pcs_ctrl[w]`` is 1. ``pcs_aligned``
+is sampled in every cycle, whatever ``pcs_valid``, and the other inputs are
+ignored in a cycle with ``pcs_valid`` = 0. All of them are ignored while the
+write side is in reset or has not yet received its configuration (see Resets
+in the specification).
 
 A control word has this layout, taken from the burst and idle control word of
 the Interlaken Protocol Definition (revision 1.2, section 5.3.2) with the
@@ -158,9 +160,10 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
 address        name    access  fields                                  reset
 =============  ======  ======  ======================================  ==============
 0x000 + c      CHAN_c  RW      31 enable; 22:16 xon; 14:8 xoff;          0x80_1c_24_30
-                               6:0 line_cap
+                               6:0 line_cap, applied as 3 at least
 0x010          FLUSH   RW      9:0 interval, in core_clk cycles          0x0000_0100
-0x011          POOL    RW      14:8 pool_xon; 6:0 pool_xoff              0x0000_3018
+0x011          POOL    RW      14:8 pool_xon, applied as 96 at most;     0x0000_3018
+                               6:0 pool_xoff
 0x020 + c      PKTS_c  RO      15:0 good packets of channel c            0
 0x030 + c      TRNC_c  RO      15:0 truncated or dropped packets of c    0
 0x040 + c      ERRS_c  RO      15:0 packets of c closed with error       0
@@ -170,7 +173,11 @@ address        name    access  fields                                  reset
 The reset value of CHAN_c is enable = 1, xon = 28, xoff = 36 and line_cap = 48.
 The reset value of POOL is pool_xoff = 24 and pool_xon = 48. The counters
 count in core_clk and wrap at 65,535. A counter read returns a copy that is at
-most 200 ring_clk cycles old. A line_cap below 2 acts as 2.
+most 200 ring_clk cycles old. The limits on line_cap and pool_xon keep the
+port from stalling: a cap of 2 leaves no line to take after the first
+crossing, and the free list holds at most 96 lines while every channel has its
+current and ahead line. A read returns the value written, not the value
+applied.
 
 Configuration writes take effect on the write side within 40 ring_clk cycles
 of their acknowledge. The read side takes no configuration.
@@ -198,6 +205,8 @@ a ring write while traffic runs                             the new value applie
                                                             value is applied whole, never a mix of old and new fields
 alignment loss inside a burst                               the burst's data from that cycle on is dropped and every open packet is
                                                             closed with an error descriptor
+set and clear of one xoff bit in one cycle                  the bit is set; this happens where xon is at or above xoff, or pool_xon
+                                                            below pool_xoff
 a PCS word in the first core cycle after a core reset ends  ignored while xoff is all ones; accepted from the first cycle in which
                                                             xoff has a 0 (configuration received)
 a grant in the first sw cycle after a read side reset ends  ignored until deq_ready has been low for the reset handshake; a grant

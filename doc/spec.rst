@@ -122,11 +122,13 @@ takes its slot at once in the line of the packet's last claimed segment. A
 packet truncated at its first word gets a descriptor of length 0.
 
 Bank-queue admission is decided after the write-pointer update (see the write
-side document), so on a truncation by a full bank queue the words of the packet
-that had already passed the pointer update keep their segments claimed and
-unwritten. The channel's next packet then starts at a segment between the one
-after the last word written and the one after the last word received, and
-never earlier than the truncated packet's start plus four.
+side document). On a truncation by a full bank queue, each later data word of
+the packet still passes the pointer update and keeps its segment claimed and
+unwritten, up to the packet's end. The channel's next packet then starts at the
+larger of P + 4 and the segment after the last data word received, as if no
+word had been dropped. A dropped word that needs a line the channel does not
+hold stops the pointer at the end of the last line held, as a line truncation
+does, and writes no second descriptor.
 
 Write-side events at one position follow link order; two events of one
 channel in one cycle are applied in turn, as if one cycle apart.
@@ -134,14 +136,22 @@ channel in one cycle are applied in turn, as if one cycle apart.
 Lane alignment loss
 -------------------
 
-When ``pcs_aligned`` is 0 in a valid or idle cycle after being 1, the write
-side counts one alignment loss, discards input, and closes every open packet
-with an error descriptor, at most two a cycle, lowest channel first. Input is
-taken again from the first cycle with ``pcs_aligned`` = 1 after the last close,
-and a burst then needs a burst control word with sop = 1.
+``pcs_aligned`` is sampled in every cycle in which the write side takes input,
+with ``pcs_valid`` 1 or 0. When it is 0 after being 1, the write side counts
+one alignment loss, discards input, and closes every open packet with an error
+descriptor, at most two a cycle, lowest channel first. Input is taken again
+from the first cycle with ``pcs_aligned`` = 1 after the last close, and a burst
+then needs a burst control word with sop = 1.
 
 Closing, flushing and committing lines
 --------------------------------------
+
+A channel's current line is the line of its next claimed segment: the segment
+that its next data word takes while a packet is open, or the one at which its
+next packet starts. A line becomes current when the next claimed segment enters
+it. A reservation that reaches into a later line while its packet is open does
+not move the current line. When that packet ends, its next claimed segment lies
+beyond its last claimed segment, and the line that holds it becomes current.
 
 A line is closed when no later event of its channel can place anything in it:
 the channel's next claimed segment lies in a later line, and no open packet has
@@ -149,16 +159,17 @@ its last claimed segment in the line. The rule is applied after every data
 word, packet end, truncation, error close and allocation of the channel. A
 line is closed only while its channel holds an ahead line, because the line's
 next pointer is written when that line is allocated. A line that meets the
-rule without one stays current until the allocation. After the queue reset,
-the next line of line c (c below 16) is 16 + c.
+rule without one stays open until the allocation. It is then no longer current
+and takes no flush, since the channel's next claimed segment lies beyond it.
+After the queue reset, the next line of line c (c below 16) is 16 + c.
 
-A line that holds at least one packet end, and whose channel has no open
-packet, is also closed when the channel has been idle for the flush interval
-(FLUSH, default 256 core_clk cycles). The rest of the line is left unused, and
-the channel's next packet starts in its ahead line at segment c mod 8, as
-after reset. A flush waits while the channel holds no ahead line. A line is
-never closed inside a packet for idleness, and a truncated packet counts as
-open until its end.
+A current line that holds at least one packet end, and whose channel has no
+open packet, is also closed when the channel has been idle for the flush
+interval (FLUSH, default 256 core_clk cycles). The rest of the line is left
+unused, and the channel's next packet starts in its ahead line at segment
+c mod 8, as after reset. A flush waits while the channel holds no ahead line.
+A line is never closed inside a packet for idleness, and a truncated packet
+counts as open until its end.
 
 A closed line is committed once all its data and descriptor writes have
 reached their SRAMs. Each channel keeps a count of committed lines, which
@@ -193,7 +204,9 @@ XOFF
 when they fall to CHAN_c.xon or below. All sixteen bits are also asserted while
 the free list holds fewer than POOL.pool_xoff lines, until it holds POOL.pool_xon
 or more; and while channel c's enable is 0, while the write side is in reset
-and until its first configuration arrives.
+and until its first configuration arrives. Where the conditions to set and to
+clear a bit hold in the same cycle (an xon at or above its xoff, or a pool_xon
+below pool_xoff), the bit is set.
 
 Resets
 ------

@@ -130,12 +130,17 @@ channel does not hold is refused. A word that needs such a line truncates its
 packet, and the pointer stops at the end of the last line held. A line taken in
 the same cycle counts as held when a spare line is ready and the channel's
 lines in use, as counted a cycle earlier, are at least three below its line
-cap. When the pointer leaves the current line, and no open packet has its last
-claimed segment in it, the line is closed and the ahead line becomes current.
-The close waits while the channel holds no next line, and the maintenance slot
-of C3 records it later. The maintenance slot also serves one idle channel a
-cycle for a flush or for the allocation of its ahead line, lowest channel
-first.
+cap. The register file sends a line cap of 3 or more, and the line pool
+compares with it as it arrives. When the pointer leaves the current line, and
+no open packet has its last claimed segment in it, the line is closed and the
+ahead line becomes current. The pointer alone moves the current line: a
+reservation that reaches into the ahead line while its packet is open leaves
+it in place, and the pointer moves to the end of the reservation when the
+packet ends. A flush applies only while the pointer is inside the current
+line. The close waits while the channel holds no next line, and the
+maintenance slot of C3 records it later. The maintenance slot also serves one
+idle channel a cycle for a flush or for the allocation of its ahead line,
+lowest channel first.
 
 Bank write queues and admission
 -------------------------------
@@ -160,11 +165,11 @@ The admission rule is as follows.
 The first word of a packet that is not admitted truncates the packet. The
 descriptor (status 2, length the bytes written) is placed at once in the line
 of the packet's last claimed segment at that point, and the rest of the packet
-is dropped. Because the pointer loop has already advanced over the words of
-the cycle, the dropped words still advance the channel's pointer, and the
-next packet starts after the last data word received, not after the last word
-written. The rule keeps every queue within its capacity and adds nothing to
-the pointer loop.
+is dropped. The pointer loop has already advanced over the words of the cycle
+and does not learn of the drop, so every later word of the packet, up to its
+end, still advances the channel's pointer. The next packet starts after the
+last data word received, not after the last word written. The rule keeps
+every queue within its capacity and adds nothing to the pointer loop.
 
 Descriptors
 -----------
@@ -228,10 +233,20 @@ and the current burst stays open, so that the next accepted end of packet ends
 its packet. A mark in a fragment takes effect before the end that closes the
 fragment's packet.
 
-On an alignment loss the decoder stops taking input. C3 closes the open
-packets two a cycle, lowest channel first, with the picks made a cycle ahead.
-Input is taken again from the first aligned cycle after the last close, and a
-burst then needs a burst control word with sop = 1.
+A burst control word of a channel whose enable is 0 takes slot b or c with no
+words, marked disabled in C1. C2 treats it as a start of packet that opens
+none: the channel's open packet is closed with error through the error close
+of a start, the role's phase becomes dropped, so that later words of the
+channel are discarded, and no reservation is made. A burst of channel 16 or
+above takes no slot.
+
+``pcs_aligned`` is registered in every cycle, whatever ``pcs_valid``. A loss is
+counted only after a cycle whose input was taken, so alignment is not watched
+before the first configuration. On an alignment loss the decoder stops taking
+input. C3 closes the open packets two a cycle, lowest channel first, with the
+picks made a cycle ahead. Input is taken again from the first aligned cycle
+after the last close, and a burst then needs a burst control word with
+sop = 1.
 
 Queue state is cleared by ``rst`` or ``queue_rst``, registered once. Open
 packets are dropped with no descriptor, and the input is ignored while
@@ -245,9 +260,10 @@ XOFF and counters
 ``xoff[c]`` is set when channel c's lines in use reach CHAN_c.xoff and cleared
 when they fall to CHAN_c.xon or below. All bits are set while the free list
 holds fewer than POOL.pool_xoff lines, until it holds POOL.pool_xon or more,
-and a bit is set while its channel is disabled. ``xoff`` is all ones while the
-queue state is in reset or no configuration has arrived. The counters wrap at
-16 bits. PKTS counts good descriptors, ERRS error descriptors, TRNC truncated
+and a bit is set while its channel is disabled. Setting wins where the set and
+the clear condition hold together. The register file sends a pool_xon of 96 or
+less. ``xoff`` is all ones while the queue state is in reset or no
+configuration has arrived. The counters wrap at 16 bits. PKTS counts good descriptors, ERRS error descriptors, TRNC truncated
 descriptors and refused packets, and ALIGN alignment losses. The events of a
 cycle are registered before they are added.
 
@@ -268,22 +284,15 @@ no close queue overflow                               line pool
 a word beyond the ahead line has its line granted     burst tracker
 ====================================================  ===================
 
-Rules where the specification is open
--------------------------------------
+Rules where the specification is open or the model differs
+-----------------------------------------------------------
 
-- Words of a packet after its first word refused by a full bank queue are
-  dropped but still advance the write pointer (see Bank write queues and
-  admission). The reference model instead starts the next packet after the
-  last word written.
-- A packet truncated at its first word gets a length-0 truncated descriptor,
-  where the reference model gives none. Both count in TRNC.
-- A line granted in the same cycle counts as held only when the lines in use,
-  counted a cycle earlier, are at least three below the line cap. The
-  reference model needs one below the cap at that moment.
+- After a truncation by a full bank queue the reference model starts the next
+  packet after the last word written, where the write side and the
+  specification take the last word received (see Bank write queues and
+  admission).
 - The free list hands out the lowest and highest free lines, not the oldest.
 - An ignored control word leaves the current burst open.
-- A burst of a disabled channel, or of channel 16 or above, starts no packet
-  and leaves the channel's open packet open.
 - The alignment close-out is not slowed by the descriptor queues. With 16
   open packets it adds 16 descriptors in 8 cycles, which D0 holds unless it
   already holds more than 9.
@@ -300,9 +309,10 @@ WQ_DEPTH 3, 4 and 6, and reads in Yosys (read_slang) with no problem found by
 ``check``. A unit testbench outside the repository checks single and multiple
 channels, line crossing, line cap refusal and truncation, flush, alignment
 loss, CRC errors, the third-event rule, queue reset and XOFF (14 scenarios,
-all passing). The ILRX testbench, run with seeds 1 to 12, passes eleven of its
-twelve runs. The ``bank_overflow`` run fails at the start of the first packet
-after a bank truncation, because of the first rule above.
+all passing). The ILRX testbench, run with seeds 1 to 12, then passed eleven of
+its twelve runs. The ``bank_overflow`` run failed at the start of the first
+packet after a bank truncation, where the testbench still expected the next
+start after the last word written.
 
 Synthesis of ``ilrx_write`` alone against the SS libraries (LVT and RVT) with
 the core_clk period of 833.3 ps and 25 ps uncertainty gives the following.

@@ -5,6 +5,8 @@ CORE_PERIOD = 8333
 SW_PERIOD = 8000
 LINES = 128
 CHANNELS = 16
+LINE_CAP_MIN = 3
+POOL_XON_MAX = 96
 SEGMENTS = 8
 COUNT_MODULUS = 256
 INPUT_TO_C2 = 3
@@ -100,6 +102,9 @@ class Params:
         self.flush_to_ahead = True
         self.skip_after_two_ends = False
         self.same_cycle_line = True
+        self.same_cycle_margin = 3
+        self.first_word_descriptor = True
+        self.disabled_close = True
         self.reset_handshake = 'full'
         self.cfg_after_core_reset = True
         for name, value in values.items():
@@ -140,7 +145,8 @@ class Packet:
 
 
 class Channel:
-    __slots__ = ('index', 'pointer', 'current', 'lines', 'ahead', 'in_use', 'packet', 'last_packet',
+    __slots__ = ('index', 'pointer', 'current', 'lines', 'ahead', 'in_use', 'in_use_start', 'in_use_before',
+                 'packet', 'last_packet',
                  'closed', 'idle', 'xoff', 'commit_count', 'last_commit_edge',
                  'closes_edge', 'closes_this_cycle')
 
@@ -243,6 +249,8 @@ class WriteSide:
             channel.lines = {0: c, 1: CHANNELS + c}
             channel.ahead = True
             channel.in_use = 2
+            channel.in_use_start = 2
+            channel.in_use_before = 2
             channel.packet = None
             channel.last_packet = None
             channel.closed = 0
@@ -280,7 +288,7 @@ class WriteSide:
             if self.params.pool_rule:
                 if free < config.pool_xoff:
                     self.pool_xoff = True
-                elif free >= config.pool_xon:
+                elif free >= min(POOL_XON_MAX, config.pool_xon):
                     self.pool_xoff = False
             value = 0
             for channel in self.channels:
@@ -351,6 +359,8 @@ class WriteSide:
         active = set()
         for channel in self.channels:
             channel.closes_this_cycle = 0
+            channel.in_use_before = channel.in_use_start
+            channel.in_use_start = channel.in_use
         if self.accepting():
             if not cycle.aligned:
                 if self.aligned_before:
@@ -400,6 +410,12 @@ class WriteSide:
                 if burst:
                     sop = (word >> 61) & 1
                     number = (word >> 32) & 255
+                    if number < CHANNELS and not config.enable[number] and params.disabled_close:
+                        channel = self.channels[number]
+                        active.add(number)
+                        if channel.packet is not None:
+                            channel.packet.errored = True
+                            self.end_packet(channel, None)
                     if number >= CHANNELS or not config.enable[number]:
                         self.burst = DISCARD
                         continue
@@ -426,11 +442,14 @@ class WriteSide:
             return True
         return index == channel.current + 1 and self.take_now(channel)
 
-    # second line within one cycle, from the head of the free list
+    def line_cap(self, channel):
+        return max(LINE_CAP_MIN, self.config.line_cap[channel.index])
+
+    # second line within one cycle, from the head of the free list, with the lines in use of a cycle earlier
     def take_now(self, channel):
         if self.taken_now or not self.free or not self.params.same_cycle_line:
             return False
-        if channel.in_use >= max(2, self.config.line_cap[channel.index]):
+        if channel.in_use_before + self.params.same_cycle_margin > self.line_cap(channel):
             return False
         self.taken_now = True
         self.stats.same_cycle_lines += 1
@@ -513,7 +532,7 @@ class WriteSide:
             status = STATUS_ERROR
         else:
             status = STATUS_GOOD
-        if packet.words == 0:
+        if packet.words == 0 and not (truncated and self.params.first_word_descriptor):
             if not truncated:
                 self.counters['TRNC'][c] += 1
             self.close_check(channel)
@@ -665,7 +684,7 @@ class WriteSide:
         for channel in self.channels:
             if channel.ahead or not self.free or self.in_reset or self.queue_busy:
                 continue
-            if channel.in_use >= max(2, config.line_cap[channel.index]):
+            if channel.in_use >= self.line_cap(channel):
                 continue
             line = self.free.popleft()
             self.allocate(channel, line, edge)

@@ -10,12 +10,14 @@ module ilrx_burst_plan (
   input  logic         b_valid,
   input  logic [3:0]   b_channel,
   input  logic         b_sop,
+  input  logic         b_disabled,
   input  logic [3:0]   b_count,
   input  logic [2:0]   b_word,
   input  logic         b_end,
   input  logic         c_valid,
   input  logic [3:0]   c_channel,
   input  logic         c_sop,
+  input  logic         c_disabled,
   input  logic [3:0]   c_count,
   input  logic [2:0]   c_word,
   input  logic         end_a_good,
@@ -88,6 +90,7 @@ module ilrx_burst_plan (
   // each role is one channel and the slots it owns in link order
   logic [2:0] present [3];
   logic [2:0] sop [3];
+  logic [2:0] disabled [3];
   logic [2:0] eop [3];
   logic [3:0] slot_count_in [3];
 
@@ -102,6 +105,9 @@ module ilrx_burst_plan (
     sop[0] = {c_sop, b_sop, 1'b0};
     sop[1] = {1'b0, c_sop, b_sop};
     sop[2] = {1'b0, 1'b0, c_sop};
+    disabled[0] = {c_disabled, b_disabled, 1'b0};
+    disabled[1] = {1'b0, c_disabled, b_disabled};
+    disabled[2] = {1'b0, 1'b0, c_disabled};
     eop[0] = {1'b0, b_end, a_end};
     eop[1] = {1'b0, 1'b0, b_end};
     eop[2] = 3'd0;
@@ -139,7 +145,8 @@ module ilrx_burst_plan (
         element_closes[r][e] = DROPPED;
         element_offset[r][e] = '0;
         if (present[r][e]) begin
-          if (sop[r][e]) begin
+          // a burst of a disabled channel closes the open packet like a start, and starts none
+          if (sop[r][e] | disabled[r][e]) begin
             element_closes[r][e] = phase;
             if (phase == INITIAL) begin
               t0[r] = 1'b1;
@@ -147,7 +154,9 @@ module ilrx_burst_plan (
             if (phase == FIRST) begin
               t1[r] = 1'b1;
             end
-            if (has1[r]) begin
+            if (disabled[r][e]) begin
+              phase = DROPPED;
+            end else if (has1[r]) begin
               phase = SECOND;
               second = 1'b1;
             end else begin

@@ -87,33 +87,33 @@ module ilrx_burst_tracker (
   localparam int S = 17;
 
   // per channel: write pointer and reservation end, kept below 17
-  logic [S-1:0] pos_q [16];
-  logic [S-1:0] resv_q [16];
+  logic [S-1:0] pointer_q [16];
+  logic [S-1:0] reserve_end_q [16];
   logic [15:0]  open_q;
   logic [15:0]  ahead_q;
   logic [15:0]  has_end_q;
   logic [9:0]   idle_q [16];
   logic [15:0]  expired_q;
-  logic [15:0]  maint_q;
+  logic [15:0]  maintenance_q;
 
   // results of the last cycle, written into the channel state one cycle later
   logic [3:0]   last_valid;
   logic [15:0]  last_select [4];
-  logic [S-1:0] last_pos [4];
-  logic [S-1:0] last_resv [4];
+  logic [S-1:0] last_pointer [4];
+  logic [S-1:0] last_reserve_end [4];
   logic [3:0]   last_open;
   logic [3:0]   last_ahead;
   logic [3:0]   last_has_end;
 
   // state read one cycle ahead, and which last result replaces it
-  logic [S-1:0] pre_pos [3];
-  logic [S-1:0] pre_resv [3];
-  logic [2:0]   pre_open;
-  logic [2:0]   pre_ahead;
-  logic [2:0]   pre_has_end;
+  logic [S-1:0] early_pointer [3];
+  logic [S-1:0] early_reserve_end [3];
+  logic [2:0]   early_open;
+  logic [2:0]   early_ahead;
+  logic [2:0]   early_has_end;
   logic [3:0]   bypass [3];
 
-  function automatic logic [W-1:0] therm_add(input logic [W-1:0] value, input logic [16:0] amount);
+  function automatic logic [W-1:0] thermometer_add(input logic [W-1:0] value, input logic [16:0] amount);
     logic [W-1:0] sum;
     sum = '0;
     for (int j = 0; j < 17; j++) begin
@@ -185,10 +185,10 @@ module ilrx_burst_tracker (
   // roles
   logic [2:0]  valid;
   logic [15:0] select [3];
-  logic [2:0]  t0;
-  logic [2:0]  t1;
-  logic [2:0]  has1;
-  logic [2:0]  has2;
+  logic [2:0]  initial_closes;
+  logic [2:0]  first_closes;
+  logic [2:0]  has_first;
+  logic [2:0]  has_second;
   logic [16:0] amount [3][10];
 
   always_comb begin
@@ -207,42 +207,42 @@ module ilrx_burst_tracker (
     end
     valid = role_valid;
     select = role_select;
-    t0 = role_t0;
-    has1 = role_has1;
+    initial_closes = role_t0;
+    has_first = role_has1;
     // only roles a and b own two starting slots
-    t1 = {1'b0, role_t1};
-    has2 = {1'b0, role_has2};
+    first_closes = {1'b0, role_t1};
+    has_second = {1'b0, role_has2};
   end
 
   // channel state including the last results
-  logic [S-1:0] eff_pos [16];
-  logic [S-1:0] eff_resv [16];
-  logic [15:0]  eff_open;
-  logic [15:0]  eff_ahead;
-  logic [15:0]  eff_has_end;
+  logic [S-1:0] effective_pointer [16];
+  logic [S-1:0] effective_reserve_end [16];
+  logic [15:0]  effective_open;
+  logic [15:0]  effective_ahead;
+  logic [15:0]  effective_has_end;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      eff_pos[c] = pos_q[c];
-      eff_resv[c] = resv_q[c];
-      eff_open[c] = open_q[c];
-      eff_ahead[c] = ahead_q[c];
-      eff_has_end[c] = has_end_q[c];
+      effective_pointer[c] = pointer_q[c];
+      effective_reserve_end[c] = reserve_end_q[c];
+      effective_open[c] = open_q[c];
+      effective_ahead[c] = ahead_q[c];
+      effective_has_end[c] = has_end_q[c];
       for (int k = 0; k < 4; k++) begin
         if (last_valid[k] && last_select[k][c]) begin
-          eff_pos[c] = last_pos[k];
-          eff_resv[c] = last_resv[k];
-          eff_open[c] = last_open[k];
-          eff_ahead[c] = last_ahead[k];
-          eff_has_end[c] = last_has_end[k];
+          effective_pointer[c] = last_pointer[k];
+          effective_reserve_end[c] = last_reserve_end[k];
+          effective_open[c] = last_open[k];
+          effective_ahead[c] = last_ahead[k];
+          effective_has_end[c] = last_has_end[k];
         end
       end
     end
   end
 
   // role inputs: the early read, or a result of the last cycle
-  logic [W-1:0] x [3];
-  logic [W-1:0] r_in [3];
+  logic [W-1:0] pointer_in [3];
+  logic [W-1:0] reserve_in [3];
   logic [2:0]   open_in;
   logic [2:0]   ahead;
   logic [2:0]   has_end_in;
@@ -252,15 +252,15 @@ module ilrx_burst_tracker (
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      x[r] = W'(pre_pos[r]);
-      r_in[r] = W'(pre_resv[r]);
-      open_in[r] = pre_open[r];
-      ahead[r] = pre_ahead[r];
-      has_end_in[r] = pre_has_end[r];
+      pointer_in[r] = W'(early_pointer[r]);
+      reserve_in[r] = W'(early_reserve_end[r]);
+      open_in[r] = early_open[r];
+      ahead[r] = early_ahead[r];
+      has_end_in[r] = early_has_end[r];
       for (int k = 0; k < 4; k++) begin
         if (bypass[r][k]) begin
-          x[r] = W'(last_pos[k]);
-          r_in[r] = W'(last_resv[k]);
+          pointer_in[r] = W'(last_pointer[k]);
+          reserve_in[r] = W'(last_reserve_end[k]);
           open_in[r] = last_open[k];
           ahead[r] = last_ahead[k];
           has_end_in[r] = last_has_end[k];
@@ -274,78 +274,78 @@ module ilrx_burst_tracker (
   end
 
   // each role as a choice among shifted copies of its pointer and reservation end
-  logic [W-1:0] q0 [3];
-  logic [W-1:0] q1 [3];
-  logic [W-1:0] q2 [3];
-  logic [W-1:0] e1 [3];
-  logic [W-1:0] e2 [3];
-  logic [2:0]   trunc0;
-  logic [2:0]   trunc1;
-  logic [2:0]   trunc2;
-  logic [2:0]   refuse1;
-  logic [2:0]   refuse2;
-  logic [W-1:0] pos_f [3];
-  logic [W-1:0] resv_f [3];
-  logic [2:0]   open_f;
+  logic [W-1:0] pointer_initial [3];
+  logic [W-1:0] pointer_first [3];
+  logic [W-1:0] pointer_second [3];
+  logic [W-1:0] reserve_first [3];
+  logic [W-1:0] reserve_second [3];
+  logic [2:0]   truncated_initial;
+  logic [2:0]   truncated_first;
+  logic [2:0]   truncated_second;
+  logic [2:0]   refused_first;
+  logic [2:0]   refused_second;
+  logic [W-1:0] role_pointer [3];
+  logic [W-1:0] role_reserve_end [3];
+  logic [2:0]   role_open;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      logic [W-1:0] x_m0;
-      logic [W-1:0] x_m0k1;
-      logic [W-1:0] x_all;
-      logic [W-1:0] x_k1;
-      logic [W-1:0] x_k1m2;
-      logic [W-1:0] x_m0p4;
-      logic [W-1:0] x_m0k1p4;
-      logic [W-1:0] x_k1p4;
-      logic [W-1:0] x_p4;
-      logic [W-1:0] r_k1;
-      logic [W-1:0] r_k1m2;
-      logic [W-1:0] r_p4;
-      logic [W-1:0] r_k1p4;
-      logic [W-1:0] r_t0;
-      logic [W-1:0] q2_raw;
-      x_m0 = therm_add(x[r], amount[r][M0]);
-      x_m0k1 = therm_add(x[r], amount[r][M0K1]);
-      x_all = therm_add(x[r], amount[r][M0K1M2]);
-      x_k1 = therm_add(x[r], amount[r][K1]);
-      x_k1m2 = therm_add(x[r], amount[r][K1M2]);
-      x_m0p4 = therm_add(x[r], amount[r][M0P4]);
-      x_m0k1p4 = therm_add(x[r], amount[r][M0K1P4]);
-      x_k1p4 = therm_add(x[r], amount[r][K1P4]);
-      x_p4 = (x[r] << 4) | W'(4'hf);
-      r_t0 = t0[r] ? r_in[r] : '0;
-      r_k1 = t0[r] ? therm_add(r_in[r], amount[r][K1]) : '0;
-      r_k1m2 = t0[r] ? therm_add(r_in[r], amount[r][K1M2]) : '0;
-      r_p4 = t0[r] ? ((r_in[r] << 4) | W'(4'hf)) : '0;
-      r_k1p4 = t0[r] ? therm_add(r_in[r], amount[r][K1P4]) : '0;
-      q0[r] = open_in[r] ? ((x_m0 & mask_limit[r]) | r_t0) : x[r];
-      trunc0[r] = open_in[r] & at_limit({x_m0[24], x_m0[16], x_m0[8]}, limit[r]);
-      e1[r] = open_in[r] ? (x_m0p4 | r_p4) : x_p4;
-      refuse1[r] = at_limit({e1[r][24], e1[r][16], e1[r][8]}, limit[r]);
-      q1[r] = (open_in[r] ? (x_m0k1 | r_k1) : x_k1) & mask_limit[r];
-      trunc1[r] = open_in[r] ? (past_limit(x[r], amount[r][M0M1], limit[r]) | (t0[r] & past_limit(r_in[r], amount[r][M1], limit[r]))) : past_limit(x[r], amount[r][M1], limit[r]);
-      e2[r] = open_in[r] ? (x_m0k1p4 | r_k1p4) : x_k1p4;
-      refuse2[r] = at_limit({e2[r][24], e2[r][16], e2[r][8]}, limit[r]);
-      q2_raw = open_in[r] ? (x_all | r_k1m2) : x_k1m2;
-      q2[r] = q2_raw & mask_limit[r];
-      trunc2[r] = at_limit({q2_raw[24], q2_raw[16], q2_raw[8]}, limit[r]);
-      if (!has1[r]) begin
-        pos_f[r] = q0[r];
-        resv_f[r] = r_in[r];
-        open_f[r] = open_in[r] & ~t0[r] & ~trunc0[r];
-      end else if (refuse1[r]) begin
-        pos_f[r] = q0[r];
-        resv_f[r] = r_in[r];
-        open_f[r] = 1'b0;
-      end else if (!has2[r] || refuse2[r]) begin
-        pos_f[r] = q1[r];
-        resv_f[r] = e1[r];
-        open_f[r] = ~has2[r] & ~t1[r] & ~trunc1[r];
+      logic [W-1:0] pointer_m0;
+      logic [W-1:0] pointer_m0k1;
+      logic [W-1:0] pointer_m0k1m2;
+      logic [W-1:0] pointer_k1;
+      logic [W-1:0] pointer_k1m2;
+      logic [W-1:0] pointer_m0p4;
+      logic [W-1:0] pointer_m0k1p4;
+      logic [W-1:0] pointer_k1p4;
+      logic [W-1:0] pointer_p4;
+      logic [W-1:0] reserve_k1;
+      logic [W-1:0] reserve_k1m2;
+      logic [W-1:0] reserve_p4;
+      logic [W-1:0] reserve_k1p4;
+      logic [W-1:0] reserve_closed;
+      logic [W-1:0] unmasked_second;
+      pointer_m0 = thermometer_add(pointer_in[r], amount[r][M0]);
+      pointer_m0k1 = thermometer_add(pointer_in[r], amount[r][M0K1]);
+      pointer_m0k1m2 = thermometer_add(pointer_in[r], amount[r][M0K1M2]);
+      pointer_k1 = thermometer_add(pointer_in[r], amount[r][K1]);
+      pointer_k1m2 = thermometer_add(pointer_in[r], amount[r][K1M2]);
+      pointer_m0p4 = thermometer_add(pointer_in[r], amount[r][M0P4]);
+      pointer_m0k1p4 = thermometer_add(pointer_in[r], amount[r][M0K1P4]);
+      pointer_k1p4 = thermometer_add(pointer_in[r], amount[r][K1P4]);
+      pointer_p4 = (pointer_in[r] << 4) | W'(4'hf);
+      reserve_closed = initial_closes[r] ? reserve_in[r] : '0;
+      reserve_k1 = initial_closes[r] ? thermometer_add(reserve_in[r], amount[r][K1]) : '0;
+      reserve_k1m2 = initial_closes[r] ? thermometer_add(reserve_in[r], amount[r][K1M2]) : '0;
+      reserve_p4 = initial_closes[r] ? ((reserve_in[r] << 4) | W'(4'hf)) : '0;
+      reserve_k1p4 = initial_closes[r] ? thermometer_add(reserve_in[r], amount[r][K1P4]) : '0;
+      pointer_initial[r] = open_in[r] ? ((pointer_m0 & mask_limit[r]) | reserve_closed) : pointer_in[r];
+      truncated_initial[r] = open_in[r] & at_limit({pointer_m0[24], pointer_m0[16], pointer_m0[8]}, limit[r]);
+      reserve_first[r] = open_in[r] ? (pointer_m0p4 | reserve_p4) : pointer_p4;
+      refused_first[r] = at_limit({reserve_first[r][24], reserve_first[r][16], reserve_first[r][8]}, limit[r]);
+      pointer_first[r] = (open_in[r] ? (pointer_m0k1 | reserve_k1) : pointer_k1) & mask_limit[r];
+      truncated_first[r] = open_in[r] ? (past_limit(pointer_in[r], amount[r][M0M1], limit[r]) | (initial_closes[r] & past_limit(reserve_in[r], amount[r][M1], limit[r]))) : past_limit(pointer_in[r], amount[r][M1], limit[r]);
+      reserve_second[r] = open_in[r] ? (pointer_m0k1p4 | reserve_k1p4) : pointer_k1p4;
+      refused_second[r] = at_limit({reserve_second[r][24], reserve_second[r][16], reserve_second[r][8]}, limit[r]);
+      unmasked_second = open_in[r] ? (pointer_m0k1m2 | reserve_k1m2) : pointer_k1m2;
+      pointer_second[r] = unmasked_second & mask_limit[r];
+      truncated_second[r] = at_limit({unmasked_second[24], unmasked_second[16], unmasked_second[8]}, limit[r]);
+      if (!has_first[r]) begin
+        role_pointer[r] = pointer_initial[r];
+        role_reserve_end[r] = reserve_in[r];
+        role_open[r] = open_in[r] & ~initial_closes[r] & ~truncated_initial[r];
+      end else if (refused_first[r]) begin
+        role_pointer[r] = pointer_initial[r];
+        role_reserve_end[r] = reserve_in[r];
+        role_open[r] = 1'b0;
+      end else if (!has_second[r] || refused_second[r]) begin
+        role_pointer[r] = pointer_first[r];
+        role_reserve_end[r] = reserve_first[r];
+        role_open[r] = ~has_second[r] & ~first_closes[r] & ~truncated_first[r];
       end else begin
-        pos_f[r] = q2[r];
-        resv_f[r] = e2[r];
-        open_f[r] = ~trunc2[r];
+        role_pointer[r] = pointer_second[r];
+        role_reserve_end[r] = reserve_second[r];
+        role_open[r] = ~truncated_second[r];
       end
     end
   end
@@ -355,110 +355,110 @@ module ilrx_burst_tracker (
   logic [15:0]  closed_now;
   logic [15:0]  flush_due;
   logic [15:0]  candidates;
-  logic         maint_valid;
-  logic [W-1:0] x_d;
-  logic [W-1:0] r_d;
-  logic         open_d;
-  logic         ahead_d;
-  logic         flush_d;
-  logic [W-1:0] pos_d;
-  logic         alloc_d;
+  logic         maintenance_valid;
+  logic [W-1:0] maintenance_pointer_in;
+  logic [W-1:0] maintenance_reserve;
+  logic         maintenance_open;
+  logic         maintenance_ahead;
+  logic         maintenance_flush;
+  logic [W-1:0] maintenance_pointer;
+  logic         maintenance_allocate;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       active[c] = (valid[0] & select[0][c]) | (valid[1] & select[1][c]) | (valid[2] & select[2][c]);
-      closed_now[c] = eff_pos[c][8] | (eff_pos[c][7] & (~eff_open[c] | eff_resv[c][8]));
-      flush_due[c] = expired_q[c] & eff_has_end[c] & ~eff_open[c] & ~eff_pos[c][7];
-      candidates[c] = ~active[c] & ~maint_q[c] & ((closed_now[c] & (eff_ahead[c] | (alloc_ok[c] & spare_ok[3]))) | flush_due[c] | (~eff_ahead[c] & alloc_ok[c] & spare_ok[3]));
+      closed_now[c] = effective_pointer[c][8] | (effective_pointer[c][7] & (~effective_open[c] | effective_reserve_end[c][8]));
+      flush_due[c] = expired_q[c] & effective_has_end[c] & ~effective_open[c] & ~effective_pointer[c][7];
+      candidates[c] = ~active[c] & ~maintenance_q[c] & ((closed_now[c] & (effective_ahead[c] | (alloc_ok[c] & spare_ok[3]))) | flush_due[c] | (~effective_ahead[c] & alloc_ok[c] & spare_ok[3]));
     end
-    x_d = '0;
-    r_d = '0;
-    open_d = 1'b0;
-    ahead_d = 1'b0;
-    flush_d = 1'b0;
-    alloc_d = 1'b0;
-    pos_d = '0;
+    maintenance_pointer_in = '0;
+    maintenance_reserve = '0;
+    maintenance_open = 1'b0;
+    maintenance_ahead = 1'b0;
+    maintenance_flush = 1'b0;
+    maintenance_allocate = 1'b0;
+    maintenance_pointer = '0;
     for (int c = 0; c < 16; c++) begin
-      x_d = x_d | ({W{maint_q[c]}} & W'(eff_pos[c]));
-      r_d = r_d | ({W{maint_q[c]}} & W'(eff_resv[c]));
-      open_d = open_d | (maint_q[c] & eff_open[c]);
-      ahead_d = ahead_d | (maint_q[c] & eff_ahead[c]);
-      flush_d = flush_d | (maint_q[c] & flush_due[c]);
-      alloc_d = alloc_d | (maint_q[c] & alloc_ok[c]);
+      maintenance_pointer_in = maintenance_pointer_in | ({W{maintenance_q[c]}} & W'(effective_pointer[c]));
+      maintenance_reserve = maintenance_reserve | ({W{maintenance_q[c]}} & W'(effective_reserve_end[c]));
+      maintenance_open = maintenance_open | (maintenance_q[c] & effective_open[c]);
+      maintenance_ahead = maintenance_ahead | (maintenance_q[c] & effective_ahead[c]);
+      maintenance_flush = maintenance_flush | (maintenance_q[c] & flush_due[c]);
+      maintenance_allocate = maintenance_allocate | (maintenance_q[c] & alloc_ok[c]);
       // a flush moves the pointer to segment c mod 8 of the next line
-      pos_d = pos_d | ({W{maint_q[c]}} & W'((32'd1 << (8 + c % 8)) - 32'd1));
+      maintenance_pointer = maintenance_pointer | ({W{maintenance_q[c]}} & W'((32'd1 << (8 + c % 8)) - 32'd1));
     end
-    if (!flush_d) begin
-      pos_d = x_d;
+    if (!maintenance_flush) begin
+      maintenance_pointer = maintenance_pointer_in;
     end
   end
 
-  assign maint_valid = ((maint_q & ~active) != 16'd0) & ~closeout_busy;
+  assign maintenance_valid = ((maintenance_q & ~active) != 16'd0) & ~closeout_busy;
 
   // line close at the end of the cycle, taking the ahead line or a new one
-  logic [W-1:0] fin_pos [4];
-  logic [W-1:0] fin_resv [4];
-  logic [3:0]   fin_open;
-  logic [3:0]   fin_ahead;
-  logic [3:0]   fin_valid;
-  logic [15:0]  fin_select [4];
+  logic [W-1:0] final_pointer [4];
+  logic [W-1:0] final_reserve_end [4];
+  logic [3:0]   final_open;
+  logic [3:0]   final_ahead;
+  logic [3:0]   final_valid;
+  logic [15:0]  final_select [4];
   logic [3:0]   closed;
   logic [3:0]   grant;
   logic [3:0]   shift;
-  logic [S-1:0] pos_next [4];
-  logic [S-1:0] resv_next [4];
-  logic [3:0]   ahead_next;
+  logic [S-1:0] next_pointer [4];
+  logic [S-1:0] next_reserve_end [4];
+  logic [3:0]   next_ahead;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      fin_pos[r] = pos_f[r];
-      fin_resv[r] = resv_f[r];
-      fin_select[r] = select[r];
+      final_pointer[r] = role_pointer[r];
+      final_reserve_end[r] = role_reserve_end[r];
+      final_select[r] = select[r];
     end
-    fin_pos[3] = pos_d;
-    fin_resv[3] = r_d;
-    fin_select[3] = maint_q;
-    fin_open = {open_d, open_f};
-    fin_ahead = {ahead_d, ahead};
-    fin_valid = {maint_valid, valid};
+    final_pointer[3] = maintenance_pointer;
+    final_reserve_end[3] = maintenance_reserve;
+    final_select[3] = maintenance_q;
+    final_open = {maintenance_open, role_open};
+    final_ahead = {maintenance_ahead, ahead};
+    final_valid = {maintenance_valid, valid};
     for (int k = 0; k < 4; k++) begin
-      closed[k] = fin_pos[k][8] | (fin_pos[k][7] & (~fin_open[k] | fin_resv[k][8]));
-      grant[k] = fin_valid[k] & (closed[k] | ~fin_ahead[k]) & ((k == 3) ? alloc_d : ((fin_select[k] & alloc_ok) != 16'd0)) & spare_ok[k];
-      shift[k] = fin_valid[k] & closed[k] & (fin_ahead[k] | grant[k]);
-      pos_next[k] = shift[k] ? fin_pos[k][S+7:8] : fin_pos[k][S-1:0];
-      resv_next[k] = shift[k] ? fin_resv[k][S+7:8] : fin_resv[k][S-1:0];
-      ahead_next[k] = shift[k] ? (fin_ahead[k] & grant[k]) : (fin_ahead[k] | grant[k]);
+      closed[k] = final_pointer[k][8] | (final_pointer[k][7] & (~final_open[k] | final_reserve_end[k][8]));
+      grant[k] = final_valid[k] & (closed[k] | ~final_ahead[k]) & ((k == 3) ? maintenance_allocate : ((final_select[k] & alloc_ok) != 16'd0)) & spare_ok[k];
+      shift[k] = final_valid[k] & closed[k] & (final_ahead[k] | grant[k]);
+      next_pointer[k] = shift[k] ? final_pointer[k][S+7:8] : final_pointer[k][S-1:0];
+      next_reserve_end[k] = shift[k] ? final_reserve_end[k][S+7:8] : final_reserve_end[k][S-1:0];
+      next_ahead[k] = shift[k] ? (final_ahead[k] & grant[k]) : (final_ahead[k] | grant[k]);
     end
   end
 
   // descriptors placed by each role, for the flush condition
-  logic [3:0] desc_any;
-  logic [3:0] desc_beyond;
+  logic [3:0] descriptor_any;
+  logic [3:0] descriptor_beyond;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      logic end0;
-      logic end1;
+      logic ends_initial;
+      logic ends_first;
       logic cut;
-      end0 = open_in[r] & t0[r] & ~trunc0[r];
-      end1 = has1[r] & ~refuse1[r] & t1[r] & ~trunc1[r];
-      cut = trunc0[r] | (has1[r] & ~refuse1[r] & trunc1[r]) | (has2[r] & ~refuse1[r] & ~refuse2[r] & trunc2[r]);
-      desc_any[r] = end0 | end1 | cut;
-      desc_beyond[r] = (end0 & q0[r][8]) | (end1 & q1[r][8]) | (cut & (ahead[r] | third[r]));
+      ends_initial = open_in[r] & initial_closes[r] & ~truncated_initial[r];
+      ends_first = has_first[r] & ~refused_first[r] & first_closes[r] & ~truncated_first[r];
+      cut = truncated_initial[r] | (has_first[r] & ~refused_first[r] & truncated_first[r]) | (has_second[r] & ~refused_first[r] & ~refused_second[r] & truncated_second[r]);
+      descriptor_any[r] = ends_initial | ends_first | cut;
+      descriptor_beyond[r] = (ends_initial & pointer_initial[r][8]) | (ends_first & pointer_first[r][8]) | (cut & (ahead[r] | third[r]));
     end
-    desc_any[3] = 1'b0;
-    desc_beyond[3] = 1'b0;
+    descriptor_any[3] = 1'b0;
+    descriptor_beyond[3] = 1'b0;
   end
 
-  logic [3:0] fin_has_end;
+  logic [3:0] final_has_end;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      fin_has_end[r] = shift[r] ? desc_beyond[r] : (has_end_in[r] | desc_any[r]);
+      final_has_end[r] = shift[r] ? descriptor_beyond[r] : (has_end_in[r] | descriptor_any[r]);
     end
-    fin_has_end[3] = 1'b0;
+    final_has_end[3] = 1'b0;
     for (int c = 0; c < 16; c++) begin
-      fin_has_end[3] = fin_has_end[3] | (maint_q[c] & eff_has_end[c] & ~shift[3] & ~flush_d);
+      final_has_end[3] = final_has_end[3] | (maintenance_q[c] & effective_has_end[c] & ~shift[3] & ~maintenance_flush);
     end
   end
 
@@ -468,18 +468,18 @@ module ilrx_burst_tracker (
   logic [15:0] remaining_rest;
   logic [15:0] next_first;
   logic [15:0] next_second;
-  logic [15:0] next_maint;
+  logic [15:0] next_maintenance;
   logic        closing_q;
   logic        picked_q;
 
   assign in_flight = pick_first | pick_second | (p_closeout ? (role_select[0] | role_select[1]) : 16'd0);
-  assign remaining = eff_open & ~in_flight;
+  assign remaining = effective_open & ~in_flight;
   assign remaining_rest = remaining & ~next_first;
   assign next_first = lowest(remaining);
   assign next_second = lowest(remaining_rest);
   assign closeout_next = picked_q;
   assign closeout_busy = p_loss | closing_q | picked_q | p_closeout;
-  assign next_maint = lowest(candidates);
+  assign next_maintenance = lowest(candidates);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -503,23 +503,23 @@ module ilrx_burst_tracker (
   always_ff @(posedge clk) begin
     if (clear) begin
       for (int c = 0; c < 16; c++) begin
-        pos_q[c] <= S'((32'd1 << (c % 8)) - 32'd1);
-        resv_q[c] <= '0;
+        pointer_q[c] <= S'((32'd1 << (c % 8)) - 32'd1);
+        reserve_end_q[c] <= '0;
         idle_q[c] <= '0;
       end
       open_q <= '0;
       ahead_q <= '1;
       has_end_q <= '0;
       expired_q <= '0;
-      maint_q <= '0;
+      maintenance_q <= '0;
       last_valid <= '0;
       bypass[0] <= '0;
       bypass[1] <= '0;
       bypass[2] <= '0;
     end else begin
       for (int c = 0; c < 16; c++) begin
-        pos_q[c] <= eff_pos[c];
-        resv_q[c] <= eff_resv[c];
+        pointer_q[c] <= effective_pointer[c];
+        reserve_end_q[c] <= effective_reserve_end[c];
         if (active[c]) begin
           idle_q[c] <= '0;
         end else if (idle_q[c] != 10'h3ff) begin
@@ -527,14 +527,14 @@ module ilrx_burst_tracker (
         end
         expired_q[c] <= ~active[c] & (idle_q[c] >= cfg_flush);
       end
-      open_q <= eff_open;
-      ahead_q <= eff_ahead;
-      has_end_q <= eff_has_end;
-      maint_q <= (closeout_busy | closeout_next) ? 16'd0 : next_maint;
-      last_valid <= fin_valid;
+      open_q <= effective_open;
+      ahead_q <= effective_ahead;
+      has_end_q <= effective_has_end;
+      maintenance_q <= (closeout_busy | closeout_next) ? 16'd0 : next_maintenance;
+      last_valid <= final_valid;
       for (int r = 0; r < 3; r++) begin
         for (int k = 0; k < 4; k++) begin
-          bypass[r][k] <= fin_valid[k] & ((next_select[r] & fin_select[k]) != 16'd0);
+          bypass[r][k] <= final_valid[k] & ((next_select[r] & final_select[k]) != 16'd0);
         end
       end
     end
@@ -542,72 +542,71 @@ module ilrx_burst_tracker (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      last_select[k] <= fin_select[k];
-      last_pos[k] <= pos_next[k];
-      last_resv[k] <= resv_next[k];
+      last_select[k] <= final_select[k];
+      last_pointer[k] <= next_pointer[k];
+      last_reserve_end[k] <= next_reserve_end[k];
     end
-    last_open <= fin_open;
-    last_ahead <= ahead_next;
-    last_has_end <= fin_has_end;
+    last_open <= final_open;
+    last_ahead <= next_ahead;
+    last_has_end <= final_has_end;
     for (int r = 0; r < 3; r++) begin
-      pre_pos[r] <= '0;
-      pre_resv[r] <= '0;
-      pre_open[r] <= 1'b0;
-      pre_ahead[r] <= 1'b0;
-      pre_has_end[r] <= 1'b0;
+      early_pointer[r] <= '0;
+      early_reserve_end[r] <= '0;
+      early_open[r] <= 1'b0;
+      early_ahead[r] <= 1'b0;
+      early_has_end[r] <= 1'b0;
       for (int c = 0; c < 16; c++) begin
         if (next_select[r][c]) begin
-          pre_pos[r] <= eff_pos[c];
-          pre_resv[r] <= eff_resv[c];
-          pre_open[r] <= eff_open[c];
-          pre_ahead[r] <= eff_ahead[c];
-          pre_has_end[r] <= eff_has_end[c];
+          early_pointer[r] <= effective_pointer[c];
+          early_reserve_end[r] <= effective_reserve_end[c];
+          early_open[r] <= effective_open[c];
+          early_ahead[r] <= effective_ahead[c];
+          early_has_end[r] <= effective_has_end[c];
         end
       end
     end
   end
 
   // per slot results for admission and descriptors
-  logic [1:0]  s_role [3];
-  logic [1:0]  s_phase [3];
-  logic [1:0]  s_closes [3];
-  logic [2:0]  s_present;
-  logic [2:0]  s_sop;
-  logic [2:0]  s_eop;
-  logic [2:0]  s_nonzero;
+  logic [1:0]  fixed_role [3];
+  logic [1:0]  fixed_phase [3];
+  logic [1:0]  fixed_closes [3];
+  logic [2:0]  fixed_present;
+  logic [2:0]  fixed_sop;
+  logic [2:0]  fixed_eop;
+  logic [2:0]  has_words;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      s_role[k] = slot_role[k];
-      s_phase[k] = slot_phase[k];
-      s_closes[k] = slot_closes[k];
-      s_nonzero[k] = slot_count[k] != 4'd0;
+      fixed_role[k] = slot_role[k];
+      fixed_phase[k] = slot_phase[k];
+      fixed_closes[k] = slot_closes[k];
+      has_words[k] = slot_count[k] != 4'd0;
     end
     // slot a is always the first of role a, slot b never starts a second packet
-    s_role[0] = 2'd0;
-    s_phase[0] = INITIAL;
-    s_closes[0] = DROPPED;
-    if (s_phase[1] == SECOND) begin
-      s_phase[1] = DROPPED;
+    fixed_role[0] = 2'd0;
+    fixed_phase[0] = INITIAL;
+    fixed_closes[0] = DROPPED;
+    if (fixed_phase[1] == SECOND) begin
+      fixed_phase[1] = DROPPED;
     end
-    s_present = slot_present;
-    s_sop = slot_sop & 3'b110;
-    s_eop = slot_eop & 3'b011;
+    fixed_present = slot_present;
+    fixed_sop = slot_sop & 3'b110;
+    fixed_eop = slot_eop & 3'b011;
   end
 
   logic [2:0]   live;
   logic [W-1:0] start [3];
   logic [W-1:0] reach [3];
   logic [23:0]  mask [3];
-  logic [2:0]   line_trunc;
-  logic [1:0]   trunc_line [3];
-  logic [1:0]   resv_line [3];
+  logic [2:0]   line_truncation;
+  logic [1:0]   truncation_line [3];
   logic [1:0]   start_line [3];
   logic [1:0]   reserve_line [3];
   logic [2:0]   starts;
   logic [2:0]   refused;
-  logic [2:0]   err_close;
-  logic [1:0]   err_line [3];
+  logic [2:0]   error_close;
+  logic [1:0]   error_line [3];
   logic [2:0]   ends;
   logic [1:0]   end_line [3];
   logic [7:0]   bank [3];
@@ -618,79 +617,78 @@ module ilrx_burst_tracker (
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [1:0]   ro;
+      logic [1:0]   role;
       logic [W-1:0] start_onehot;
-      logic [1:0]   resv;
-      ro = s_role[k];
-      case (s_phase[k])
+      logic [1:0]   reserve_bits;
+      role = fixed_role[k];
+      case (fixed_phase[k])
         INITIAL: begin
           live[k] = open_in[k];
-          resv = {r_in[k][16], r_in[k][8]};
+          reserve_bits = {reserve_in[k][16], reserve_in[k][8]};
         end
         FIRST: begin
-          live[k] = ~refuse1[ro];
-          resv = {e1[ro][16], e1[ro][8]};
+          live[k] = ~refused_first[role];
+          reserve_bits = {reserve_first[role][16], reserve_first[role][8]};
         end
         SECOND: begin
-          live[k] = ~refuse2[ro];
-          resv = {e2[ro][16], e2[ro][8]};
+          live[k] = ~refused_second[role];
+          reserve_bits = {reserve_second[role][16], reserve_second[role][8]};
         end
         default: begin
           live[k] = 1'b0;
-          resv = 2'd0;
+          reserve_bits = 2'd0;
         end
       endcase
-      live[k] = live[k] & s_present[k] & valid[ro];
-      resv_line[k] = line_before(resv);
+      live[k] = live[k] & fixed_present[k] & valid[role];
+      reserve_line[k] = line_before(reserve_bits);
       // start and reach straight from the pointer and the reservation end, as the phase bases are formed
       // a slot's own early read is its role's channel, read apart to share the load
       if (open_in[k]) begin
-        start[k] = therm_add(x[k], slot_start_open[k]) | ((t0[ro] & slot_use_resv[k]) ? therm_add(r_in[k], slot_start_resv[k]) : '0);
-        reach[k] = therm_add(x[k], slot_reach_open[k]) | ((t0[ro] & slot_use_resv[k]) ? therm_add(r_in[k], slot_reach_resv[k]) : '0);
+        start[k] = thermometer_add(pointer_in[k], slot_start_open[k]) | ((initial_closes[role] & slot_use_resv[k]) ? thermometer_add(reserve_in[k], slot_start_resv[k]) : '0);
+        reach[k] = thermometer_add(pointer_in[k], slot_reach_open[k]) | ((initial_closes[role] & slot_use_resv[k]) ? thermometer_add(reserve_in[k], slot_reach_resv[k]) : '0);
       end else begin
-        start[k] = therm_add(x[k], slot_start_closed[k]);
-        reach[k] = therm_add(x[k], slot_reach_closed[k]);
+        start[k] = thermometer_add(pointer_in[k], slot_start_closed[k]);
+        reach[k] = thermometer_add(pointer_in[k], slot_reach_closed[k]);
       end
-      mask[k] = live[k] ? (reach[k][23:0] & mask_limit[ro][23:0] & ~start[k][23:0]) : 24'd0;
-      line_trunc[k] = live[k] & s_nonzero[k] & ~at_limit({start[k][24], start[k][16], start[k][8]}, limit[ro]) & at_limit({reach[k][24], reach[k][16], reach[k][8]}, limit[ro]);
-      trunc_line[k] = limit[ro];
+      mask[k] = live[k] ? (reach[k][23:0] & mask_limit[role][23:0] & ~start[k][23:0]) : 24'd0;
+      line_truncation[k] = live[k] & has_words[k] & ~at_limit({start[k][24], start[k][16], start[k][8]}, limit[role]) & at_limit({reach[k][24], reach[k][16], reach[k][8]}, limit[role]);
+      truncation_line[k] = limit[role];
       start_onehot = ~start[k] & {start[k][W-2:0], 1'b1};
       for (int b = 0; b < 8; b++) begin
         bank[k][b] = start_onehot[b] | start_onehot[b + 8] | start_onehot[b + 16];
       end
-      initial_run[k] = s_phase[k] == INITIAL;
+      initial_run[k] = fixed_phase[k] == INITIAL;
       for (int j = 0; j < 3; j++) begin
-        same_run[k][j] = (j < k) && s_present[j] && s_present[k] && (s_role[j] == ro) && (s_phase[j] == s_phase[k]) && (s_phase[k] != DROPPED);
+        same_run[k][j] = (j < k) && fixed_present[j] && fixed_present[k] && (fixed_role[j] == role) && (fixed_phase[j] == fixed_phase[k]) && (fixed_phase[k] != DROPPED);
       end
       // a start at this slot, its line and the line of its last reserved segment
-      starts[k] = s_present[k] & s_sop[k] & valid[ro] & ((s_phase[k] == FIRST) | (s_phase[k] == SECOND));
-      refused[k] = starts[k] & ((s_phase[k] == FIRST) ? refuse1[ro] : refuse2[ro]);
+      starts[k] = fixed_present[k] & fixed_sop[k] & valid[role] & ((fixed_phase[k] == FIRST) | (fixed_phase[k] == SECOND));
+      refused[k] = starts[k] & ((fixed_phase[k] == FIRST) ? refused_first[role] : refused_second[role]);
       start_line[k] = start[k][15] ? 2'd2 : start[k][7] ? 2'd1 : 2'd0;
-      reserve_line[k] = resv_line[k];
-      // the packet this slot's start closes with error
-      case (s_closes[k])
+      // the packet that this slot's start, or a burst of a disabled channel, closes with error
+      case (fixed_closes[k])
         INITIAL: begin
-          err_close[k] = s_present[k] & valid[ro] & open_in[k] & ~trunc0[ro];
-          err_line[k] = line_before({q0[ro][16], q0[ro][8]});
+          error_close[k] = fixed_present[k] & valid[role] & open_in[k] & ~truncated_initial[role];
+          error_line[k] = line_before({pointer_initial[role][16], pointer_initial[role][8]});
         end
         FIRST: begin
-          err_close[k] = s_present[k] & valid[ro] & ~refuse1[ro] & ~trunc1[ro];
-          err_line[k] = line_before({q1[ro][16], q1[ro][8]});
+          error_close[k] = fixed_present[k] & valid[role] & ~refused_first[role] & ~truncated_first[role];
+          error_line[k] = line_before({pointer_first[role][16], pointer_first[role][8]});
         end
         default: begin
-          err_close[k] = 1'b0;
-          err_line[k] = 2'd0;
+          error_close[k] = 1'b0;
+          error_line[k] = 2'd0;
         end
       endcase
       // the packet this slot's end closes
-      case (s_phase[k])
+      case (fixed_phase[k])
         INITIAL: begin
-          ends[k] = s_present[k] & s_eop[k] & valid[ro] & open_in[k] & ~trunc0[ro];
-          end_line[k] = line_before({q0[ro][16], q0[ro][8]});
+          ends[k] = fixed_present[k] & fixed_eop[k] & valid[role] & open_in[k] & ~truncated_initial[role];
+          end_line[k] = line_before({pointer_initial[role][16], pointer_initial[role][8]});
         end
         FIRST: begin
-          ends[k] = s_present[k] & s_eop[k] & valid[ro] & ~refuse1[ro] & ~trunc1[ro];
-          end_line[k] = line_before({q1[ro][16], q1[ro][8]});
+          ends[k] = fixed_present[k] & fixed_eop[k] & valid[role] & ~refused_first[role] & ~truncated_first[role];
+          end_line[k] = line_before({pointer_first[role][16], pointer_first[role][8]});
         end
         default: begin
           ends[k] = 1'b0;
@@ -698,8 +696,8 @@ module ilrx_burst_tracker (
         end
       endcase
       // line of the last claimed segment of the packet still open at the end of the cycle
-      claim_line[k] = line_before({pos_f[ro][16] | resv_f[ro][16], pos_f[ro][8] | resv_f[ro][8]});
-      channel_of[k] = onehot_index(select[ro]);
+      claim_line[k] = line_before({role_pointer[role][16] | role_reserve_end[role][16], role_pointer[role][8] | role_reserve_end[role][8]});
+      channel_of[k] = onehot_index(select[role]);
     end
   end
 
@@ -717,15 +715,15 @@ module ilrx_burst_tracker (
       r_close <= '0;
       r_grant <= '0;
     end else begin
-      w_slot <= {s_present[2] & valid[s_role[2]], s_present[1] & valid[s_role[1]], s_present[0] & valid[s_role[0]]};
+      w_slot <= {fixed_present[2] & valid[fixed_role[2]], fixed_present[1] & valid[fixed_role[1]], fixed_present[0] & valid[fixed_role[0]]};
       w_present <= live;
-      w_line_trunc <= line_trunc;
+      w_line_trunc <= line_truncation;
       w_start <= starts & ~refused;
       w_refused <= refused;
-      w_err <= err_close;
+      w_err <= error_close;
       w_end <= ends;
       w_closeout <= {p_closeout & valid[1], p_closeout & valid[0]};
-      r_valid <= fin_valid;
+      r_valid <= final_valid;
       r_close <= shift;
       r_grant <= grant;
     end
@@ -733,32 +731,32 @@ module ilrx_burst_tracker (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      w_role[k] <= s_role[k];
+      w_role[k] <= fixed_role[k];
       w_channel[k] <= channel_of[k];
       w_mask[k] <= mask[k];
       w_bank[k] <= bank[k];
       w_same_run[k] <= same_run[k];
       w_start_seg[k] <= bank_index(bank[k]);
-      w_trunc_line[k] <= trunc_line[k];
-      w_resv_line[k] <= resv_line[k];
+      w_trunc_line[k] <= truncation_line[k];
+      w_resv_line[k] <= reserve_line[k];
       w_start_line[k] <= start_line[k];
       w_reserve_line[k] <= reserve_line[k];
-      w_err_line[k] <= err_line[k];
+      w_err_line[k] <= error_line[k];
       w_end_line[k] <= end_line[k];
       w_claim_line[k] <= claim_line[k];
     end
     w_initial <= initial_run;
     for (int k = 0; k < 4; k++) begin
-      r_channel[k] <= onehot_index(fin_select[k]);
+      r_channel[k] <= onehot_index(final_select[k]);
     end
-    r_had_ahead <= fin_ahead;
+    r_had_ahead <= final_ahead;
   end
 
   // a word beyond the ahead line needs the line granted in the same cycle
   always_ff @(posedge clk) begin
     if (!clear) begin
       for (int r = 0; r < 3; r++) begin
-        assert (!(valid[r] && (pos_f[r][16] || (open_f[r] && resv_f[r][16])) && !grant[r]))
+        assert (!(valid[r] && (role_pointer[r][16] || (role_open[r] && role_reserve_end[r][16])) && !grant[r]))
           else $error("third line used without a grant");
       end
     end

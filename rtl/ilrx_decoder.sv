@@ -20,12 +20,14 @@ module ilrx_decoder (
   output logic         b_valid,
   output logic [3:0]   b_channel,
   output logic         b_sop,
+  output logic         b_disabled,
   output logic [3:0]   b_count,
   output logic [2:0]   b_word,
   output logic         b_end,
   output logic         c_valid,
   output logic [3:0]   c_channel,
   output logic         c_sop,
+  output logic         c_disabled,
   output logic [3:0]   c_count,
   output logic [2:0]   c_word,
   output logic         end_a_good,
@@ -42,9 +44,11 @@ module ilrx_decoder (
   logic [7:0]   in_ctrl;
   logic [7:0]   in_crc;
   logic         in_aligned;
+  logic         in_accepting;
 
   always_ff @(posedge clk) begin
     in_valid <= pcs_valid & accepting;
+    in_accepting <= accepting;
     in_data <= pcs_data;
     in_ctrl <= pcs_ctrl;
     in_crc <= pcs_crc_err;
@@ -74,7 +78,8 @@ module ilrx_decoder (
   logic [7:0] has_eop;
   logic [7:0] eop_good;
   logic [2:0] eop_bytes [8];
-  logic [7:0] channel_ok;
+  logic [7:0] channel_low;
+  logic [7:0] channel_on;
   logic [3:0] word_channel [8];
   logic [1:0] rank [8];
   logic [7:0] bad;
@@ -89,7 +94,8 @@ module ilrx_decoder (
       eop_good[w] = in_data[64*w + 60];
       eop_bytes[w] = in_data[64*w + 57 +: 3];
       word_channel[w] = in_data[64*w + 32 +: 4];
-      channel_ok[w] = (in_data[64*w + 36 +: 4] == 4'd0) & cfg_enable[in_data[64*w + 32 +: 4]];
+      channel_low[w] = in_data[64*w + 36 +: 4] == 4'd0;
+      channel_on[w] = cfg_enable[in_data[64*w + 32 +: 4]];
       is_event[w] = is_ctrl[w] & (is_burst[w] | has_eop[w]);
     end
     rank[0] = 2'd0;
@@ -173,6 +179,8 @@ module ilrx_decoder (
   logic       good1;
   logic [2:0] bytes0;
   logic [2:0] bytes1;
+  logic       low0;
+  logic       low1;
   logic       ok0;
   logic       ok1;
   logic [3:0] channel0;
@@ -189,6 +197,8 @@ module ilrx_decoder (
     good1 = 1'b0;
     bytes0 = '0;
     bytes1 = '0;
+    low0 = 1'b0;
+    low1 = 1'b0;
     ok0 = 1'b0;
     ok1 = 1'b0;
     channel0 = '0;
@@ -204,8 +214,10 @@ module ilrx_decoder (
       good1 = good1 | (event1[w] & eop_good[w]);
       bytes0 = bytes0 | ({3{event0[w]}} & eop_bytes[w]);
       bytes1 = bytes1 | ({3{event1[w]}} & eop_bytes[w]);
-      ok0 = ok0 | (event0[w] & channel_ok[w]);
-      ok1 = ok1 | (event1[w] & channel_ok[w]);
+      low0 = low0 | (event0[w] & channel_low[w]);
+      low1 = low1 | (event1[w] & channel_low[w]);
+      ok0 = ok0 | (event0[w] & channel_low[w] & channel_on[w]);
+      ok1 = ok1 | (event1[w] & channel_low[w] & channel_on[w]);
       channel0 = channel0 | ({4{event0[w]}} & word_channel[w]);
       channel1 = channel1 | ({4{event1[w]}} & word_channel[w]);
     end
@@ -214,6 +226,8 @@ module ilrx_decoder (
   // slots: a carries the open burst, b and c are opened by the two events
   logic       open_b;
   logic       open_c;
+  logic       shut_b;
+  logic       shut_c;
   logic       end_at0;
   logic       end_at1;
   logic       last_opens;
@@ -223,6 +237,9 @@ module ilrx_decoder (
 
   assign open_b = has0 & burst0 & ok0;
   assign open_c = has1 & burst1 & ok1;
+  // a burst of a disabled channel takes a slot with no words, to close that channel's open packet
+  assign shut_b = has0 & burst0 & low0 & ~ok0;
+  assign shut_c = has1 & burst1 & low1 & ~ok1;
   assign end_at0 = has0 & eop0 & (first_good == event0) & burst_q;
   assign end_at1 = has1 & eop1 & (next_good0 == event1) & open_b;
   assign count_a = discard_q ? 4'd0 : pos_first;
@@ -265,7 +282,8 @@ module ilrx_decoder (
       discard_q <= 1'b0;
       burst_channel_q <= '0;
     end else begin
-      aligned_q <= in_aligned;
+      // alignment is watched only while input is taken, so no loss is counted before the configuration
+      aligned_q <= in_aligned & in_accepting;
       if (loss) begin
         halted_q <= 1'b1;
       end else if (resume) begin
@@ -300,8 +318,8 @@ module ilrx_decoder (
       align_loss <= loss;
       grp_loss <= loss;
       a_valid <= taking & burst_q;
-      b_valid <= taking & open_b;
-      c_valid <= taking & open_c;
+      b_valid <= taking & (open_b | shut_b);
+      c_valid <= taking & (open_c | shut_c);
       a_end <= taking & end_at0;
       b_end <= taking & end_at1;
       mark <= {|(bad & beyond1), |(bad & between), |(bad & before0)};
@@ -313,10 +331,12 @@ module ilrx_decoder (
     a_count <= count_a;
     b_channel <= channel0;
     b_sop <= sop0;
+    b_disabled <= ~ok0;
     b_count <= count_b;
     b_word <= 3'(pos0 + 4'd1);
     c_channel <= channel1;
     c_sop <= sop1;
+    c_disabled <= ~ok1;
     c_count <= count_c;
     c_word <= 3'(pos1 + 4'd1);
     end_a_good <= good0;

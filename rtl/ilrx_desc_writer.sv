@@ -92,246 +92,246 @@ module ilrx_desc_writer (
 
   // slots in link order: error close, start, words, truncation, marks, end;
   // only single bits run through the slots, counts and line bits are formed beside them
-  logic        s_pending [3];
-  logic [6:0]  s_start_line [3];
-  logic [2:0]  s_start_seg [3];
-  logic [31:0] s_time [3];
-  logic [10:0] s_base [3];
-  logic [3:0]  s_cycle_words [3];
-  logic        s_errored [3];
-  logic [1:0]  s_first [3];
+  logic        slot_pending [3];
+  logic [6:0]  slot_start_line [3];
+  logic [2:0]  slot_start_seg [3];
+  logic [31:0] slot_time [3];
+  logic [10:0] slot_base [3];
+  logic [3:0]  slot_cycle_words [3];
+  logic        slot_errored [3];
+  logic [1:0]  slot_first [3];
   logic [1:0]  group [3];
 
-  logic [4:0]  d_valid;
-  logic [1:0]  d_line_sel [5];
-  logic [1:0]  d_first [5];
-  logic [1:0]  d_group [5];
-  logic [1:0]  d_status [5];
-  logic [13:0] d_length [5];
-  logic [6:0]  d_start_line [5];
-  logic [2:0]  d_start_seg [5];
-  logic [31:0] d_time [5];
-  logic [3:0]  d_channel [5];
-  logic [6:0]  d_line [5];
+  logic [4:0]  descriptor_valid;
+  logic [1:0]  descriptor_line_select [5];
+  logic [1:0]  descriptor_first [5];
+  logic [1:0]  descriptor_group [5];
+  logic [1:0]  descriptor_status [5];
+  logic [13:0] descriptor_length [5];
+  logic [6:0]  descriptor_start_line [5];
+  logic [2:0]  descriptor_start_seg [5];
+  logic [31:0] descriptor_time [5];
+  logic [3:0]  descriptor_channel [5];
+  logic [6:0]  descriptor_line [5];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      s_pending[k] = 1'b0;
-      s_start_line[k] = '0;
-      s_start_seg[k] = '0;
-      s_time[k] = '0;
-      s_base[k] = '0;
-      s_cycle_words[k] = '0;
-      s_errored[k] = 1'b0;
-      s_first[k] = '0;
+      slot_pending[k] = 1'b0;
+      slot_start_line[k] = '0;
+      slot_start_seg[k] = '0;
+      slot_time[k] = '0;
+      slot_base[k] = '0;
+      slot_cycle_words[k] = '0;
+      slot_errored[k] = 1'b0;
+      slot_first[k] = '0;
     end
-    d_valid = '0;
+    descriptor_valid = '0;
     for (int d = 0; d < 5; d++) begin
-      d_line_sel[d] = '0;
-      d_first[d] = '0;
-      d_group[d] = '0;
-      d_status[d] = GOOD;
-      d_length[d] = '0;
-      d_start_line[d] = '0;
-      d_start_seg[d] = '0;
-      d_time[d] = '0;
-      d_channel[d] = '0;
-      d_line[d] = '0;
+      descriptor_line_select[d] = '0;
+      descriptor_first[d] = '0;
+      descriptor_group[d] = '0;
+      descriptor_status[d] = GOOD;
+      descriptor_length[d] = '0;
+      descriptor_start_line[d] = '0;
+      descriptor_start_seg[d] = '0;
+      descriptor_time[d] = '0;
+      descriptor_channel[d] = '0;
+      descriptor_line[d] = '0;
     end
     group[0] = 2'd0;
     group[1] = chained[1] ? 2'd0 : 2'd1;
     group[2] = chained[2] ? ((prior[2] == 2'd1) ? group[1] : 2'd0) : 2'd2;
     for (int k = 0; k < 3; k++) begin
-      logic        pend;
-      logic [6:0]  sline;
-      logic [2:0]  sseg;
-      logic [31:0] stime;
+      logic        pending;
+      logic [6:0]  packet_line;
+      logic [2:0]  packet_segment;
+      logic [31:0] packet_time;
       logic [10:0] base;
-      logic [3:0]  fresh;
-      logic [10:0] wrds;
-      logic        errd;
+      logic [3:0]  cycle_words;
+      logic [10:0] packet_words;
+      logic        errored;
       logic [1:0]  first;
       logic [6:0]  frame [3];
-      logic [2:0]  de;
-      logic [2:0]  dx;
+      logic [2:0]  error_index;
+      logic [2:0]  end_index;
       logic        cut;
       logic [1:0]  cut_line;
       // state in: from the earlier slot of the channel or from the channel registers
       if (chained[k]) begin
-        pend = s_pending[prior[k]];
-        sline = s_start_line[prior[k]];
-        sseg = s_start_seg[prior[k]];
-        stime = s_time[prior[k]];
-        base = s_base[prior[k]];
-        fresh = s_cycle_words[prior[k]];
-        errd = s_errored[prior[k]];
-        first = s_first[prior[k]];
+        pending = slot_pending[prior[k]];
+        packet_line = slot_start_line[prior[k]];
+        packet_segment = slot_start_seg[prior[k]];
+        packet_time = slot_time[prior[k]];
+        base = slot_base[prior[k]];
+        cycle_words = slot_cycle_words[prior[k]];
+        errored = slot_errored[prior[k]];
+        first = slot_first[prior[k]];
       end else begin
-        pend = pending_q[channel[k]];
-        sline = start_line_q[channel[k]];
-        sseg = start_seg_q[channel[k]];
-        stime = time_q[channel[k]];
+        pending = pending_q[channel[k]];
+        packet_line = start_line_q[channel[k]];
+        packet_segment = start_seg_q[channel[k]];
+        packet_time = time_q[channel[k]];
         base = words_q[channel[k]];
-        fresh = '0;
-        errd = errored_q[channel[k]];
+        cycle_words = '0;
+        errored = errored_q[channel[k]];
         first = 2'd0;
       end
       frame[0] = cur[k];
       frame[1] = ahead[k];
       frame[2] = third[k];
-      de = (k == 0) ? 3'd0 : 3'(2 * k - 1);
-      dx = 3'(2 * k);
+      error_index = (k == 0) ? 3'd0 : 3'(2 * k - 1);
+      end_index = 3'(2 * k);
       cut = bank_trunc[k] | line_trunc[k];
       cut_line = bank_trunc[k] ? bank_trunc_line[k] : line_trunc_line[k];
       // the packet's words so far: the count before this cycle plus the few written in it
-      wrds = add_words(base, fresh);
+      packet_words = add_words(base, cycle_words);
       // marks between the channel's last slot and this one
       for (int m = 0; m < k; m++) begin
         if (mark[m] && (!chained[k] || m > int'(prior[k]))) begin
-          errd = errd | pend;
+          errored = errored | pending;
         end
       end
       // error close by a start of packet
-      if (present[k] && err_close[k] && pend && k > 0) begin
-        d_valid[de] = 1'b1;
-        d_line_sel[de] = err_line[k];
-        d_first[de] = first;
-        d_group[de] = group[k];
-        d_status[de] = ERROR;
-        d_length[de] = {wrds, 3'd0};
-        d_start_line[de] = sline;
-        d_start_seg[de] = sseg;
-        d_time[de] = stime;
-        d_channel[de] = channel[k];
-        d_line[de] = frame[err_line[k]];
-        pend = 1'b0;
+      if (present[k] && err_close[k] && pending && k > 0) begin
+        descriptor_valid[error_index] = 1'b1;
+        descriptor_line_select[error_index] = err_line[k];
+        descriptor_first[error_index] = first;
+        descriptor_group[error_index] = group[k];
+        descriptor_status[error_index] = ERROR;
+        descriptor_length[error_index] = {packet_words, 3'd0};
+        descriptor_start_line[error_index] = packet_line;
+        descriptor_start_seg[error_index] = packet_segment;
+        descriptor_time[error_index] = packet_time;
+        descriptor_channel[error_index] = channel[k];
+        descriptor_line[error_index] = frame[err_line[k]];
+        pending = 1'b0;
       end
       // start of packet
       if (present[k] && starts[k]) begin
-        pend = 1'b1;
-        sline = frame[start_line[k]];
-        sseg = start_seg[k];
-        stime = decode_time;
+        pending = 1'b1;
+        packet_line = frame[start_line[k]];
+        packet_segment = start_seg[k];
+        packet_time = decode_time;
         base = '0;
-        fresh = '0;
-        errd = 1'b0;
+        cycle_words = '0;
+        errored = 1'b0;
         first = start_line[k];
       end
       // words written, then a refused word or a line without room
-      fresh = fresh + written[k];
-      wrds = add_words(base, fresh);
-      if (present[k] && pend && cut) begin
-        d_valid[dx] = 1'b1;
-        d_line_sel[dx] = cut_line;
-        d_first[dx] = first;
-        d_group[dx] = group[k];
-        d_status[dx] = TRUNCATED;
-        d_length[dx] = {wrds, 3'd0};
-        d_start_line[dx] = sline;
-        d_start_seg[dx] = sseg;
-        d_time[dx] = stime;
-        d_channel[dx] = channel[k];
-        d_line[dx] = frame[cut_line];
-        pend = 1'b0;
+      cycle_words = cycle_words + written[k];
+      packet_words = add_words(base, cycle_words);
+      if (present[k] && pending && cut) begin
+        descriptor_valid[end_index] = 1'b1;
+        descriptor_line_select[end_index] = cut_line;
+        descriptor_first[end_index] = first;
+        descriptor_group[end_index] = group[k];
+        descriptor_status[end_index] = TRUNCATED;
+        descriptor_length[end_index] = {packet_words, 3'd0};
+        descriptor_start_line[end_index] = packet_line;
+        descriptor_start_seg[end_index] = packet_segment;
+        descriptor_time[end_index] = packet_time;
+        descriptor_channel[end_index] = channel[k];
+        descriptor_line[end_index] = frame[cut_line];
+        pending = 1'b0;
       end
       // an ignored control word in the slot marks the packet before the end that closes it
       if (mark[k]) begin
-        errd = errd | pend;
+        errored = errored | pending;
       end
       // end of packet, good or with error
-      if (present[k] && ends[k] && pend && k < 2) begin
-        d_valid[dx] = 1'b1;
-        d_line_sel[dx] = end_line[k];
-        d_first[dx] = first;
-        d_group[dx] = group[k];
-        d_status[dx] = (errd || !end_good[k] || closeout[k]) ? ERROR : GOOD;
-        d_length[dx] = byte_length(wrds, add_fewer(base, fresh), end_good[k] & ~closeout[k], end_bytes[k]);
-        d_start_line[dx] = sline;
-        d_start_seg[dx] = sseg;
-        d_time[dx] = stime;
-        d_channel[dx] = channel[k];
-        d_line[dx] = frame[end_line[k]];
-        pend = 1'b0;
+      if (present[k] && ends[k] && pending && k < 2) begin
+        descriptor_valid[end_index] = 1'b1;
+        descriptor_line_select[end_index] = end_line[k];
+        descriptor_first[end_index] = first;
+        descriptor_group[end_index] = group[k];
+        descriptor_status[end_index] = (errored || !end_good[k] || closeout[k]) ? ERROR : GOOD;
+        descriptor_length[end_index] = byte_length(packet_words, add_fewer(base, cycle_words), end_good[k] & ~closeout[k], end_bytes[k]);
+        descriptor_start_line[end_index] = packet_line;
+        descriptor_start_seg[end_index] = packet_segment;
+        descriptor_time[end_index] = packet_time;
+        descriptor_channel[end_index] = channel[k];
+        descriptor_line[end_index] = frame[end_line[k]];
+        pending = 1'b0;
       end
-      s_pending[k] = pend;
-      s_start_line[k] = sline;
-      s_start_seg[k] = sseg;
-      s_time[k] = stime;
-      s_base[k] = base;
-      s_cycle_words[k] = fresh;
-      s_errored[k] = errd;
-      s_first[k] = first;
+      slot_pending[k] = pending;
+      slot_start_line[k] = packet_line;
+      slot_start_seg[k] = packet_segment;
+      slot_time[k] = packet_time;
+      slot_base[k] = base;
+      slot_cycle_words[k] = cycle_words;
+      slot_errored[k] = errored;
+      slot_first[k] = first;
     end
   end
 
   // the slot of a descriptor is the number of ends in its line before it
-  logic [1:0] init_ends [3][3];
-  logic [4:0] d_slot;
-  logic [1:0] g_ends [3][3];
+  logic [1:0] initial_ends [3][3];
+  logic [4:0] descriptor_slot;
+  logic [1:0] group_ends [3][3];
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
-      init_ends[g][0] = ends_q[channel[g]][0];
-      init_ends[g][1] = ends_q[channel[g]][1];
-      init_ends[g][2] = 2'd0;
+      initial_ends[g][0] = ends_q[channel[g]][0];
+      initial_ends[g][1] = ends_q[channel[g]][1];
+      initial_ends[g][2] = 2'd0;
     end
     for (int d = 0; d < 5; d++) begin
       logic [1:0] count;
-      count = init_ends[d_group[d]][d_line_sel[d]];
+      count = initial_ends[descriptor_group[d]][descriptor_line_select[d]];
       for (int e = 0; e < d; e++) begin
-        if (d_valid[e] && d_group[e] == d_group[d] && d_line_sel[e] == d_line_sel[d]) begin
+        if (descriptor_valid[e] && descriptor_group[e] == descriptor_group[d] && descriptor_line_select[e] == descriptor_line_select[d]) begin
           count = count + 2'd1;
         end
       end
-      d_slot[d] = count[0];
+      descriptor_slot[d] = count[0];
     end
     for (int g = 0; g < 3; g++) begin
       for (int l = 0; l < 3; l++) begin
         logic [1:0] count;
-        count = init_ends[g][l];
+        count = initial_ends[g][l];
         for (int d = 0; d < 5; d++) begin
-          if (d_valid[d] && d_group[d] == 2'(g) && d_line_sel[d] == 2'(l)) begin
+          if (descriptor_valid[d] && descriptor_group[d] == 2'(g) && descriptor_line_select[d] == 2'(l)) begin
             count = count + 2'd1;
           end
         end
-        g_ends[g][l] = count;
+        group_ends[g][l] = count;
       end
     end
   end
 
   // whether each line continues into a later one: the last event of the channel that reaches the line decides
-  logic [2:0] g_tails [3];
+  logic [2:0] group_tails [3];
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
-      g_tails[g] = {1'b0, tail_q[channel[g]]};
+      group_tails[g] = {1'b0, tail_q[channel[g]]};
       for (int k = 0; k < 3; k++) begin
         if (present[k] && group[k] == 2'(g)) begin
           // error close of the open packet
-          if (k > 0 && d_valid[2 * k - 1]) begin
+          if (k > 0 && descriptor_valid[2 * k - 1]) begin
             for (int l = 0; l < 3; l++) begin
-              if (2'(l) >= d_first[2 * k - 1] && 2'(l) < d_line_sel[2 * k - 1]) begin
-                g_tails[g][l] = 1'b1;
+              if (2'(l) >= descriptor_first[2 * k - 1] && 2'(l) < descriptor_line_select[2 * k - 1]) begin
+                group_tails[g][l] = 1'b1;
               end
             end
-            g_tails[g][d_line_sel[2 * k - 1]] = 1'b0;
+            group_tails[g][descriptor_line_select[2 * k - 1]] = 1'b0;
           end
           // start: the new packet claims its first four segments
           if (starts[k]) begin
             for (int l = 0; l < 3; l++) begin
               if (2'(l) >= start_line[k] && 2'(l) <= reserve_line[k]) begin
-                g_tails[g][l] = 1'b1;
+                group_tails[g][l] = 1'b1;
               end
             end
           end
           // truncation or end
-          if (d_valid[2 * k]) begin
+          if (descriptor_valid[2 * k]) begin
             for (int l = 0; l < 3; l++) begin
-              if (2'(l) >= d_first[2 * k] && 2'(l) < d_line_sel[2 * k]) begin
-                g_tails[g][l] = 1'b1;
+              if (2'(l) >= descriptor_first[2 * k] && 2'(l) < descriptor_line_select[2 * k]) begin
+                group_tails[g][l] = 1'b1;
               end
             end
-            g_tails[g][d_line_sel[2 * k]] = 1'b0;
+            group_tails[g][descriptor_line_select[2 * k]] = 1'b0;
           end
         end
       end
@@ -347,10 +347,10 @@ module ilrx_desc_writer (
     last_of[1] = present[1] & ~(present[2] & chained[2] & prior[2] == 2'd1);
     last_of[2] = present[2];
     for (int k = 0; k < 3; k++) begin
-      end_tails[k] = g_tails[group[k]];
-      if (s_pending[k]) begin
+      end_tails[k] = group_tails[group[k]];
+      if (slot_pending[k]) begin
         for (int l = 0; l < 3; l++) begin
-          if (2'(l) >= s_first[k] && 2'(l) <= claim_line[k]) begin
+          if (2'(l) >= slot_first[k] && 2'(l) <= claim_line[k]) begin
             end_tails[k][l] = 1'b1;
           end
         end
@@ -359,31 +359,31 @@ module ilrx_desc_writer (
   end
 
   // line closes reported by the tracker
-  logic [3:0] fin_slot_valid;
-  logic [1:0] fin_slot [4];
-  logic       fin_shift [4];
-  logic [1:0] fin_ends [4][3];
-  logic [2:0] fin_tails [4];
+  logic [3:0] closing_slot_valid;
+  logic [1:0] closing_slot [4];
+  logic       closing_shift [4];
+  logic [1:0] closing_ends [4][3];
+  logic [2:0] closing_tails [4];
 
   always_comb begin
     for (int f = 0; f < 4; f++) begin
-      fin_slot_valid[f] = 1'b0;
-      fin_slot[f] = 2'd0;
+      closing_slot_valid[f] = 1'b0;
+      closing_slot[f] = 2'd0;
       for (int k = 0; k < 3; k++) begin
         if (last_of[k] && fin_channel[f] == channel[k]) begin
-          fin_slot_valid[f] = 1'b1;
-          fin_slot[f] = 2'(k);
+          closing_slot_valid[f] = 1'b1;
+          closing_slot[f] = 2'(k);
         end
       end
-      fin_shift[f] = fin_valid[f] & fin_close[f];
-      if (fin_slot_valid[f]) begin
-        fin_ends[f] = g_ends[group[fin_slot[f]]];
-        fin_tails[f] = end_tails[fin_slot[f]];
+      closing_shift[f] = fin_valid[f] & fin_close[f];
+      if (closing_slot_valid[f]) begin
+        closing_ends[f] = group_ends[group[closing_slot[f]]];
+        closing_tails[f] = end_tails[closing_slot[f]];
       end else begin
-        fin_ends[f][0] = ends_q[fin_channel[f]][0];
-        fin_ends[f][1] = ends_q[fin_channel[f]][1];
-        fin_ends[f][2] = 2'd0;
-        fin_tails[f] = {1'b0, tail_q[fin_channel[f]]};
+        closing_ends[f][0] = ends_q[fin_channel[f]][0];
+        closing_ends[f][1] = ends_q[fin_channel[f]][1];
+        closing_ends[f][2] = 2'd0;
+        closing_tails[f] = {1'b0, tail_q[fin_channel[f]]};
       end
     end
   end
@@ -407,23 +407,23 @@ module ilrx_desc_writer (
       end
       for (int k = 0; k < 3; k++) begin
         if (last_of[k]) begin
-          pending_q[channel[k]] <= s_pending[k];
-          start_line_q[channel[k]] <= s_start_line[k];
-          start_seg_q[channel[k]] <= s_start_seg[k];
-          time_q[channel[k]] <= s_time[k];
-          words_q[channel[k]] <= add_words(s_base[k], s_cycle_words[k]);
-          errored_q[channel[k]] <= s_errored[k] | (s_pending[k] & ((mark >> (k + 1)) != 3'd0));
-          ends_q[channel[k]][0] <= g_ends[group[k]][0];
-          ends_q[channel[k]][1] <= g_ends[group[k]][1];
+          pending_q[channel[k]] <= slot_pending[k];
+          start_line_q[channel[k]] <= slot_start_line[k];
+          start_seg_q[channel[k]] <= slot_start_seg[k];
+          time_q[channel[k]] <= slot_time[k];
+          words_q[channel[k]] <= add_words(slot_base[k], slot_cycle_words[k]);
+          errored_q[channel[k]] <= slot_errored[k] | (slot_pending[k] & ((mark >> (k + 1)) != 3'd0));
+          ends_q[channel[k]][0] <= group_ends[group[k]][0];
+          ends_q[channel[k]][1] <= group_ends[group[k]][1];
           tail_q[channel[k]] <= end_tails[k][1:0];
         end
       end
       // a closed line hands its place to the next one
       for (int f = 0; f < 4; f++) begin
-        if (fin_shift[f]) begin
-          ends_q[fin_channel[f]][0] <= fin_ends[f][1];
-          ends_q[fin_channel[f]][1] <= fin_ends[f][2];
-          tail_q[fin_channel[f]] <= fin_tails[f][2:1];
+        if (closing_shift[f]) begin
+          ends_q[fin_channel[f]][0] <= closing_ends[f][1];
+          ends_q[fin_channel[f]][1] <= closing_ends[f][2];
+          tail_q[fin_channel[f]] <= closing_tails[f][2:1];
         end
       end
     end
@@ -435,10 +435,10 @@ module ilrx_desc_writer (
       close_valid <= '0;
       close_mask <= '0;
     end else begin
-      close_valid <= {fin_shift[3], fin_shift[2], fin_shift[1], fin_shift[0]};
+      close_valid <= {closing_shift[3], closing_shift[2], closing_shift[1], closing_shift[0]};
       close_mask <= '0;
       for (int f = 0; f < 4; f++) begin
-        if (fin_shift[f]) begin
+        if (closing_shift[f]) begin
           close_mask[fin_channel[f]] <= 1'b1;
         end
       end
@@ -449,8 +449,8 @@ module ilrx_desc_writer (
     for (int f = 0; f < 4; f++) begin
       close_line[f] <= fin_line[f];
       close_next[f] <= fin_next[f];
-      close_ends[f] <= fin_ends[f][0];
-      close_cont[f] <= fin_tails[f][0];
+      close_ends[f] <= closing_ends[f][0];
+      close_cont[f] <= closing_tails[f][0];
     end
   end
 
@@ -460,18 +460,18 @@ module ilrx_desc_writer (
       desc_valid <= '0;
       refusal <= '0;
     end else begin
-      desc_valid <= d_valid;
+      desc_valid <= descriptor_valid;
       refusal <= present & refused;
     end
   end
 
   always_ff @(posedge clk) begin
-    desc_slot <= d_slot;
+    desc_slot <= descriptor_slot;
     for (int d = 0; d < 5; d++) begin
-      desc_line[d] <= d_line[d];
-      desc_channel[d] <= d_channel[d];
-      desc_status[d] <= d_status[d];
-      desc_data[d] <= {d_status[d], d_channel[d], d_start_line[d], d_start_seg[d], d_length[d], 2'b00, d_time[d]};
+      desc_line[d] <= descriptor_line[d];
+      desc_channel[d] <= descriptor_channel[d];
+      desc_status[d] <= descriptor_status[d];
+      desc_data[d] <= {descriptor_status[d], descriptor_channel[d], descriptor_start_line[d], descriptor_start_seg[d], descriptor_length[d], 2'b00, descriptor_time[d]};
     end
     for (int k = 0; k < 3; k++) begin
       refusal_channel[k] <= channel[k];
@@ -483,7 +483,7 @@ module ilrx_desc_writer (
     if (!clear) begin
       for (int g = 0; g < 3; g++) begin
         for (int l = 0; l < 3; l++) begin
-          assert (!(present[g] && g_ends[g][l] == 2'd3))
+          assert (!(present[g] && group_ends[g][l] == 2'd3))
             else $error("third packet end in one line");
         end
       end

@@ -86,12 +86,12 @@ module ilrx_line_pool #(
     end
   end
 
-  // a line cap below 2 acts as 2, and this cycle's grants count already
+  // the register file sends a line cap of 3 or more; this cycle's grants count already
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic [6:0] cap;
       logic       taking;
-      cap = (cfg_line_cap[7*c +: 7] < 7'd2) ? 7'd2 : cfg_line_cap[7*c +: 7];
+      cap = cfg_line_cap[7*c +: 7];
       taking = 1'b0;
       for (int f = 0; f < 4; f++) begin
         taking = taking | (fin_valid[f] & fin_grant[f] & (fin_channel[f] == 4'(c)));
@@ -277,7 +277,7 @@ module ilrx_line_pool #(
         end
         in_use_q[c] <= count;
         // one grant at most a cycle, so two below the cap leaves room for the next grant in any case
-        third_ok_q[c] <= 8'(in_use_q[c]) + 8'd2 < 8'((cfg_line_cap[7*c +: 7] < 7'd2) ? 7'd2 : cfg_line_cap[7*c +: 7]);
+        third_ok_q[c] <= 8'(in_use_q[c]) + 8'd2 < 8'(cfg_line_cap[7*c +: 7]);
       end
       for (int f = 0; f < 4; f++) begin
         if (fin_valid[f]) begin

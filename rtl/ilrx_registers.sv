@@ -53,8 +53,8 @@ module ilrx_registers (
       end
     end
 
-    // a line cap below 2 acts as 2
-    assign cfg_line_cap[7*c +: 7] = line_cap[c] < 7'd2 ? 7'd2 : line_cap[c];
+    // a line cap below 3 leaves no line for a crossing after the first, so it is sent as 3
+    assign cfg_line_cap[7*c +: 7] = line_cap[c] < 7'd3 ? 7'd3 : line_cap[c];
   end
 
   always_ff @(posedge clk) begin
@@ -78,7 +78,8 @@ module ilrx_registers (
   assign cfg_xon = xon;
   assign cfg_xoff = xoff;
   assign cfg_flush = flush;
-  assign cfg_pool_xon = pool_xon;
+  // the free list holds at most 96 lines while every channel holds two, so a higher pool_xon would never clear
+  assign cfg_pool_xon = pool_xon > 7'd96 ? 7'd96 : pool_xon;
   assign cfg_pool_xoff = pool_xoff;
 
   // read multiplexer

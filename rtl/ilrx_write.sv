@@ -92,12 +92,14 @@ module ilrx_write #(
   logic         b_valid;
   logic [3:0]   b_channel;
   logic         b_sop;
+  logic         b_disabled;
   logic [3:0]   b_count;
   logic [2:0]   b_word;
   logic         b_end;
   logic         c_valid;
   logic [3:0]   c_channel;
   logic         c_sop;
+  logic         c_disabled;
   logic [3:0]   c_count;
   logic [2:0]   c_word;
   logic         end_a_good;
@@ -127,12 +129,14 @@ module ilrx_write #(
     .b_valid       (b_valid),
     .b_channel     (b_channel),
     .b_sop         (b_sop),
+    .b_disabled    (b_disabled),
     .b_count       (b_count),
     .b_word        (b_word),
     .b_end         (b_end),
     .c_valid       (c_valid),
     .c_channel     (c_channel),
     .c_sop         (c_sop),
+    .c_disabled    (c_disabled),
     .c_count       (c_count),
     .c_word        (c_word),
     .end_a_good    (end_a_good),
@@ -188,12 +192,14 @@ module ilrx_write #(
     .b_valid       (b_valid),
     .b_channel     (b_channel),
     .b_sop         (b_sop),
+    .b_disabled    (b_disabled),
     .b_count       (b_count),
     .b_word        (b_word),
     .b_end         (b_end),
     .c_valid       (c_valid),
     .c_channel     (c_channel),
     .c_sop         (c_sop),
+    .c_disabled    (c_disabled),
     .c_count       (c_count),
     .c_word        (c_word),
     .end_a_good    (end_a_good),

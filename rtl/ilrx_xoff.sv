@@ -12,7 +12,7 @@ module ilrx_xoff (
   output logic [15:0]  xoff
 );
 
-  // hysteresis per channel and for the shared pool
+  // hysteresis per channel and for the shared pool; where xon is at or above xoff, setting wins
   logic [15:0] channel_q;
   logic        pool_q;
   logic [15:0] channel_next;

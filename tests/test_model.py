@@ -7,16 +7,24 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import scenarios
-from model.ilrx_model import (CHANNELS, Config, Params, Simulator, STATUS_ABORTED,
+from model.ilrx_model import (CHANNELS, Config, Params, RingRegisters, Simulator, STATUS_ABORTED,
                               STATUS_ERROR, STATUS_GOOD, STATUS_TRUNCATED)
 from model.traffic import CaseSource, ReadyRoundRobin, parse_case
 
 CASES = ROOT / 'tests' / 'cases'
 
 
-def run_case(name, cycles_after=40, **params):
+def run_case(name, cycles_after=40, config=None, writes=(), **params):
     cycles = parse_case((CASES / (name + '.txt')).read_text())
-    return Simulator(CaseSource(cycles), ReadyRoundRobin(), params=Params(**params)).run(len(cycles) + cycles_after)
+    ring = RingRegisters(config)
+    for edge, values in writes:
+        ring.schedule(edge, **values)
+    return Simulator(CaseSource(cycles), ReadyRoundRobin(), params=Params(**params),
+                     ring=ring).run(len(cycles) + cycles_after)
+
+
+def outcomes(result, channel):
+    return [(p['status'], p['length']) for p in result.packets[channel]]
 
 
 def clean(result):
@@ -302,3 +310,50 @@ def test_descriptor_worst_sequence_fits():
 def test_descriptor_worst_sequence_overflows_short_queue():
     result = scenarios.descriptor_worst(params=Params(desc_depth=(15, 7)))
     assert result.stats.desc_overflow
+
+
+# S3
+def test_truncation_at_first_word_gets_empty_descriptor():
+    result = run_case('bank_three_words', wq_depth=2)
+    assert clean(result)
+    assert result.stats.truncations == [(3, 'bank', 3)]
+    assert outcomes(result, 3) == [(STATUS_GOOD, 32), (STATUS_TRUNCATED, 0)]
+    assert result.counters['TRNC'][3] == 1
+
+
+def test_truncation_at_first_word_without_descriptor_fails():
+    result = run_case('bank_three_words', wq_depth=2, first_word_descriptor=False)
+    assert outcomes(result, 3) != [(STATUS_GOOD, 32), (STATUS_TRUNCATED, 0)]
+
+
+CHANNEL_3_OFF = [(10, {'enable': [int(c != 3) for c in range(CHANNELS)]})]
+
+
+def test_disabled_channel_closes_open_packet():
+    result = run_case('disabled_channel_close', writes=CHANNEL_3_OFF)
+    assert clean(result)
+    assert outcomes(result, 3) == [(STATUS_ERROR, 56)]
+    assert outcomes(result, 5) == [(STATUS_GOOD, 24)]
+    assert (result.counters['ERRS'][3], result.counters['TRNC'][3]) == (1, 0)
+
+
+def test_disabled_channel_left_open_fails():
+    result = run_case('disabled_channel_close', writes=CHANNEL_3_OFF, disabled_close=False)
+    assert outcomes(result, 3) != [(STATUS_ERROR, 56)]
+
+
+# the second packet needs a line taken in its start cycle, with 2 lines in use a cycle earlier
+def test_same_cycle_line_three_below_cap():
+    refused = run_case('same_cycle_line', config=Config(line_cap=4))
+    assert clean(refused)
+    assert refused.stats.refusals == [(0, 1)] and not refused.stats.same_cycle_lines
+    assert outcomes(refused, 0) == [(STATUS_GOOD, 101)]
+    taken = run_case('same_cycle_line', config=Config(line_cap=5))
+    assert clean(taken)
+    assert not taken.stats.refusals and taken.stats.same_cycle_lines == 1
+    assert outcomes(taken, 0) == [(STATUS_GOOD, 101), (STATUS_GOOD, 16)]
+
+
+def test_same_cycle_line_one_below_cap_fails():
+    result = run_case('same_cycle_line', config=Config(line_cap=4), same_cycle_margin=1)
+    assert not result.stats.refusals
