@@ -81,16 +81,16 @@
     "plusargs": [
       "+test=workload",
       "+test=channels",
-      "+test=in_step",
-      "+test=short_mix",
+      "+test=in_step,short_mix",
       "+test=line_ends",
       "+test=bank_overflow",
       "+test=queue_full",
       "+test=align_crc",
-      "+test=reset_core",
-      "+test=reset_sw",
-      "+test=ring",
-      "+test=flush"
+      "+test=reset_core,reset_sw",
+      "+test=ring,flush",
+      "+test=disabled_channel",
+      "+test=idle_align",
+      "+test=register_clamps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,9 +5,11 @@ The top-level testbench ``ilrx_tb`` drives ILRX at its ports and checks every
 output against the ILRX specification and the ILRX interface document. It was
 written from those two documents alone. The design is instantiated once as
 ``dut``, with no parameter override and no reference inside it. All traffic
-is generated from seeds, so the bench reads and writes no files. Twelve runs,
-selected by ``+test=NAME``, cover normal operation, the limits of the buffer
-and the rows of the design review.
+is generated from seeds, so the bench reads and writes no files. Fifteen
+tests, selected by ``+test=NAME``, cover normal operation, the limits of the
+buffer and the rows of the design review. The sign-off command takes at most
+twelve runs, so three runs hold two tests each. Names separated by a comma run
+in turn in one simulation, each test from a reset of all three domains.
 
 Testbench
 ---------
@@ -61,10 +63,13 @@ Reference model
 ~~~~~~~~~~~~~~~
 
 The link model applies the decoding rules of the specification (Input
-decoding, Lane alignment loss) to every cycle that the write side accepts. For
-each channel it keeps the packets in link order with their words, byte count,
-status and start cycle. After a reset, input counts as accepted from the first
-cycle in which ``xoff`` shows a 0 (ILRX interface, Requests that meet).
+decoding, Lane alignment loss) to every cycle that the write side accepts.
+For each channel it keeps the packets in link order with their words, byte
+count, status and start cycle. A burst control word of a disabled channel
+closes that channel's open packet with error, and ``pcs_aligned`` at 0 after
+1 is a loss also in a cycle without ``pcs_valid``. After a reset, input counts
+as accepted from the first cycle in which ``xoff`` shows a 0 (ILRX interface,
+Requests that meet).
 
 Truncation depends on buffer state that the model does not follow. Runs that
 must not lose data fail on any truncation. Runs that expect it accept, for the
@@ -94,7 +99,9 @@ scoreboard checks the following.
   descriptor may have reserved four segments. After a truncated packet the
   start may lie anywhere from the end of its written words to the end of the
   words sent, since words that had passed the pointer update keep their
-  segments.
+  segments. In ``bank_overflow`` every truncation is made by a full bank
+  queue, and the start must be exactly the end of the words sent (design
+  review S2).
 - Status and length match the model. A truncated length is a multiple of 8
   and shorter than the packet.
 - Every word from the start to the length matches the packet.
@@ -146,103 +153,140 @@ samples a grant to the edge after which its response stands on the outputs.
 Runs
 ----
 
-=================  ===================================================  ===========
-run                traffic and what it checks in particular             covers
-=================  ===================================================  ===========
-``workload``       16 channels, packets of 64 to 1500 bytes with one    DR1, DR6
-                   in five of 8 to 40 bytes, input and grants every
-                   cycle, a window of 4,800 cycles after 600. No loss,
-                   counters.
-``channels``       channel 5 alone, then channels 3 and 12, then 0, 6,  DR1
-                   9 and 15, each for 1,800 cycles at full rate with
-                   packets of 64 to 1500 bytes. No truncation. A
-                   grant of channel 14, which carries nothing, gets
-                   no response.
-``in_step``        from reset, 16 channels in step with 65-byte and     DR2, R3
-                   96-byte packets for 1,500 cycles, then an idle
-                   period past the flush interval and the same traffic
-                   again. No truncation, and after the flush every
-                   channel restarts at segment c mod 8.
-``short_mix``      16 channels of 72/32-byte and then 72/8-byte pairs   DR3
-                   at full rate, 1,300 cycles each. No truncation.
-``line_ends``      channel 8 alone with 24-byte packets (two ends in    DR5, R1
-                   one cycle and one line), 16 channels of 24-byte and
-                   of line-aligned 64-byte packets at full rate. With
-                   line cap 2 and no grants, two 16-byte packets end
-                   in one line, a 160-byte packet is truncated to 64
-                   bytes and a fourth is refused. Two 16-byte packets
-                   and a third cut by alignment loss after its first
-                   word give good, good and an 8-byte error.
-                   Channel 8 alone with 104/112-byte packets, so that
-                   starts at segment 5 or later follow each line
-                   crossing. Two directed cycles after a reset: four
-                   slot 0 descriptors in one cycle (an end, an error
-                   close by a new start, an end in the second fragment
-                   and a truncation at line cap 2 in the third), and
-                   two fragments ending packets of channel 0 in slots
-                   0 and 1 of one line while channel 8 takes slot 1 of
-                   its own line. A third cycle in which each control
-                   word ends one packet and closes another by a new
-                   start. Each outcome exactly.
-``bank_overflow``  the overflow traffic stated in the ILRX derived      DR2
-                   sizes, one packet per channel that brings its
-                   pointer to segment 0 and then 20 rounds of 65-byte
-                   packets in turn at full rate. At least one
-                   truncation, every other packet good, TRNC.
-``queue_full``     channel 1 (line cap 12, xoff 8, xon 5) and channel   DR5, R2
-                   2 (line cap 4) with no grants, one 64-byte packet
-                   each 12 cycles. ``xoff[1]`` matches the lines in
-                   use exactly, channel 1's twelfth packet is
-                   truncated to 56 bytes at the end of its last line
-                   and its thirteenth refused, channel 2 ends a
-                   48-byte packet exactly at its cap and then refuses
-                   one. ``xoff[1]`` clears at xon once grants resume.
-                   After a reset, 16 channels of 256-byte packets, no
-                   grants and a source that obeys ``xoff``. All bits
-                   rise together as the free list reaches pool_xoff,
-                   nothing is truncated, and they clear when grants
-                   resume.
-``align_crc``      16 channels of mixed traffic, one packet in twenty   DR5, R4
-                   ending with error, alignment lost for 32 cycles.
-                   After a reset, channel 4 sends a burst that ends at
-                   the end of its second line while channel 9 has a
-                   packet open, then alignment is lost. Control words
-                   with CRC errors every 150 cycles of traffic, and a
-                   cycle with three events. Every open packet closes
-                   with an error descriptor of the bytes written, no
-                   corrupted packet is good, ALIGN.
-``reset_core``     16 channels of mixed traffic. ``core_rst_n`` alone   DR7, R5
-                   is pulsed for 25, 1 and 4.4 core cycles at
-                   different phases, while the source keeps sending.
-                   Grants in the long pulse and at the first sw_clk
-                   edge after each pulse. Aborted descriptors, queues
-                   restarting at lines c and 16 + c, no line from
-                   before the reset, input taken from the first cycle
-                   with a 0 in ``xoff``, counters cleared. After the
-                   drain, a last pulse with channel 0's line full,
-                   channel 1's packet open past a crossing and channel
-                   2's end in its next line: aborted descriptors on
-                   channels 1 and 2 only.
-``reset_sw``       the same with ``sw_rst_n`` (26, 1 and 4.6 sw         DR7, R5
-                   cycles). No aborted descriptor, and no response to
-                   the grants during and right after the reset.
-``ring``           reset values, masks, read-only and unused addresses  DR7, R6
-                   and forwarding. During traffic with idle input
-                   cycles and gaps in the grants, channel 7 disabled
-                   and enabled again, CHAN_3, POOL and FLUSH changed,
-                   counters read twice and never going back.
-                   ``ring_rst_n`` alone with reads in the first ring
-                   cycles after it. CHAN_9 disabled by a write made
-                   during a core reset.
-``flush``          16 channels of 100-byte packets in turn at full      DR4, DR6
-                   rate. After a reset, channel 2 sends a 100-byte
-                   packet, idles 400 cycles, sends 16 bytes and idles
-                   again. FLUSH 40 with four packets 90 cycles apart,
-                   and a packet paused for 150 cycles after its first
-                   burst. Each tail arrives between FLUSH - 4 and
-                   FLUSH + 60 cycles after its end, the second packet
-                   starts in the next line, the paused one is whole.
-=================  ===================================================  ===========
+====================  ===================================================  ===========
+run                   traffic and what it checks in particular             covers
+====================  ===================================================  ===========
+``workload``          16 channels, packets of 64 to 1500 bytes with one    DR1, DR6
+                      in five of 8 to 40 bytes, input and grants every
+                      cycle, a window of 4,800 cycles after 600. No loss,
+                      counters.
+``channels``          channel 5 alone, then channels 3 and 12, then 0, 6,  DR1
+                      9 and 15, each for 1,800 cycles at full rate with
+                      packets of 64 to 1500 bytes. No truncation. A grant
+                      of channel 14, which carries nothing, gets no
+                      response.
+``in_step``           from reset, 16 channels in step with 65-byte and     DR2, R3
+                      96-byte packets for 1,500 cycles, then an idle
+                      period past the flush interval and the same traffic
+                      again. No truncation, and after the flush every
+                      channel restarts at segment c mod 8.
+``short_mix``         16 channels of 72/32-byte and then 72/8-byte pairs   DR3
+                      at full rate, 1,300 cycles each. No truncation.
+``line_ends``         channel 8 alone with 24-byte packets (two ends in    DR5, R1
+                      one cycle and one line), 16 channels of 24-byte and
+                      of line-aligned 64-byte packets at full rate. With
+                      line cap 3 and no grants, two 16-byte packets end
+                      in one line, a 160-byte packet is truncated to 128
+                      bytes and a fourth is refused. Two 16-byte packets
+                      and a third cut by alignment loss after its first
+                      word give good, good and an 8-byte error. Channel 8
+                      alone with 104/112-byte packets, so that starts at
+                      segment 5 or later follow each line crossing. Two
+                      directed cycles after a reset: four slot 0
+                      descriptors in one cycle (an end, an error close by
+                      a new start, an end in the second fragment and a
+                      truncation at line cap 3 in the third, 192 bytes),
+                      and two fragments ending packets of channel 0 in
+                      slots 0 and 1 of one line while channel 8 takes
+                      slot 1 of its own line. A third cycle in which each
+                      control word ends one packet and closes another by
+                      a new start. Each outcome exactly.
+``bank_overflow``     the overflow traffic stated in the ILRX derived      DR2
+                      sizes, one packet per channel that brings its
+                      pointer to segment 0 and then 20 rounds of 65-byte
+                      packets in turn at full rate. At least one
+                      truncation, every other packet good, each next
+                      start exactly after the last word sent, TRNC.
+``queue_full``        channel 1 (line cap 12, xoff 8, xon 5) and channel   DR5, R2
+                      2 (line cap 4) with no grants, one 64-byte packet
+                      each 12 cycles. ``xoff[1]`` matches the lines in
+                      use exactly, channel 1's twelfth packet is
+                      truncated to 56 bytes at the end of its last line
+                      and its thirteenth refused, channel 2 ends a
+                      48-byte packet exactly at its cap and then refuses
+                      one. ``xoff[1]`` clears at xon once grants resume.
+                      After a reset, channel 3 at line cap 3 with no
+                      grants and 16 cycles between 64-byte packets: good,
+                      good, truncated to 40 bytes after the idle gap,
+                      refused. After another reset, 16 channels of
+                      256-byte packets, no grants and a source that obeys
+                      ``xoff``. All bits rise together as the free list
+                      reaches pool_xoff, nothing is truncated, and they
+                      clear when grants resume.
+``align_crc``         16 channels of mixed traffic, one packet in twenty   DR5, R4
+                      ending with error, alignment lost for 32 cycles.
+                      After a reset, channel 4 sends a burst that ends at
+                      the end of its second line while channel 9 has a
+                      packet open, then alignment is lost. Control words
+                      with CRC errors every 150 cycles of traffic, and a
+                      cycle with three events. Every open packet closes
+                      with an error descriptor of the bytes written, no
+                      corrupted packet is good, ALIGN.
+``reset_core``        16 channels of mixed traffic. ``core_rst_n`` alone   DR7, R5
+                      is pulsed for 25, 1 and 4.4 core cycles at
+                      different phases, while the source keeps sending.
+                      Grants in the long pulse and at the first sw_clk
+                      edge after each pulse. Aborted descriptors, queues
+                      restarting at lines c and 16 + c, no line from
+                      before the reset, input taken from the first cycle
+                      with a 0 in ``xoff``, counters cleared. After the
+                      drain, a last pulse with channel 0's line full,
+                      channel 1's packet open past a crossing and channel
+                      2's end in its next line: aborted descriptors on
+                      channels 1 and 2 only.
+``reset_sw``          the same with ``sw_rst_n`` (26, 1 and 4.6 sw         DR7, R5
+                      cycles). No aborted descriptor, and no response to
+                      the grants during and right after the reset.
+``ring``              reset values, masks, read-only and unused addresses  DR7, R6
+                      and forwarding. During traffic with idle input
+                      cycles and gaps in the grants, channel 7 disabled
+                      and enabled again, CHAN_3, POOL and FLUSH changed,
+                      counters read twice and never going back.
+                      ``ring_rst_n`` alone with reads in the first ring
+                      cycles after it. CHAN_9 disabled by a write made
+                      during a core reset.
+``flush``             16 channels of 100-byte packets in turn at full      DR4, DR6
+                      rate. After a reset, channel 2 sends a 100-byte
+                      packet, idles 400 cycles, sends 16 bytes and idles
+                      again. FLUSH 40 with four packets 90 cycles apart,
+                      and a packet paused for 150 cycles after its first
+                      burst. Each tail arrives between FLUSH - 4 and
+                      FLUSH + 60 cycles after its end, the second packet
+                      starts in the next line, the paused one is whole.
+``disabled_channel``  15 channels of mixed traffic at full rate. Channel   S3
+                      6 opens a 400-byte packet with a 16-word burst and
+                      is disabled with the packet open. Its next burst, a
+                      continuation, closes the packet with error (128
+                      bytes) and its data is dropped. The same with a
+                      start of packet, which is discarded and counted as
+                      a discarded start. The error descriptors arrive
+                      while the channel is still disabled. Enabled again,
+                      the channel carries whole packets, the other
+                      channels lose nothing, counters.
+``idle_align``        16 channels of mixed traffic in 16-word bursts.      S9
+                      ``pcs_aligned`` falls in one cycle without
+                      ``pcs_valid`` inside a gap of 15 such cycles, with
+                      a packet open on most channels. Later a loss of 8
+                      cycles inside a gap of 20. Each loss counts in
+                      ALIGN, every open packet closes with an error
+                      descriptor of the bytes written, and the rest of
+                      each burst is dropped.
+``register_clamps``   channel 5 with xoff 3 and xon 6 and no grants:       S8
+                      ``xoff[5]`` is set exactly while the channel holds
+                      3 lines or more. POOL with pool_xoff 90 and
+                      pool_xon 40, no grants: all bits rise below 90 free
+                      lines and clear once the lines return. POOL with
+                      pool_xon 120: the bits clear when the free list is
+                      full again at 96 lines. Line caps written as 2
+                      (channel 8) and 0 (channel 10) act as 3: 16, 16, a
+                      160-byte packet truncated at the end of a third
+                      line (128 and 112 bytes) and a refused packet.
+====================  ===================================================  ===========
+
+The bench list of the design holds twelve runs: ``workload``, ``channels``,
+``in_step,short_mix``, ``line_ends``, ``bank_overflow``, ``queue_full``,
+``align_crc``, ``reset_core,reset_sw``, ``ring,flush``, ``disabled_channel``,
+``idle_align`` and ``register_clamps``.
 
 Every run prints ``FIGURE deq_latency_cycles``. A line ``FIGURE NAME VALUE``
 becomes the figure ``bench_NAME``.
@@ -296,6 +340,12 @@ derived sizes document (Rules fixed by the model).
 - A register write is taken as in force 42 ring cycles after its
   acknowledge. A write that enables a channel counts at once for the
   ``xoff`` check.
+- A line cap written below 3 acts as 3, a pool_xon written above 96 acts as
+  96, and an ``xoff`` bit whose set and clear conditions both hold is set,
+  for each channel and for the pool (design review S8). The interface
+  document still gives a minimum line cap of 2.
+- ``pcs_aligned`` is judged in every cycle, with or without ``pcs_valid``,
+  as the specification states (Lane alignment loss, design review S9).
 - The lines in use of a channel that reads nothing are its lines up to the
   one holding its highest claimed segment, and its ahead line, up to the line
   cap. The pool check allows one line of error on the free list and the
@@ -340,9 +390,10 @@ aborted descriptors after a read side reset too                ``reset_sw``
 unused register address reading 1                              ``ring``
 =============================================================  ==============================
 
-On the RTL all twelve runs pass for seeds 1 to 3 (Verilator 5.046, core_clk
-0.8333 ns, 0.1 to 0.5 s of wall time each). The checks added after the RTL
-arrived were seen to fail on these faults injected into a copy of the bench.
+The twelve earlier tests pass on the RTL for seeds 1 to 3 (Verilator 5.046,
+core_clk 0.8333 ns, 0.1 to 0.5 s of wall time each). The checks added after
+the RTL arrived were seen to fail on these faults injected into a copy of the
+bench.
 
 =============================================================  ==============================
 fault                                                          runs that fail
@@ -353,10 +404,154 @@ aborted descriptor expected on channel 0 too                   ``reset_core``
 PKTS_3 expected one higher after the ring reset                ``align_crc``, ``reset_core``
 =============================================================  ==============================
 
-The mutant check of the sign-off command, run before the third directed
-cycle of ``line_ends`` was added, caught 24 of 30 mutants over all modules
-(one proved equivalent) and 16 of 20 in control logic. Not yet run: the
-synthesized and routed netlists.
+Results on the RTL
+------------------
+
+The three new tests and the exact restart in ``bank_overflow`` check
+behaviour that the design review settles (S2, S3, S8, S9) and that the RTL
+is being changed for. ``line_ends`` and the channel 3 case of ``queue_full``
+write a line cap of 3, which both the RTL and the clamp take as written. The
+results below are for the RTL as it stands in this branch, seeds 1 to 3,
+Verilator 5.046 and core_clk 0.8333 ns.
+
+======================  ======  ==========================================================
+run                     result  reason
+======================  ======  ==========================================================
+the nine runs of the    pass    ``bank_overflow`` included: the RTL starts the next packet
+earlier tests                   after the last word sent, as S2 describes
+``idle_align``          pass    the decoder registers ``pcs_aligned`` in every cycle, so a
+                                loss in a cycle without ``pcs_valid`` is already counted
+``disabled_channel``    fail    ``packets not delivered after the link went idle`` at
+                                7,401 ns (seed 1): the burst of the disabled channel leaves
+                                the packet open, so no error descriptor arrives while the
+                                channel is disabled. The RTL closes it only at the next start
+                                after the channel is enabled again.
+``register_clamps``     fail    ``pool xoff not released once grants resumed, with pool_xon
+                                written as 120`` at 4,255 ns: pool_xon is not limited to 96.
+                                With ``+max_errors=10`` the line caps written as 2 and 0 also
+                                act as 2 (truncation at 64 and 48 bytes, expected 128 and
+                                112). The parts where setting must win pass, since the RTL
+                                already gives the set condition priority.
+======================  ======  ==========================================================
+
+On a copy of the RTL with the two clamps added in the register file and the
+line pool, kept outside the repository, ``register_clamps`` passes and so do
+all other runs but ``disabled_channel``. ``disabled_channel`` has not been run
+on a design that closes the packet.
+
+In the four-state simulator every run gives the same ``BENCH PASS`` or
+``BENCH FAIL`` as in Verilator (seed 1). The simulator still exits with 1 on every run,
+as it did with the bench before these changes, because the line pool's
+assertions fire in the first 6.25 ns of the start reset from an unknown state
+(see Four-state reset simulation).
+
+The checks that pass on the RTL were seen to fail on these faults.
+``tests/bench_faults/run.py`` copies ``rtl`` and ``tb`` to
+``build/bench_faults``, applies each patch, builds the bench with Verilator,
+and fails unless the run fails at the named check (about 3 minutes for the
+four).
+
+=============================  ===================  ==================================================
+patch                          run                  first error
+=============================  ===================  ==================================================
+``xoff_clear_wins``            ``register_clamps``  ``xoff[5] is 0 with 3 lines in use, xoff 3 and
+                                                    xon 6``
+``pool_clear_wins``            ``register_clamps``  ``xoff 0000 with at most 88 lines free,
+                                                    pool_xoff 90 and pool_xon 40``
+``aligned_only_when_valid``    ``idle_align``       ``channel 15 packet 45 delivered with status 0,
+                                                    expected 1`` (``align_crc`` passes on this fault)
+``restart_low_end`` (bench)    ``bank_overflow``    ``channel 5 packet 37 starts at line 37 segment 1
+                                                    (position 25), expected position 20``
+=============================  ===================  ==================================================
+
+Mutants
+-------
+
+The mutant check was run with
+``signoff run signoff/ilrx.toml --only lock,design,bench,mutants --out build/signoff/mutants``.
+It needs every run to pass with no mutant, so ``disabled_channel`` and
+``register_clamps`` were left out of the bench list for that run (ten runs).
+
+==========================================  ========================  ====================
+bench                                       all modules (26 needed)   control (14 needed)
+==========================================  ========================  ====================
+twelve earlier runs                         24 of 30                  16 of 20
+ten runs, with the channel 3 case           25 of 30                  16 of 20
+==========================================  ========================  ====================
+
+Mutant 28 was proved equivalent by the check in both runs. Mutant 29 is now
+caught by ``queue_full``. The bar of 26 is not met. The five survivors of the
+draw over all modules change no output that the documents fix, as argued
+below. None of the arguments is a proof. Mutants 24, 26, 29 and 30 were also
+run by hand on the twelve earlier tests with seeds 1 to 5 (240 runs) before
+the channel 3 case was added, and none was caught.
+
+======  =============================================================================
+mutant  analysis
+======  =============================================================================
+29      ``last_ahead[0]`` stuck at 1 for channel 3 in ``eff_ahead``. When channel 3
+        takes its last line as fragment a of a cycle and then idles, it keeps an ahead
+        line it does not hold. Caught by the channel 3 case of ``queue_full``: the
+        third packet is not truncated at the end of its line.
+18      The write clock of bank 4's SRAM inverted. The same address and data are written
+        half a core_clk cycle later. A line is read only after its commit count has
+        crossed the two-flop synchronizer, more than a sw_clk cycle after its last
+        write, and it is written again only after it has been read and freed. No output
+        changes in zero-delay simulation. The write timing of the macro is a matter for
+        the timing checks.
+21      The request flop of the counter copy loses its ring reset, so the copy
+        handshake runs on during a ring reset instead of restarting after it. The
+        copy itself is still reset, so both designs read 0 right after a ring reset and
+        a new copy a few ring cycles later. Only the cycle in which the first copy
+        arrives differs, and the documents give no value for those cycles (a copy may
+        be 200 ring cycles old, S12).
+24      The upper bound of a start's reserved lines inverted for line 1, which sets the
+        continue bit of the ahead line when a packet starts and reserves only in the
+        current line. Every event that later places a packet in that line writes the
+        bit again (a start sets it, an end or truncation there clears it), and a line
+        closes only after such an event or after a flush, which needs a packet end in
+        the line. The wrong bit is overwritten before the line is delivered, and only
+        delivered lines feed the aborted descriptor.
+26      Slot b's role bit stuck at 1 in the truncation line. It matters only when slot
+        b continues the channel of slot a, and then role 1 reads the same channel, so
+        the two limits differ only in the spare line needed for a third line (limit 2
+        against 1). A truncation at limit 2 needs a fragment to pass segment 24 of the
+        cycle's window, while a cycle starts at segment 8 at most (12 from a
+        reservation) and carries at most seven data words.
+30      The lower bound of an end's line range inverted for line 0, so line 0's
+        continue bit is not set when a packet that covers line 0 ends or is truncated
+        in line 1. The bit is already 1, from the packet's start or from the claim of
+        the open packet carried across the last line close.
+======  =============================================================================
+
+The control survivors are 99, 107, 108 and 109, as before. They were not
+analysed further, since that bar is met. The synthesized and routed netlists
+have not been simulated.
+
+Coverage
+--------
+
+Coverage was measured with
+``signoff run signoff/ilrx.toml --only lock,design,bench,coverage --out build/signoff/coverage``,
+with the same ten runs as the mutant check. The bar is 90% of lines and of
+branches.
+
+======================  ========================  ========================
+bench                   lines                     branches
+======================  ========================  ========================
+twelve earlier runs     99.49% (1,758 of 1,767)   97.53% (474 of 486)
+ten runs                99.49% (1,758 of 1,767)   97.53% (474 of 486)
+======================  ========================  ========================
+
+The bar was met before these changes. The additions that pass on the RTL
+(``idle_align``, the channel 3 case and the exact restart) reach no further
+line or branch, and ``disabled_channel`` and ``register_clamps`` were not
+counted. The points not reached are the scan_mode arms of the clock mux
+and the reset synchronizer, the saturation of the descriptor writer's word
+count at 2,047 words, the line range of an error close in the descriptor
+writer's continue bits, and several line and phase selections in the burst
+plan, the burst tracker and the crossbar. Four points in constant functions
+are not counted.
 
 Four-state reset simulation
 ---------------------------

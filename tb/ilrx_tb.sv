@@ -199,14 +199,14 @@ module ilrx_tb;
   function automatic void in_force(int address, bit [31:0] value);
     if (address < CHANNELS) begin
       cfg_enable[address] = value[31];
-      cfg_cap[address] = value[6:0] < 2 ? 2 : int'(value[6:0]);
+      cfg_cap[address] = value[6:0] < 3 ? 3 : int'(value[6:0]);
       cfg_xoff[address] = int'(value[14:8]);
       cfg_xon[address] = int'(value[22:16]);
     end else if (address == REG_FLUSH) begin
       cfg_flush = int'(value[9:0]);
     end else if (address == REG_POOL) begin
       cfg_pool_xoff = int'(value[6:0]);
-      cfg_pool_xon = int'(value[14:8]);
+      cfg_pool_xon = value[14:8] > 96 ? 96 : int'(value[14:8]);
     end
   endfunction
 
@@ -649,7 +649,7 @@ module ilrx_tb;
     measure("line_aligned", 100, 800, truncations);
 
     // a third packet after two ends in a line, with the line cap reached
-    configure(REG_CHAN + 8, 32'h801c_2402);
+    configure(REG_CHAN + 8, 32'h801c_2403);
     sw.grant_mask[8] = 0;
     lossy_mode = 1;
     mark = packet_count;
@@ -668,7 +668,7 @@ module ilrx_tb;
     end else begin
       expect_result(ids[0], 0, 16, "line cap case, first end");
       expect_result(ids[1], 0, 16, "line cap case, second end");
-      expect_result(ids[2], 2, 64, "line cap case, third packet");
+      expect_result(ids[2], 2, 128, "line cap case, third packet");
       expect_result(ids[3], VANISHED, 0, "line cap case, packet without a line");
     end
     configure(REG_CHAN + 8, register_reset(REG_CHAN + 8));
@@ -707,13 +707,13 @@ module ilrx_tb;
     // the second fragment and a truncation at the line cap in the third.
     start();
     pcs.xoff_quiet = 1;
-    configure(REG_CHAN + 8, 32'h801c_2402);
+    configure(REG_CHAN + 8, 32'h801c_2403);
     sw.grant_mask[8] = 0;
     lossy_mode = 1;
     mark = packet_count;
     link.delete();
     link.push_back({1'b1, control_word(1, 1, 4'b0000, 8, 3)});
-    for (int k = 0; k < 15; k++)
+    for (int k = 0; k < 23; k++)
       link.push_back({1'b0, data_word(8, 60010, k, 3)});
     link.push_back({1'b1, control_word(1, 1, 4'b0000, 2, 3)});
     for (int k = 0; k < 3; k++)
@@ -725,7 +725,7 @@ module ilrx_tb;
     for (int k = 0; k < 3; k++)
       link.push_back({1'b0, data_word(2, 60013, k, 3)});
     link.push_back({1'b1, control_word(1, 0, 4'b1000, 8, 3)});
-    for (int k = 15; k < 18; k++)
+    for (int k = 23; k < 26; k++)
       link.push_back({1'b0, data_word(8, 60010, k, 3)});
     link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
     for (int k = 0; k < 6; k++)
@@ -751,7 +751,7 @@ module ilrx_tb;
     if (packets_since(mark, 8, ids) != 1)
       fail("four ends case: channel 8 packet missing");
     else
-      expect_result(ids[0], 2, 128, "four ends case, truncation in the third fragment");
+      expect_result(ids[0], 2, 192, "four ends case, truncation in the third fragment");
 
     // two fragments of one cycle ending packets of channel 0 in slots 0 and 1 of one line,
     // while channel 8 fills slot 1 of its own line
@@ -853,7 +853,9 @@ module ilrx_tb;
       core_cycles(1);
     core_cycles(40);
 
-    // channels 0 to 15 in turn with 65-byte packets, each writing bank 0 twice in the first round
+    // channels 0 to 15 in turn with 65-byte packets, each writing bank 0 twice in the first round;
+    // every truncation here is by a full bank queue, so the next start is after the last word sent
+    sw.exact_restart = 1;
     lossy_mode = 1;
     mark = packet_count;
     for (int r = 0; r < 20; r++)
@@ -872,6 +874,7 @@ module ilrx_tb;
         2: truncated++;
         default: lost++;
       endcase
+    sw.exact_restart = 0;
     figure("overflow_truncations", real'(truncated + lost));
     note($sformatf("bank overflow: %0d good, %0d truncated, %0d without a byte in the buffer", good, truncated, lost));
     if (truncated + lost == 0)
@@ -902,7 +905,7 @@ module ilrx_tb;
     while (watch_xoff) begin
       core_cycles(1);
       on = cfg_xoff[watch_channel];
-      off = cfg_xon[watch_channel];
+      off = min2(cfg_xon[watch_channel], cfg_xoff[watch_channel] - 1);
       held = pcs.lines_held(watch_channel);
       held_lag = pcs.lines_held_before(watch_channel, 12);
       read_now = sw.line_count[watch_channel];
@@ -990,6 +993,34 @@ module ilrx_tb;
       expect_result(ids[3], 0, 48, "channel 2 ending at its line cap");
       expect_result(ids[4], VANISHED, 0, "channel 2 at its line cap");
     end
+    check_counters();
+
+    // Channel 3 alone at line cap 3 with idle cycles between packets: its second packet takes
+    // the last line, and the third must still find no line ahead after the gap.
+    start();
+    configure(REG_CHAN + 3, 32'h801c_2403);
+    sw.grant_mask[3] = 0;
+    lossy_mode = 1;
+    mark = packet_count;
+    for (int k = 0; k < 4; k++) begin
+      pcs.add_packet(3, 64);
+      core_cycles(16);
+    end
+    while (!pcs.idle())
+      core_cycles(1);
+    core_cycles(60);
+    lossy_mode = 0;
+    sw.grant_mask[3] = 1;
+    drain();
+    if (packets_since(mark, 3, ids) != 4) begin
+      fail($sformatf("idle line cap case: %0d packets of channel 3 started, expected 4", ids.size()));
+    end else begin
+      expect_result(ids[0], 0, 64, "channel 3 below its line cap");
+      expect_result(ids[1], 0, 64, "channel 3 taking its last line");
+      expect_result(ids[2], 2, 40, "channel 3 at its line cap after an idle gap");
+      expect_result(ids[3], VANISHED, 0, "channel 3 without a line");
+    end
+    configure(REG_CHAN + 3, register_reset(REG_CHAN + 3));
     check_counters();
 
     // pool xoff with sixteen channels and no grants
@@ -1155,7 +1186,8 @@ module ilrx_tb;
     end
     if (sw.aborts_missing() != 0)
       fail($sformatf("%0d channels never received their aborted descriptor", sw.aborts_missing()));
-    figure("aborted_descriptors", real'(sw.aborts));
+    if (core)
+      figure("aborted_descriptors", real'(sw.aborts));
     check_counters();
     ring_recount();
   endtask
@@ -1355,6 +1387,267 @@ module ilrx_tb;
     check_counters();
   endtask
 
+  // a packet of channel c held open after its first burst of 16 words
+  task automatic open_and_hold(int c, int bytes);
+    int guard;
+    pcs.add_packet(c, bytes);
+    guard = 0;
+    while ((pcs.queue_bytes[c].size() != 0 || !pcs.busy[c] || pcs.sent_words[c] < 16) && guard < 2000) begin
+      core_cycles(1);
+      guard++;
+    end
+    pcs.hold_mask[c] = 1;
+    if (pcs.sent_words[c] != 16)
+      fail($sformatf("channel %0d sent %0d words before it was held, expected 16", c, pcs.sent_words[c]));
+  endtask
+
+  task automatic wait_sent(int c);
+    int guard;
+    guard = 0;
+    while ((pcs.busy[c] || pcs.queue_bytes[c].size() != 0) && guard < 4000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (pcs.busy[c])
+      fail($sformatf("channel %0d never finished its packet", c));
+  endtask
+
+  task automatic run_disabled_channel();
+    int mark;
+    int ids [$];
+
+    // channel 6 disabled with a packet open, then a continuation burst of it, while the other
+    // fifteen channels run at full rate
+    pcs.burst_words = 16;
+    fill_all(1, 64, 64);
+    pcs.fill[6] = 0;
+    core_cycles(200);
+    mark = packet_count;
+    open_and_hold(6, 400);
+    configure(REG_CHAN + 6, 32'h001c_2430);
+    pcs.hold_mask[6] = 0;
+    wait_sent(6);
+    core_cycles(100);
+    drain();
+    if (packets_since(mark, 6, ids) != 1)
+      fail($sformatf("continuation case: %0d packets of channel 6, expected 1", ids.size()));
+    else
+      expect_result(ids[0], 1, 128, "continuation burst of a disabled channel");
+
+    // the same with a start of packet, which is discarded
+    configure(REG_CHAN + 6, 32'h801c_2430);
+    fill_all(1, 64, 64);
+    pcs.fill[6] = 0;
+    core_cycles(200);
+    mark = packet_count;
+    open_and_hold(6, 400);
+    configure(REG_CHAN + 6, 32'h001c_2430);
+    pcs.busy[6] = 0;
+    pcs.add_packet(6, 64);
+    pcs.hold_mask[6] = 0;
+    wait_sent(6);
+    core_cycles(100);
+    drain();
+    if (packets_since(mark, 6, ids) != 1)
+      fail($sformatf("start case: %0d packets of channel 6, expected 1", ids.size()));
+    else
+      expect_result(ids[0], 1, 128, "start of packet on a disabled channel");
+    if (discarded_starts[6] != 1)
+      fail($sformatf("start case: %0d starts of channel 6 discarded, expected 1", discarded_starts[6]));
+
+    // enabled again, channel 6 carries whole packets
+    configure(REG_CHAN + 6, 32'h801c_2430);
+    mark = packet_count;
+    pcs.add_packet(6, 200);
+    pcs.add_packet(6, 64);
+    drain();
+    if (packets_since(mark, 6, ids) != 2) begin
+      fail($sformatf("enabled again: %0d packets of channel 6, expected 2", ids.size()));
+    end else begin
+      expect_result(ids[0], 0, 200, "channel 6 enabled again, first packet");
+      expect_result(ids[1], 0, 64, "channel 6 enabled again, second packet");
+    end
+    check_counters();
+  endtask
+
+  task automatic run_idle_align();
+    int mark;
+    int open_count;
+    int closed_count;
+
+    // alignment lost in one cycle without pcs_valid while packets of every channel are open
+    pcs.burst_words = 16;
+    fill_all(1, 64, 64);
+    pcs.short_percent = 0;
+    core_cycles(600);
+    mark = packet_count;
+    open_count = 0;
+    for (int c = 0; c < channel_count; c++)
+      open_count += pcs.open[c];
+    pcs.send_gap(2, 1);
+    pcs.send_gap(1, 0);
+    pcs.send_gap(12, 1);
+    while (pcs.raw.size() != 0)
+      core_cycles(1);
+    if (align_losses != 1)
+      fail($sformatf("%0d alignment losses in the model after the idle loss, expected 1", align_losses));
+    core_cycles(600);
+    drain();
+    closed_count = 0;
+    for (int id = 0; id < mark; id++)
+      if (packets[id].epoch == epoch && packets[id].result == 1)
+        closed_count++;
+    note($sformatf("idle loss: %0d packets open, %0d closed with error", open_count, closed_count));
+    if (open_count < 8 || closed_count < open_count)
+      fail($sformatf("idle loss: %0d packets open and %0d closed with error", open_count, closed_count));
+
+    // a loss that begins and ends inside a gap of 20 cycles
+    fill_all(1, 64, 64);
+    core_cycles(600);
+    pcs.send_gap(3, 1);
+    pcs.send_gap(8, 0);
+    pcs.send_gap(9, 1);
+    core_cycles(600);
+    drain();
+    check_counters();
+    ring_recount();
+  endtask
+
+  // lines in use of one ungranted channel against its thresholds, after each packet
+  task automatic exact_xoff(int c, int count, int bytes, int spacing);
+    for (int k = 0; k < count; k++) begin
+      pcs.add_packet(c, bytes);
+      core_cycles(spacing);
+      if (xoff[c] !== (pcs.lines_held(c) >= cfg_xoff[c]))
+        fail($sformatf("xoff[%0d] is %b with %0d lines in use, xoff %0d and xon %0d", c, xoff[c], pcs.lines_held(c), cfg_xoff[c], cfg_xon[c]));
+    end
+  endtask
+
+  task automatic line_cap_case(int c, string what);
+    int ids [$];
+    int mark;
+    mark = packet_count;
+    pcs.add_packet(c, 16);
+    pcs.add_packet(c, 16);
+    pcs.add_packet(c, 160);
+    pcs.add_packet(c, 16);
+    wait_sent(c);
+    core_cycles(60);
+    if (packets_since(mark, c, ids) != 4)
+      fail($sformatf("%s: %0d packets of channel %0d started, expected 4", what, ids.size(), c));
+  endtask
+
+  task automatic run_register_clamps();
+    int ids [$];
+    int marks [2];
+    int clamp_channel [2] = '{8, 10};
+    int clamp_cap [2] = '{2, 0};
+    int clamp_bytes [2] = '{128, 112};
+    int free_now;
+    int free_lag;
+    int guard;
+    bit raised;
+
+    // channel xoff below xon: setting wins, so xoff follows the lines in use against xoff alone
+    configure(REG_CHAN + 5, 32'h8006_0330);
+    sw.grant_mask[5] = 0;
+    watch_channel = 5;
+    watch_xoff = 1;
+    xoff_rises = 0;
+    xoff_falls = 0;
+    fork
+      xoff_watch();
+    join_none
+    exact_xoff(5, 7, 64, 12);
+    if (xoff[5] !== 1'b1)
+      fail("xoff[5] low with the channel above its xoff");
+    sw.grant_mask[5] = 1;
+    drain();
+    watch_xoff = 0;
+    core_cycles(2);
+    if (xoff_rises == 0 || xoff_falls == 0)
+      fail($sformatf("xoff[5] rose %0d and fell %0d times, expected once each", xoff_rises, xoff_falls));
+    if (xoff !== '0)
+      fail($sformatf("xoff %h after the drain, every channel below its xoff", xoff));
+    configure(REG_CHAN + 5, register_reset(REG_CHAN + 5));
+
+    // pool xoff above pool xon: all bits rise once the free list is below pool_xoff
+    configure(REG_POOL, 32'h0000_285a);
+    sw.granting = 0;
+    raised = 0;
+    for (int k = 0; k < 12; k++) begin
+      pcs.add_packet(4, 64);
+      for (int w = 0; w < 12; w++) begin
+        core_cycles(1);
+        free_now = LINES - 2 * (channel_count - 1) - pcs.lines_held(4);
+        free_lag = LINES - 2 * (channel_count - 1) - pcs.lines_held_before(4, 12);
+        if (xoff === '1 && !raised) begin
+          raised = 1;
+          if (free_now >= cfg_pool_xoff + 1)
+            fail($sformatf("pool xoff raised with at least %0d lines free, pool_xoff %0d", free_now, cfg_pool_xoff));
+        end
+        if (xoff !== '1 && free_lag <= cfg_pool_xoff - 2)
+          fail($sformatf("xoff %h with at most %0d lines free, pool_xoff %0d and pool_xon %0d", xoff, free_lag, cfg_pool_xoff, cfg_pool_xon));
+      end
+    end
+    if (!raised)
+      fail("pool xoff never raised below pool_xoff");
+    sw.granting = 1;
+    drain();
+    core_cycles(4);
+    if (xoff !== '0)
+      fail($sformatf("xoff %h with the free list full again", xoff));
+
+    // pool_xon above the 96 lines the free list can reach is taken as 96
+    start();
+    configure(REG_POOL, 32'h0000_7850);
+    sw.granting = 0;
+    pcs.honor_xoff = 1;
+    fill_all(3, 256, 256);
+    guard = 0;
+    while (xoff !== '1 && guard < 3000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (xoff !== '1)
+      fail("pool xoff never raised below pool_xoff 80");
+    pcs.stop();
+    sw.granting = 1;
+    guard = 0;
+    while (xoff === '1 && guard < 3000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (xoff === '1)
+      fail("pool xoff not released once grants resumed, with pool_xon written as 120");
+    drain();
+    if (xoff !== '0)
+      fail($sformatf("xoff %h with 96 lines free and pool_xon written as 120", xoff));
+    pcs.honor_xoff = 0;
+
+    // line caps written as 2 and 0 act as 3: the third packet is truncated at the end of a
+    // third line, and the fourth finds no line
+    lossy_mode = 1;
+    for (int k = 0; k < 2; k++) begin
+      configure(REG_CHAN + clamp_channel[k], 32'h801c_2400 | 32'(clamp_cap[k]));
+      sw.grant_mask[clamp_channel[k]] = 0;
+      marks[k] = packet_count;
+      line_cap_case(clamp_channel[k], $sformatf("line cap %0d", clamp_cap[k]));
+    end
+    lossy_mode = 0;
+    sw.grant_mask = '1;
+    drain();
+    for (int k = 0; k < 2; k++) begin
+      if (packets_since(marks[k], clamp_channel[k], ids) < 4)
+        continue;
+      expect_result(ids[0], 0, 16, $sformatf("line cap %0d, first end", clamp_cap[k]));
+      expect_result(ids[1], 0, 16, $sformatf("line cap %0d, second end", clamp_cap[k]));
+      expect_result(ids[2], 2, clamp_bytes[k], $sformatf("line cap %0d, packet truncated at the third line", clamp_cap[k]));
+      expect_result(ids[3], VANISHED, 0, $sformatf("line cap %0d, packet without a line", clamp_cap[k]));
+    end
+    check_counters();
+  endtask
+
   // Each run is a process of its own, which keeps every compiled process small.
   int run_index = 0;
   bit run_done = 0;
@@ -1431,7 +1724,28 @@ module ilrx_tb;
     run_done = 1;
   end
 
+  initial begin
+    wait (run_index == 13);
+    run_disabled_channel();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 14);
+    run_idle_align();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 15);
+    run_register_clamps();
+    run_done = 1;
+  end
+
   // main
+
+  string names [$];
+  string name;
 
   initial begin : main
     void'($value$plusargs("test=%s", test));
@@ -1448,23 +1762,41 @@ module ilrx_tb;
       end
     join_none
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test, seed, core_period));
-    start();
-    case (test)
-      "workload": run_index = 1;
-      "channels": run_index = 2;
-      "in_step": run_index = 3;
-      "short_mix": run_index = 4;
-      "line_ends": run_index = 5;
-      "bank_overflow": run_index = 6;
-      "queue_full": run_index = 7;
-      "align_crc": run_index = 8;
-      "reset_core": run_index = 9;
-      "reset_sw": run_index = 10;
-      "ring": run_index = 11;
-      "flush": run_index = 12;
-      default: fail($sformatf("unknown test %s", test));
-    endcase
-    wait (run_done);
+
+    // several tests separated by commas run in turn, each from a reset of all three domains
+    names.delete();
+    name = "";
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test[k])};
+      end
+    foreach (names[n]) begin
+      start();
+      case (names[n])
+        "workload": run_index = 1;
+        "channels": run_index = 2;
+        "in_step": run_index = 3;
+        "short_mix": run_index = 4;
+        "line_ends": run_index = 5;
+        "bank_overflow": run_index = 6;
+        "queue_full": run_index = 7;
+        "align_crc": run_index = 8;
+        "reset_core": run_index = 9;
+        "reset_sw": run_index = 10;
+        "ring": run_index = 11;
+        "flush": run_index = 12;
+        "disabled_channel": run_index = 13;
+        "idle_align": run_index = 14;
+        "register_clamps": run_index = 15;
+        default: fail($sformatf("unknown test %s", names[n]));
+      endcase
+      wait (run_done);
+      run_done = 0;
+      run_index = 0;
+    end
     if (sw.aborts_missing() != 0)
       fail("aborted descriptors missing at the end");
     figure("deq_latency_cycles", real'(sw.max_latency));

@@ -234,6 +234,20 @@ module ilrx_tb_pcs
     end
   endfunction
 
+  // cycles without pcs_valid, with pcs_aligned as given
+  function automatic void send_gap(int cycles, bit aligned);
+    raw_cycle_t next;
+    for (int k = 0; k < cycles; k++) begin
+      next.valid = 0;
+      next.aligned = aligned;
+      next.ctrl = 8'(random64(0));
+      next.crc = 8'(random64(0));
+      for (int w = 0; w < cycle_words; w++)
+        next.data[64*w +: 64] = random64(0);
+      raw.push_back(next);
+    end
+  endfunction
+
   // abandon every packet in transmission, as a transmitter does after a link restart
   function automatic void restart();
     burst_left = 0;
@@ -456,8 +470,12 @@ module ilrx_tb_pcs
             activity(c, at);
             if (open[c])
               burst_target = open_id[c];
-          end else if (c < CHANNELS && word[61]) begin
-            discarded_starts[c]++;
+          end else if (c < CHANNELS) begin
+            // a burst of a disabled channel closes its open packet with error
+            if (open[c])
+              close_packet(c, 1, 0, at);
+            if (word[61])
+              discarded_starts[c]++;
           end
         end else begin
           burst_open = 0;

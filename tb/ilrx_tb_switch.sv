@@ -55,7 +55,9 @@ module ilrx_tb_switch
   bit [6:0] line_number [CHANNELS][WINDOW];
   bit [63:0] line_word [CHANNELS][WINDOW][8];
   int next_pos [CHANNELS];
-  int next_far [CHANNELS];
+  int trunc_id [CHANNELS];
+  int trunc_start [CHANNELS];
+  bit exact_restart = 0;
   int low_line [CHANNELS];
   bit started [CHANNELS];
   int abort_state [CHANNELS];
@@ -92,11 +94,16 @@ module ilrx_tb_switch
   always @(posedge sw_clk)
     edge_count <= edge_count + 1;
 
+  function automatic int max2(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
   function automatic void clear_channels();
     for (int c = 0; c < channel_count; c++) begin
       line_count[c] = 0;
       next_pos[c] = c % 8;
-      next_far[c] = c % 8;
+      trunc_id[c] = -1;
+      trunc_start[c] = 0;
       low_line[c] = 0;
       started[c] = 0;
     end
@@ -197,6 +204,8 @@ module ilrx_tb_switch
     bit [31:0] stamp;
     int after;
     int flushed;
+    int far;
+    int nearest;
     int start;
     int words;
     int id;
@@ -268,10 +277,15 @@ module ilrx_tb_switch
     // skipped without a descriptor may have reserved four segments.
     // After a truncation by a full bank queue the words of the packet that were
     // already past the pointer update keep their segments, so the next start may
-    // lie anywhere up to the end of the packet as sent.
+    // lie anywhere up to the end of the packet as sent. Where every truncation
+    // comes from a bank queue, exact_restart takes only that end.
+    far = next_pos[c];
+    if (started[c] && trunc_id[c] >= 0)
+      far = max2(far, trunc_start[c] + max2(packets[trunc_id[c]].words, 4));
+    nearest = exact_restart ? far - next_pos[c] : 0;
     placed = 0;
     for (int k = 0; k <= skipped; k++) begin
-      for (int extra = 0; extra <= next_far[c] - next_pos[c]; extra++) begin
+      for (int extra = nearest; extra <= far - next_pos[c]; extra++) begin
         after = (started[c] ? next_pos[c] + extra : c % 8) + 4 * k;
         flushed = ((!started[c] && k == 0) || after % 8 == 0) ? after : (after / 8 + 1) * 8 + c % 8;
         may_e = 1;
@@ -287,9 +301,10 @@ module ilrx_tb_switch
       end
     end
     if (!placed) begin
-      after = started[c] ? next_pos[c] : c % 8;
-      fail($sformatf("channel %0d packet %0d starts at line %0d segment %0d (position %0d), expected position %0d%s (idle %0d cycles, %0d packets skipped)",
-                     c, id, start_line, start_seg, start, may_e ? after : flushed, (may_e && may_f && after != flushed) ? $sformatf(" or %0d", flushed) : "", packets[id].gap, skipped));
+      after = started[c] ? next_pos[c] + nearest : c % 8;
+      fail($sformatf("channel %0d packet %0d starts at line %0d segment %0d (position %0d), expected position %0d%s%s (idle %0d cycles, %0d packets skipped)",
+                     c, id, start_line, start_seg, start, may_e ? after : flushed, (started[c] && far > after) ? $sformatf(" to %0d", far) : "",
+                     (may_e && may_f && after != flushed) ? $sformatf(" or %0d", flushed) : "", packets[id].gap, skipped));
     end
 
     // status and length
@@ -337,9 +352,8 @@ module ilrx_tb_switch
     end
 
     next_pos[c] = start + (words > 4 ? words : 4);
-    next_far[c] = next_pos[c];
-    if (status == 2 && packets[id].words > words)
-      next_far[c] = start + (packets[id].words > 4 ? packets[id].words : 4);
+    trunc_id[c] = status == 2 ? id : -1;
+    trunc_start[c] = start;
     low_line[c] = next_pos[c] / 8;
     started[c] = 1;
     set_result(id, status, length);
