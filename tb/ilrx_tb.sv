@@ -1460,6 +1460,7 @@ module ilrx_tb;
     mark = packet_count;
     pcs.add_packet(6, 200);
     pcs.add_packet(6, 64);
+    wait_sent(6);
     drain();
     if (packets_since(mark, 6, ids) != 2) begin
       fail($sformatf("enabled again: %0d packets of channel 6, expected 2", ids.size()));
