@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import pathlib
+import re
 import sys
 
 import klayout.db as db
@@ -46,14 +47,18 @@ def main():
         print(f"merge_gds: no cell {arguments.top} in {arguments.def_file}", file=sys.stderr)
         return 1
 
-    # every placed master must have come from a library, except the listed abstracts
+    # every placed cell of the lefs must have come from a library, except the listed abstracts;
+    # the other children of the top are the vias of the def
+    masters = set()
+    for name in arguments.lef:
+        masters.update(re.findall(r"^\s*MACRO\s+(\S+)", pathlib.Path(name).read_text(), re.M))
     known = set()
     for library in libraries:
         known.update(cell.name for cell in library.each_cell())
     missing = set()
     for index in top.each_child_cell():
         name = layout.cell(index).name
-        if name in known:
+        if name in known or name not in masters:
             continue
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.empty):
             child = layout.cell(index)
