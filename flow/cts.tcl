@@ -20,14 +20,28 @@ set_routing_layers -signal [flow::setting SIGNAL_LAYERS] -clock [flow::setting S
 set_wire_rc -clock -layer [flow::setting CLOCK_WIRE_LAYER]
 set block [ord::get_db_block]
 
+# a buffer at each clock port, since every port that switches needs one
+proc port_buffer_output {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [[[lindex [flow::loads $net] 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+}
+foreach port [concat [flow::setting SCAN_CLOCKS] scan_clk] {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell [flow::setting CLOCK_PORT_BUFFER] -buffer_name ${port}_port_buffer \
+    -net_name ${port}_buffered
+  if {[llength [flow::loads $net]] != 1} { error "port $port drives [llength [flow::loads $net]] pins after its buffer" }
+}
+
 # tree roots at the clock muxes
 # synthesis flattens each clock mux into one gate, so the mux is the cell that both its functional
 # clock and scan_clk enter, and its output is the root of the domain's tree
-set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_net [port_buffer_output scan_clk]
 set roots {}
 foreach clock [flow::setting SCAN_CLOCKS] {
   set muxes [dict create]
-  foreach load [flow::loads [[$block findBTerm $clock] getNet]] {
+  foreach load [flow::loads [port_buffer_output $clock]] {
     set inst [$load getInst]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq $scan_net} { dict set muxes [$inst getName] $inst }

@@ -54,6 +54,7 @@ export PLACE_DENSITY = 0.62
 
 # clock trees
 export CLOCK_WIRE_LAYER = M5
+export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_TREE_HOOK = tools/clock_tree.tcl
 export CLOCK_MAX_SKEW = 80
