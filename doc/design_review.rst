@@ -148,12 +148,12 @@ protocol model document.
      - The next start after a truncation by a full bank queue is given as a range. Its low end could place a packet in a line that is already closed, and a third descriptor in one line.
      - medium
      - The write side starts the next packet after the last word that passed the pointer update, the high end of the range, and the specification states that one outcome. The RTL already did so: in a copy of the testbench that accepted only the high end, ``bank_overflow`` passed with all 120 truncations, and with only the low end accepted it failed. The reference model still takes the low end.
-     - testbench run to be added; ``bank_overflow`` checks the range only
+     - ``bank_overflow``, which accepts only the start after the last word that passed
    * - S3
      - The specification and the reference model differ: a packet truncated at its first word (descriptor of length 0 against none), a burst of a disabled channel (error close against left open), and the line taken in the same cycle (three below the cap against below the cap).
      - medium
      - The specification's rules stand, and the reference model follows all three. The RTL closes a disabled channel's open packet with error, discards the burst's data and starts no packet.
-     - model tests of the packet truncated at its first word, the disabled channel and the line taken in the same cycle; testbench run to be added
+     - ``disabled_channel``; model tests of the packet truncated at its first word, the disabled channel and the line taken in the same cycle
    * - S4
      - The sizing model has one pipeline stage fewer than the write side as built, so the XOFF loop, the lines after XOFF and the round trip are one cycle short, and one channel granted on ``deq_ready`` needs 13 or 14 lines, not 12.
      - medium
@@ -173,17 +173,17 @@ protocol model document.
      - Which line is current when a reservation, not data, crosses a line boundary is not defined, so a flush could close the line a packet has just claimed.
      - medium
      - A line becomes current when the next claimed segment enters it. A reservation that reaches into a later line while its packet is open does not move it, and a flush applies only to the current line. The specification states this, and the RTL already did it, as a copy of the testbench showed with one- and two-word packets whose reservation alone crossed a line, each followed by a flush.
-     - testbench run to be added
+     - open: no committed testbench run crosses a line by a reservation alone
    * - S8
      - Register values can wedge the port: a line cap of 2 leaves no line to take after the first crossing, a pool_xon above 96 can never be reached, and xon at or above xoff sets and clears together.
      - medium
      - The register file sends a line cap below 3 as 3 and a pool_xon above 96 as 96, and the interface register map states both limits. Setting an XOFF bit wins over clearing it, per channel and for the pool, as the RTL already did.
-     - testbench run to be added; the line cap case of ``line_ends`` still writes a cap of 2, expects the truncation of a cap of 2 and fails
+     - ``register_clamps``
    * - S9
      - The interface ignores ``pcs_aligned`` when ``pcs_valid`` is 0, while the specification counts a loss in an idle cycle, so a loss during an idle gap may go unseen.
      - medium
      - ``pcs_aligned`` is sampled in every cycle in which the write side takes input, with ``pcs_valid`` 1 or 0, as the RTL already did, and the interface sentence is corrected. A loss is no longer counted before the first configuration.
-     - testbench run to be added
+     - ``idle_align``
    * - S10
      - The dequeue output budget leaves 256 ps from the sw_clk root to the pins, less than the 350 ps insertion allowed, and the ``deq_ready`` register samples the grant pins directly, which needs hold delay at FF.
      - medium

@@ -145,9 +145,11 @@ The commit count must not rise before the last slot write of the line. If the
 commit is instead made a fixed number of cycles after the close, that number
 must cover a full D0 queue, 1 + 17 cycles, and one channel then needs 28
 lines (``lines_full_rate_commit_18``). A delay of 5 cycles, which covers data
-words only, gives 15 lines (``lines_full_rate_fixed_commit``). A line cap of 11
-still carries one channel granted every cycle, and a cap of 8 truncates 20 of
-its packets (``truncations_cap_11``, ``truncations_cap_8``).
+words only, gives 15 lines (``lines_full_rate_fixed_commit``). Because a line
+is taken in the same cycle only while the channel holds at least three lines
+below its cap, caps of 11 and 8 both truncate 20 packets of one channel
+granted every cycle (``truncations_cap_11``, ``truncations_cap_8``), and 12 is
+the smallest cap that carries it.
 
 Line cap, XOFF and XON
 ----------------------
@@ -339,7 +341,8 @@ are part of the reference behaviour.
 - eop_format 0010 to 0111 ends the packet with error.
 - The third-event rule counts every control word that is an event by its
   fields, with or without a CRC error.
-- A burst of a disabled channel leaves an open packet of that channel open.
+- A burst of a disabled channel closes an open packet of that channel with
+  error, as the specification states.
 - Alignment loss closes at most two packets a cycle and only as fast as the
   descriptor queues take them.
 - A descriptor that finds its queue full (possible only outside the
