@@ -120,7 +120,7 @@ ci-flow: test-checks check-timing check-layout equivalence signoff-early
 
 # testbench, mutants and the reference model
 function:
-	signoff run signoff/ilrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/ilrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 test:
 	$(PYTHON) -m pytest -q tests

@@ -70,8 +70,8 @@ export ROUTE_TIME_LIMIT = 600
 export ROUTE_REPAIR_ROUNDS = 3
 export ROUTE_REPAIR_HOOK = tools/route_repair.tcl
 export ROUTE_FINISH_HOOK = tools/route_finish.tcl
-export FILL_CELLS = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
-  DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
+# plain fillers only: a decap cell beside some logic cells leaves their edge's gate cut without a gate (GCUT.AUX.1)
+export FILL_CELLS = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 # checks
 export CORE_ASPECT_TOLERANCE = 0.15
