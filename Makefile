@@ -159,10 +159,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
 
 # the whole sign-off of the routed layout, then the project's own checks
+# four cores keep a run of this size within the machine's memory
 SIGNOFF_DIR = $(BUILD)/signoff/ilrx
+SIGNOFF_ARGS ?= -j 4
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/ilrx.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); echo "signoff: exit $$?" > $(BUILD)/signoff/ilrx.exit
-	$(MAKE) own-checks
+	signoff run signoff/ilrx.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
+	  echo "signoff: exit $$status"; $(MAKE) own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
 
 # the project's own checks of the routed layout: hold buffers by cause, clock trees, cell mix,
 # scan shift and the four-state reset simulation; each runs even when an earlier one fails
