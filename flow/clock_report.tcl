@@ -77,14 +77,25 @@ foreach line $lines {
 }
 puts $raw "unannotated $missing"
 
-# tree roots at the clock muxes
+# tree roots at the clock muxes, behind the buffer at each clock port
 # the mux is the one cell that both the functional clock and scan_clk enter
+proc port_clock_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [flow::loads $net]
+  if {[llength $loads] != 1} { return $net }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return $net }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return $net
+}
 set block [ord::get_db_block]
-set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_net [port_clock_net scan_clk]
 set roots {}
 foreach clock [flow::setting SCAN_CLOCKS] {
   set muxes [dict create]
-  foreach load [flow::loads [[$block findBTerm $clock] getNet]] {
+  foreach load [flow::loads [port_clock_net $clock]] {
     set inst [$load getInst]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq $scan_net} { dict set muxes [$inst getName] $inst }
