@@ -3,12 +3,16 @@ ILRX implementation
 
 ILRX is implemented flat in ASAP7 as one level named ``ilrx``. Synthesis maps
 the RTL to the slow-corner libraries, and the layout flow builds the floorplan,
-the power grid, the scan chains and the placement from that netlist. Every
-script finds its objects by query: the SRAMs by their master
-``fakeregfile_128x64``, their roles by the names ``bank`` and ``desc`` in their
-instance paths, the ports by the start of their names and the registers of each
-clock domain by the functional constraints. The figures below come from the
-present RTL and are recomputed on every run.
+the power grid, the scan chains and the placement from that netlist, then the
+clock trees, the routing and the fill. Every script finds its objects by query:
+the SRAMs by their master ``fakeregfile_128x64``, their roles by the names
+``bank`` and ``desc`` in their instance paths, the ports by the start of their
+names and the registers of each clock domain by the functional constraints.
+
+The figures below are those of the frozen RTL. Unless a section says otherwise
+they come from the make signoff run of commit ec87857, whose synthesis and
+layout stages repeated the figures of an earlier build of the same commit
+exactly.
 
 Synthesis
 ---------
@@ -24,18 +28,19 @@ reset synchronizers need it. Clock gates are not inferred. Synthesis times the
 design with the functional constraints.
 
 =================================  ==================
-figure (present RTL)               value
+figure (frozen RTL)                value
 =================================  ==================
-instances                          101,267
-registers                          19,578
+instances, SRAMs included          100,535
+registers                          19,614
 standard-cell area                 14,309 um2
-SRAM area (10 macros)              2,809 um2
+SRAM area (10 macros, LEF)         2,809 um2
 =================================  ==================
 
 The count is twice the plan of about 50,000 instances and just above the
 planned size of 100,000 cells, of which the synthesized netlist may hold 1.5
 times. It is recorded in ``build/synth/results.rpt`` and, cell by cell,
-in ``build/synth/cells.rpt``.
+in ``build/synth/cells.rpt``. The total area there (17,061 um2) counts the
+SRAMs at their Liberty area of 2,752 um2.
 
 Floorplan
 ---------
@@ -49,16 +54,16 @@ sites (0.054 um) and M4 tracks (0.048 um). The die adds a margin of 2.16 um on
 each side for the pins.
 
 =================================  ==================
-figure (present RTL)               value
+figure (frozen RTL)                value
 =================================  ==================
-cells, scan flops counted          15,736 um2
+cells, scan flops counted          15,739 um2
 taps                               163 um2
 SRAMs                              2,809 um2
 core                               153.36 x 231.12 um
 die                                157.68 x 235.44 um
 utilization at the floorplan       52.8%
-channel logic                      2,817 um2
-channel between the columns        47.8 um
+channel logic                      2,797 um2
+channel between the columns        46.97 um
 =================================  ==================
 
 The data flow sets the places of the SRAMs. PCS words enter on the west edge
@@ -84,8 +89,21 @@ fenced. The pins and the SRAMs draw their logic into place.
 
 Each SRAM has a halo of 2.16 um in which rows are cut. Row pieces narrower than
 14 um are removed, because such rows beside a macro get no tap. The SRAMs are
-placed on the 0.432 um grid in x and the 2.16 um grid in y, so that their M4
-pins lie on M4 tracks, and they are fixed.
+placed on the 2.16 um grid in y, so that their M4 pins lie on M4 tracks, and
+they are fixed. In x the west column and the descriptor SRAMs stand on the
+0.432 um grid. The east column is moved off that grid by the amount that puts
+its pins at the same place between the vertical M5 tracks as the west column's
+pins, which is 32 nm, so it stands at x = 102.416 um. On the grid every east
+pin centre lay exactly on an M5 track, and detailed routing could not escape
+the pins (see Detailed route and fill).
+
+==============================  ===========  ==========  ===================
+SRAMs                           orientation  x           y (lower left)
+==============================  ===========  ==========  ===================
+banks 0 to 3, north to south    MY           47.088 um   150.48 to 49.68 um
+banks 4 to 7, north to south    R0           102.416 um  150.48 to 49.68 um
+descriptor SRAMs 0 and 1        MY           115.344 um  117.84 and 84.24 um
+==============================  ===========  ==========  ===================
 
 Taps (``TAPCELL_ASAP7_75t_R``) stand at both ends of each row piece and at a
 distance of 25 um, so that every cell lies within 30 um of a tap.
@@ -136,7 +154,9 @@ is unchanged and each chain inverts its data at every stage. Synthesis maps a
 falling-edge register to a rising-edge flop behind a clock inverter. Such a flop
 takes the clock itself and becomes an ``SDFL``, and the inverter is removed when
 nothing else uses it. ``SE`` joins ``scan_en`` and ``SI`` stays open until the
-chains are stitched.
+chains are stitched. On the frozen RTL 18,880 flops became ``SDFH`` and 728
+became ``SDFL``, all 728 from behind a clock inverter, and 2 clock inverters
+were removed (``build/flow/reports/scan_swap.rpt``).
 
 The six flops of the three reset synchronizers have an asynchronous reset and
 no scan twin, so they stay out of the chains. In shift mode ``scan_mode``
@@ -159,10 +179,15 @@ buffers and ``scan_en`` a buffer tree from design repair.
 ==========  ======  ===================  ===============================
 domain      chains  flops per chain      head
 ==========  ======  ===================  ===============================
-core_clk    13      1,215 or 1,216       falling-edge flops where found
+core_clk    13      1,218 or 1,219       falling-edge flops where found
 sw_clk      2       1,063 or 1,064       falling-edge flops where found
 ring_clk    1       1,643                rising-edge flops only
 ==========  ======  ===================  ===============================
+
+The chains hold 19,608 flops. Chains 0 and 9 of core_clk and chain 14 of sw_clk
+found no falling-edge flop in their stripes and begin with a rising-edge one.
+``build/flow/reports/chains.rpt`` lists each chain's domain, length, first
+edge, head and tail.
 
 Placement
 ---------
@@ -178,18 +203,22 @@ the derates of the constraints, and the target is a worst setup slack within
 =========  ========  ===========  ==================================================================
 clock      period    worst setup  worst paths
 =========  ========  ===========  ==================================================================
-core_clk   833.3 ps  -28.1 ps     ``u_write.u_slot0_queue.head_q`` to the falling-edge launch
-                                  registers ``wdata`` and ``waddr`` of descriptor slot 0 (half a
-                                  period), -28.1 ps and then -5.8 ps and better
-sw_clk     800 ps    +19.2 ps     ``u_read.channel_r0`` to ``ends_r1`` and ``head_line`` (lookup)
-ring_clk   5000 ps   +2572 ps
-scan_clk   10000 ps  +1473 ps     shift mode
+core_clk   833.3 ps  -74.2 ps     ``u_write.u_plan.slot_start_resv[50]`` through a chain of AND gates
+                                  to ``u_write.u_tracker.w_start_seg[6]`` and ``[7]`` (-74.2 and
+                                  -63.6 ps) and ``w_mask[48]`` (-41.8 ps), seven ends below 0
+sw_clk     800 ps    +24.8 ps     ``u_read.channel_r0`` to ``ends_r1`` and ``head_line`` (lookup)
+ring_clk   5000 ps   +2575.9 ps   ``ring_in_valid`` to ``u_ring.in_data``
+scan_clk   10000 ps  +1453.2 ps   shift mode
 =========  ========  ===========  ==================================================================
 
-Both fast clocks are within the target. The total negative slack is -47.4 ps.
-The placed design holds 110,378 standard cells, 5,579 taps and the 10 SRAMs, at
-54.8% utilization. ``build/flow/reports/setup_paths_func.rpt`` lists the ten
-worst paths of each clock.
+core_clk misses the target by 32.5 ps at placement, and sw_clk is within it.
+The clock tree stage's setup repair closes core_clk (see Repair). The total
+negative slack is -251.2 ps. The placed design holds 109,861 standard cells,
+5,579 taps and the 10 SRAMs, at 54.7% utilization. These slacks were timed for
+this document with the flow's report stage (``flow/report.tcl`` in both modes)
+on the placed database of commit ec87857, since the make signoff run does not
+run that stage. ``build/flow/reports/setup_paths_func.rpt`` lists the ten
+worst paths of each clock when ``make reports`` is run.
 
 Constraints
 -----------
@@ -279,7 +308,7 @@ The flow is driven by make from the repository's root. Its results go to
      - scan flops, global placement, chains, repair and detailed placement
      - ``2_scan.odb``, ``3_global.odb``, ``4_placed.odb``, ``placed.def``, ``placed.v``
    * - ``reports``
-     - timing and physical checks in both modes
+     - timing and physical checks of the placed design in both modes
      - ``build/flow/reports``
    * - ``check-timing``
      - unconstrained endpoints, constraints that name nothing, illegal SRAMs, open supplies and an illegal placement
@@ -299,9 +328,36 @@ The flow is driven by make from the repository's root. Its results go to
    * - ``ci-flow``
      - all of the above but the picture
      -
+   * - ``cts``
+     - clock port buffers, clock trees, setup and hold repair
+     - ``5_cts.odb``
+   * - ``groute``
+     - global route and repair on its wires
+     - ``6_groute.odb``
+   * - ``route``
+     - detailed route, repair on extracted wires, fill
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``
+   * - ``gds``
+     - the routed DEF merged with the kit's cell layouts
+     - ``final.gds``
+   * - ``signoff``
+     - the whole sign-off run on the routed layout, then ``own-checks``
+     - ``build/signoff/ilrx``
+   * - ``own-checks``
+     - ``hold-report``, ``clock-report``, ``cell-report``, ``scan-shift`` and ``fourstate``, each run even when an earlier one fails
+     - ``build/flow/reports``, ``build/scan``
+   * - ``views``
+     - hand-off views of the routed block
+     - ``build/views``
+   * - ``test-reports``, ``test-views``
+     - the report and view checks seen to fail on bad inputs
+     -
+   * - ``scan-shift-fault``, ``scan-shift-cases``
+     - the scan shift check on netlists with planted faults and on a small netlist
+     - ``build/scan``
    * - ``picture``
-     - the placed layout
-     - ``doc/images/ilrx_placed.png``
+     - the routed layout
+     - ``doc/images/ilrx_routed.png``
    * - ``clean``
      - removes the flow's results
      -
@@ -310,124 +366,436 @@ A stage is redone when the content of its inputs changes, not their dates. A
 stamp file in ``build/stamps`` holds a hash of the stage's scripts, its input
 netlist or database and its sections of ``flow/settings.mk``, and is rewritten
 only when the hash changes. Every step uses eight threads, so runs repeat
-exactly. ``RTL_DIR`` and ``BUILD`` name another source folder and build folder.
+exactly. The layout reports and views use four threads a session. ``RTL_DIR``
+and ``BUILD`` name another source folder and build folder.
 
-On the present RTL ``make ci-flow`` took 12 minutes 32 seconds from a clean
+On the RTL of run 04 ``make ci-flow`` took 12 minutes 32 seconds from a clean
 build folder: synthesis 1 minute, the layout stages and reports 1 minute, the
 equivalence check 1 minute and the sign-off run on the placed DEF 10 minutes.
 On a netlist with a planted fault the equivalence check ran 14 minutes before
-it gave up without an answer, which fails the target.
+it gave up without an answer, which fails the target. In the make signoff
+run of commit ec87857 the clock tree stage took 9 minutes, global route
+2 minutes and the route stage 2 minutes.
+
+The picture below is of an earlier placed layout. ``make picture`` now draws
+the routed layout into ``doc/images/ilrx_routed.png``, which is not yet in the
+repository.
 
 .. image:: images/ilrx_placed.png
    :width: 400
 
-Clock trees and global route
-----------------------------
+Clock trees
+-----------
 
 Each functional domain has one clock tree, rooted at the output of its clock
-mux. Synthesis flattens each mux into one gate, so the mux is found as the cell
-that both its functional clock and ``scan_clk`` enter. The SRAM clock pins
-(``wclk`` on the core_clk tree, ``rclk`` on the sw_clk tree) are taken off their
-nets before the trees are built, since the tree builder would otherwise give
-the SRAMs a macro tree clocked well apart from the registers. After the trees
-are built each SRAM clock pin gets a copy of the nearest leaf buffer of its
-tree, driven from that buffer's input and placed at the pin. The tree builder's
-own repair of standing trees is then run with the SRAMs on them, and on the
-present netlist it changed no cell. Clock wires are estimated on M5.
-The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) with a skew
-limit of 80 ps per domain.
+mux. Before the trees are built, each clock port (core_clk, sw_clk, ring_clk
+and scan_clk) gets a ``BUFx4_ASAP7_75t_L`` ahead of its mux, named
+``<port>_port_buffer``. Sign-off asks for a buffer at every port that
+switches, and the first routed layout, whose clock ports drove the muxes
+directly, failed that check (run 08). The stage stops if a clock port drives
+any pin but its buffer.
 
-Once the trees stand, the functional and shift constraints are read again, so
-that the port delays count from the mean clock arrival of the built trees, and
-the clocks are propagated. Both modes are timed at the slow corner (SS) and the
-fast corner (FF, with the SRAM's typical view at both). Setup is repaired first
-and hold after it, with a hold margin of 10 ps. The repairs do not buffer nets
-against crosstalk, which no limit asks for. Detailed placement then legalizes
-the new cells.
+Synthesis flattens each mux into one gate, so the mux is found as the cell that
+both its functional clock and ``scan_clk`` enter, behind their port buffers.
+The SRAM clock pins (``wclk`` on the core_clk tree, ``rclk`` on the sw_clk
+tree) are taken off their nets before the trees are built, since the tree
+builder would otherwise give the SRAMs a macro tree clocked well apart from the
+registers. After the trees are built each SRAM clock pin gets a copy of the
+nearest leaf buffer of its tree, driven from that buffer's input and placed at
+the pin. The 20 copies are ``BUFx12_ASAP7_75t_L`` (``clkbuf_sram_0`` to
+``clkbuf_sram_19``). Their leaf buffers stand 4.2 to 14.7 um from the ``wclk``
+pins and 2.9 to 44.4 um from the ``rclk`` pins. The tree builder's own repair
+of standing trees is then run with the SRAMs on them, and on the frozen netlist
+it changed no cell.
+
+The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) with a skew
+limit of 80 ps per domain, and clock wires are estimated on M5. The tree's own
+figures count from the mux output at SS, on placement wires and without
+derates.
+
+==========  ======  =======  ============  =====  ==================  =========
+domain      sinks   buffers  leaf buffers  depth  latency             skew
+==========  ======  =======  ============  =====  ==================  =========
+core_clk    15,840  445      418           5      288.3 to 309.1 ps   20.8 ps
+sw_clk      2,129   78       71            4      205.3 to 217.2 ps   11.9 ps
+ring_clk    1,645   58       46            6      283.1 to 287.0 ps   3.9 ps
+==========  ======  =======  ============  =====  ==================  =========
+
+The SRAM clock pins are not among the sinks above. In shift mode scan_clk
+passes all three trees, which are not balanced against each other, and the
+tree repair estimated its skew at 117.5 ps.
+
+The timed latencies count from the clock port, through the port buffer and the
+mux, at SS with the derates of 5% early and late, which alone spread a latency
+of 300 ps by 30 ps. They are given at the register and SRAM clock pins after
+the trees are built (placement wires, before the repairs) and after detailed
+routing (extracted wires).
+
+==========  =====  ===============================  ===============================
+domain      edge   after the trees                  after detailed routing
+==========  =====  ===============================  ===============================
+core_clk    rise   315.6 to 396.1 ps, skew 80.5     287.6 to 361.8 ps, skew 74.2
+core_clk    fall   317.5 to 410.0 ps, skew 92.6     287.7 to 372.5 ps, skew 84.8
+sw_clk      rise   250.2 to 343.7 ps, skew 93.6     232.1 to 318.8 ps, skew 86.6
+sw_clk      fall   243.9 to 353.1 ps, skew 109.2    226.0 to 326.4 ps, skew 100.4
+ring_clk    rise   324.2 to 382.2 ps, skew 58.0     294.6 to 353.4 ps, skew 58.8
+ring_clk    fall   322.0 to 397.6 ps, skew 75.6     295.2 to 367.1 ps, skew 71.9
+==========  =====  ===============================  ===============================
+
+Before and after routing the latest sw_clk pin is the ``rclk`` of bank 0,
+whose copied buffer stands 36.2 um from its leaf buffer. The figures are in
+``build/flow/reports/cts_latency_tree.rpt`` and ``route_latency.rpt``, with
+``cts_latency.rpt`` and ``groute_latency.rpt`` for the stages between.
+
+These derated figures are for information. The skew and insertion judged
+against the limits of 80 ps and 350 ps are those of the project's clock report
+(``make clock-report``, see Own layout reports), which measures every tree
+without derates on the parasitics that the sign-off run extracts.
+
+=================================  =======  =========================  ==================
+clock report                       limit    first routed layout        frozen layout
+                                            (run 08)
+=================================  =======  =========================  ==================
+skew per tree, SS                  80 ps    41.7 ps at most            41.5 ps at most
+insertion per tree, SS             350 ps   333.9 ps at most           351.6 ps (missed)
+=================================  =======  =========================  ==================
+
+Repair
+------
+
+Timing is repaired at three stages. Once the trees stand, the functional and
+shift constraints are read again, so that the port delays count from the mean
+clock arrival of the built trees, and the clocks are propagated. Every repair
+times both modes at the slow corner (SS) and the fast corner (FF, with the
+SRAM's typical view at both). Setup is repaired first, with a margin of 0, and
+hold after it, with a margin of 10 ps. The repairs do not buffer nets against
+crosstalk, which no limit asks for, and detailed placement legalizes the new
+cells after each.
+
+- The clock tree stage repairs on placement wires.
+- The global route stage repairs on parasitics estimated from the global
+  routes. The nets that the repair changes are routed again incrementally.
+- The route stage repairs on wires extracted with the platform's
+  ``rcx_patterns.rules``, in up to three rounds. Each round repairs, routes
+  the changed nets in detail, extracts again, and is taken back if timing got
+  worse.
+
+On placement wires the built trees left core_clk at -20.4 ps before repair,
+and hold missed at 1,949 ends by up to 59.9 ps. On the global routes setup fell
+to -23.8 ps at 202 ends. On the extracted wires of the first detailed route
+setup was -7.6 ps at 57 ends and hold +10.2 ps.
+
+=============  ============  ===========================================  ============  ===========
+stage          hold buffers  other changes                                cells added   utilization
+=============  ============  ===========================================  ============  ===========
+clock trees    4,534         1,818 buffers in and 1,804 out, 40,016        not counted   56.1%
+                             cells resized, 1,208 logic cones rebuilt
+global route   2,084         648 buffers in and 326 out, 19,559 cells      2,718         56.4%
+                             resized, 3 buffers from design repair
+route          1,612         2 buffers, 155 cells resized, in two          1,614         56.8%
+                             rounds, both kept
+=============  ============  ===========================================  ============  ===========
+
+At the clock tree stage 10 of the hold buffers came from the setup repair and
+4,524 (364.2 um2) from the hold repair, which could not reach its margin
+everywhere. At global route 70 came from the setup repair and 2,014 from the
+hold repair. At the route stage no end was below the hold margin, and the
+router still padded 4,620 ends that it judged too close for coupling and
+variation. The routed design holds 8,230 hold buffers (593.7 um2, 3.47% of the
+standard-cell area), counted for this document from the instance names in
+``final.def``. The utilization is that of detailed placement, which counts the
+taps and the SRAMs in the core.
+
+=========  ======  ===========  =========  ===========  =========  ===========  =========
+clock      mode    trees,       trees,     global       global     route,       route,
+                   setup SS     hold FF    route,       route,     setup SS     hold FF
+                                           setup SS     hold FF
+=========  ======  ===========  =========  ===========  =========  ===========  =========
+core_clk   func    -3.2 ps      +10.0 ps   +11.0 ps     +10.1 ps   +18.0 ps     +12.8 ps
+sw_clk     func    -2.2 ps      +11.3 ps   +0.1 ps      +11.2 ps   +1.1 ps      +12.9 ps
+ring_clk   func    +2510.0 ps   +13.4 ps   +2509.4 ps   +15.7 ps   +2514.5 ps   +18.4 ps
+scan_clk   shift   +1368.1 ps   -3.8 ps    +1418.0 ps   +5.4 ps    +1430.9 ps   +11.4 ps
+=========  ======  ===========  =========  ===========  =========  ===========  =========
+
+Hold at SS and setup at FF have slack in every case, at least +16.5 ps and
++113.7 ps after the clock tree stage and +32.8 ps and +117.6 ps after the
+route stage. The figures are in ``build/flow/reports/cts.rpt``, ``groute.rpt``
+and ``route.rpt``, and the worst paths in ``cts_setup_paths.rpt``,
+``cts_hold_paths.rpt``, ``groute_setup_paths.rpt``, ``groute_hold_paths.rpt``,
+``route_setup_paths.rpt`` and ``route_hold_paths.rpt``. The route stage's
+figures are timed by the router on its own extraction. Sign-off times the
+routed layout again on the parasitics that it extracts.
+
+Global route
+------------
 
 Global routing uses M2 to M7. The capacity of M2 is reduced by 50% and that of
 M3 by 30%, because the rails and the pin access take tracks there that the
-track count does not show, and M4 to M7 by 25%. A reduction of 15% on M4 to M7
-left fewer edges over capacity (37 against 198) but a hot spot of 111% and
-1.2% of the die above what detailed routing can fill, so it was not kept.
-Timing after global route uses parasitics estimated from the routes, and
-nothing is repaired at this stage.
+track count does not show, and M4 to M7 by 25%. On the netlist of run 06 a
+reduction of 15% on M4 to M7 left fewer edges over capacity (37 against 198)
+but a hot spot of 111%, so it was not kept. Congestion is allowed, so that the
+route ends with a report instead of stopping, and detailed routing works from
+the saved guides.
 
-Clock trees
-~~~~~~~~~~~
-
-Latency and skew are given at the slow corner, at the register and SRAM clock
-pins. The tree's own figures count from the mux output and have no derates.
-The timed figures count from the clock port and include the derates of 5%
-early and late, which alone spread a latency of 300 ps by 30 ps.
-
-==========  =====  =======  ==================  ==========  =============================
-domain      sinks  buffers  tree latency        tree skew   timed latency (rise), skew
-==========  =====  =======  ==================  ==========  =============================
-core_clk    15837  677      278.9 to 294.3 ps   33.3 ps     284.2 to 349.8 ps, 65.6 ps
-sw_clk      2129   98       222.8 to 232.5 ps   72.1 ps     244.8 to 337.4 ps, 92.6 ps
-ring_clk    1645   88       250.8 to 252.6 ps   20.0 ps     272.1 to 321.8 ps, 49.7 ps
-==========  =====  =======  ==================  ==========  =============================
-
-The tree's own insertion delay stays under 350 ps in every domain. With the
-late derate the latest core_clk pin is at 349.8 ps on the rising edge and at
-359.9 ps on the falling edge. The sw_clk tree misses
-the skew limit of 80 ps in the timed figures, and its latest pin is the
-``rclk`` of bank 0, whose nearest sw_clk leaf buffer stands 66 um away. In
-shift mode scan_clk passes all three trees, which are not balanced against
-each other, so its skew is 91.9 ps (125.8 ps with the derates).
-
-Slack after the repairs
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The repairs added 3,657 hold buffers (60 during the setup repair and 3,597 in
-the hold repair), with an area of 284 um2 for the latter, and the utilization
-rose to 56.0%. The hold repair left ends between 6.5 ps and its margin of 10 ps.
-After global route the setup slack of both fast clocks is negative again, with
-the wire estimates of the routes.
-
-==========  ======  =============  ============  =================  ==================
-clock       mode    setup SS       hold FF       setup SS, routes   hold FF, routes
-==========  ======  =============  ============  =================  ==================
-core_clk    func    +2.8 ps        +10.0 ps      -16.2 ps           +4.9 ps
-sw_clk      func    +0.4 ps        +6.5 ps       -10.2 ps           +6.5 ps
-ring_clk    func    +2528.7 ps     +11.8 ps      +2526.0 ps         +11.8 ps
-scan_clk    shift   +1373.4 ps     +6.5 ps       +1393.6 ps         +4.5 ps
-==========  ======  =============  ============  =================  ==================
-
-Hold at SS and setup at FF have slack in every case (at least +16.3 ps and
-+122.8 ps after the repairs). The figures are in ``build/flow/reports/cts.rpt``
-and ``groute.rpt``, the clock latencies in ``cts_latency.rpt`` and
-``groute_latency.rpt`` and the worst paths in ``cts_setup_paths.rpt``,
-``cts_hold_paths.rpt``, ``groute_setup_paths.rpt`` and ``groute_hold_paths.rpt``.
-
-Global route
-~~~~~~~~~~~~
-
-=================================  ==================
+=================================  ===========================================
 figure                             value
-=================================  ==================
-routed nets                        116,207
-wire length                        1,084,209 um
-vias                               1,076,615
-edges over adjusted capacity       198 (195 on M6, 3 on M2), each with free tracks
-fullest area                       101% of what detailed routing can fill
-die above 100%                     0.0%
-=================================  ==================
+=================================  ===========================================
+routed nets                        116,412
+wire length                        1,059,300 um
+vias                               1,068,927
+edges over adjusted capacity       394, by 396 tracks (386 on M6, 5 on M4,
+                                   4 on M2, 1 on M3), each with free tracks
+after the repairs                  257 edges, by 261 tracks
+fullest area                       106% of what detailed routing can fill,
+                                   at (52.4, 106.0) to (54.7, 108.3) um
+die above 100%                     0.1%
+=================================  ===========================================
 
-The congestion report is ``build/flow/reports/congestion.rpt``, and the log of
-the route with 15% on M4 to M7 is ``build/flow/logs/global_route_upper15.log``.
+The figures are from ``build/flow/logs/global_route.log``. The congestion
+reports are ``build/flow/reports/congestion.rpt`` and, after the repairs,
+``congestion_repaired.rpt``.
 
-``make cts`` writes ``5_cts.odb`` and ``make groute`` writes ``6_groute.odb``,
-with their logs in ``build/flow/logs``. The clock tree stage took 5 minutes and
-global route half a minute. Timing at global route was not repaired, the SRAM
-clock pins were not judged against sign-off's clock checks, the netlist after
-the repairs (which rebuilt 943 cones of logic) was not checked for
-equivalence, and detailed routing was not run.
+Detailed route and fill
+-----------------------
 
-Not done yet
-------------
+Detailed routing runs on the global route's guides over M2 to M7, with at most
+64 iterations and 600 s. The router stopped after six iterations of the first
+pass, and a last pass and its own mending of the few markers left brought the
+count to 0. The repairs of the route stage then routed the nets that they
+changed (1,918 nets after the first round and 146 after the second) with no
+violation left.
 
-Detailed routing, antenna repair, fill, the GDS and the ECO scripts are not
-written. Neither setup nor hold is repaired at placement or after global
-route, and the power grid's static drop is not yet measured.
+=================================  ===========================================
+figure                             value
+=================================  ===========================================
+violations after each iteration    13,602, 2,900, 698, 322, 182, 74, then 5
+                                   in the last pass and 0
+violations at the end              0 (``route_drc.rpt`` is empty)
+antenna violations                 0 nets, 0 pins
+wiring faults                      0
+wire length                        817,818 um after the first route,
+                                   819,135 um at the end
+vias                               1,342,548 after the first route,
+                                   1,349,784 at the end
+standard cells                     118,823, with 5,579 taps and 10 SRAMs
+fill cells                         486,981
+utilization                        56.7%
+=================================  ===========================================
+
+Most violations of the first iteration were metal spacing on M2 (10,733).
+The wire length by layer at the end is 116,583 um on M2, 205,665 um on M3,
+173,882 um on M4, 132,881 um on M5, 116,562 um on M6 and 73,559 um on M7.
+The cell counts and utilization are those of the cell report, run for this
+document on ``final.def``.
+
+The east column's pins needed the phase described under Floorplan. The SRAM
+pins are 24 nm squares at the column's edge. With the east column on the
+0.432 um grid, every pin centre stood exactly on an M5 track (x = 0.012 +
+0.048 k um), while the west column's pin centres fall 32 nm past a track. The
+first detailed route of run 07 left 1,490 violations, all but 19 on one
+vertical line at the west edge of the east column, and the west column had
+none. With the east column moved by 32 nm the same netlist fell to 2
+violations, and to 0 after repair.
+
+After the repairs the rows are filled with plain filler cells
+(``FILLERxp5`` and ``FILLER``, LVT and RVT), and no decap cell is used. A
+decap cell beside some logic cells, for example ``DECAPx6`` beside
+``NAND3xp33``, leaves the gate cut at their common edge with no gate under it.
+The DRC deck's own marker files held 140 such markers (``GCUT.AUX.1``) on the
+first routed layout (run 08), although its drc check passed. After the fill the
+router mends the markers that the fill leaves and checks the wiring metal by
+metal. On the frozen layout it found no marker and no fault.
+
+The route stage writes ``final.odb``, ``final.def``, ``final.v`` and
+``final_power.v`` (with the supply pins) before it extracts for its slack
+report, because that extraction drops the router's patches from the database.
+
+GDS
+---
+
+``make gds`` runs ``scripts/merge_gds.py``, which reads ``final.def`` with the
+technology LEF, the LVT and RVT cell LEFs and the SRAM's LEF through KLayout's
+DEF reader and the kit's KLayout technology file. The cell layouts come from
+the kit's GDS libraries of the two flavours, so the LEF abstracts of the cells
+are not drawn. The kit has no layout of ``fakeregfile_128x64``, so the SRAMs
+are written as empty abstract cells of that name. Any other cell without a
+layout stops the merge. The sign-off LVS takes the SRAMs as black boxes.
+
+On the frozen layout the merge wrote ``build/flow/final.gds`` with 2,033,489
+instances, the fill cells and vias among them. KLayout warns that the DEF's unit
+(1 nm) is not the technology's database unit, and the GDS is written in the
+latter (0.25 nm).
+
+Own layout reports
+------------------
+
+``make own-checks``, which ``make signoff`` runs after the sign-off command,
+judges the routed layout by the project's own reports. Each runs even when an
+earlier one fails, and the target fails if any of them fails.
+
+==================  ==================================================  =============================
+report              measures                                            limit
+==================  ==================================================  =============================
+``hold-report``     area of the hold buffers over the standard-cell     8%, and no hold slack below 0
+                    area, their count by cause, worst hold slack and
+                    the ends below 0, in both modes at SS, TT and FF
+``clock-report``    skew and insertion of each tree, in func with its   80 ps skew, 350 ps insertion
+                    own clock and in shift with scan_clk, at SS, TT
+                    and FF, without derates
+``cell-report``     share of SLVT among the standard cells, and the     28% SLVT, 60% utilization
+                    utilization of cells, taps and SRAMs over the core
+``scan-shift``      every chain traced in ``final.v`` and shifted in    every bit of every chain
+                    simulation
+``fourstate``       the control outputs after reset, in four-state      no unknown sample
+                    simulation of the RTL (ILRX verification,
+                    Four-state reset simulation)
+==================  ==================================================  =============================
+
+The hold and clock reports time the routed database (``final.odb``) with one
+router session a corner, each in both modes, because with several corners
+loaded the fast corner is timed with slow delays. Each session reads the SPEF
+that the sign-off run extracts for its corner
+(``build/signoff/ilrx/parasitics/<corner>.spef``), and fails unless every
+loaded net that is not constant in both modes has parasitics. A dry run on
+parasitics estimated from the placement is possible
+(``REPORT_PARASITICS=estimate``), and its report says so in its first line.
+The sessions write raw reports, which ``scripts/hold_report.py`` and
+``scripts/clock_report.py`` read and judge. They write ``hold.rpt`` and
+``clock.rpt`` in ``build/flow/reports``.
+
+A hold buffer is an instance whose name matches ``hold[0-9]*``, the names
+that the hold repair gives the buffers it inserts, and an instance of that name
+that is no buffer stops the report. Its cause is found from the pins that it
+feeds, through any further buffers, and from what drives it. A buffer that
+feeds a scan input (``SI``) counts as shift, one that feeds an SRAM input as
+macro pins, one that feeds a block output or is driven from a block input
+through buffers as ports, and any other as functional paths. Where several
+apply, the first in that order is taken. The standard-cell area leaves out the
+SRAMs, taps, fill and decap.
+
+The clock report takes as the root of each tree the output of the one cell
+that both the clock's port net and the scan_clk port net enter, and finds the
+sinks by walking each tree to the register and SRAM clock pins. Since the clock
+ports are buffered, that search no longer finds the muxes (see Not done). It
+takes the derates of the constraints off and measures the arrival at each
+sink at the edge that the sink uses, from the clock's edge at the port.
+Insertion is the latest arrival and skew the spread between the earliest and
+the latest. A sink that no edge of its clock reaches fails the report. The
+skew of scan_clk over all three trees and the derated skew of the timer are
+printed for information and are not judged.
+
+The cell report reads ``final.def`` with the LEFs. It counts the standard
+cells by flavour from the suffix of their names, leaves fill, decap and taps
+out of the count, and fails on a cell without a flavour suffix or a master of
+another class. Utilization counts cells, taps and SRAMs over the core, which is
+the die less the margin of 2.16 um.
+
+The scan shift check traces every chain of the routed netlist with
+``scripts/scan_chains.py``, from ``scan_in[k]`` through buffers and inverters
+to ``scan_out[k]``. It fails on a chain that stops, forks, reaches the wrong
+``scan_out`` or runs into another chain, on a scan flop on no chain, and on a
+length, head or tail that differs from ``chains.rpt``. From each chain's
+elements it computes the cycles from ``scan_in`` to ``scan_out`` and the
+inversion, and the testbench ``tests/scan/ilrx_scan_tb.sv`` then shifts a
+pseudo-random pattern through all 16 chains at 100 MHz in shift mode, on the
+netlist without timing, with the kit's RVT models standing in for the LVT
+cells that have none. Every chain must return at least 64 bits, each equal to
+the bit sent, with no unknown. ``make scan-shift-fault`` ties one chain's
+enable low, which the simulation must find on that chain alone, and exchanges
+two scan inputs, which the trace must find.
+
+Each report fails when it cannot run: a missing database, SPEF or corner, a raw
+report not written to the end, a line it cannot read, a missing section, a
+database written again between the corners, or hold buffers that differ
+between the corners. ``make test-reports`` runs each report on good raw
+reports and on bad ones.
+
+=================================  =========  ======================  ==================
+figure                             limit      first routed layout     frozen layout
+                                              (run 08)
+=================================  =========  ======================  ==================
+hold-buffer area                   8%         3.09%                   3.47%
+worst hold slack at FF             0 ps       +12.9 ps                +7.6 ps
+clock skew, SS                     80 ps      41.7 ps at most         41.5 ps at most
+insertion, SS                      350 ps     333.9 ps at most        351.6 ps (missed)
+SLVT share                         28%        0%                      0%
+utilization                        60%        56.52%                  56.70%
+scan shift                         all bits   not recorded            16 chains pass
+=================================  =========  ======================  ==================
+
+The frozen layout's figures come from the own reports run on ``final.def``,
+``final.odb`` and ``final.v`` of the make signoff run of commit ec87857, with
+the parasitics that its sign-off run extracted, and with the clock report of
+commit d2cce89. The insertion of 351.6 ps is that of scan_clk in shift on the
+core_clk tree at bank 6's ``wclk``. In func the core_clk tree stays within the
+limit, so the 1.6 ps come from the scan_clk port buffer and the scan side of
+the mux.
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/views`` the views of the routed block that a
+top level needs. Each file begins with a line that names the database it was
+made from, with its size and time.
+
+=======================================  ==============================================================
+file                                     contents
+=======================================  ==============================================================
+``ilrx.lef``                             abstract: signal pins on M4 and M5, VDD and VSS on M7, M1 to
+                                         M7 blocked over the die
+``ilrx.v``                               routed netlist
+``ilrx_SS.lib``, ``_TT``, ``_FF``        timing model of cell ``ilrx`` in mode func, one a corner
+``ilrx_SS.spef``, ``_TT``, ``_FF``       parasitics extracted with the platform's ``rcx_patterns.rules``
+``ilrx_func.sdc``, ``ilrx_shift.sdc``    copies of the constraints
+``ilrx_func_model.sdc``                  the functional constraints without ``set_driving_cell``, from
+                                         which the models are made
+=======================================  ==============================================================
+
+The extraction rules have one process corner, so the three SPEF files are
+equal. Each corner's model is written in a router session of its own, because
+with several corners loaded the fast model gets the slow clock-to-output. The
+models are made without ``set_driving_cell``, because the model would count
+the clock port's driver into every arc and the top level adds its own. They
+carry no derates, since the top applies its own. Exceptions written with
+``-to`` are left out of the models.
+
+``scripts/check_views.py`` holds the LEF pins, the netlist ports and each
+model's pins to the ports of the routed netlist, checks the header line of
+every file and the SPEF header, and requires the late clock-to-output of
+``deq_valid`` to fall from SS to TT to FF. It writes
+``build/flow/reports/views.rpt``. ``make test-views`` runs it on good and bad
+files.
+
+The frozen layout's views have not been made. The figures below come from the
+first routed layout (run 07).
+
+==========================================  ========  ========  ========
+figure                                      SS        TT        FF
+==========================================  ========  ========  ========
+``deq_valid``, late clock-to-output         482.2 ps  339.8 ps  259.1 ps
+``pcs_data``, setup                         -146.0    -118.9    -99.7
+``pcs_data``, hold                          272.8     206.6     170.6
+==========================================  ========  ========  ========
+
+The setup and hold figures are in ps. At SS the model's least period of
+core_clk is 924.2 ps against the block's own 826.2 ps. The cause was not
+found.
+
+Not done
+--------
+
+- The insertion of scan_clk in shift on the core_clk tree is 351.6 ps at SS,
+  1.6 ps over the limit, since the clock ports were buffered.
+- core_clk misses the placement target (-74.2 ps against -41.7 ps). The
+  repairs of the later stages close it.
+- The tree builder does not balance scan_clk across the three trees. The
+  short clock branches to the east-edge output and ready registers that row
+  S10 of the design review table asks for are not built.
+- The model's least core_clk period (924.2 ps against 826.2 ps on the first
+  routed layout) is not explained.
+- No ECO scripts are written.
+- The review of the changed specification is open in rows S1, S4, S5, S7 and
+  S10 to S12 of the design review table. The most severe, S1, is that legal
+  Interlaken padding can put more than two events in one cycle.
+- The open items of verification are listed in the README and in the test
+  plan.
