@@ -3,8 +3,8 @@ Run 08: first whole sign-off run on the routed layout
 
 ``signoff run signoff/ilrx.toml -j 4`` ran once on the routed layout of run 07
 (RTL of commit 5946933, layout of commit 6924edf with the GDS merge of
-commit 6dd9f7e), in both modes at SS, TT and FF. It took about 90 minutes
-and up to 28 GB, with the layout and testbench runs of other work beside it.
+commit 6dd9f7e), in both modes at SS, TT and FF. It ran for 94 minutes
+and took up to 28 GB, with the layout and testbench runs of other work beside it.
 
 =============  =======  ======================================================
 check          verdict  note
@@ -31,9 +31,11 @@ gatesim        pass     24 items
 drc            pass
 =============  =======  ======================================================
 
-The run was stopped before its timing audits (clocks, sdc, constrained,
-exceptions) and the mutant check ended, so that the rebuild of run 09 could
-take its memory. Those checks are judged in run 09.
+The mutant check ended OPEN (24 of 30 caught, the pending row of that
+time). The kernel then ended the run for lack of memory (28 GB), when the
+sign-off run of run 09 started beside it, before its timing audits (clocks,
+sdc, constrained, exceptions) and the goals had ended. Those checks are judged
+in run 09.
 
 The clock ports drove the clock muxes directly. The clock tree stage now
 inserts a BUFx4 at each clock port ahead of its mux (commit a88b890).
