@@ -766,20 +766,23 @@ every file and the SPEF header, and requires the late clock-to-output of
 ``build/flow/reports/views.rpt``. ``make test-views`` runs it on good and bad
 files.
 
-The frozen layout's views have not been made. The figures below come from the
-first routed layout (run 07).
+The figures below were read from the views of the frozen layout (``make
+views`` on the database of commit ec87857, which the make signoff run rebuilt
+byte for byte), and from the first routed layout of run 07 for comparison.
 
-==========================================  ========  ========  ========
-figure                                      SS        TT        FF
-==========================================  ========  ========  ========
-``deq_valid``, late clock-to-output         482.2 ps  339.8 ps  259.1 ps
-``pcs_data``, setup                         -146.0    -118.9    -99.7
-``pcs_data``, hold                          272.8     206.6     170.6
-==========================================  ========  ========  ========
+==========================================  ========  ========  ========  ==============
+figure                                      SS        TT        FF        SS, run 07
+==========================================  ========  ========  ========  ==============
+``deq_valid``, late clock-to-output         495.9 ps  348.8 ps  265.7 ps  482.2 ps
+``deq_valid``, early clock-to-output        453.4     324.2     249.5     444.1
+``pcs_data``, setup                         -171.9    -138.9    -115.6    -146.0
+``pcs_data``, hold                          285.6     220.7     184.1     272.8
+==========================================  ========  ========  ========  ==============
 
-The setup and hold figures are in ps. At SS the model's least period of
-core_clk is 924.2 ps against the block's own 826.2 ps. The cause was not
-found.
+The setup and hold figures are in ps. The frozen layout differs from that of
+run 07 in its RTL and in its clock port buffers. On the first routed layout the
+model's least period of core_clk at SS was 924.2 ps against the block's own
+826.2 ps. The cause was not found, and it was not measured again.
 
 Not done
 --------

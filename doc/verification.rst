@@ -620,3 +620,39 @@ removed (run by hand)                        pipeline flags that have a reset, s
 
 Only this idle start was run. Resets of one domain alone, resets during
 traffic and the scan mode were not simulated in four states.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` checks that every scan chain of the routed netlist shifts.
+``scripts/scan_chains.py`` traces each chain from ``scan_in[k]`` through
+buffers, inverters, scan flops and lockup latches to ``scan_out[k]``, and
+records its length, its inversion (the SDFH and SDFL flops have only QN) and
+the number of scan_clk cycles from input to output. The trace fails on a chain
+count other than 16, a chain that stops, forks, loops or reaches the wrong
+output, a scan flop on no chain, and a length, head or tail that differs from
+the stitch report of the flow. The simulator then runs ``ilrx_scan_tb`` on the
+netlist with the kit's cell models and the SRAM model, without timing, with
+``scan_mode`` and ``scan_en`` at 1, the resets released and the functional
+clocks stopped. scan_clk runs at 100 MHz, every chain shifts a pseudo-random
+pattern for the longest lag plus 64 cycles, and each ``scan_out`` bit after
+the flush is compared with the trace's prediction. An unknown or wrong bit
+fails the run.
+
+On ``final.v`` of the make signoff run of commit ec87857 all 16 chains shift
+(19,608 scan flops, 1,707 cycles, 23 s). ``make scan-shift-fault`` plants two
+faults in copies of the same netlist and passes only when each is seen: a
+scan enable tied low on chain 5 fails the simulation on chain 5 alone, and two
+exchanged scan inputs fail the trace.
+
+=========  ===========  ================  =======
+chains     domain       flops per chain   result
+=========  ===========  ================  =======
+0 to 12    core_clk     1,218 or 1,219    pass
+13, 14     sw_clk       1,063, 1,064      pass
+15         ring_clk     1,643             pass
+=========  ===========  ================  =======
+
+The simulation has no delays, so it checks connections and cell functions in
+shift, not shift timing, which the sign-off run times in mode ``shift``.
+Capture cycles are not simulated.

@@ -2,9 +2,10 @@ ILRX runs
 =========
 
 Each row is one run that decided something. Slack is the worst setup slack at
-SS (0.63 V, 100 C) with ideal clocks, the scan flops and the derates of the
-constraints. Hold, overflow and DRC have no figure before the clock tree and
-routing, which have not been run.
+SS (0.63 V, 100 C) with the scan flops and the derates of the constraints,
+with ideal clocks up to run 04 and propagated clocks from run 06. From run 07
+it is the flow's own timing on extracted wires, and in runs 08 and 09 the
+sign-off command's. Hold is the worst hold slack at FF.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,34 @@ routing, which have not been run.
      - n/a
      - utilization 56.0%
 
+   * - 07 repair on global routes, first detailed route
+     - 865fb31, 6924edf
+     - detailed route, GDS
+     - +4.4 / +0.5
+     - 0
+     - +13.0 ps; 7,242 hold buffers
+     - 484 edges over reduced capacity, all with free tracks
+     - 1,490 router violations, then 0 with the east column moved
+     - utilization 56.5%
+   * - 08 first whole sign-off run
+     - 6dd9f7e (RTL of 5946933)
+     - sign-off, ended by lack of memory before the timing audits
+     - met (slack check passed)
+     - 0
+     - +12.9 ps (own hold report); 526 um2, 3.09%
+     - n/a
+     - drc check passed
+     - electrical failed: unbuffered clock ports
+   * - 09 make signoff from a clean checkout, RTL freeze
+     - ec87857
+     - sign-off and own checks
+     - RUN09_SETUP
+     - RUN09_TNS
+     - +7.6 ps (own hold report); 594 um2, 3.47%
+     - 257 edges over reduced capacity, all with free tracks
+     - RUN09_DRC
+     - core 35,445 um2, utilization 56.70%
+
 Records
 -------
 
@@ -73,3 +102,7 @@ Records
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
 - ``05_mutants.rst``: the mutant check and the testbench checks it led to.
 - ``06_clock_trees.rst``: the first clock trees, repair and global route.
+- ``07_first_route.rst``: repair on global routes, the first detailed route
+  and the pin phase of the east SRAM column.
+- ``08_first_signoff.rst``: the first whole sign-off run.
+- ``09_make_signoff.rst``: make signoff from a clean checkout at the RTL freeze.
