@@ -525,8 +525,22 @@ mutant  analysis
 ======  =============================================================================
 
 The control survivors are 99, 107, 108 and 109, as before. They were not
-analysed further, since that bar is met. The synthesized and routed netlists
-have not been simulated.
+analysed further, since that bar is met.
+
+The make signoff run of commit ec87857 (run 09), on the frozen RTL with all
+twelve runs, drew its mutants afresh from the changed sources, so its numbers
+name other mutants than the table above. It caught 25 of 30 over all modules
+(one proved equivalent) and passed the control bar. Its survivors over all
+modules are 18 (bank 4's write clock inverted, as above), 21 (the counter
+copy's handshake without its ring reset, as above), 26 (bit 13 of the burst
+tracker's pointer sum stuck at 0), 29 (a phase constant of the tracker's
+refusal inverted) and 30 (``is_ctrl[7]`` stuck at 0 in the decoder's search
+for a later control word). Mutants 26, 29 and 30 of that draw have not been
+analysed, and no run was written for them.
+
+The synthesized and routed netlists are simulated by the sign-off command's
+gate-level check, which runs the bench on both from three random starts and
+from all ones. In run 09 all 24 items passed.
 
 Coverage
 --------
