@@ -86,11 +86,11 @@ sign-off command's. Hold is the worst hold slack at FF.
    * - 09 make signoff from a clean checkout, RTL freeze
      - ec87857
      - sign-off and own checks
-     - RUN09_SETUP
-     - RUN09_TNS
-     - +7.6 ps (own hold report); 594 um2, 3.47%
+     - +5.6 worst at SS (sign-off)
+     - 0
+     - +12.5 ps (sign-off); +7.6 ps (own hold report); 594 um2, 3.47%
      - 257 edges over reduced capacity, all with free tracks
-     - RUN09_DRC
+     - drc and lvs passed
      - core 35,445 um2, utilization 56.70%
 
 Records
