@@ -85,3 +85,8 @@ min = 76.8
 [[goal]]
 figure = "bench_deq_latency_cycles"
 max = 5
+
+# outline at the rtl freeze: 53% utilization, long side north-south
+[[goal]]
+figure = "die_area_um2"
+max = 37125

@@ -6,14 +6,10 @@ patience = 3
 [vars]
 layout = "build/flow/final"
 
-# the outline is frozen with the RTL: core 153.36 by 231.12 um inside a 2.16 um margin
+# the core outline is frozen with the RTL: 153.36 by 231.12 um inside a 2.16 um margin; the die goal is in the limits
 [[goal]]
 figure = "core_area_um2"
 max = 35445
-
-[[goal]]
-figure = "die_area_um2"
-max = 37125
 
 [files]
 synth = "build/synth/ilrx.v"
