@@ -38,3 +38,12 @@ endef
 define netlist_sim
 $(SIMULATION) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(basename $(notdir $(1))) -I $(3) $(2) $(1) > $(4) 2>&1
 endef
+
+# synthesis with the hierarchy kept, cells, registers and area by unit
+.PHONY: unit-report
+unit-report: $(SYNTH_DIR)/units.rpt
+
+$(SYNTH_DIR)/units.rpt: $(RTL) $(SDC_FUNC) tools/synth_units.tcl
+	@rm -rf $(SYNTH_DIR)/units && mkdir -p $(SYNTH_DIR)/units
+	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) $(SYNTHESIS) tools/synth_units.tcl > $(SYNTH_DIR)/units/synth.log 2>&1 \
+	  || (tail -30 $(SYNTH_DIR)/units/synth.log; exit 1)
