@@ -157,13 +157,13 @@ protocol model document.
    * - S4
      - The sizing model has one pipeline stage fewer than the write side as built, so the XOFF loop, the lines after XOFF and the round trip are one cycle short, and one channel granted on ``deq_ready`` needs 13 or 14 lines, not 12.
      - medium
-     - Rerun the model with the built stage table and restate the figures; the reset thresholds keep margin.
-     - open
+     - The model now carries the stages as built: C2 on the write side, the close queue's commit 8 cycles after the close, the registered counts before XOFF, and on the read side the registered synchronized counts and the push into the free FIFO from R2. The round trip is 16 to 18 cycles, not about 9, so the shortfall was larger than one stage. One channel at full rate needs 20 lines, and 21 when the switch grants on ``deq_ready``. The XOFF loop is 7 cycles, 45 lines are reached after XOFF, and the line cap of 48 covers 4 cycles of PCS reaction where 6 were stated. The derived sizes document and the specification carry these figures. The reset thresholds keep margin: XOFF 36 is 15 lines above one channel at full rate, and the pool rule leaves 12 free lines. A copy of the testbench with a probe saw round trips of 17 and 18 cycles in the one-channel run, as the model does.
+     - model tests of the round trip as built and of the line cap margin after XOFF, each with the pipeline of the plan as the failing variant
    * - S5
      - With one freed line taken a core cycle, the worst flush pattern asserts XOFF on a busy channel for 46 of 1,572 cycles at FLUSH 256.
      - medium
-     - No packet is lost. Two returns a cycle, or FLUSH of 615, would remove the XOFF; neither is built.
-     - open; model test of the flush pattern
+     - Accepted for this release, with no RTL change. With the stages as built the pattern asserts XOFF for 54 of 1,572 cycles at FLUSH 256. No packet is lost, since the PCS holds the busy channel's data, and the channel's rate falls by 3.4 % while the pattern lasts. Two returns a cycle, or FLUSH of 615, would remove the XOFF; neither is built. The specification states this outcome.
+     - model test of the flush pattern (XOFF asserted, no packet lost), with two returns a cycle as the failing variant
    * - S6
      - The aborted descriptor after a write-side reset reads the continue bit of a line that may already be reused.
      - medium
@@ -192,10 +192,10 @@ protocol model document.
    * - S11
      - Grants while ``deq_ready`` is low with lines committed, the stage at which a line enters the free FIFO, read enables on empty grants and the order of commits were not stated.
      - low
-     - The read side document states what was built; the specification is to carry it.
-     - open
+     - The interface document states the outcomes as built, in Requests that meet: a grant while ``deq_ready`` is 0 is looked up like any other, a line is pushed into the free FIFO at the edge after its SRAM read, a grant that reads no line raises no read enable, and lines commit in the order in which they closed.
+     - interface document, Requests that meet; test pending for a grant while ``deq_ready`` is 0
    * - S12
      - The length field's overflow, counters of a truncated packet that later ends with error, the timestamp stage and the lost ring frames after a ring reset are not single outcomes.
      - low
-     - To be fixed in the interface document.
-     - open
+     - The interface document states the outcomes as built: the length saturates at 2,047 words, a truncated packet counts once in TRNC and its later end counts nowhere, the timestamp is taken at the input register's edge, and a ring frame is dropped while ``ring_rst_n`` is low and at the first two ring_clk edges that sample it high.
+     - interface document, Descriptor, Registers and Requests that meet; test pending for all four

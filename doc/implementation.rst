@@ -36,11 +36,64 @@ standard-cell area                 14,309 um2
 SRAM area (10 macros, LEF)         2,809 um2
 =================================  ==================
 
-The count is twice the plan of about 50,000 instances and just above the
-planned size of 100,000 cells, of which the synthesized netlist may hold 1.5
-times. It is recorded in ``build/synth/results.rpt`` and, cell by cell,
-in ``build/synth/cells.rpt``. The total area there (17,061 um2) counts the
-SRAMs at their Liberty area of 2,752 um2.
+The figures are recorded in ``build/synth/results.rpt`` and, cell by cell, in
+``build/synth/cells.rpt``. The total area there (17,061 um2) counts the SRAMs
+at their Liberty area of 2,752 um2.
+
+Size
+----
+
+The planned size of ILRX is about 100,000 instances, which is the count at
+WQ_DEPTH 4, the least bank write-queue depth that keeps sixteen channels in
+step free of truncation. The first estimate of the plan was about 50,000
+instances, half of that. The synthesized netlist may hold up to 1.5 times the
+planned size, and the flat synthesis of the frozen RTL has 100,535 instances.
+
+The size of each unit comes from a second synthesis of the frozen RTL with the
+same libraries, settings and constraints, in which every module keeps its
+borders (``make unit-report``, which writes ``build/synth/units.rpt``). No
+logic is optimized across the borders, so this netlist has 105,667 instances,
+5,132 (5.1 %) more than the flat synthesis, 19,616 registers (2 more) and
+14,521 um2 of standard cells (1.5 % more). The shares of the units therefore
+hold for the flat netlist only approximately.
+
+=========================  ===============================  =======  =========  ==========
+unit                       instance                         cells    registers  area (um2)
+=========================  ===============================  =======  =========  ==========
+write side, between units  ``u_write``                      1,594    680        254.8
+decoder (C0, C1)           ``u_write/u_decoder``            2,822    1,103      435.7
+plan (C2)                  ``u_write/u_plan``               3,881    1,263      552.0
+burst tracker (C3)         ``u_write/u_tracker``            15,413   1,379      2,029.9
+crossbar (C4)              ``u_write/u_crossbar``           7,220    100        846.4
+bank write queues (8)      ``u_write/g_bank[*].u_queue``    12,929   2,936      1,901.2
+descriptor writer (C5)     ``u_write/u_desc_writer``        10,127   1,474      1,351.1
+D0 write queue (17)        ``u_write/u_slot0_queue``        8,056    1,415      1,185.2
+D1 write queue (7)         ``u_write/u_slot1_queue``        3,396    633        505.8
+line pool                  ``u_write/u_line_pool``          17,402   2,697      2,254.4
+XOFF                       ``u_write/u_xoff``               460      33         51.4
+counters                   ``u_write/u_counters``           5,012    929        616.9
+**write side**             ``u_write`` and below            88,312   14,642     11,984.8
+read side                  ``u_read``                       5,675    1,662      874.5
+ring node                  ``u_ring``                       289      98         42.2
+register file              ``u_ring/u_registers``           2,036    376        272.7
+free FIFO                  ``u_free_fifo``                  827      217        117.0
+commit count synchronizer  ``u_commit_sync``                512      256        85.8
+configuration transfer     ``u_cfg_sync``                   2,294    763        349.4
+counter copies             ``u_stat_sync``                  4,731    1,574      713.9
+reset control              ``u_reset_ctrl``                 76       28         12.0
+clock muxes (3)            ``u_*_clock_mux``                6        0          0.6
+top level                  ``ilrx``                         899      0          67.6
+SRAM wrappers (10)         ``g_bank[*].u_sram``,            10       0          2,752.0
+                           ``g_desc[*].u_sram``
+**total**                                                   105,667  19,616     17,272.5
+=========================  ===============================  =======  =========  ==========
+
+The write side holds 84 % of the cells and 83 % of the standard-cell area, and
+its line pool, burst tracker, descriptor writer and descriptor queues alone
+hold half of the cells. The eight bank queues have 1,584 to 1,623 cells each.
+The top level holds only the inverters and buffers that the kept borders leave
+between modules and at the ports. The SRAM wrappers hold the macros alone,
+counted at their Liberty area.
 
 Floorplan
 ---------

@@ -131,6 +131,17 @@ bits     field         meaning
 Status 2 takes precedence over status 1. An aborted descriptor (status 3) has
 every other field 0 except channel.
 
+The length counts at most 2,047 words. A longer packet reports 16,376 bytes.
+When it ends good with xyz from 001 to 111 it reports 16,376 + xyz bytes if
+the cycle that carries its end also carries one of its data words, and
+16,368 + xyz bytes if it does not.
+
+The timestamp is the value of a core_clk cycle counter at the edge at which
+the input register takes the burst control word that starts the packet. The
+counter is 0 at the first core_clk edge that samples the write side's domain
+reset released, rises by one at every edge and wraps at 2^32. Two starts that
+the PCS presents k core_clk cycles apart therefore have timestamps k apart.
+
 Ring frame
 ~~~~~~~~~~
 
@@ -170,14 +181,16 @@ address        name    access  fields                                  reset
 0x050          ALIGN   RO      15:0 losses of lane alignment             0
 =============  ======  ======  ======================================  ==============
 
-The reset value of CHAN_c is enable = 1, xon = 28, xoff = 36 and line_cap = 48.
-The reset value of POOL is pool_xoff = 24 and pool_xon = 48. The counters
-count in core_clk and wrap at 65,535. A counter read returns a copy that is at
-most 200 ring_clk cycles old. The limits on line_cap and pool_xon keep the
-port from stalling: a cap of 2 leaves no line to take after the first
-crossing, and the free list holds at most 96 lines while every channel has its
-current and ahead line. A read returns the value written, not the value
-applied.
+The reset value of CHAN_c is enable = 1, xon = 28, xoff = 36 and
+line_cap = 48. The reset value of POOL is pool_xoff = 24 and pool_xon = 48. The
+counters count in core_clk and wrap at 65,535. Each packet with a descriptor
+counts once, by the status of its descriptor. A truncated packet counts in TRNC when
+it is truncated, and its later end, good or with error, writes no descriptor
+and counts in no counter. A counter read returns a copy that is at most 200
+ring_clk cycles old. The limits on line_cap and pool_xon keep the port from
+stalling: a cap of 2 leaves no line to take after the first crossing, and the
+free list holds at most 96 lines while every channel has its current and ahead
+line. A read returns the value written, not the value applied.
 
 Configuration writes take effect on the write side within 40 ring_clk cycles
 of their acknowledge. The read side takes no configuration.
@@ -198,6 +211,18 @@ three words for one bank in one cycle                       all three enter the 
 back-to-back grants of one channel                          answered in consecutive cycles with consecutive lines of the channel
 a grant of a channel with nothing committed                 answered four cycles later with deq_valid = 0 and deq_desc_valid = 00
                                                             (no response)
+a grant of a channel whose deq_ready bit is 0               looked up like any other grant: a channel with an abort pending gets
+                                                            its aborted descriptor, and otherwise the grant reads the oldest
+                                                            committed unread line unless the free FIFO was full two sw_clk
+                                                            cycles before the lookup; any other grant gives no response and
+                                                            leaves the channel's lines in place
+a grant that reads no line                                  no SRAM read enable; the read address keeps its last value
+a line read by a grant sampled at sw_clk edge n             read from the SRAMs at edge n + 2 and pushed into the free FIFO at
+                                                            edge n + 3, before its response leaves at edge n + 4
+closed lines of several channels                            committed in the order in which they closed; the lines closed in one
+                                                            core_clk cycle commit together, 8 cycles after the close, or later
+                                                            while a descriptor of the close cycle or the next still waits for
+                                                            its write, and a channel's commit count rises by at most one a cycle
 a grant while the read side is in reset                     ignored; no response
 a freed line returning while lines are allocated            the return enters the free list one cycle after it leaves the free
                                                             FIFO; allocation in the same cycle takes lines already in the list
@@ -211,7 +236,10 @@ a PCS word in the first core cycle after a core reset ends  ignored while xoff i
                                                             xoff has a 0 (configuration received)
 a grant in the first sw cycle after a read side reset ends  ignored until deq_ready has been low for the reset handshake; a grant
                                                             of a channel with nothing committed then gives no response
-a ring frame in the first ring cycles after a ring reset    may be lost for the three ring_clk cycles of the reset synchronizer;
-                                                            after that answered or forwarded as usual, with the reset values in
-                                                            force on the write side once the forced transfer completes
+a ring frame during and just after a ring reset             dropped if it reaches the input register at a ring_clk edge while
+                                                            ring_rst_n is low or at one of the first two edges that sample it
+                                                            high, and so is a frame held in the input register when ring_rst_n
+                                                            falls; from the third edge that samples ring_rst_n high frames are
+                                                            answered or forwarded as usual, with the reset values in force on
+                                                            the write side once the forced transfer completes
 ==========================================================  ======================================================================

@@ -16,14 +16,22 @@ Model
 -----
 
 The write side is modelled cycle by cycle from the decoder events to the SRAM
-writes. Each channel has its write pointer with the four-segment reservation,
-its current and ahead line, its open packet and its closed and committed
-lines. The free list, the line caps, the XOFF hysteresis and the pool rule
-act on these. The eight bank write queues hold WQ_DEPTH entries each, and the
-two descriptor write queues hold the slot writes. The read side is modelled per
-grant: a grant sampled at sw edge n reads the SRAMs at edge n + 2, pushes the
-line into the free FIFO at that edge and answers at edge n + 4. Commit counts
-and FIFO pointers cross through two flops of the receiving clock. The switch
+writes, with the stages of the write side as built. Each channel has its write
+pointer with the four-segment reservation, its current and ahead line, its
+open packet and its closed and committed lines. The free list, the line caps,
+the XOFF hysteresis and the pool rule act on these. The eight bank write queues
+hold WQ_DEPTH entries each, and the two descriptor write queues hold the slot
+writes. A closed line commits through the close queue as the write side
+document gives it: 8 cycles after the close, or later while a descriptor queue
+still holds a descriptor of the close cycle or the next. The XOFF logic sees
+the lines in use and the free lines through their registers. The read side is
+modelled per grant: a grant sampled at sw edge n reads the SRAMs at edge n + 2,
+pushes the line into the free FIFO from R2 at edge n + 3 and answers at edge
+n + 4. Commit counts and FIFO pointers cross through two flops of the receiving
+clock, and the read side registers the synchronized counts once more before
+the lookup and ``deq_ready`` use them. The model parameter ``pipeline='plan'``
+restores the shorter pipeline of the plan (no C2, commit at the last write,
+push at the SRAM read), for comparison only. The switch
 is a policy object (a channel granted every cycle, round robin over
 ``deq_ready``, or pauses). The source is an Interlaken burst scheduler with
 bursts of at most 256 bytes, BurstShort of 32 bytes, at most two events a cycle
@@ -39,9 +47,9 @@ PCS reaction to xoff   no burst of the channel starts from the cycle after
                        the PCS samples ``xoff``, and the burst in flight ends
 =====================  =====================================================
 
-The loop from a change of the lines in use in C2 to the first input that C2
-sees under the new ``xoff`` is then five cycles (the xoff register, the PCS
-register, C0, C1 and C2).
+The loop from a change of the lines in use in C3 to the first input that C3
+sees under the new ``xoff`` is then seven cycles: the lines-in-use register,
+the xoff register, the PCS register, C0, C1, C2 and C3 (``xoff_loop_cycles``).
 
 Rates and read margin
 ---------------------
@@ -70,9 +78,9 @@ The free path should therefore take up to two entries a core cycle, so that
 the read side's margin adds to the link's. The model runs with one
 (``free_pops`` 1, as the interface gives ``free_pop``) unless a figure names
 two. In the 16-channel workload at FLUSH 20, where the lines to read exceed
-one a cycle, one entry a cycle holds the reads at 1.033 lines a core cycle
-only by filling an unbounded FIFO to 41 entries, while two entries a cycle
-read 1.072 with at most 5 entries (``overload_reads_per_cycle_pop1``,
+one a cycle, one entry a cycle holds the reads at 1.027 lines a core cycle
+only by filling an unbounded FIFO to 35 entries, while two entries a cycle
+read 1.066 with at most 6 entries (``overload_reads_per_cycle_pop1``,
 ``overload_fifo_peak_pop1``, ``overload_reads_per_cycle_pop2``,
 ``overload_fifo_peak_pop2``).
 
@@ -80,7 +88,7 @@ Write and dequeue latency
 -------------------------
 
 A word launched by the PCS at core edge 0 is written to its SRAM at edge
-5 + w, where w is its wait in the bank write queue.
+6 + w, where w is its wait in the bank write queue.
 
 =====  ====================================================================
 edge   step
@@ -88,87 +96,103 @@ edge   step
 0      PCS launches the word
 1      C0 input register
 2      C1 decoder register
-3      C2 write pointer and line state
-4      C3 the word enters its bank write queue
-4.5    C4 queue head into the falling-edge register (w = 0)
-5      SRAM write
+3      C2 plan register
+4      C3 write pointer and line state
+5      C4 the word enters its bank write queue
+5.5    queue head into the falling-edge register (w = 0)
+6      SRAM write
 =====  ====================================================================
 
 The queue holds at most WQ_DEPTH words including the head, and drains one a
 cycle, so w is at most WQ_DEPTH - 1 and the write latency is at most
-4 + WQ_DEPTH core cycles, which is 7 for WQ_DEPTH 3 and 8 for WQ_DEPTH 4
-(``write_latency_bound_wq3``, ``write_latency_bound_wq4``). The DR2, DR3 and
-random runs reach exactly these bounds (``write_latency_seen_wq3``,
-``write_latency_seen_wq4``).
+5 + WQ_DEPTH core cycles from the PCS edge, which is 8 for WQ_DEPTH 3 and 9 for
+WQ_DEPTH 4 (``write_latency_bound_wq3``, ``write_latency_bound_wq4``), one less
+counted from the input register. The DR2, DR3 and random runs reach exactly
+these bounds (``write_latency_seen_wq3``, ``write_latency_seen_wq4``).
 
 A grant sampled at sw edge n is registered in R0, looked up in R1 (cycle n to
 n + 1), its address leaves the R2 falling-edge register at n + 1.5, the SRAMs
 read at n + 2, R3 captures at n + 3 and R4 drives the outputs from n + 4. The
 model measures 4 cycles for every response (``deq_latency_cycles``).
 
-Descriptor writes wait in their own queues and can take far longer than 8
-cycles (see below). The 8-cycle bound applies to data words only.
+Descriptor writes wait in their own queues and can take far longer than 9
+cycles (see below). The bound applies to data words only.
 
 Line round trip and lines per channel
 -------------------------------------
 
-The round trip runs from the C2 edge that closes a line to the edge at which
-the line is back in the free list. A line commits at the edge of its last data
-or slot write, and a channel commits at most one line a cycle.
+The round trip runs from the C3 edge that closes a line to the edge at which
+the line is back in the free list. The stages are those of the write side and
+read side as built, for a switch that grants in every cycle.
 
-======================================  ==========  ==========
-stage (core cycles)                     least       most
-======================================  ==========  ==========
-close to last write (C3, C4, queue)     2           5
-commit count to first sw flop           0           0.96
-second sw flop, grant sampled           0.96        0.96
-grant to SRAM read and FIFO push        1.92        1.92
-FIFO pointer to first core flop         0           1
-second core flop                        1           1
-pop, entry into the free list           2           2
-total                                   7.88        12.84
-======================================  ==========  ==========
+=============================================  ==========  ==========
+stage (core cycles)                            least       most
+=============================================  ==========  ==========
+close to commit count (C4, C5, close queue)    8           8
+commit count to first sw flop                  0           0.96
+second sw flop                                 0.96        0.96
+available register, grant sampled              0.96        0.96
+grant to SRAM read (R1, R2)                    1.92        1.92
+push from R2, FIFO write pointer               0.96        0.96
+FIFO pointer to first core flop                0           1
+second core flop                               1           1
+pop, entry into the free list                  2           2
+total                                          15.80       17.76
+=============================================  ==========  ==========
 
-The totals are ``round_trip_min_cycles`` and ``round_trip_max_cycles``. One
-channel at full rate, granted every cycle, sees 8 to 9 cycles
-(``round_trip_seen_min``, ``round_trip_seen_max``), since its words never wait
-in a bank queue. A channel holds its ahead line, its current line and every
-line of the round trip, so it needs 12 lines at full rate
-(``lines_full_rate_granted``) and 13 when the switch grants on ``deq_ready``
-(``lines_full_rate_ready``). It delivers 74.45 GB/s of payload for 74.41 GB/s
-in (the link carries one control word per 256-byte burst) with no truncation
-(``full_rate_in_gbyte_s``, ``full_rate_out_gbyte_s``,
-``full_rate_truncations``). Runs of 2 and 4 channels at full rate give the
-same (``channels_2_out_gbyte_s``, ``channels_4_out_gbyte_s``).
+The totals are ``round_trip_min_cycles`` and ``round_trip_max_cycles``. A
+switch that grants on ``deq_ready`` samples the grant one sw cycle later, which
+gives 16.76 to 18.72 (``round_trip_ready_min_cycles``,
+``round_trip_ready_max_cycles``). The commit takes 8 cycles for every line
+that no descriptor queue backlog holds back (``close_to_commit_seen_max``),
+since it waits a fixed time for the bank queues. One channel at full rate sees
+16 to 17 cycles when granted every cycle and 17 to 18 when granted on
+``deq_ready`` (``round_trip_seen_min``, ``round_trip_seen_max``,
+``round_trip_ready_seen_min``, ``round_trip_ready_seen_max``). A channel holds
+its ahead line, its current line and every line of the round trip, so it needs
+20 lines at full rate (``lines_full_rate_granted``) and 21 when the switch
+grants on ``deq_ready`` (``lines_full_rate_ready``). The pipeline of the plan,
+one stage shorter on the write side and committing at the last write, needed
+13 (``lines_full_rate_ready_plan``). One channel delivers 74.43 GB/s of payload
+for 74.41 GB/s in (the link carries one control word per 256-byte burst) with
+no truncation (``full_rate_in_gbyte_s``, ``full_rate_out_gbyte_s``,
+``full_rate_truncations``). Runs of 2 and 4 channels give the same
+(``channels_2_out_gbyte_s``, ``channels_4_out_gbyte_s``).
+
+A copy of the ILRX testbench with a probe on the line pool, outside the
+repository, ran ``+test=channels`` with seed 1 on the frozen RTL. In its
+one-channel phase, whose switch grants on ``deq_ready``, every line came back
+17 or 18 core cycles after its close, as in the model.
 
 The commit count must not rise before the last slot write of the line. If the
-commit is instead made a fixed number of cycles after the close, that number
-must cover a full D0 queue, 1 + 17 cycles, and one channel then needs 28
-lines (``lines_full_rate_commit_18``). A delay of 5 cycles, which covers data
-words only, gives 15 lines (``lines_full_rate_fixed_commit``). Because a line
-is taken in the same cycle only while the channel holds at least three lines
-below its cap, caps of 11 and 8 both truncate 20 packets of one channel
-granted every cycle (``truncations_cap_11``, ``truncations_cap_8``), and 12 is
-the smallest cap that carries it.
+commit were made a fixed number of cycles after the close instead, that number
+would have to cover a full D0 queue, 1 + 17 cycles, and one channel would then
+need 30 lines (``lines_full_rate_commit_18``). A delay of 5 cycles, which
+covers data words only, gives 17 lines (``lines_full_rate_fixed_commit``).
+Because a line is taken in the same cycle only while the channel holds at least
+three lines below its cap, a cap of 19 truncates 20 packets of one channel
+granted every cycle (``truncations_cap_19``), and 20 is the smallest cap that
+carries it (``smallest_cap_full_rate``).
 
 Line cap, XOFF and XON
 ----------------------
 
 ``xoff`` must not be asserted by a channel that runs at full rate while the
-switch reads it, so CHAN_c.xoff must be above 13 lines. The reset value of 36
-leaves 23 lines, about 19 ns, for the switch to fall behind before the
+switch reads it, so CHAN_c.xoff must be above 21 lines. The reset value of 36
+leaves 15 lines, about 12.5 ns, for the switch to fall behind before the
 channel is stopped.
 
-After ``xoff`` rises the channel still receives the loop of five cycles and
-the burst in flight. One channel at full rate whose grants stop reaches 43
-lines (``lines_after_xoff``), and each cycle that the PCS takes beyond the
+After ``xoff`` rises the channel still receives the loop of seven cycles and
+the burst in flight. One channel at full rate whose grants stop reaches 45
+lines, the most over twelve phases of its 256-byte bursts at which the grants
+stop (``lines_after_xoff``), and each cycle that the PCS takes beyond the
 assumed reaction adds one line. With the reset values 36 and 48 the channel
-is not truncated for a PCS reaction of up to 6 extra cycles
+is not truncated for a PCS reaction of up to 4 extra cycles
 (``pcs_reaction_tolerated``). The line cap must therefore be about
-CHAN_c.xoff + 7 plus the PCS reaction in cycles.
+CHAN_c.xoff + 9 plus the PCS reaction in cycles.
 
 CHAN_c.xon must leave the switch enough committed lines to read while the
-restarted input passes the five-cycle loop and the round trip of its first
+restarted input passes the seven-cycle loop and the round trip of its first
 line. At the reset value of 28 the line stream after a pause shows no longer
 gap than the same stream without a pause, 2 sw cycles
 (``largest_gap_after_xon``, ``largest_gap_steady``).
@@ -177,21 +201,22 @@ Pool thresholds
 ---------------
 
 After reset the free list holds 96 lines (``free_list_after_reset``). With
-no grants, the pool rule stops 4 or 16 channels at full rate with 17 and 18
+no grants, the pool rule stops 4 or 16 channels at full rate with 12 and 14
 lines still free (``pool_free_min_4``, ``pool_free_min_16``) and no packet
 truncated. Without the rule the free list runs empty with no ``xoff`` asserted
 and 32 packets are truncated or refused (``pool_free_min_no_rule``,
 ``pool_truncated_no_rule``). POOL.pool_xoff must cover what the link delivers
-after the pool rule asserts ``xoff``. That took 7 lines here, and each cycle
+after the pool rule asserts ``xoff``. That took 12 lines here, and each cycle
 of PCS reaction adds at most one, since the link fills at most one line a
-cycle. The reset value 24 therefore holds beyond the 6 extra cycles that the
-line cap allows. POOL.pool_xon must lie below the 96 lines that the free list can reach when
-every channel holds only its current and ahead line, and 48 does.
+cycle. The reset value 24 therefore holds for up to 11 extra cycles, beyond the
+4 that the line cap allows. POOL.pool_xon must lie below the 96 lines that the
+free list can reach when every channel holds only its current and ahead line,
+and 48 does.
 
 The refill of ahead lines takes up to 3 lines from the free list in one cycle
 (``allocations_per_cycle_peak``). A channel closes at most one line a cycle
-(``closes_per_channel_cycle_peak``). The free FIFO holds at most 7 entries in
-the random runs (``free_fifo_peak``), but 13 when one channel's 43 lines are
+(``closes_per_channel_cycle_peak``). The free FIFO holds at most 8 entries in
+the random runs (``free_fifo_peak``), and also 8 when one channel's lines are
 read back to back after a pause (``free_fifo_peak_after_pause``). With one
 entry taken a cycle a depth of 16 blocks ``deq_ready`` in longer backlogs,
 which slows their drain to one line a core cycle. With two entries a cycle 8
@@ -202,7 +227,7 @@ Bank write-queue depth
 
 A cycle can send three words to one bank (one per fragment) and a queue
 writes one a cycle, so WQ_DEPTH is at least 3. The latency bound of 8 cycles
-allows at most 4. The runs of the design review decide between the two.
+from the input register allows at most 4. The runs of the design review decide between the two.
 
 =====================================  ==========  ==========  ==========
 traffic                                unbounded   WQ_DEPTH 3  WQ_DEPTH 4
@@ -274,7 +299,7 @@ workload free of flushes. The 16-channel workload reads 0.937 lines a core
 cycle against 1.042 available, with no ``xoff``, and its 14 flushes come after
 the input ends (``dr6_reads_per_cycle_256``, ``dr6_xoff_cycles_256``,
 ``dr6_flushes_256``). With FLUSH 20 every packet is flushed, the reads rise to
-1.033 a cycle and the input is stopped for 8,864 channel-cycles
+1.027 a cycle and the input is stopped for 9,056 channel-cycles
 (``dr6_reads_per_cycle_20``, ``dr6_xoff_cycles_20``).
 
 The margin bounds FLUSH from below for the worst legal pattern, in which one
@@ -292,14 +317,21 @@ unlimited                   no interval          FLUSH 436 or more
 ==========================  ===================  ===================
 
 The keys are ``flush_guarantee_256_pop1`` and its three neighbours. In the
-model, with one entry a cycle, the pattern fills the free FIFO and stops the
-busy channel for 46 of 1,572 cycles at FLUSH 256 (``flush_worst_xoff_256_pop1``,
-``flush_worst_fifo_256_pop1``). With two entries a cycle it runs at 1.04 lines
-a core cycle with no ``xoff`` (``flush_worst_reads_256_pop2``,
-``flush_worst_xoff_256_pop2``). A flush interval of 256 cycles is kept, with
-two entries taken a cycle: it holds the design-review workload with a wide
-margin, bounds the wait of a packet tail at 213 ns, and holds the worst
-pattern with 256-byte bursts.
+model, with one entry a cycle as built, the pattern fills the free FIFO and
+stops the busy channel for 54 of 1,572 cycles at FLUSH 256
+(``flush_worst_xoff_256_pop1``, ``flush_worst_fifo_256_pop1``), and for 17 at
+FLUSH 512 (``flush_worst_xoff_512_pop1``). With two entries a cycle it runs at
+1.04 lines a core cycle with no ``xoff`` (``flush_worst_reads_256_pop2``,
+``flush_worst_xoff_256_pop2``).
+
+The flush interval stays at 256 cycles and the free path at one entry a cycle.
+The interval holds the design-review workload with a wide margin and bounds the
+wait of a packet tail at 213 ns. In the worst pattern no packet is lost: the
+``xoff`` of the busy channel holds its data in the PCS, and the cost is that
+channel's rate, 3.4 % lower while the pattern lasts. Two entries taken a cycle
+would remove the ``xoff``, and so would a flush interval of 615 cycles for
+256-byte bursts, at a packet tail wait of 513 ns. Neither is built. The model
+tests of the flush pattern check the ``xoff`` and the absence of loss.
 
 Reset values
 ------------
@@ -307,15 +339,16 @@ Reset values
 =================  ======  ==========================================  =====================
 field              reset   requirement                                 verdict
 =================  ======  ==========================================  =====================
-CHAN_c.line_cap    48      xoff + 7 + PCS reaction, 43 at reaction 0   holds to 6 cycles
-CHAN_c.xoff        36      above 13, the lines of one channel at full  holds
+CHAN_c.line_cap    48      xoff + 9 + PCS reaction, 45 at reaction 0   holds to 4 cycles
+CHAN_c.xoff        36      above 21, the lines of one channel at full  holds
                            rate
 CHAN_c.xon         28      committed lines for the restart             holds
-POOL.pool_xoff     24      lines delivered after the pool ``xoff``     holds to 6 cycles
+POOL.pool_xoff     24      lines delivered after the pool ``xoff``,    holds to 11 cycles
+                           12 at reaction 0
 POOL.pool_xon      48      below the 96 lines the free list can reach  holds
-FLUSH              256     above 62, DR6 inside the read margin        holds, worst pattern
-                                                                       needs two freed lines
-                                                                       a cycle
+FLUSH              256     above 62, DR6 inside the read margin        holds; the worst
+                                                                       pattern stops one
+                                                                       channel for 3.4 %
 =================  ======  ==========================================  =====================
 
 The verdicts are ``reset_NAME_holds`` in the last section of the output.
@@ -362,8 +395,9 @@ are part of the reference behaviour.
 What was run
 ------------
 
-``python3 model/sizing.py`` (all sections, about 90 s) produced every figure
-above, and ``python3 -m pytest tests/test_model.py`` passes. The model has not
-been compared against the RTL. The ring node is not modelled, and a
-configuration transfer takes a fixed 60 core cycles. Flush patterns and XOFF
-loops other than those above were not searched.
+``python3 model/sizing.py`` (all sections, about 5 minutes) produced every figure
+above with the stages as built, and ``python3 -m pytest tests/test_model.py``
+passes (58 tests). Against the RTL only the round trip of one channel was
+compared, with the testbench probe given above. The ring node is
+not modelled, and a configuration transfer takes a fixed 60 core cycles. Flush
+patterns and XOFF loops other than those above were not searched.

@@ -263,9 +263,13 @@ queue                           near one segment, for example channel c receivin
                                 truncation as stated above.
 descriptor write queues         17 entries for slot 0 and 7 for slot 1, from the worst
                                 legal sequence
-line round trip                 about 9 core cycles from close to the free list; one channel
-                                at full rate needs 12 lines
-line cap, XOFF, XON             48, 36 and 28 lines; POOL 24 and 48 free lines
+line round trip                 16 to 18 core cycles from close to the free list, 8 of them
+                                from close to commit; one channel at full rate needs 20
+                                lines, 21 when the switch grants on deq_ready
+line cap, XOFF, XON             48, 36 and 28 lines; POOL 24 and 48 free lines. XOFF is 15
+                                lines above one channel at full rate. A channel reaches 45
+                                lines after XOFF, and the line cap carries up to 4 cycles
+                                of extra PCS reaction
 flush interval                  256 core_clk cycles, longer than the channel period of the
                                 16-channel workload
 write latency                   8 core cycles or fewer, from the edge at which the input
@@ -276,8 +280,13 @@ dequeue latency                 4 sw_clk cycles, within the bound of 5
 
 The free FIFO gives back one line a core_clk cycle. The read side can read up
 to 1.25 lines a nanosecond against 1.2 written, so lines wasted by flushes are
-returned no faster than lines are written. The worst flush pattern found by
-the model asserts XOFF on a busy channel at FLUSH 256, and no packet is lost.
+returned no faster than lines are written. In the worst flush pattern found by
+the model (one channel at full rate while the 15 others each end a packet one
+segment into a fresh line and then idle for FLUSH), ``xoff`` of the busy
+channel is asserted for 54 of 1,572 cycles at FLUSH 256. This is accepted: no
+packet is lost, since the PCS holds the channel's data, and the channel's rate
+falls by 3.4 % while the pattern lasts. Two freed lines taken a cycle, or a
+flush interval of 615 cycles, would remove it.
 
 Implementation plan
 -------------------
@@ -308,25 +317,51 @@ select and output register.
 
 Module partition:
 
-=====================  ==========  ===============================================
-module                 clock       contents
-=====================  ==========  ===============================================
-ilrx                   all         top: clock muxes, reset control, SRAMs,
-                                   crossings, the three domains
-ilrx_write             core_clk    C0 to C4, descriptor writer, line pool, commit,
-                                   XOFF, counters
-ilrx_read              sw_clk      R0 to R4, read pointers, abort descriptors
-ilrx_ring              ring_clk    ring node and register file
-ilrx_free_fifo         both        asynchronous FIFO of freed lines
-ilrx_cfg_sync          ring, core  configuration transfer
-ilrx_stat_sync         core, ring  counter copies
-ilrx_reset_ctrl        all         reset synchronizers and queue reset handshake
-ilrx_sram_128x64       both        wrapper of one SRAM macro
-ilrx_clock_gate        one         wrapper of the ICG cell
-ilrx_sync              one         two-flop synchronizer
-ilrx_clock_mux         one         scan clock mux
-ilrx_reset_sync        one         reset synchronizer
-=====================  ==========  ===============================================
+=====================  =====================  ==========================================
+module                 clock                  contents
+=====================  =====================  ==========================================
+ilrx                   all                    top: clock muxes, reset control, write
+                                              and read sides, ring node, SRAM wrappers,
+                                              commit count synchronizer, free FIFO,
+                                              configuration and counter transfers
+ilrx_write             core_clk               pipeline registers between its units,
+                                              timestamp, queue state clear
+ilrx_decoder           core_clk               C0 input register, C1 decoder
+ilrx_burst_plan        core_clk               C2 roles and fragments of a cycle
+ilrx_burst_tracker     core_clk               C3 write pointer loop, line close, flush,
+                                              allocation, alignment close-out
+ilrx_crossbar          core_clk               C4 bank admission and rotation
+ilrx_bank_queue        core_clk               one bank write queue and its
+                                              falling-edge launch register (8)
+ilrx_desc_writer       core_clk               C5 packet state, descriptors, close
+                                              records
+ilrx_desc_queue        core_clk               one descriptor write queue and its
+                                              falling-edge launch register (2)
+ilrx_line_pool         core_clk               free list, line map, line table, close
+                                              queue, commit counts
+ilrx_xoff              core_clk               XOFF hysteresis per channel and for the
+                                              pool
+ilrx_counters          core_clk               PKTS, TRNC, ERRS and ALIGN
+ilrx_read              sw_clk                 R0 to R4, read pointers, ``deq_ready``,
+                                              abort descriptors
+ilrx_ring              ring_clk               ring node
+ilrx_registers         ring_clk               register file
+ilrx_free_fifo         sw_clk, core_clk       asynchronous FIFO of freed lines, written
+                                              on sw_clk and read on core_clk
+ilrx_cfg_sync          ring_clk, core_clk     configuration transfer
+ilrx_stat_sync         core_clk, ring_clk     counter copies
+ilrx_reset_ctrl        all three              reset synchronizers and queue reset
+                                              handshake
+ilrx_sram_128x64       core_clk, sw_clk       wrapper of one SRAM macro, written on
+                                              core_clk and read on sw_clk (10)
+ilrx_sync              the receiving clock    two-flop synchronizer
+ilrx_clock_mux         one functional clock,  scan clock mux at the root of one
+                       scan_clk               functional tree (3)
+ilrx_reset_sync        one functional clock   reset synchronizer (3)
+=====================  =====================  ==========================================
+
+The design has no clock gates. Every flop of a domain is clocked by the output
+of its clock mux.
 
 Module interfaces
 -----------------

@@ -75,10 +75,10 @@ A queue holds at most min(WQ_DEPTH, 4) words including its head and writes one
 a cycle, so w is at most 3 and every data word is written at edge 8 or
 earlier, 8 core cycles after the input register took it. Counted from the
 edge at which the PCS launches the word, as in the ILRX derived sizes, the
-bound is 9, one more than there because of C2. WQ_DEPTH 5 and 6 are accepted
-and act as 4, since a fifth entry would be written after the bound. WQ_DEPTH 3
-gives a bound of 7 (8 from the PCS edge), but it truncates packets in the
-in-step and workload traffic of the testbench.
+bound is 9. WQ_DEPTH 5 and 6 are accepted and act as 4, since a fifth entry
+would be written after the bound. WQ_DEPTH 3 gives a bound of 7 (8 from the
+PCS edge), but it truncates packets in the in-step and workload traffic of the
+testbench.
 
 Channel state
 -------------

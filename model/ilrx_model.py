@@ -9,9 +9,14 @@ LINE_CAP_MIN = 3
 POOL_XON_MAX = 96
 SEGMENTS = 8
 COUNT_MODULUS = 256
-INPUT_TO_C2 = 3
 GRANT_TO_READ = 2
 GRANT_TO_RESPONSE = 4
+
+# as built: pcs launch edge to the pointer stage (c3), close to a ready close queue entry, and ready
+# entry to the commit count; the plan had no c2 and committed at the last write
+INPUT_TO_POINTER = {'built': 4, 'plan': 3}
+CLOSE_WAIT = 6
+COMMIT_AFTER_READY = 2
 
 DISCARD = -1
 
@@ -90,6 +95,7 @@ class Params:
         self.sw_phase = 0
         self.commit_delay = None
         self.cfg_latency = 60
+        self.pipeline = 'built'
 
         # rules that a negative check turns off
         self.reservation = True
@@ -111,6 +117,14 @@ class Params:
             if not hasattr(self, name):
                 raise KeyError(name)
             setattr(self, name, value)
+
+    @property
+    def built(self):
+        return self.pipeline == 'built'
+
+    @property
+    def input_to_pointer(self):
+        return INPUT_TO_POINTER[self.pipeline]
 
 
 class PcsCycle:
@@ -234,6 +248,9 @@ class WriteSide:
         self.bank_queue = [deque() for _ in range(SEGMENTS)]
         self.desc_queue = [deque(), deque()]
         self.commits = {}
+        self.pending_closes = []
+        self.close_record = (None, -1)
+        self.allocations = {}
         for history in self.commit_history:
             if history[-1][1]:
                 history.append((time, 0))
@@ -284,7 +301,10 @@ class WriteSide:
         if not self.accepting():
             value = (1 << CHANNELS) - 1
         else:
-            free = len(self.free)
+            # as built, the counts of lines in use and free lines are registered before the xoff logic,
+            # so lines taken in the last cycle show a cycle late
+            taken = self.allocations.get(edge - 1, [0] * CHANNELS) if self.params.built else [0] * CHANNELS
+            free = len(self.free) + sum(taken)
             if self.params.pool_rule:
                 if free < config.pool_xoff:
                     self.pool_xoff = True
@@ -293,9 +313,10 @@ class WriteSide:
             value = 0
             for channel in self.channels:
                 c = channel.index
-                if channel.in_use >= config.xoff[c]:
+                in_use = channel.in_use - taken[c]
+                if in_use >= config.xoff[c]:
                     channel.xoff = True
-                elif channel.in_use <= config.xon[c]:
+                elif in_use <= config.xon[c]:
                     channel.xoff = False
                 if channel.xoff or not config.enable[c]:
                     value |= 1 << c
@@ -307,6 +328,8 @@ class WriteSide:
                     self.stats.xoff_cycles[c] += 1
         self.xoff_out = value
         self.xoff_history[edge] = value
+        for old in [e for e in self.allocations if e < edge]:
+            del self.allocations[old]
 
     def xoff_seen(self, input_cycle):
         edge = input_cycle - 1 - self.params.pcs_reaction
@@ -349,11 +372,12 @@ class WriteSide:
             self.channels[c].in_use -= 1
             self.owner[line] = -1
 
-    # C2 step of input cycle k, registered at core edge k + INPUT_TO_C2
+    # pointer step of input cycle k, registered at core edge k + input_to_pointer
     def step(self, k, cycle):
-        edge = k + INPUT_TO_C2
+        edge = k + self.params.input_to_pointer
         self.edge = edge
         self.entry = edge + 1
+        self.desc_entry = edge + 2 if self.params.built else edge + 1
         self.input_cycle = k
         self.taken_now = False
         active = set()
@@ -376,6 +400,7 @@ class WriteSide:
             elif cycle.valid and cycle.aligned:
                 self.decode(cycle, active)
         self.end_of_cycle(active)
+        self.commit_closes(edge - 1)
 
     def decode(self, cycle, active):
         config = self.config
@@ -568,7 +593,7 @@ class WriteSide:
     # a full descriptor queue drops the packet, which only traffic outside the link rules can cause
     def queue_descriptor(self, slot, line, word):
         queue = self.desc_queue[slot]
-        entry = self.entry
+        entry = self.desc_entry
         while queue and queue[0] <= entry:
             queue.popleft()
         if len(queue) >= self.desc_limit(slot):
@@ -588,7 +613,7 @@ class WriteSide:
 
     def desc_room(self, slot, count=1):
         queue = self.desc_queue[slot]
-        entry = self.entry
+        entry = self.desc_entry
         while queue and queue[0] <= entry:
             queue.popleft()
         return len(queue) + count <= self.desc_limit(slot)
@@ -625,6 +650,9 @@ class WriteSide:
         channel.closes_this_cycle += 1
         if channel.closes_this_cycle > self.stats.closes_per_cycle_peak:
             self.stats.closes_per_cycle_peak = channel.closes_this_cycle
+        if self.params.commit_delay is None and self.params.built:
+            self.pending_closes.append((edge, channel, line))
+            return
         if self.params.commit_delay is None:
             commit = max(edge + 1, self.last_write[line], channel.last_commit_edge + 1)
         else:
@@ -633,6 +661,29 @@ class WriteSide:
                 self.stats.violation('commit_before_write', line)
         channel.last_commit_edge = commit
         self.commits.setdefault(commit, []).append((channel.index, line))
+
+    # closes of one cycle share a close queue entry, which is ready when it is CLOSE_WAIT cycles old
+    # and neither descriptor queue holds a descriptor of its cycle or the next; one entry leaves a cycle
+    def commit_closes(self, edge):
+        waiting = []
+        for close in self.pending_closes:
+            if close[0] > edge:
+                waiting.append(close)
+                continue
+            close_edge, channel, line = close
+            blocking = max([queue[-1] for queue in self.desc_queue if queue] + [0])
+            ready = max(close_edge + CLOSE_WAIT, blocking)
+            if self.close_record[0] == close_edge:
+                ready = max(ready, self.close_record[1])
+            else:
+                ready = max(ready, self.close_record[1] + 1)
+            self.close_record = (close_edge, ready)
+            commit = max(ready + COMMIT_AFTER_READY, channel.last_commit_edge + 1)
+            if self.last_write[line] > commit:
+                self.stats.violation('commit_before_write', line)
+            channel.last_commit_edge = commit
+            self.commits.setdefault(commit, []).append((channel.index, line))
+        self.pending_closes = waiting
 
     # alignment loss closes every open packet with an error, two a cycle
     def close_out(self):
@@ -707,6 +758,8 @@ class WriteSide:
         self.commits.setdefault(commit, []).append((channel.index, line))
 
     def allocate(self, channel, line, edge):
+        counts = self.allocations.setdefault(edge, [0] * CHANNELS)
+        counts[channel.index] += 1
         index = channel.current + 1
         channel.lines[index] = line
         channel.ahead = True
@@ -724,7 +777,7 @@ class WriteSide:
         self.close_check(channel)
 
     def quiet(self):
-        if self.closeout or self.commits or self.incoming:
+        if self.closeout or self.commits or self.incoming or self.pending_closes:
             return False
         for channel in self.channels:
             if channel.packet is not None:
@@ -772,7 +825,7 @@ class ReadSide:
         self.epoch = self.simulator.write.epoch if hasattr(self.simulator, 'write') else 1
         self.head = list(range(CHANNELS))
         self.reads = [0] * CHANNELS
-        self.sync = [[0] * CHANNELS, [0] * CHANNELS]
+        self.sync = [[0] * CHANNELS, [0] * CHANNELS, [0] * CHANNELS]
         self.fifo_sync = [0, 0]
         self.pending_reads = {}
         self.pending_responses = {}
@@ -780,6 +833,7 @@ class ReadSide:
 
     def sample_commits(self, time):
         write = self.simulator.write
+        self.sync[2] = self.sync[1]
         self.sync[1] = self.sync[0]
         values = []
         for c in range(CHANNELS):
@@ -808,8 +862,10 @@ class ReadSide:
     def fifo_full(self):
         return len(self.simulator.fifo.entries) - self.fifo_sync[1] >= self.simulator.params.free_fifo_depth
 
+    # as built, R1 and deq_ready read the synchronized count through one more register
     def available(self, c):
-        return (self.sync[1][c] - self.reads[c]) % COUNT_MODULUS
+        stage = 2 if self.simulator.params.built else 1
+        return (self.sync[stage][c] - self.reads[c]) % COUNT_MODULUS
 
     def edge(self, n):
         simulator = self.simulator
@@ -885,7 +941,9 @@ class ReadSide:
         response = {'channel': c, 'valid': True, 'line': line, 'data': list(write.data[line]),
                     'descs': descs, 'grant': n - GRANT_TO_READ}
         self.pending_responses.setdefault(n - GRANT_TO_READ + GRANT_TO_RESPONSE, []).append(response)
-        self.simulator.fifo.push(time, line, c)
+        # as built, the line is pushed from R2, so its write pointer moves at the edge after the read
+        push_time = time + SW_PERIOD if self.simulator.params.built else time
+        self.simulator.fifo.push(push_time, line, c)
         depth = len(self.simulator.fifo.entries) - self.fifo_sync[1]
         if depth > stats.free_fifo_peak:
             stats.free_fifo_peak = depth
@@ -1120,7 +1178,7 @@ class Simulator:
         write.config = self.ring.config.copy()
         core_edge = 0
         sw_edge = 0
-        last_edge = cycles + INPUT_TO_C2
+        last_edge = cycles + self.params.input_to_pointer
         limit = last_edge + (drain_limit if drain else 0)
         quiet_since = None
         while core_edge <= limit:
@@ -1154,7 +1212,7 @@ class Simulator:
             write.cfg_ready = True
         write.register_xoff(edge)
         write.apply_commits(edge)
-        k = edge - INPUT_TO_C2
+        k = edge - self.params.input_to_pointer
         if 0 <= k < cycles:
             cycle = self.source.cycle(k, write.xoff_seen(k))
         else:

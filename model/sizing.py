@@ -9,6 +9,27 @@ from model import scenarios
 from model.traffic import FixedChannel, ReadyRoundRobin, LinkSource, packets_of
 
 SW_IN_CORE = SW_PERIOD / CORE_PERIOD
+
+# close to free list as built, in core cycles (least, most); the switch grants in every cycle
+ROUND_TRIP_STAGES = [
+    ('close to commit count (C4, C5, close queue)', 8, 8),
+    ('commit count to first sw flop', 0.0, SW_IN_CORE),
+    ('second sw flop', SW_IN_CORE, SW_IN_CORE),
+    ('available register, grant sampled', SW_IN_CORE, SW_IN_CORE),
+    ('grant to SRAM read (R1, R2)', 2 * SW_IN_CORE, 2 * SW_IN_CORE),
+    ('push from R2, FIFO write pointer', SW_IN_CORE, SW_IN_CORE),
+    ('FIFO pointer to first core flop', 0.0, 1),
+    ('second core flop', 1, 1),
+    ('pop, entry into the free list', 2, 2),
+]
+# a switch that grants on deq_ready samples the grant a sw cycle after the ready register
+READY_GRANT_EXTRA = SW_IN_CORE
+
+
+def round_trip_bounds(ready=False):
+    extra = READY_GRANT_EXTRA if ready else 0
+    return (sum(stage[1] for stage in ROUND_TRIP_STAGES) + extra,
+            sum(stage[2] for stage in ROUND_TRIP_STAGES) + extra)
 DEFAULTS = Config()
 RESET_FIGURES = {'line_cap': DEFAULTS.line_cap[0], 'xoff': DEFAULTS.xoff[0], 'xon': DEFAULTS.xon[0],
                  'pool_xoff': DEFAULTS.pool_xoff, 'pool_xon': DEFAULTS.pool_xon, 'flush': DEFAULTS.flush}
@@ -38,7 +59,8 @@ def rates():
 def latency():
     section('write and dequeue latency')
     for depth in (3, 4):
-        figure('write_latency_bound_wq%d' % depth, 5 + depth - 1, 'core cycles, port to SRAM write')
+        figure('write_latency_bound_wq%d' % depth, Params().input_to_pointer + 1 + depth,
+               'core cycles, pcs launch to SRAM write')
         worst = 0
         runs = [scenarios.in_step(96, rounds=20, params=Params(wq_depth=depth, desc_depth=(64, 64))),
                 scenarios.mix(32, rounds=15, params=Params(wq_depth=depth)),
@@ -52,21 +74,14 @@ def latency():
 
 def round_trip():
     section('line round trip and lines per channel')
-    stages = [
-        ('close to last write (C3, C4)', 2, 1 + 4),
-        ('commit count to first sw flop', 0.0, SW_IN_CORE),
-        ('second sw flop, grant sampled', SW_IN_CORE, SW_IN_CORE),
-        ('grant to SRAM read and FIFO push', 2 * SW_IN_CORE, 2 * SW_IN_CORE),
-        ('FIFO pointer to first core flop', 0.0, 1),
-        ('second core flop', 1, 1),
-        ('pop, entry to the free list', 2, 2),
-    ]
-    low = sum(stage[1] for stage in stages)
-    high = sum(stage[2] for stage in stages)
-    for name, first, last in stages:
-        print('    %-40s %5.2f %5.2f' % (name, first, last))
+    for name, first, last in ROUND_TRIP_STAGES:
+        print('    %-44s %5.2f %5.2f' % (name, first, last))
+    low, high = round_trip_bounds()
     figure('round_trip_min_cycles', round(low, 2), 'close to free list, core cycles')
-    figure('round_trip_max_cycles', round(high, 2), 'with WQ_DEPTH 4 waits and worst phase')
+    figure('round_trip_max_cycles', round(high, 2), 'worst phase of the two clocks')
+    low, high = round_trip_bounds(ready=True)
+    figure('round_trip_ready_min_cycles', round(low, 2), 'switch grants on deq_ready')
+    figure('round_trip_ready_max_cycles', round(high, 2))
 
     result = scenarios.one_channel()
     trips = result.stats.round_trips
@@ -80,13 +95,23 @@ def round_trip():
 
     result = scenarios.one_channel(switch=ReadyRoundRobin())
     figure('lines_full_rate_ready', result.stats.in_use_peak[0], 'switch grants on deq_ready')
+    figure('round_trip_ready_seen_min', min(result.stats.round_trips))
+    figure('round_trip_ready_seen_max', max(result.stats.round_trips))
+    result = scenarios.one_channel(switch=ReadyRoundRobin(), params=Params(pipeline='plan'))
+    figure('lines_full_rate_ready_plan', result.stats.in_use_peak[0], 'pipeline of the plan, for comparison')
     result = scenarios.one_channel(params=Params(commit_delay=5))
     figure('lines_full_rate_fixed_commit', result.stats.in_use_peak[0], 'commit 5 cycles after close')
     result = scenarios.one_channel(params=Params(commit_delay=18))
     figure('lines_full_rate_commit_18', result.stats.in_use_peak[0], 'commit 18 cycles after close')
-    for cap in (8, 11):
-        result = scenarios.one_channel(config=Config(line_cap=cap))
-        figure('truncations_cap_%d' % cap, len(result.stats.truncations), 'one channel at full rate')
+    smallest = None
+    for cap in range(8, 48):
+        truncations = len(scenarios.one_channel(config=Config(line_cap=cap)).stats.truncations)
+        if not truncations:
+            smallest = cap
+            break
+        last_truncations = truncations
+    figure('smallest_cap_full_rate', smallest, 'one channel granted every cycle, no truncation')
+    figure('truncations_cap_%d' % (smallest - 1), last_truncations, 'one channel at full rate')
     for channels in (2, 4):
         result = scenarios.channels_full_rate(channels)
         figure('channels_%d_out_gbyte_s' % channels, round(scenarios.output_rate(result), 2))
@@ -95,17 +120,24 @@ def round_trip():
 
 def thresholds():
     section('xoff, line cap and pool thresholds')
-    tolerated = None
+    params = Params()
+    figure('xoff_loop_cycles', int(params.built) + 2 + params.input_to_pointer,
+           'lines in use changed at C3 to the first C3 under the new xoff')
+    tolerated = -1
     for reaction in range(0, 8):
-        source = LinkSource(packets_of([(0, 9000)] * 8))
-        result = scenarios.simulate(source, FixedChannel(0, pauses=[(100, 700)]), 1500,
-                                    params=Params(pcs_reaction=reaction))
-        peak = result.stats.in_use_peak[0]
-        truncated = len(result.stats.truncations) + len(result.stats.refusals)
+        peak = 0
+        truncated = 0
+        # grants stop at twelve phases of the 256-byte bursts
+        for phase in range(12):
+            source = LinkSource(packets_of([(0, 9000)] * 8))
+            result = scenarios.simulate(source, FixedChannel(0, pauses=[(100 + phase, 700)]), 1500,
+                                        params=Params(pcs_reaction=reaction))
+            peak = max(peak, result.stats.in_use_peak[0])
+            truncated += len(result.stats.truncations) + len(result.stats.refusals)
         print('    pcs reaction %d: peak lines in use %d, truncated %d' % (reaction, peak, truncated))
         if reaction == 0:
-            figure('lines_after_xoff', peak, 'minimum loop and a 256-byte burst in flight')
-        if not truncated:
+            figure('lines_after_xoff', peak, 'loop and a 256-byte burst in flight, worst phase')
+        if not truncated and tolerated == reaction - 1:
             tolerated = reaction
     figure('pcs_reaction_tolerated', tolerated, 'extra core cycles before the PCS stops a channel')
 
@@ -139,7 +171,7 @@ def thresholds():
     figure('closes_per_channel_cycle_peak', peaks['closes'])
     figure('free_fifo_peak', peaks['fifo'], 'entries')
     result = scenarios.one_channel(switch=FixedChannel(0, pauses=[(100, 700)]), count=8, cycles=1500)
-    figure('free_fifo_peak_after_pause', result.stats.free_fifo_peak, 'one channel, 43 lines read back to back')
+    figure('free_fifo_peak_after_pause', result.stats.free_fifo_peak, 'one channel, its lines read back to back')
     for pops in (1, 2):
         result = scenarios.workload(config=Config(flush=20), params=Params(free_pops=pops, free_fifo_depth=64))
         source = result.source

@@ -9,7 +9,8 @@ sys.path.insert(0, str(ROOT))
 from model import scenarios
 from model.ilrx_model import (CHANNELS, Config, Params, RingRegisters, Simulator, STATUS_ABORTED,
                               STATUS_ERROR, STATUS_GOOD, STATUS_TRUNCATED)
-from model.traffic import CaseSource, ReadyRoundRobin, parse_case
+from model.sizing import round_trip_bounds
+from model.traffic import CaseSource, FixedChannel, LinkSource, ReadyRoundRobin, packets_of, parse_case
 
 CASES = ROOT / 'tests' / 'cases'
 
@@ -357,3 +358,57 @@ def test_same_cycle_line_three_below_cap():
 def test_same_cycle_line_one_below_cap_fails():
     result = run_case('same_cycle_line', config=Config(line_cap=4), same_cycle_margin=1)
     assert not result.stats.refusals
+
+
+# S4: the stage table as built
+def test_round_trip_as_built():
+    result = scenarios.one_channel()
+    assert clean(result) and not result.stats.truncations
+    assert set(result.stats.close_to_commit) == {8}
+    low, high = round_trip_bounds()
+    assert low <= min(result.stats.round_trips) and max(result.stats.round_trips) <= high
+    ready = scenarios.one_channel(switch=ReadyRoundRobin())
+    low, high = round_trip_bounds(ready=True)
+    assert low <= min(ready.stats.round_trips) and max(ready.stats.round_trips) <= high
+    assert ready.stats.in_use_peak[0] < Config().xoff[0]
+
+
+def test_round_trip_of_the_plan_fails():
+    result = scenarios.one_channel(params=Params(pipeline='plan'))
+    low, _ = round_trip_bounds()
+    assert min(result.stats.round_trips) < low
+
+
+# grants stop at twelve phases of the 256-byte bursts
+def paused_truncations(reaction, **params):
+    total = 0
+    for phase in range(12):
+        source = LinkSource(packets_of([(0, 9000)] * 8))
+        result = scenarios.simulate(source, FixedChannel(0, pauses=[(100 + phase, 700)]), 1500,
+                                    params=Params(pcs_reaction=reaction, **params))
+        assert clean(result)
+        total += len(result.stats.truncations) + len(result.stats.refusals)
+    return total
+
+
+def test_line_cap_covers_xoff_loop():
+    assert paused_truncations(4) == 0
+    assert paused_truncations(5) > 0
+
+
+def test_line_cap_margin_of_the_plan_fails():
+    assert paused_truncations(5, pipeline='plan') == 0
+
+
+# S5: the worst flush pattern with one freed line taken a cycle
+def test_flush_pattern_stops_busy_channel_without_loss():
+    result = scenarios.flush_worst(256)
+    assert clean(result) and not scenarios.problems(result, allow_loss=True)
+    assert not result.stats.truncations and not result.stats.refusals
+    assert all(len(result.packets[c]) == len(result.source.sent[c]) for c in range(1, CHANNELS))
+    assert result.stats.xoff_cycles[0] == 54
+
+
+def test_flush_pattern_with_two_returns_fails():
+    result = scenarios.flush_worst(256, params=Params(free_pops=2))
+    assert not result.stats.xoff_cycles[0]
