@@ -173,7 +173,7 @@ protocol model document.
      - Which line is current when a reservation, not data, crosses a line boundary is not defined, so a flush could close the line a packet has just claimed.
      - medium
      - A line becomes current when the next claimed segment enters it. A reservation that reaches into a later line while its packet is open does not move it, and a flush applies only to the current line. The specification states this, and the RTL already did it, as a copy of the testbench showed with one- and two-word packets whose reservation alone crossed a line, each followed by a flush.
-     - open: no committed testbench run crosses a line by a reservation alone
+     - ``flush``
    * - S8
      - Register values can wedge the port: a line cap of 2 leaves no line to take after the first crossing, a pool_xon above 96 can never be reached, and xon at or above xoff sets and clears together.
      - medium

@@ -797,7 +797,7 @@ Not done
 - The model's least core_clk period (924.2 ps against 826.2 ps on the first
   routed layout) is not explained.
 - No ECO scripts are written.
-- The review of the changed specification is open in rows S1, S4, S5, S7 and
+- The review of the changed specification is open in rows S1, S4, S5 and
   S10 to S12 of the design review table. The most severe, S1, is that legal
   Interlaken padding can put more than two events in one cycle.
 - The open items of verification are listed in the README and in the test

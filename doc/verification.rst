@@ -139,7 +139,9 @@ counter    accepted value for channel c
 PKTS_c     good packets delivered, up to the packets of c lost or discarded
            on top
 ERRS_c     error packets delivered, up to the truncated and lost ones on top
-TRNC_c     truncated packets delivered, up to the lost ones on top
+TRNC_c     truncated packets delivered, up to the lost ones on top; in the
+           line cap cases of ``line_ends``, ``queue_full`` and
+           ``register_clamps`` exactly the truncated and refused packets
 ALIGN      the alignment losses sent, exactly
 =========  ==================================================================
 
@@ -208,7 +210,13 @@ run                   traffic and what it checks in particular             cover
                       After a reset, channel 3 at line cap 3 with no
                       grants and 16 cycles between 64-byte packets: good,
                       good, truncated to 40 bytes after the idle gap,
-                      refused. After another reset, 16 channels of
+                      refused. After a reset, channel 0 at line cap 3
+                      with no grants stands at segment 4 of its last
+                      line. Its starts come first or second in their
+                      cycle, and first or second of the channel: a
+                      24-byte packet opened by the cycle's second burst
+                      control word just fits, and three later starts
+                      are refused. After another reset, 16 channels of
                       256-byte packets, no grants and a source that obeys
                       ``xoff``. All bits rise together as the free list
                       reaches pool_xoff, nothing is truncated, and they
@@ -219,9 +227,12 @@ run                   traffic and what it checks in particular             cover
                       the end of its second line while channel 9 has a
                       packet open, then alignment is lost. Control words
                       with CRC errors every 150 cycles of traffic, and a
-                      cycle with three events. Every open packet closes
-                      with an error descriptor of the bytes written, no
-                      corrupted packet is good, ALIGN.
+                      cycle with three events. Seven cycles with a
+                      control word failing CRC in lane 0 to 6, data up
+                      to lane 6 and a burst control word in lane 7,
+                      whose 24-byte packet must arrive whole. Every open
+                      packet closes with an error descriptor of the
+                      bytes written, no corrupted packet is good, ALIGN.
 ``reset_core``        16 channels of mixed traffic. ``core_rst_n`` alone   DR7, R5
                       is pulsed for 25, 1 and 4.4 core cycles at
                       different phases, while the source keeps sending.
@@ -245,14 +256,20 @@ run                   traffic and what it checks in particular             cover
                       ``ring_rst_n`` alone with reads in the first ring
                       cycles after it. CHAN_9 disabled by a write made
                       during a core reset.
-``flush``             16 channels of 100-byte packets in turn at full      DR4, DR6
-                      rate. After a reset, channel 2 sends a 100-byte
+``flush``             16 channels of 100-byte packets in turn at full      DR4, DR6,
+                      rate. After a reset, channel 2 sends a 100-byte      S7
                       packet, idles 400 cycles, sends 16 bytes and idles
                       again. FLUSH 40 with four packets 90 cycles apart,
                       and a packet paused for 150 cycles after its first
-                      burst. Each tail arrives between FLUSH - 4 and
-                      FLUSH + 60 cycles after its end, the second packet
-                      starts in the next line, the paused one is whole.
+                      burst. Fourteen packets of one to three words on
+                      channels 5, 6, 7, 13, 14 and 15, each starting at
+                      segment c mod 8 after a flush, so that the
+                      reservation alone crosses into the next line (S7),
+                      each followed by a flush. Each tail arrives between
+                      FLUSH - 4 and FLUSH + 60 cycles after its end, its
+                      descriptor in the reservation's line, the next
+                      packet starts one line further on, the paused one
+                      is whole.
 ``disabled_channel``  15 channels of mixed traffic at full rate. Channel   S3
                       6 opens a 400-byte packet with a 16-word burst and
                       is disabled with the packet open. Its next burst, a
@@ -402,6 +419,9 @@ CHAN_13 xoff written as 2 lines during full-rate traffic       ``workload``
 truncated length expected 8 bytes short                        ``line_ends``
 aborted descriptor expected on channel 0 too                   ``reset_core``
 PKTS_3 expected one higher after the ring reset                ``align_crc``, ``reset_core``
+TRNC_0 expected with one refusal fewer in the channel 0 case   ``queue_full``
+start after a flush expected one line after the packet's last  ``flush`` (the reservation
+data word instead of its last claimed segment                  crossings)
 =============================================================  ==============================
 
 Results on the RTL
@@ -530,13 +550,61 @@ analysed further, since that bar is met.
 The make signoff run of commit ec87857 (run 09), on the frozen RTL with all
 twelve runs, drew its mutants afresh from the changed sources, so its numbers
 name other mutants than the table above. It caught 25 of 30 over all modules
-(one proved equivalent) and passed the control bar. Its survivors over all
-modules are 18 (bank 4's write clock inverted, as above), 21 (the counter
-copy's handshake without its ring reset, as above), 26 (bit 13 of the burst
-tracker's pointer sum stuck at 0), 29 (a phase constant of the tracker's
-refusal inverted) and 30 (``is_ctrl[7]`` stuck at 0 in the decoder's search
-for a later control word). Mutants 26, 29 and 30 of that draw have not been
-analysed, and no run was written for them.
+(one proved equivalent) and 17 of 20 in control logic. Its survivors over all
+modules are analysed below, with the cases added for them. Each mutant was
+applied by hand to a copy of the RTL outside the repository and the twelve runs
+were simulated on it (seed 1), and the bench was also built on the sign-off
+run's own mutated netlist and run with the mutant selected.
+
+======  =============================================================================
+mutant  analysis
+======  =============================================================================
+29      The refusal of a start in slot c, the slot opened by the cycle's second burst
+        control word, is taken from the channel's second start in the cycle instead of
+        its first. A start whose four segments just fit in the last line of a channel
+        without an ahead line is then refused although its data is written. Caught by
+        the channel 0 case of ``queue_full``: the 24-byte packet opened by the second
+        burst control word of its cycle arrives with no descriptor. The TRNC counter
+        of the line cap cases is now checked exactly, so a refusal that is counted
+        but not made, or made but not counted, also fails.
+30      Lane 7 is left out of the search for a later control word behind lane 4, so a
+        control word in lane 4 counts as the last of its cycle when lane 7 holds one
+        too. After a CRC failure in lane 4 the data of the next cycle is then
+        discarded, although the burst control word in lane 7 was accepted. Caught by
+        the CRC lane cases of ``align_crc``, which put the failing control word in
+        each lane 0 to 6 and the burst control word in lane 7.
+26      Bit 13 of role b's write pointer is lost when a start takes the pointer of a
+        channel without an open packet past segment 13 with at most three words. The
+        pointer counts segments from the channel's current line and is moved down a
+        line when that line closes, so a closed channel starts its cycle at segment 8
+        at most. The one way past segment 10 is a flush while the channel holds no
+        ahead line (it waits at segment 8 + c mod 8 of the old line), followed by a
+        start in the very cycle in which a line becomes free to take. No run was
+        found that hits that cycle, and the mutant survives.
+18      The write clock of bank 4's SRAM inverted. The same address and data are written
+        half a core_clk cycle later. A line is read only after its commit count has
+        crossed the two-flop synchronizer, more than a sw_clk cycle after its last
+        write, and it is written again only after it has been read and freed. No output
+        changes in zero-delay simulation, and the mutant survives.
+21      The request flop of the counter copy loses its ring reset, so the copy
+        handshake runs on during a ring reset instead of restarting after it. The
+        copy itself is still reset, so both designs read 0 right after a ring reset and
+        a new copy a few ring cycles later. Only the cycle in which the first copy
+        arrives differs, and the documents give no value for those cycles (a copy may
+        be 200 ring cycles old, S12). The mutant survives.
+======  =============================================================================
+
+The control survivors 98 (the read side's record of the continue bit taken
+while stopped), 108 (slot 0 descriptor queue's fourth push stuck at 0) and 109
+(the counter copy's request raised before the acknowledge falls) were not
+analysed further, since that bar is met.
+
+With these cases the mutant check alone,
+``signoff run signoff/ilrx.toml --only mutants --out build/so-mutants``, run on
+the same draw with all twelve runs, catches 27 of 30 over all modules (90%,
+mutant 27 proved equivalent) and 17 of 20 in control logic (85%), in 11 min.
+Both bars are met. The survivors are 18, 21 and 26 over all modules and 98, 108
+and 109 in control logic.
 
 The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and

@@ -372,6 +372,10 @@ module ilrx_tb;
         fail($sformatf("ERRS_%0d reads %0d, %0d error packets delivered", c, errs, error));
       if (trnc < truncated || trnc > truncated + lost)
         fail($sformatf("TRNC_%0d reads %0d, %0d truncated packets delivered (%0d lost)", c, trnc, truncated, lost));
+
+      // where every loss is a known refusal, TRNC counts exactly the truncations and refusals
+      if (exact_truncations && trnc != truncated + refused_starts[c])
+        fail($sformatf("TRNC_%0d reads %0d, expected %0d truncated and %0d refused packets", c, trnc, truncated, refused_starts[c]));
     end
     if (int'(ring.read_value[REG_ALIGN]) != align_losses)
       fail($sformatf("ALIGN reads %0d, %0d alignment losses sent", ring.read_value[REG_ALIGN], align_losses));
@@ -671,6 +675,8 @@ module ilrx_tb;
       expect_result(ids[2], 2, 128, "line cap case, third packet");
       expect_result(ids[3], VANISHED, 0, "line cap case, packet without a line");
     end
+    refused_starts[8]++;
+    exact_truncations = 1;
     configure(REG_CHAN + 8, register_reset(REG_CHAN + 8));
 
     // a third packet after two ends in a line, closed by alignment loss after its first word
@@ -935,6 +941,7 @@ module ilrx_tb;
   task automatic run_queue_full();
     int mark;
     int ids [$];
+    bit [64:0] link [$];
     int free_now;
     int free_lag;
     int guard;
@@ -993,6 +1000,9 @@ module ilrx_tb;
       expect_result(ids[3], 0, 48, "channel 2 ending at its line cap");
       expect_result(ids[4], VANISHED, 0, "channel 2 at its line cap");
     end
+    refused_starts[1]++;
+    refused_starts[2]++;
+    exact_truncations = 1;
     check_counters();
 
     // Channel 3 alone at line cap 3 with idle cycles between packets: its second packet takes
@@ -1020,7 +1030,69 @@ module ilrx_tb;
       expect_result(ids[2], 2, 40, "channel 3 at its line cap after an idle gap");
       expect_result(ids[3], VANISHED, 0, "channel 3 without a line");
     end
+    refused_starts[3]++;
+    exact_truncations = 1;
     configure(REG_CHAN + 3, register_reset(REG_CHAN + 3));
+    check_counters();
+
+    // Channel 0 at line cap 3 with no grants stands at segment 4 of its last line. Its starts
+    // come first or second in their cycle, and first or second of the channel in it. The first
+    // start just fits in the line, and every later one needs the line the channel cannot take
+    // and is refused.
+    start();
+    configure(REG_CHAN + 0, 32'h801c_2403);
+    sw.grant_mask[0] = 0;
+    lossy_mode = 1;
+    mark = packet_count;
+    pcs.add_packet(0, 64);
+    pcs.add_packet(0, 64);
+    pcs.add_packet(0, 16);
+    wait_sent(0);
+    core_cycles(30);
+    link.delete();
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      if (cycle == 1) begin
+        link.push_back({1'b1, control_word(1, 1, 4'b0000, 0, 3)});
+        for (int k = 0; k < 3; k++)
+          link.push_back({1'b0, data_word(0, 60052, k, 3)});
+      end else begin
+        link.push_back({1'b1, control_word(1, 1, 4'b0000, 9, 3)});
+        for (int k = 0; k < 3; k++)
+          link.push_back({1'b0, data_word(9, 60050 + cycle, k, 3)});
+      end
+      link.push_back({1'b1, control_word(1, 1, 4'b1000, 0, 3)});
+      for (int k = 0; k < 3; k++)
+        link.push_back({1'b0, data_word(0, 60055 + cycle, k, 3)});
+      link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
+      for (int k = 0; k < 7; k++)
+        link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    end
+    pcs.send_words(link);
+    while (!pcs.idle())
+      core_cycles(1);
+    core_cycles(60);
+    lossy_mode = 0;
+    sw.grant_mask[0] = 1;
+    drain();
+    if (packets_since(mark, 0, ids) != 7) begin
+      fail($sformatf("refusal case: %0d packets of channel 0 started, expected 7", ids.size()));
+    end else begin
+      expect_result(ids[0], 0, 64, "refusal case, first line");
+      expect_result(ids[1], 0, 64, "refusal case, second line");
+      expect_result(ids[2], 0, 16, "refusal case, start of the last line");
+      expect_result(ids[3], 0, 24, "refusal case, second start of a cycle that fills the last line");
+      for (int k = 4; k < 7; k++)
+        expect_result(ids[k], VANISHED, 0, "refusal case, start without a line");
+    end
+    if (packets_since(mark, 9, ids) != 2) begin
+      fail($sformatf("refusal case: %0d packets of channel 9 started, expected 2", ids.size()));
+    end else begin
+      expect_result(ids[0], 0, 24, "refusal case, channel 9 first packet");
+      expect_result(ids[1], 0, 24, "refusal case, channel 9 second packet");
+    end
+    refused_starts[0] += 3;
+    exact_truncations = 1;
+    configure(REG_CHAN + 0, register_reset(REG_CHAN + 0));
     check_counters();
 
     // pool xoff with sixteen channels and no grants
@@ -1143,6 +1215,38 @@ module ilrx_tb;
       expect_result(ids[0], 1, 8, "three events case, packet open at the third event");
     if (packets_since(mark, 6, ids) != 0)
       fail("three events case: the ignored burst control word started a packet");
+
+    // A control word failing CRC in lane w, data up to lane 6 and a burst control word in lane 7:
+    // the burst is accepted, so the data of the next cycle belongs to it.
+    mark = packet_count;
+    for (int w = 0; w < 7; w++) begin
+      bit [511:0] data;
+      bit [7:0] ctrl;
+      for (int k = 0; k < 8; k++) begin
+        if (k <= w) begin
+          data[64*k +: 64] = control_word(0, 0, 4'b0000, 0, 3);
+          ctrl[k] = 1;
+        end else begin
+          data[64*k +: 64] = data_word(w + 1, 60030 + w, k, 3);
+          ctrl[k] = 0;
+        end
+      end
+      data[448 +: 64] = control_word(1, 1, 4'b0000, w + 1, 3);
+      ctrl[7] = 1;
+      pcs.send_cycle(data, ctrl, 8'(1) << w);
+      for (int k = 0; k < 8; k++) begin
+        data[64*k +: 64] = k < 3 ? data_word(w + 1, 60040 + w, k, 3) : control_word(0, 0, k == 3 ? 4'b1000 : 4'b0000, 0, 3);
+        ctrl[k] = k >= 3;
+      end
+      pcs.send_cycle(data, ctrl, 8'h00);
+      pcs.send_idle(2, 1);
+    end
+    drain();
+    for (int w = 0; w < 7; w++)
+      if (packets_since(mark, w + 1, ids) != 1)
+        fail($sformatf("CRC lane %0d case: %0d packets of channel %0d, expected 1", w, ids.size(), w + 1));
+      else
+        expect_result(ids[0], 0, 24, $sformatf("CRC lane %0d case, burst opened in lane 7", w));
     check_counters();
     ring_recount();
   endtask
@@ -1350,6 +1454,8 @@ module ilrx_tb;
 
   task automatic run_flush();
     int truncations;
+    int crossing_channel [14] = '{5, 6, 7, 13, 14, 15, 5, 6, 7, 13, 14, 15, 5, 13};
+    int crossing_bytes [14] = '{8, 16, 8, 24, 8, 8, 16, 8, 8, 16, 16, 8, 24, 8};
 
     // sixteen channels in turn with 100-byte packets at full rate
     pcs.xoff_quiet = 1;
@@ -1374,6 +1480,13 @@ module ilrx_tb;
     for (int k = 0; k < 4; k++)
       flush_case(11, 24, 90, "short flush");
     figure("short_flush_tail_ns", tail_ns);
+
+    // Packets of one to three words from segment 5, 6 or 7, whose four claimed segments reach
+    // into the next line while their data does not. The flush after each must close the line
+    // of the reservation, which holds the descriptor, and the channel's next packet must start
+    // one line further on.
+    for (int k = 0; k < 14; k++)
+      flush_case(crossing_channel[k], crossing_bytes[k], 90, "reservation crossing");
     pcs.burst_words = 16;
     pcs.add_packet(13, 300);
     while (pcs.sent_words[13] < 16)
@@ -1645,7 +1758,9 @@ module ilrx_tb;
       expect_result(ids[1], 0, 16, $sformatf("line cap %0d, second end", clamp_cap[k]));
       expect_result(ids[2], 2, clamp_bytes[k], $sformatf("line cap %0d, packet truncated at the third line", clamp_cap[k]));
       expect_result(ids[3], VANISHED, 0, $sformatf("line cap %0d, packet without a line", clamp_cap[k]));
+      refused_starts[clamp_channel[k]]++;
     end
+    exact_truncations = 1;
     check_counters();
   endtask
 

@@ -221,6 +221,17 @@ module ilrx_tb_pcs
     end
   endfunction
 
+  // one cycle given whole, with its CRC flags
+  function automatic void send_cycle(bit [511:0] data, bit [7:0] ctrl, bit [7:0] crc);
+    raw_cycle_t next;
+    next.valid = 1;
+    next.aligned = 1;
+    next.data = data;
+    next.ctrl = ctrl;
+    next.crc = crc;
+    raw.push_back(next);
+  endfunction
+
   function automatic void send_idle(int cycles, bit aligned);
     raw_cycle_t next;
     next.valid = 1;

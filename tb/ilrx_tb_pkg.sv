@@ -211,6 +211,8 @@ package ilrx_tb_pkg;
   int truncated_count [CHANNELS];
   int vanished_count [CHANNELS];
   int discarded_starts [CHANNELS];
+  int refused_starts [CHANNELS];
+  bit exact_truncations = 0;
   int align_losses;
 
   function automatic void clear_results();
@@ -220,7 +222,9 @@ package ilrx_tb_pkg;
       truncated_count[c] = 0;
       vanished_count[c] = 0;
       discarded_starts[c] = 0;
+      refused_starts[c] = 0;
     end
+    exact_truncations = 0;
     align_losses = 0;
   endfunction
 
