@@ -347,10 +347,13 @@ The flow is driven by make from the repository's root. Its results go to
      - ``hold-report``, ``clock-report``, ``cell-report``, ``scan-shift`` and ``fourstate``, each run even when an earlier one fails
      - ``build/flow/reports``, ``build/scan``
    * - ``views``
-     - hand-off views of the routed block
+     - hand-off views of the routed block, their hold reports, read-back and layout check
      - ``build/views``
-   * - ``test-reports``, ``test-views``
-     - the report and view checks seen to fail on bad inputs
+   * - ``views-readback``, ``views-layout``
+     - the block's boundary flat against its model, and the LEF against the GDS
+     - ``build/flow/reports/readback.rpt``, ``lef_gds.rpt``
+   * - ``test-reports``, ``test-views``, ``views-readback-fault``
+     - the report, view, read-back and layout checks seen to fail on bad inputs
      -
    * - ``scan-shift-fault``, ``scan-shift-cases``
      - the scan shift check on netlists with planted faults and on a small netlist
@@ -661,17 +664,92 @@ parasitics estimated from the placement is possible
 (``REPORT_PARASITICS=estimate``), and its report says so in its first line.
 The sessions write raw reports, which ``scripts/hold_report.py`` and
 ``scripts/clock_report.py`` read and judge. They write ``hold.rpt`` and
-``clock.rpt`` in ``build/flow/reports``.
+``clock.rpt`` in ``build/flow/reports``, and ``make views`` has the hold
+report also write one file for each corner and mode beside the views
+(``hold_SS_func.rpt`` to ``hold_FF_shift.rpt``). Each of the six gives the
+worst hold slack and the ends below 0 of its corner and mode, the hold buffers
+by cause against 8% of the standard-cell area, and its own verdict.
+
+The router times the inputs of a gate that switch together as one event,
+where the sign-off timer takes them one at a time. The sessions of the hold
+report and of the views turn that off (``tools/signoff_timing.tcl``), so that
+they time as sign-off does. Before, the own hold report read +7.6 ps at FF in
+shift where sign-off read +12.5 ps. Run again on the layout of run 09 with
+this setting it reads:
+
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+report      SS func     SS shift    TT func     TT shift    FF func     FF shift
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+own         +36.6 ps    +37.2 ps    +21.0 ps    +21.0 ps    +12.5 ps    +10.1 ps
+sign-off    +33.8 ps    +32.1 ps    +21.0 ps    +21.0 ps    +12.5 ps    +12.5 ps
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The hold buffers and the area are those of the layout and do not change with
+the setting.
 
 A hold buffer is an instance whose name matches ``hold[0-9]*``, the names
 that the hold repair gives the buffers it inserts, and an instance of that name
-that is no buffer stops the report. Its cause is found from the pins that it
-feeds, through any further buffers, and from what drives it. A buffer that
-feeds a scan input (``SI``) counts as shift, one that feeds an SRAM input as
-macro pins, one that feeds a block output or is driven from a block input
-through buffers as ports, and any other as functional paths. Where several
-apply, the first in that order is taken. The standard-cell area leaves out the
+that is no buffer stops the report. Each buffer is given exactly one cause by
+the first of these rules that holds, from the pins that it feeds through any
+further buffers and from what drives it through buffers:
+
+1. shift: it feeds a scan input (``SI``) of a flop.
+2. macro pins: it feeds an input pin of an SRAM.
+3. ports: it feeds a block output, or a block input drives it.
+4. functional paths: any other.
+
+The cause depends on the netlist alone, so it is the same in all six reports,
+and only the slacks differ between them. The standard-cell area leaves out the
 SRAMs, taps, fill and decap.
+
+Hold at the SRAM pins, the dequeue port and in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three places were expected to need many hold buffers. The figures are those of
+the layout of run 09 (hold report above, sign-off's timing reports of that run).
+
+====================================  ==========  ==========  ================================
+place                                 buffers     area        share of the standard-cell area
+====================================  ==========  ==========  ================================
+SRAM input pins                       0           0 um2       0%
+dequeue outputs (east edge)           1,859       148.85 um2  0.87%
+PCS inputs (west edge)                1,058       79.93 um2   0.47%
+other ports (ring, resets, grant)     52          3.79 um2    0.02%
+scan inputs (shift)                   3,828       262.50 um2  1.53%
+functional paths                      1,433       98.63 um2   0.58%
+====================================  ==========  ==========  ================================
+
+The split of the 2,969 port buffers by port group was traced for this document
+through the buffers of ``final.v`` and is not part of the report.
+
+The SRAMs' write pins are on the core_clk tree (``wclk``) and their read pins
+on the sw_clk tree (``rclk``). Their data, address and enables come from
+falling-edge registers (the write launch registers and the read address
+register), so each SRAM input has half a period of hold margin against its own
+clock, and no path from one tree reaches a pin of the other, since writes and
+reads of one line are kept apart by the commit count. Each SRAM clock pin is
+taken off the macro tree and driven by a copy of the nearest leaf buffer of
+its register tree, so that the SRAM is clocked with its neighbours. This cost
+20 ``BUFx12_ASAP7_75t_L`` (4.67 um2) and no hold buffer. The SRAM has a typical
+view only, so the margins at its pins are estimates.
+
+The dequeue outputs carry a minimum output delay of 0 against the mean clock
+arrival, so every output path must last longer than the spread between the early clock
+arrival at its output register (``u_read.deq_*``) and the late arrival at the
+register that stands for the mean, plus the hold uncertainty. The repair
+padded these outputs with 1,859 buffers. The same
+paths bind setup: the worst setup of the block is ``deq_data[452]`` at SS
+(+5.6 ps) and the worst hold at FF is the output register
+``u_read.deq_data[479]`` (+12.5 ps). The short clock branches to these
+registers that row S10 of the design review table asks for were not built.
+
+In shift all three trees run from scan_clk through their muxes, with
+insertions that differ by up to 117.5 ps (the tree repair's estimate). The
+chains are stitched within one domain each, so that no shift path crosses from
+one tree to another, and within a chain the falling-edge flops come first.
+The shift paths are flop to flop with no logic, so the skew inside each tree
+still needs 3,828 buffers, the largest cause. The worst shift hold is +10.1 ps
+at FF (own report) and +12.5 ps (sign-off).
 
 The clock report takes as the root of each tree the output of the one cell
 that both the clock's port net and the scan_clk port net enter, and finds the
@@ -729,60 +807,189 @@ the parasitics that its sign-off run extracted, and with the clock report of
 commit d2cce89. The insertion of 351.6 ps is that of scan_clk in shift on the
 core_clk tree at bank 6's ``wclk``. In func the core_clk tree stays within the
 limit, so the 1.6 ps come from the scan_clk port buffer and the scan side of
-the mux.
+the mux. The worst hold slack of +7.6 ps was timed before the reports took the
+inputs of a gate one at a time; with that setting it reads +10.1 ps (table
+above).
 
 Hand-off views
 --------------
 
 ``make views`` writes into ``build/views`` the views of the routed block that a
-top level needs. Each file begins with a line that names the database it was
-made from, with its size and time.
+top level needs, from whatever layout ``build/flow/final.odb``, ``final.gds``
+and the sign-off run's parasitics hold. Each file whose format has comments
+begins with a line that names what it was made from and by which step. ILRX
+integration describes the views for the chip and lists them with the corner
+and mode that each models.
 
 =======================================  ==============================================================
 file                                     contents
 =======================================  ==============================================================
+``ilrx.gds``                             byte copy of ``final.gds``
 ``ilrx.lef``                             abstract: signal pins on M4 and M5, VDD and VSS on M7, M1 to
                                          M7 blocked over the die
 ``ilrx.v``                               routed netlist
 ``ilrx_SS.lib``, ``_TT``, ``_FF``        timing model of cell ``ilrx`` in mode func, one a corner
-``ilrx_SS.spef``, ``_TT``, ``_FF``       parasitics extracted with the platform's ``rcx_patterns.rules``
-``ilrx_func.sdc``, ``ilrx_shift.sdc``    copies of the constraints
-``ilrx_func_model.sdc``                  the functional constraints without ``set_driving_cell``, from
-                                         which the models are made
+``ilrx_SS.spef``, ``_TT``, ``_FF``       the sign-off run's parasitics of the corner
+``ilrx_func_SS.sdc`` to ``_FF``,         hand-off constraints of each mode and corner, with no line
+``ilrx_shift_SS.sdc`` to ``_FF``         that needs the sign-off installation
+``hold_SS_func.rpt`` to ``_FF_shift``    the hold report of each corner and mode (see Own layout
+                                         reports)
 =======================================  ==============================================================
 
-The extraction rules have one process corner, so the three SPEF files are
-equal. Each corner's model is written in a router session of its own, because
-with several corners loaded the fast model gets the slow clock-to-output. The
-models are made without ``set_driving_cell``, because the model would count
-the clock port's driver into every arc and the top level adds its own. They
-carry no derates, since the top applies its own. Exceptions written with
-``-to`` are left out of the models.
+Each corner's model is written in a router session of its own, because with
+several corners loaded the fast model gets the slow clock-to-output. The
+models are made from the constraints without ``set_driving_cell``
+(``build/flow/views/ilrx_func_model.sdc``), because the model would count the
+clock port's driver into every arc and the top adds its own. They carry no
+derates, since the top applies its own, and the read-back below shows the
+top's 5% landing on them once. Exceptions written with ``-to`` are left out of
+the models.
+
+The hand-off constraints are written by ``scripts/handoff_sdc.py`` from
+``constraints/ilrx_func.sdc`` and ``ilrx_shift.sdc``. In the corner's session
+the constraints without drivers are read on the sign-off parasitics, and for
+every clock the register that ``at_mean_arrival`` takes is recorded with the
+early and late arrival of its rising edge (``build/flow/views/reference_*.raw``).
+The script then drops the sign-off helper and the drivers, makes the clocks
+propagated without condition, and writes each port delay against the clock at
+the block's pin:
+
+=================  =================================================
+delay              plain value
+=================  =================================================
+input, max         delay + late arrival of the reference register
+input, min         delay + early arrival
+output, max        delay - early arrival
+output, min        delay - late arrival
+=================  =================================================
+
+These are the arrivals that the timer adds for a ``-reference_pin``. What a
+plain value cannot carry is the common clock path between the reference
+register and the register of the path, which the timer credits. At SS that is
+31.0 ps on the worst dequeue output: flat with the block's own constraints and
+without drivers it has -2.6 ps, with the hand-off constraints -33.6 ps.
+Sign-off, with the drivers, passed it at +5.6 ps.
 
 ``scripts/check_views.py`` holds the LEF pins, the netlist ports and each
 model's pins to the ports of the routed netlist, checks the header line of
-every file and the SPEF header, and requires the late clock-to-output of
-``deq_valid`` to fall from SS to TT to FF. It writes
-``build/flow/reports/views.rpt``. ``make test-views`` runs it on good and bad
-files.
+every file, the SPEF header and the GDS header, refuses a hand-off constraint
+file with a ``source``, ``at_mean_arrival``, ``-reference_pin`` or
+``set_driving_cell`` line or a port delay that is no number against a clock,
+and requires the late clock-to-output of ``deq_valid`` to fall from SS to TT to
+FF. It writes ``build/flow/reports/views.rpt``. ``make test-views`` runs it on
+good and bad files, and also runs the read-back and layout checks below on
+small cases.
 
-The figures below were read from the views of the frozen layout (``make
-views`` on the database of commit ec87857, which the make signoff run rebuilt
-byte for byte), and from the first routed layout of run 07 for comparison.
+The figures below were read from the views of the layout of run 09 (``make
+views`` on its database and parasitics), at 20 ps transition and 4 fF.
 
-==========================================  ========  ========  ========  ==============
-figure                                      SS        TT        FF        SS, run 07
-==========================================  ========  ========  ========  ==============
-``deq_valid``, late clock-to-output         495.9 ps  348.8 ps  265.7 ps  482.2 ps
-``deq_valid``, early clock-to-output        453.4     324.2     249.5     444.1
-``pcs_data``, setup                         -171.9    -138.9    -115.6    -146.0
-``pcs_data``, hold                          285.6     220.7     184.1     272.8
-==========================================  ========  ========  ========  ==============
+==========================================  ========  ========  ========
+figure                                      SS        TT        FF
+==========================================  ========  ========  ========
+``deq_valid``, late clock-to-output         493.4 ps  347.7 ps  265.3 ps
+``deq_valid``, early clock-to-output        455.6     326.0     251.2
+``pcs_data``, setup                         -175.4    -142.2    -118.6
+``pcs_data``, hold                          285.9     221.8     185.7
+least core_clk period                       771.4     584.5     490.5
+==========================================  ========  ========  ========
 
-The setup and hold figures are in ps. The frozen layout differs from that of
-run 07 in its RTL and in its clock port buffers. On the first routed layout the
-model's least period of core_clk at SS was 924.2 ps against the block's own
-826.2 ps. The cause was not found, and it was not measured again.
+The setup and hold figures are in ps, at the block's clock pin, without the
+top's derates. At SS the least core_clk period is set by a register path of
+the write side's plan logic that passes no SRAM. The paths that set it at TT
+and FF were not traced, and where they end at an SRAM pin the figure rests on
+the SRAM's typical view and is an estimate.
+
+Least period of the model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SS model gave 924.2 ps as the least core_clk period on the first routed
+layout, and 872.2 ps on the layout of run 09 with the views flow as it stood,
+above the period of 833.3 ps at which the block signs off. The model's least period
+is that of the block's own paths within the clock as the model's session times
+them, which is why the figure moved with the session. The session read one
+corner, its constraints had no driver, ``report_clock_min_period`` gave the
+same 872.2 ps with and without the port paths, and the shift constraints were
+not read, so the corners, the drivers, the port budgets and the shift mode
+were not the cause. The binding path,
+``u_write.u_plan.slot_start_resv[50]`` through the tracker's chain of AND
+gates to ``u_write.u_tracker.w_start_seg[6]``, passes no SRAM.
+
+The router times the inputs of a gate as switching together where they carry
+the same event, and sign-off's timer takes them one at a time. On that path
+this made the AND gates about 120 ps slower (arrival 1,153.3 against
+1,031.2 ps on sign-off's parasitics). The router's own extraction, which the
+views used, added about 9 ps on top, since it gave 147.2 pF of wire
+capacitance at SS where sign-off's extraction gave 135.4 pF. The views now
+time the inputs one by one (``tools/signoff_timing.tcl``) and take sign-off's
+parasitics.
+
+=====================================================  ===================
+session on the layout of run 09, SS                    least core_clk period
+=====================================================  ===================
+earlier views: joint inputs, router's extraction       872.2 ps
+joint inputs, sign-off's parasitics                    862.9 ps
+inputs one by one, sign-off's parasitics (the views)   771.4 ps
+sign-off's timer, sign-off's parasitics                771.3 ps
+=====================================================  ===================
+
+The last row was timed in OpenROAD with the same constraints on the database
+that sign-off built from ``final.def``. The figure of the first routed layout
+was not measured again.
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-readback`` times the block at SS and FF twice, both times with
+the hand-off constraints of the corner: flat, on the routed database with the
+corner's SPEF, and as the model ``ilrx_<corner>.lib`` inside the top
+``tests/readback/ilrx_readback.v``, which instantiates the block with every
+port wired to a top port of the same name and reads the block's LEF with the
+kit's technology LEF (``flow/readback.tcl``). For each group of ports it
+compares the worst setup and hold slack of the paths from the inputs or to the
+outputs. With the same constraints on both sides, a difference in slack is a
+difference in the boundary arc (input setup and hold, clock-to-output).
+``scripts/readback.py`` fails when a group differs by more than 5 ps, is timed
+on one side only, or a session did not write its report to the end.
+
+The tolerance of 5 ps allows for what the model cannot hold: its tables are
+read by interpolation between their points, and the flat timing sees the
+wires of the port nets where the model has a pin capacitance and a table. Both
+are below 1 ps here. The tolerance is half the hold uncertainty of 10 ps, the
+smallest margin that the block's constraints keep, so that a model error that
+passes it stays small against every margin of the block.
+
+======  ===============  ========  ========  ========  ========
+corner  ports            setup,    setup,    hold,     hold,
+                         flat      model     flat      model
+======  ===============  ========  ========  ========  ========
+SS      ``pcs_*`` in     268.8     268.8     36.9      36.9
+SS      ``deq_*`` in     34.7      34.7      26.5      26.5
+SS      ``ring_*`` in    2526.1    2526.1    45.9      45.9
+SS      ``xoff``         214.9     214.7     74.1      73.9
+SS      ``deq_*`` out    -33.6     -34.0     119.7     119.5
+SS      ``ring_*`` out   2612.5    2612.3    89.2      89.0
+FF      ``pcs_*`` in     346.6     346.6     21.5      21.5
+FF      ``deq_*`` in     129.1     129.1     27.8      27.8
+FF      ``ring_*`` in    2686.1    2686.1    29.7      29.7
+FF      ``xoff``         328.5     328.2     24.7      24.6
+FF      ``deq_*`` out    111.7     111.3     52.3      52.3
+FF      ``ring_*`` out   2735.4    2735.1    31.8      31.7
+======  ===============  ========  ========  ========  ========
+
+The slacks are in ps. The largest difference is 0.4 ps (dequeue outputs,
+setup). ``make views-readback-fault`` reads the SS model in place of the FF
+one, which must fail. It did, with differences of up to 245 ps.
+
+``make views-layout`` reads the LEF and the GDS together
+(``scripts/lef_gds.py``). It checks that the GDS cell spans the LEF outline,
+that every signal pin of the LEF has a label of its name on its layer inside
+its shape in the GDS, that the supply pins lie on M7 only and that the GDS has
+as many M7 pin shapes as the LEF has supply straps, and it lists the pins by
+edge and layer and the obstruction layers. On the views of run 09 it found the
+outline of 157.68 by 235.44 um, 530 pins on the west edge and 675 on the east
+(M4), 114 on the south and 41 on the north (M5), 29 supply straps, and
+obstructions on M1 to M7 and on the four threshold-voltage implant layers.
+``make test-views`` runs it on a small LEF and GDS, once good and twice bad.
 
 Not done
 --------
@@ -794,8 +1001,12 @@ Not done
 - The tree builder does not balance scan_clk across the three trees. The
   short clock branches to the east-edge output and ready registers that row
   S10 of the design review table asks for are not built.
-- The model's least core_clk period (924.2 ps against 826.2 ps on the first
-  routed layout) is not explained.
+- With the hand-off constraints the dequeue outputs miss setup at SS by
+  33.6 ps, since a plain port delay carries no credit for the clock path that
+  the reference register shares with the output registers (see Hand-off
+  views).
+- The figures of the SRAM's timing, power and drop rest on its typical view
+  and are estimates.
 - No ECO scripts are written.
 - The review of the changed specification is open in rows S1, S4, S5, S7 and
   S10 to S12 of the design review table. The most severe, S1, is that legal

@@ -22,6 +22,7 @@ foreach mode {func shift} {
   define_scene ${mode}_$corner -mode $mode -liberty $libraries
 }
 source [flow::setting PLATFORM_DIR]/setRC.tcl
+source [flow::setting SIGNOFF_TIMING_HOOK]
 foreach mode {func shift} {
   set_mode $mode
   set_propagated_clock [all_clocks]

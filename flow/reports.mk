@@ -27,7 +27,8 @@ REPORT_SPEF = $(if $(filter spef,$(REPORT_PARASITICS)),$(SPEF_DIR)/%.spef)
 
 # the database is a prerequisite only once it exists, so that a missing one stops the router
 # session with its own message instead of a make error about the raw report
-REPORT_INPUTS = $(wildcard $(REPORT_DB)) flow/lib.tcl flow/reports.mk $(SDC_FUNC) $(SDC_SHIFT) $(REPORT_SPEF)
+REPORT_INPUTS = $(wildcard $(REPORT_DB)) flow/lib.tcl flow/reports.mk $(SDC_FUNC) $(SDC_SHIFT) $(REPORT_SPEF) \
+  $(SIGNOFF_TIMING_HOOK)
 
 .PHONY: hold-report clock-report cell-report test-reports
 

@@ -73,6 +73,9 @@ export ROUTE_FINISH_HOOK = tools/route_finish.tcl
 # plain fillers only: a decap cell beside some logic cells leaves their edge's gate cut without a gate (GCUT.AUX.1)
 export FILL_CELLS = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
+# views and own reports
+export SIGNOFF_TIMING_HOOK = tools/signoff_timing.tcl
+
 # checks
 export CORE_ASPECT_TOLERANCE = 0.15
 export PLACED_UTILIZATION_MAX = 0.60

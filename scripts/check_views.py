@@ -304,14 +304,37 @@ def check_spef(path, design):
         raise CannotRun(f"{path}: the file was not written to the end")
 
 
-def check_copy(path, source):
-    lines = read_text(path).splitlines(True)
+HANDOFF_DELAY = re.compile(r"^\s*set_(input|output)_delay -clock \w+ -(max|min) -?\d+(\.\d+)? \S")
+OUTSIDE = ("source", "/opt/", "at_mean_arrival", "mean_clock_arrival", "-reference_pin", "set_driving_cell")
+
+
+def check_handoff_sdc(path):
+    """A hand-off constraint file must stand alone, with every port delay a number against a clock."""
+    problems = []
+    delays = 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        found = [word for word in OUTSIDE if word in line]
+        if found:
+            problems.append(f"{path}:{number}: '{found[0]}' needs the sign-off installation")
+        if re.match(r"^\s*set_(input|output)_delay\b", line):
+            delays += 1
+            if not HANDOFF_DELAY.match(line):
+                problems.append(f"{path}:{number}: the port delay is no plain value against a clock")
+    if not delays:
+        problems.append(f"{path}: no port delay")
+    return problems
+
+
+def check_gds(path):
     try:
-        original = source.read_text()
+        with path.open("rb") as file:
+            head = file.read(4)
     except OSError as error:
-        raise CannotRun(f"{source}: {error.strerror}")
-    if "".join(lines[1:]) != original:
-        return [f"{path}: differs from {source}"]
+        raise CannotRun(f"{path}: {error.strerror}")
+    if head != b"\x00\x06\x00\x02":
+        return [f"{path}: no GDS header"]
     return []
 
 
@@ -336,8 +359,8 @@ def main():
     parser.add_argument("--views", type=pathlib.Path, required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True, help="from the slowest to the fastest")
-    parser.add_argument("--sdc", nargs="+", type=pathlib.Path, default=[], help="constraints that are copied")
-    parser.add_argument("--model-sdc", type=pathlib.Path, required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--model-sdc", nargs="+", type=pathlib.Path, required=True)
     parser.add_argument("--output", type=pair, required=True, help="PIN:CLOCK for the clock-to-output")
     parser.add_argument("--input", type=pair, required=True, help="PIN:CLOCK for setup and hold")
     parser.add_argument("--slew", type=float, default=20.0, help="transition at the clock and data pins")
@@ -352,9 +375,12 @@ def main():
     try:
         ports = netlist_ports(folder / f"{design}.v", design)
         problems += compare_pins(folder / f"{design}.lef", lef_pins(folder / f"{design}.lef", design), ports, "LEF pin")
-        for source in arguments.sdc:
-            problems += check_copy(folder / source.name, source)
-        problems += check_model_sdc(arguments.model_sdc)
+        problems += check_gds(folder / f"{design}.gds")
+        for mode in arguments.modes:
+            for corner in arguments.corners:
+                problems += check_handoff_sdc(folder / f"{design}_{mode}_{corner}.sdc")
+        for path in arguments.model_sdc:
+            problems += check_model_sdc(path)
         late = []
         report.append(f"{'corner':8}{'late output':>12}{'early output':>14}{'setup':>8}{'hold':>8}")
         for corner in arguments.corners:
