@@ -193,9 +193,9 @@ protocol model document.
      - Grants while ``deq_ready`` is low with lines committed, the stage at which a line enters the free FIFO, read enables on empty grants and the order of commits were not stated.
      - low
      - The interface document states the outcomes as built, in Requests that meet: a grant while ``deq_ready`` is 0 is looked up like any other, a line is pushed into the free FIFO at the edge after its SRAM read, a grant that reads no line raises no read enable, and lines commit in the order in which they closed.
-     - interface document, Requests that meet; test pending for a grant while ``deq_ready`` is 0
+     - ``queue_full`` for a grant while ``deq_ready`` is 0 because the free FIFO is full: with core_clk held low, such grants get no response and the next answered grant returns the next line. A grant while ``deq_ready`` is 0 that reads a line happens only while a commit count crosses, and every run accepts either outcome for it. The stage of the push into the free FIFO, the read enables and the order of commits across channels show at no port and are covered by the interface document only (each channel's lines in order are checked in every run).
    * - S12
      - The length field's overflow, counters of a truncated packet that later ends with error, the timestamp stage and the lost ring frames after a ring reset are not single outcomes.
      - low
      - The interface document states the outcomes as built: the length saturates at 2,047 words, a truncated packet counts once in TRNC and its later end counts nowhere, the timestamp is taken at the input register's edge, and a ring frame is dropped while ``ring_rst_n`` is low and at the first two ring_clk edges that sample it high.
-     - interface document, Descriptor, Registers and Requests that meet; test pending for all four
+     - ``line_ends`` for the saturated length (16,381 and 16,373 bytes for xyz = 5, 16,376 otherwise) and for truncated packets that later end good or with error (one status 2 descriptor, TRNC exact, PKTS and ERRS unchanged). Every run for the timestamps: starts k cycles apart differ by exactly k and starts in one cycle are equal. After a reset of all three domains the counter's zero must lie between the third core_clk edge after ``core_rst_n`` rises and the first cycle of input taken. The exact zero edge and the stage at which the timestamp is taken are a constant offset that shows at no port, so they are covered by the interface document only. ``ring`` for the frames after a ring reset: a frame in the input register as ``ring_rst_n`` falls and frames at the first two edges after its release are dropped, and frames from the third edge on leave two cycles after they enter.

@@ -33,7 +33,8 @@ sw_clk runs at 0.8 ns, ring_clk at 5 ns and scan_clk at 10 ns. The clocks start
 at unrelated phases and toggle through every run, so the workload run gives
 the activity for power. ``scan_mode``, ``scan_en`` and ``scan_in`` are 0. The
 time unit is 1 ns with a precision of 1 fs, which makes the 416.65 ps half
-period of core_clk exact.
+period of core_clk exact. ``queue_full`` once holds core_clk low for 200 ns,
+which is one slow core cycle, so that no freed line leaves the free FIFO.
 
 Each run starts with all three resets low for about 40 ns. Outputs are judged
 from 30 ns into that reset, when every flop has seen it, so the bench also
@@ -81,7 +82,9 @@ Checks
 
 Every response must answer one grant, sampled exactly four sw_clk edges
 earlier, on the granted channel. A grant of a channel whose ``deq_ready`` was
-1 must be answered. Outside a response every dequeue output except
+1 must be answered. A grant of a channel whose ``deq_ready`` was 0 may be
+answered or not, except in the free FIFO case of ``queue_full``, where the
+outcome of each grant is fixed. Outside a response every dequeue output except
 ``deq_ready`` is 0. With a line, ``deq_desc_valid`` is 00, 01 or 11. Without a
 line it is 01 and the descriptor is an aborted one.
 
@@ -103,12 +106,23 @@ scoreboard checks the following.
   queue, and the start must be exactly the end of the words sent (design
   review S2).
 - Status and length match the model. A truncated length is a multiple of 8
-  and shorter than the packet.
+  and shorter than the packet. A packet of more than 2,047 words reports the
+  saturated length of the ILRX interface document (Descriptor): 16,376 bytes,
+  or after a good end with xyz from 001 to 111, 16,376 + xyz bytes when its
+  end shares a cycle with one of its data words and 16,368 + xyz bytes when it
+  does not.
 - Every word from the start to the length matches the packet.
 - The descriptor comes in the line of the packet's last claimed segment, and
-  two descriptors of one line come in link order.
+  two descriptors of one line come in link order. For a saturated length the
+  claimed segments are counted from the words sent.
 - The timestamp differs from the packet's start cycle by the same amount for
-  every packet after a reset.
+  every packet after a reset, so starts k core cycles apart have timestamps
+  exactly k apart, and starts in one cycle have equal timestamps. After a
+  reset of all three domains that amount must put the counter's zero between
+  the third core_clk edge after ``core_rst_n`` rises and the first cycle in
+  which the write side takes input. The exact edge follows the release of the
+  write side's domain reset at the end of the reset handshake, which no port
+  shows.
 
 At the end of each phase the source stops, every packet sent must have been
 delivered, and ``deq_ready`` must stay 0 for 24 core cycles (or the flush
@@ -126,6 +140,11 @@ output may be unknown once checking has started.
 Ring frames must leave the node exactly two ring_clk cycles after they enter.
 A request to node 5 leaves as an acknowledge with its own data or as a
 response with the register's value, and every other frame leaves unchanged.
+After ``ring_rst_n`` falls, ``ring_out_valid`` must be 0 from the first
+ring_clk edge on, so a frame held in the input register never leaves. After
+it rises, a frame that reaches the input register at the first or second
+edge that samples it high must not leave, and every later frame must leave as
+usual (ILRX interface, Requests that meet).
 The counters are read over the ring at least 1,020 ns after the last input and
 compared with the scoreboard's results since the last core reset. The
 counters are core state, so ``workload``, ``align_crc`` and ``reset_core``
@@ -137,8 +156,9 @@ reset too.
 counter    accepted value for channel c
 =========  ==================================================================
 PKTS_c     good packets delivered, up to the packets of c lost or discarded
-           on top
-ERRS_c     error packets delivered, up to the truncated and lost ones on top
+           on top; exactly the good packets in the line cap cases
+ERRS_c     error packets delivered, up to the truncated and lost ones on top;
+           exactly the error packets in the line cap cases
 TRNC_c     truncated packets delivered, up to the lost ones on top; in the
            line cap cases of ``line_ends``, ``queue_full`` and
            ``register_clamps`` exactly the truncated and refused packets
@@ -174,33 +194,43 @@ run                   traffic and what it checks in particular             cover
                       channel restarts at segment c mod 8.
 ``short_mix``         16 channels of 72/32-byte and then 72/8-byte pairs   DR3
                       at full rate, 1,300 cycles each. No truncation.
-``line_ends``         channel 8 alone with 24-byte packets (two ends in    DR5, R1
-                      one cycle and one line), 16 channels of 24-byte and
+``line_ends``         channel 8 alone with 24-byte packets (two ends in    DR5, R1,
+                      one cycle and one line), 16 channels of 24-byte and  S12
                       of line-aligned 64-byte packets at full rate. With
-                      line cap 3 and no grants, two 16-byte packets end
-                      in one line, a 160-byte packet is truncated to 128
-                      bytes and a fourth is refused. Two 16-byte packets
-                      and a third cut by alignment loss after its first
-                      word give good, good and an 8-byte error. Channel 8
-                      alone with 104/112-byte packets, so that starts at
-                      segment 5 or later follow each line crossing. Two
-                      directed cycles after a reset: four slot 0
-                      descriptors in one cycle (an end, an error close by
-                      a new start, an end in the second fragment and a
-                      truncation at line cap 3 in the third, 192 bytes),
-                      and two fragments ending packets of channel 0 in
-                      slots 0 and 1 of one line while channel 8 takes
-                      slot 1 of its own line. A third cycle in which each
-                      control word ends one packet and closes another by
-                      a new start. Each outcome exactly.
+                      line cap 3 and no grants, channels 8 and 12 each
+                      end two 16-byte packets in one line, then a
+                      160-byte packet is truncated at the end of the
+                      third line (128 bytes from segment 0, 96 from
+                      segment 4) and a fourth is refused. Channel 8's
+                      truncated packet ends good and channel 12's with
+                      error, and each counts once in TRNC and nowhere
+                      else. Two 16-byte packets and a third cut by
+                      alignment loss after its first word give good, good
+                      and an 8-byte error. Channel 8 alone with
+                      104/112-byte packets, so that starts at segment 5
+                      or later follow each line crossing. Channel 4 sends
+                      packets of 2,100 and 2,102 words, with grants: good
+                      ends with xyz = 5 in the cycle of the last data
+                      word and at word 0 of the next cycle give 16,381
+                      and 16,373 bytes, and a good end with xyz = 0 and
+                      an error end give 16,376. Two directed cycles after
+                      a reset: four slot 0 descriptors in one cycle (an
+                      end, an error close by a new start, an end in the
+                      second fragment and a truncation at line cap 3 in
+                      the third, 192 bytes), and two fragments ending
+                      packets of channel 0 in slots 0 and 1 of one line
+                      while channel 8 takes slot 1 of its own line. A
+                      third cycle in which each control word ends one
+                      packet and closes another by a new start. Each
+                      outcome exactly.
 ``bank_overflow``     the overflow traffic stated in the ILRX derived      DR2
                       sizes, one packet per channel that brings its
                       pointer to segment 0 and then 20 rounds of 65-byte
                       packets in turn at full rate. At least one
                       truncation, every other packet good, each next
                       start exactly after the last word sent, TRNC.
-``queue_full``        channel 1 (line cap 12, xoff 8, xon 5) and channel   DR5, R2
-                      2 (line cap 4) with no grants, one 64-byte packet
+``queue_full``        channel 1 (line cap 12, xoff 8, xon 5) and channel   DR5, R2,
+                      2 (line cap 4) with no grants, one 64-byte packet    S11
                       each 12 cycles. ``xoff[1]`` matches the lines in
                       use exactly, channel 1's twelfth packet is
                       truncated to 56 bytes at the end of its last line
@@ -215,12 +245,20 @@ run                   traffic and what it checks in particular             cover
                       line. Its starts come first or second in their
                       cycle, and first or second of the channel: a
                       24-byte packet opened by the cycle's second burst
-                      control word just fits, and three later starts
-                      are refused. After another reset, 16 channels of
+                      control word just fits, and three later starts are
+                      refused. After another reset, 16 channels of
                       256-byte packets, no grants and a source that obeys
                       ``xoff``. All bits rise together as the free list
                       reaches pool_xoff, nothing is truncated, and they
-                      clear when grants resume.
+                      clear when grants resume. After a reset, channel 6
+                      holds 24 closed lines with no grants. core_clk is
+                      held low for 200 ns while channel 6 is granted
+                      every 8 sw_clk cycles. The first 12 grants are
+                      answered with its first 12 lines and fill the free
+                      FIFO to its full mark, ``deq_ready[6]`` is 0 before
+                      each later grant, and the next 8 grants get no
+                      response. Once core_clk runs, the next answered
+                      grant returns the 13th line.
 ``align_crc``         16 channels of mixed traffic, one packet in twenty   DR5, R4
                       ending with error, alignment lost for 32 cycles.
                       After a reset, channel 4 sends a burst that ends at
@@ -248,14 +286,19 @@ run                   traffic and what it checks in particular             cover
 ``reset_sw``          the same with ``sw_rst_n`` (26, 1 and 4.6 sw         DR7, R5
                       cycles). No aborted descriptor, and no response to
                       the grants during and right after the reset.
-``ring``              reset values, masks, read-only and unused addresses  DR7, R6
-                      and forwarding. During traffic with idle input
+``ring``              reset values, masks, read-only and unused addresses  DR7, R6,
+                      and forwarding. During traffic with idle input       S12
                       cycles and gaps in the grants, channel 7 disabled
                       and enabled again, CHAN_3, POOL and FLUSH changed,
                       counters read twice and never going back.
                       ``ring_rst_n`` alone with reads in the first ring
-                      cycles after it. CHAN_9 disabled by a write made
-                      during a core reset.
+                      cycles after it, released late in a ring_clk cycle.
+                      Then a frame in the input register as
+                      ``ring_rst_n`` falls, and frames at the first four
+                      edges after a release early in a cycle: the first
+                      two and the held frame are dropped, the third and
+                      fourth leave two cycles after they enter. CHAN_9
+                      disabled by a write made during a core reset.
 ``flush``             16 channels of 100-byte packets in turn at full      DR4, DR6,
                       rate. After a reset, channel 2 sends a 100-byte      S7
                       packet, idles 400 cycles, sends 16 bytes and idles
@@ -351,9 +394,6 @@ derived sizes document (Rules fixed by the model).
   core reset holds claimed segments of a packet that has no descriptor yet.
   It is refused when no such packet exists or no delivered line reaches its
   start, and accepted otherwise.
-- Ring frames that enter in the first three ring_clk cycles after
-  ``ring_rst_n`` rises may be dropped, which allows the two-flop reset
-  synchronizer and one cycle. Later frames must be answered as usual.
 - A register write is taken as in force 42 ring cycles after its
   acknowledge. A write that enables a channel counts at once for the
   ``xoff`` check.
@@ -427,49 +467,27 @@ data word instead of its last claimed segment                  crossings)
 Results on the RTL
 ------------------
 
-The three new tests and the exact restart in ``bank_overflow`` check
-behaviour that the design review settles (S2, S3, S8, S9) and that the RTL
-is being changed for. ``line_ends`` and the channel 3 case of ``queue_full``
-write a line cap of 3, which both the RTL and the clamp take as written. The
-results below are for the RTL as it stands in this branch, seeds 1 to 3,
-Verilator 5.046 and core_clk 0.8333 ns.
+The last bench check on the RTL of this branch,
+``signoff run signoff/ilrx.toml --only bench``, passed all 18 items in 32 s:
+the twelve runs of the bench list (seed 1), the single instance of the
+design, the four clock periods and the reset share. The twelve runs took
+4.7 s of simulation together, 0.23 s (``bank_overflow``) to 0.75 s
+(``reset_core,reset_sw``) each. ``disabled_channel`` and ``register_clamps`` pass, as
+the RTL now closes a disabled channel's open packet and applies both clamps.
+All twelve runs also pass for seeds 2 and 3 (Verilator 5.046, core_clk
+0.8333 ns).
 
-======================  ======  ==========================================================
-run                     result  reason
-======================  ======  ==========================================================
-the nine runs of the    pass    ``bank_overflow`` included: the RTL starts the next packet
-earlier tests                   after the last word sent, as S2 describes
-``idle_align``          pass    the decoder registers ``pcs_aligned`` in every cycle, so a
-                                loss in a cycle without ``pcs_valid`` is already counted
-``disabled_channel``    fail    ``packets not delivered after the link went idle`` at
-                                7,401 ns (seed 1): the burst of the disabled channel leaves
-                                the packet open, so no error descriptor arrives while the
-                                channel is disabled. The RTL closes it only at the next start
-                                after the channel is enabled again.
-``register_clamps``     fail    ``pool xoff not released once grants resumed, with pool_xon
-                                written as 120`` at 4,255 ns: pool_xon is not limited to 96.
-                                With ``+max_errors=10`` the line caps written as 2 and 0 also
-                                act as 2 (truncation at 64 and 48 bytes, expected 128 and
-                                112). The parts where setting must win pass, since the RTL
-                                already gives the set condition priority.
-======================  ======  ==========================================================
-
-On a copy of the RTL with the two clamps added in the register file and the
-line pool, kept outside the repository, ``register_clamps`` passes and so do
-all other runs but ``disabled_channel``. ``disabled_channel`` has not been run
-on a design that closes the packet.
-
-In the four-state simulator every run gives the same ``BENCH PASS`` or
-``BENCH FAIL`` as in Verilator (seed 1). The simulator still exits with 1 on every run,
-as it did with the bench before these changes, because the line pool's
-assertions fire in the first 6.25 ns of the start reset from an unknown state
-(see Four-state reset simulation).
+The four-state simulator was last run with the bench before the S11 and S12
+cases. Every run then gave the same ``BENCH PASS`` or ``BENCH FAIL`` as in
+Verilator (seed 1), and the simulator exited with 1 on every run, because the
+line pool's assertions fire in the first 6.25 ns of the start reset from an
+unknown state (see Four-state reset simulation).
 
 The checks that pass on the RTL were seen to fail on these faults.
 ``tests/bench_faults/run.py`` copies ``rtl`` and ``tb`` to
 ``build/bench_faults``, applies each patch, builds the bench with Verilator,
-and fails unless the run fails at the named check (about 3 minutes for the
-four).
+and fails unless the run fails at the named check (about a minute for each
+patch). The patches marked (bench) change the bench, all others the RTL.
 
 =============================  ===================  ==================================================
 patch                          run                  first error
@@ -482,6 +500,35 @@ patch                          run                  first error
                                                     expected 1`` (``align_crc`` passes on this fault)
 ``restart_low_end`` (bench)    ``bank_overflow``    ``channel 5 packet 37 starts at line 37 segment 1
                                                     (position 25), expected position 20``
+``full_grant_answered``        ``queue_full``       ``grant of channel 6 at edge 9334 answered,
+                                                    expected no response`` (R1 ignores the full flag)
+``full_grant_skips_line``      ``queue_full``       ``channel 6 descriptor 194604000000001d: start
+                                                    line 40 is not among the lines delivered since
+                                                    the last packet`` (a refused grant moves the
+                                                    head line)
+``fifo_full_at_11``            ``queue_full``       ``deq_ready[6] is 0 before grant 12 with 11 lines
+                                                    in the free FIFO``, then ``grant of channel 6 at
+                                                    edge 9326 not answered with a line``
+``length_wraps``               ``line_ends``        ``channel 4 packet 2237 length 37, expected
+                                                    16381`` (the count of all words but the last
+                                                    does not saturate)
+``length_rule_swap`` (bench)   ``line_ends``        ``channel 4 packet 2237 length 16381, expected
+                                                    16373`` (the two xyz rules exchanged)
+``truncated_end_reported``     ``line_ends``        ``channel 8 packet 2008 length 128, expected
+                                                    160`` (the end of a truncated packet reaches the
+                                                    descriptor writer, which still owes it one)
+``truncation_as_error``        ``line_ends``        ``PKTS_8 and ERRS_8 read 913 and 1, expected 913
+                                                    and 0``
+``timestamp_zero_early``       ``line_ends``        ``channel 8 packet 0 timestamp 21 puts the
+                                                    counter's zero at core cycle 55, expected 59 to
+                                                    75`` (counter reset 8 higher)
+``timestamp_by_slot``          ``workload``         ``channel 2 packet 2 timestamp 20, expected 19``
+                                                    (a start in fragment k stamped k later)
+``ring_input_not_reset``       ``ring``             ``ring frame d403801c2430 left the node unasked``
+``ring_output_not_reset``      ``ring``             ``ring frame 0d015a5a0001 forwarded during a ring
+                                                    reset``
+``ring_drop_third`` (bench)    ``ring``             ``ring frame d403801c2430 left the node unasked``
+                                                    (a frame at the third edge taken as dropped)
 =============================  ===================  ==================================================
 
 Mutants
@@ -633,7 +680,9 @@ and the reset synchronizer, the saturation of the descriptor writer's word
 count at 2,047 words, the line range of an error close in the descriptor
 writer's continue bits, and several line and phase selections in the burst
 plan, the burst tracker and the crossbar. Four points in constant functions
-are not counted.
+are not counted. The long packets of ``line_ends`` now reach the
+saturation of the word count, but coverage has not been measured again since
+they were added.
 
 Four-state reset simulation
 ---------------------------

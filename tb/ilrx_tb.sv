@@ -46,6 +46,7 @@ module ilrx_tb;
   real idle_ns = 0.0;
   real tail_ns = 0.0;
   longint flush_restore = 0;
+  real core_stretch = 0.0;
 
   ilrx dut (
     .core_clk         (core_clk),
@@ -117,7 +118,14 @@ module ilrx_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     fork
-      forever #(core_period / 2.0) core_clk = !core_clk;
+      forever begin
+        #(core_period / 2.0);
+        core_clk = !core_clk;
+        if (!core_clk && core_stretch > 0.0) begin
+          #(core_stretch);
+          core_stretch = 0.0;
+        end
+      end
       begin
         #0.13;
         forever #0.4 sw_clk = !sw_clk;
@@ -270,11 +278,14 @@ module ilrx_tb;
     #0.1;
     core_rst_n = 1;
     pcs.core_reset = 0;
+    sw.ts_earliest = pcs.cycle + 3;
     @(negedge sw_clk);
     #0.1;
     sw_rst_n = 1;
     sw.sw_reset = 0;
     do_wait_accept();
+    sw.ts_latest = pcs.cycle;
+    sw.ts_base_known = 1;
   endtask
 
   function automatic int unresolved();
@@ -376,6 +387,10 @@ module ilrx_tb;
       // where every loss is a known refusal, TRNC counts exactly the truncations and refusals
       if (exact_truncations && trnc != truncated + refused_starts[c])
         fail($sformatf("TRNC_%0d reads %0d, expected %0d truncated and %0d refused packets", c, trnc, truncated, refused_starts[c]));
+
+      // the later end of a truncated packet counts nowhere
+      if (exact_truncations && (pkts != good || errs != error))
+        fail($sformatf("PKTS_%0d and ERRS_%0d read %0d and %0d, expected %0d and %0d", c, c, pkts, errs, good, error));
     end
     if (int'(ring.read_value[REG_ALIGN]) != align_losses)
       fail($sformatf("ALIGN reads %0d, %0d alignment losses sent", ring.read_value[REG_ALIGN], align_losses));
@@ -630,6 +645,23 @@ module ilrx_tb;
     check_counters();
   endtask
 
+  // one packet in bursts of 32 words from word 0 of a cycle, its end in the control word after
+  // the last data word, padded to whole cycles
+  function automatic void long_packet(int c, int serial, int words, bit [3:0] eop);
+    bit [64:0] link [$];
+    for (int k = 0; k < words; k++) begin
+      if (k % 32 == 0)
+        link.push_back({1'b1, control_word(1, k == 0, 4'b0000, c, 3)});
+      link.push_back({1'b0, data_word(c, serial, k, 3)});
+    end
+    link.push_back({1'b1, control_word(0, 0, eop, 0, 3)});
+    while (link.size() % 8 != 0)
+      link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    for (int k = 0; k < 8; k++)
+      link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
+    pcs.send_words(link);
+  endfunction
+
   task automatic run_line_ends();
     int truncations;
     int mark;
@@ -652,32 +684,42 @@ module ilrx_tb;
     fill_all(3, 64, 64);
     measure("line_aligned", 100, 800, truncations);
 
-    // a third packet after two ends in a line, with the line cap reached
+    // A third packet after two ends in a line, with the line cap reached, on channel 8 and on
+    // channel 12 from segment 4. Channel 12's truncated packet ends with error. Each truncated
+    // packet must count once in TRNC and its later end nowhere.
     configure(REG_CHAN + 8, 32'h801c_2403);
+    configure(REG_CHAN + 12, 32'h801c_2403);
     sw.grant_mask[8] = 0;
+    sw.grant_mask[12] = 0;
     lossy_mode = 1;
     mark = packet_count;
-    pcs.add_packet(8, 16);
-    pcs.add_packet(8, 16);
-    pcs.add_packet(8, 160);
-    pcs.add_packet(8, 16);
+    for (int k = 0; k < 2; k++) begin
+      pcs.add_packet(8 + 4 * k, 16);
+      pcs.add_packet(8 + 4 * k, 16);
+      pcs.add_packet(8 + 4 * k, 160, k == 1);
+      pcs.add_packet(8 + 4 * k, 16);
+    end
     while (!pcs.idle())
       core_cycles(1);
     core_cycles(60);
     lossy_mode = 0;
     sw.grant_mask[8] = 1;
+    sw.grant_mask[12] = 1;
     drain();
-    if (packets_since(mark, 8, ids) != 4) begin
-      fail($sformatf("line cap case: %0d packets started, expected 4", ids.size()));
-    end else begin
+    for (int k = 0; k < 2; k++) begin
+      if (packets_since(mark, 8 + 4 * k, ids) != 4) begin
+        fail($sformatf("line cap case: %0d packets of channel %0d started, expected 4", ids.size(), 8 + 4 * k));
+        continue;
+      end
       expect_result(ids[0], 0, 16, "line cap case, first end");
       expect_result(ids[1], 0, 16, "line cap case, second end");
-      expect_result(ids[2], 2, 128, "line cap case, third packet");
+      expect_result(ids[2], 2, k == 0 ? 128 : 96, k == 0 ? "line cap case, third packet ending good" : "line cap case, third packet ending with error");
       expect_result(ids[3], VANISHED, 0, "line cap case, packet without a line");
+      refused_starts[8 + 4 * k]++;
     end
-    refused_starts[8]++;
     exact_truncations = 1;
     configure(REG_CHAN + 8, register_reset(REG_CHAN + 8));
+    configure(REG_CHAN + 12, register_reset(REG_CHAN + 12));
 
     // a third packet after two ends in a line, closed by alignment loss after its first word
     mark = packet_count;
@@ -706,6 +748,23 @@ module ilrx_tb;
     pcs.size_b[8] = 112;
     core_cycles(400);
     drain();
+
+    // Packets longer than 2,047 words: good ends with xyz = 5 in the cycle of the last data word
+    // and at word 0 of the next cycle, then a good end with xyz = 0 and an error end.
+    mark = packet_count;
+    long_packet(4, 60070, 2100, 4'b1101);
+    long_packet(4, 60071, 2102, 4'b1101);
+    long_packet(4, 60072, 2100, 4'b1000);
+    long_packet(4, 60073, 2102, 4'b0001);
+    drain();
+    if (packets_since(mark, 4, ids) != 4) begin
+      fail($sformatf("long packet case: %0d packets of channel 4, expected 4", ids.size()));
+    end else begin
+      expect_result(ids[0], 0, 16381, "long packet, end beside its last word");
+      expect_result(ids[1], 0, 16373, "long packet, end in the next cycle");
+      expect_result(ids[2], 0, 16376, "long packet, last word of 8 bytes");
+      expect_result(ids[3], 1, 16376, "long packet, error end");
+    end
     figure("two_descriptor_lines", real'(sw.two_slot_lines));
     check_counters();
 
@@ -1136,6 +1195,36 @@ module ilrx_tb;
     core_cycles(400);
     drain();
     check_counters();
+
+    // Grants of channel 6 every 8 sw_clk cycles while core_clk stays low, so no freed line leaves
+    // the free FIFO. The first 12 fill it to its full mark and are answered, the next ones see
+    // deq_ready low and get no response, and the lines they leave come next once core_clk runs.
+    start();
+    sw.grant_mask[6] = 0;
+    for (int k = 0; k < 6; k++)
+      pcs.add_packet(6, 256);
+    wait_sent(6);
+    core_cycles(60);
+    sw.granting = 0;
+    sw.grant_mask[6] = 1;
+    core_stretch = 200.0;
+    core_cycles(1);
+    for (int k = 0; k < 20; k++) begin
+      @(negedge sw_clk);
+      #0.1;
+      if (deq_ready[6] !== (k < 12))
+        fail($sformatf("deq_ready[6] is %b before grant %0d with %0d lines in the free FIFO", deq_ready[6], k + 1, k));
+      sw.probe(6, k < 12 ? sw.ANSWER_LINE : sw.ANSWER_NONE);
+      repeat (7) @(negedge sw_clk);
+    end
+    if (sw.line_count[6] != 12)
+      fail($sformatf("%0d lines of channel 6 delivered while core_clk was held, expected 12", sw.line_count[6]));
+    core_cycles(1);
+    sw.granting = 1;
+    drain();
+    if (sw.line_count[6] < 24)
+      fail($sformatf("%0d lines of channel 6 delivered in all, expected 24 or more", sw.line_count[6]));
+    check_counters();
   endtask
 
   task automatic run_align_crc();
@@ -1300,6 +1389,7 @@ module ilrx_tb;
     int guard;
     bit [31:0] earlier [CHANNELS];
     int id;
+    longint ring_frames;
 
     // reset values, masks, read-only and unused addresses, forwarding
     for (int c = 0; c < channel_count; c++)
@@ -1392,6 +1482,30 @@ module ilrx_tb;
     core_cycles(300);
     drain();
     check_counters();
+
+    // A frame in the input register as ring_rst_n falls, then four frames from the first edge
+    // after a release early in a ring_clk cycle. Only the third and fourth may leave.
+    @(posedge ring_clk);
+    #0.5;
+    ring.send(frame(0, 3, 'h101, 32'h5a5a_0001));
+    @(negedge ring_clk);
+    @(posedge ring_clk);
+    #0.5;
+    ring_rst_n = 0;
+    ring.note_reset();
+    ring_cycles(4);
+    @(posedge ring_clk);
+    #0.5;
+    ring_rst_n = 1;
+    ring.note_release();
+    ring_frames = ring.frames_checked;
+    ring.send(frame(0, 3, 'h102, 32'h5a5a_0002));
+    ring.send(frame(1, NODE, REG_POOL, 32'h0));
+    ring.send(frame(1, NODE, REG_CHAN + 3, 32'h0));
+    ring.send(frame(0, 3, 'h105, 32'h5a5a_0005));
+    ring.settle();
+    if (ring.frames_checked - ring_frames != 2)
+      fail($sformatf("%0d frames left the node after the ring reset, expected 2", ring.frames_checked - ring_frames));
 
     // a write made during a core reset is applied once the reset ends
     core_rst_n = 0;

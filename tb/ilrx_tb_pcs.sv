@@ -90,6 +90,7 @@ module ilrx_tb_pcs
   int packet_pos [CHANNELS];
   int high [CHANNELS];
   int high_cycle [CHANNELS][32];
+  longint word_cycle [CHANNELS];
 
   initial begin
     pcs_valid = 0;
@@ -386,6 +387,11 @@ module ilrx_tb_pcs
       packets[id].bytes = 8 * packets[id].words;
     else
       packets[id].bytes = 8 * (packets[id].words - 1) + last_bytes;
+
+    // the length field counts at most 2,047 words
+    if (packets[id].words > 2047)
+      packets[id].bytes = (error || last_bytes % 8 == 0) ? 16376 : (word_cycle[c] == at ? 16376 : 16368) + last_bytes;
+
     packets[id].closed = 1;
     packets[id].end_ns = $realtime;
     if (packets[id].words == 0)
@@ -418,6 +424,7 @@ module ilrx_tb_pcs
     int c;
     c = packets[id].channel;
     add_word(id, word);
+    word_cycle[c] = at;
     if (packet_pos[c] + packets[id].words - 1 > high[c])
       high[c] = packet_pos[c] + packets[id].words - 1;
     activity(c, at);

@@ -14,14 +14,15 @@ module ilrx_tb_ring
   bit checking = 0;
   bit ring_reset = 0;
   longint ring_reset_count = 0;
+  bit reset_high = 0;
   longint release_count = -8;
+  bit release_high = 0;
   bit [47:0] send_queue [$];
 
   // expected frames, in order, each due two cycles after it was sent
   bit [47:0] expect_frame [$];
   longint expect_due [$];
   bit expect_counter [$];
-  bit expect_optional [$];
 
   // register file as the ring side holds it, and the last values read
   bit [31:0] register [1024];
@@ -70,40 +71,40 @@ module ilrx_tb_ring
   function automatic void note_reset();
     ring_reset = 1;
     ring_reset_count = count;
+    reset_high = ring_clk;
     send_queue.delete();
     expect_frame.delete();
     expect_due.delete();
     expect_counter.delete();
-    expect_optional.delete();
     clear_registers();
   endfunction
 
-  // frames sent before the reset synchronizer has let go may be dropped
   function automatic void note_release();
     ring_reset = 0;
     release_count = count;
+    release_high = ring_clk;
   endfunction
 
   always @(negedge ring_clk) begin
     bit [47:0] f;
     bit [47:0] want;
     bit counter;
-    bit optional;
+    longint arrival;
     count = count + 1;
 
     // frames leaving the node
     if (checking) begin
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid unknown after reset");
-      if (ring_reset && count - ring_reset_count >= 3 && ring_out_valid === 1'b1)
-        fail("ring frame forwarded during a ring reset");
+
+      // the output register is cleared at the first edge after ring_rst_n falls
+      if (ring_reset && count - ring_reset_count >= (reset_high ? 2 : 1) && ring_out_valid === 1'b1)
+        fail($sformatf("ring frame %h forwarded during a ring reset", ring_out_data));
       while (expect_due.size() != 0 && expect_due[0] < count) begin
-        if (!expect_optional[0])
-          fail($sformatf("ring frame %h did not leave the node", expect_frame[0]));
+        fail($sformatf("ring frame %h did not leave the node", expect_frame[0]));
         void'(expect_frame.pop_front());
         void'(expect_due.pop_front());
         void'(expect_counter.pop_front());
-        void'(expect_optional.pop_front());
       end
       if (ring_out_valid === 1'b1) begin
         if (expect_due.size() == 0 || expect_due[0] != count) begin
@@ -119,21 +120,22 @@ module ilrx_tb_ring
           void'(expect_frame.pop_front());
           void'(expect_due.pop_front());
           void'(expect_counter.pop_front());
-          void'(expect_optional.pop_front());
         end
       end
     end
 
-    // frame entering the node at the next rising edge
+    // Frame entering the node at the next rising edge. The input register drops it at the first
+    // two edges that sample ring_rst_n high, which are counted from the release.
     if (send_queue.size() != 0 && !ring_reset) begin
       f = send_queue.pop_front();
       ring_in_valid <= 1;
       ring_in_data <= f;
-      optional = count - release_count < 3;
-      expect_frame.push_back(answer(f, counter));
-      expect_due.push_back(count + 2);
-      expect_counter.push_back(counter);
-      expect_optional.push_back(optional);
+      arrival = count - release_count + (release_high ? 0 : 1);
+      if (arrival > 2) begin
+        expect_frame.push_back(answer(f, counter));
+        expect_due.push_back(count + 2);
+        expect_counter.push_back(counter);
+      end
     end else begin
       ring_in_valid <= 0;
       ring_in_data <= 48'(random64(2));

@@ -20,8 +20,9 @@ module ilrx_tb_switch
   localparam int ANSWER_IF_READY = 0;
   localparam int ANSWER_NONE = 1;
   localparam int ANSWER_NONE_OR_ABORT = 2;
+  localparam int ANSWER_LINE = 3;
 
-  localparam int WINDOW = 256;
+  localparam int WINDOW = 512;
 
   longint edge_count = 0;
   bit checking = 0;
@@ -63,6 +64,9 @@ module ilrx_tb_switch
   int abort_state [CHANNELS];
   bit ts_known = 0;
   bit [31:0] ts_offset = 0;
+  bit ts_base_known = 0;
+  longint ts_earliest = 0;
+  longint ts_latest = 0;
 
   // figures
   int max_latency = 0;
@@ -119,6 +123,8 @@ module ilrx_tb_switch
       switch_core = core && !read_side;
     switch_pending = 1;
     switch_epoch = epoch;
+    if (core)
+      ts_base_known = 0;
     switch_edge = edge_count + (read_side ? 1 : 10);
     excuse_from = edge_count - 5;
     excuse_to = switch_edge + 4;
@@ -189,7 +195,7 @@ module ilrx_tb_switch
         continue;
       if (packets[id].words > 0 && !packets[id].lossy)
         continue;
-      if (ts_known && stamp - ts_offset != 32'(packets[id].start_cycle) && !(packets[id].twin && stamp - ts_offset == 32'(packets[id].start_cycle + 1)))
+      if (ts_known && stamp - ts_offset != 32'(packets[id].start_cycle))
         continue;
       return id;
     end
@@ -214,6 +220,7 @@ module ilrx_tb_switch
     bit may_f;
     bit placed;
     int skipped;
+    int claimed;
     bit [63:0] got;
     bit [63:0] want;
     status = int'(desc[63:62]);
@@ -339,19 +346,25 @@ module ilrx_tb_switch
       end
     end
 
-    // the descriptor sits in the line of the last claimed segment
-    last = start + (words > 4 ? words : 4) - 1;
+    // the descriptor sits in the line of the last claimed segment, beyond a saturated length too
+    claimed = status < 2 && packets[id].words > words ? packets[id].words : words;
+    last = start + (claimed > 4 ? claimed : 4) - 1;
     if (last / 8 != index)
       fail($sformatf("channel %0d packet %0d descriptor delivered in line index %0d, its last claimed segment is in line index %0d", c, id, index, last / 8));
 
+    // The counter's zero lies between the third edge after core_rst_n rises and the first
+    // cycle in which the write side takes input.
     if (!ts_known) begin
       ts_offset = stamp - 32'(packets[id].start_cycle);
       ts_known = 1;
-    end else if (stamp - ts_offset != 32'(packets[id].start_cycle) && !(packets[id].twin && stamp - ts_offset == 32'(packets[id].start_cycle + 1))) begin
-      fail($sformatf("channel %0d packet %0d timestamp %0d, expected %0d", c, id, stamp, 32'(packets[id].start_cycle) + ts_offset));
+      if (ts_base_known && (packets[id].start_cycle - longint'(stamp) < ts_earliest || packets[id].start_cycle - longint'(stamp) > ts_latest))
+        fail($sformatf("channel %0d packet %0d timestamp %0d puts the counter's zero at core cycle %0d, expected %0d to %0d",
+                       c, id, stamp, packets[id].start_cycle - longint'(stamp), ts_earliest, ts_latest));
     end
+    if (stamp - ts_offset != 32'(packets[id].start_cycle))
+      fail($sformatf("channel %0d packet %0d timestamp %0d, expected %0d", c, id, stamp, 32'(packets[id].start_cycle) + ts_offset));
 
-    next_pos[c] = start + (words > 4 ? words : 4);
+    next_pos[c] = start + (claimed > 4 ? claimed : 4);
     trunc_id[c] = status == 2 ? id : -1;
     trunc_start[c] = start;
     low_line[c] = next_pos[c] / 8;
@@ -418,7 +431,9 @@ module ilrx_tb_switch
       if (deq_line_channel !== 0 || deq_line !== 0 || deq_data !== 0 || deq_desc0 !== 0 || deq_desc1 !== 0)
         fail("dequeue outputs not zero outside a response");
       if (m >= 4 && grant_valid[slot] && grant_edge[slot] == m - 4) begin
-        if (grant_answer[slot] == ANSWER_IF_READY && grant_ready[slot] && !excused(m - 4))
+        if (grant_answer[slot] == ANSWER_LINE)
+          fail($sformatf("grant of channel %0d at edge %0d not answered with a line, the free FIFO below full", grant_channel[slot], m - 4));
+        else if (grant_answer[slot] == ANSWER_IF_READY && grant_ready[slot] && !excused(m - 4))
           fail($sformatf("grant of ready channel %0d at edge %0d not answered 4 cycles later", grant_channel[slot], m - 4));
         else
           idle_answers++;
@@ -446,6 +461,8 @@ module ilrx_tb_switch
       end
       take_line(int'(deq_line_channel), int'(deq_line), deq_data, deq_desc_valid, deq_desc0, deq_desc1);
     end else begin
+      if (grant_answer[slot] == ANSWER_LINE)
+        fail($sformatf("grant of channel %0d at edge %0d answered without a line", grant_channel[slot], m - 4));
       if (switch_pending)
         switch_queues();
       take_abort(int'(deq_line_channel), deq_desc_valid, deq_desc0);

@@ -16,6 +16,18 @@ CASES = [
     ("pool_clear_wins", "register_clamps", "lines free, pool_xoff 90"),
     ("aligned_only_when_valid", "idle_align", "delivered with status 0, expected 1"),
     ("restart_low_end", "bank_overflow", "starts at line"),
+    ("full_grant_answered", "queue_full", "answered, expected no response"),
+    ("full_grant_skips_line", "queue_full", "is not among the lines delivered"),
+    ("fifo_full_at_11", "queue_full", "deq_ready[6] is 0 before grant 12"),
+    ("length_wraps", "line_ends", "length 37, expected 16381"),
+    ("length_rule_swap", "line_ends", "length 16381, expected 16373"),
+    ("truncated_end_reported", "line_ends", "length 128, expected 160"),
+    ("truncation_as_error", "line_ends", "ERRS_8 read 913 and 1, expected 913 and 0"),
+    ("timestamp_zero_early", "line_ends", "puts the counter's zero at core cycle 55"),
+    ("timestamp_by_slot", "workload", "timestamp 20, expected 19"),
+    ("ring_input_not_reset", "ring", "left the node unasked"),
+    ("ring_output_not_reset", "ring", "forwarded during a ring reset"),
+    ("ring_drop_third", "ring", "left the node unasked"),
 ]
 
 
