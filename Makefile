@@ -20,7 +20,7 @@ include flow/views.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute route gds signoff own-checks reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -28,7 +28,8 @@ place: $(FLOW_DIR)/placed.def
 reports: $(FLOW_DIR)/reports/checks.rpt
 cts: $(FLOW_DIR)/5_cts.odb
 groute: $(FLOW_DIR)/6_groute.odb
-route: $(FLOW_DIR)/final.def
+route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/final.def
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
@@ -87,8 +88,15 @@ $(FLOW_DIR)/6_groute.odb: $(STAMPS)/groute.sha
 $(STAMPS)/route.sha: FORCE | $(FLOW_DIR)/6_groute.odb
 	$(call stamp,$(FLOW_DIR)/6_groute.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/route.tcl $(ROUTE_REPAIR_HOOK) $(ROUTE_FINISH_HOOK),every clock global detailed)
 
-$(FLOW_DIR)/final.def: $(STAMPS)/route.sha
+$(FLOW_DIR)/7_route.odb: $(STAMPS)/route.sha
 	$(call layout,route)
+
+# repairs and named changes on the extracted routed layout, routed incrementally
+$(STAMPS)/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
+	$(call stamp,$(FLOW_DIR)/7_route.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/eco.tcl $(ROUTE_FINISH_HOOK) $(filter-out none,$(ECO_CHANGES)),every clock global detailed eco)
+
+$(FLOW_DIR)/final.def: $(STAMPS)/eco.sha
+	$(call layout,eco)
 
 # reports of the placed design in both modes
 $(STAMPS)/reports.sha: FORCE | $(FLOW_DIR)/placed.def

@@ -336,7 +336,10 @@ The flow is driven by make from the repository's root. Its results go to
      - ``6_groute.odb``
    * - ``route``
      - detailed route, repair on extracted wires, fill
-     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``
+     - ``7_route.odb``
+   * - ``eco``
+     - repairs and named changes on the extracted routed layout, incremental route
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``, ``reports/eco.rpt``
    * - ``gds``
      - the routed DEF merged with the kit's cell layouts
      - ``final.gds``
@@ -389,11 +392,14 @@ Clock trees
 
 Each functional domain has one clock tree, rooted at the output of its clock
 mux. Before the trees are built, each clock port (core_clk, sw_clk, ring_clk
-and scan_clk) gets a ``BUFx4_ASAP7_75t_L`` ahead of its mux, named
+and scan_clk) gets a ``BUFx12f_ASAP7_75t_L`` ahead of its mux, named
 ``<port>_port_buffer``. Sign-off asks for a buffer at every port that
 switches, and the first routed layout, whose clock ports drove the muxes
 directly, failed that check (run 08). The stage stops if a clock port drives
-any pin but its buffer.
+any pin but its buffer. ``BUFx12f`` drives the few fF of the mux inputs in
+about 16 ps at SS, where the ``BUFx4`` of run 09 took 27 ps. The ports and
+muxes stand at the north edge, about 110 um above the centre of the core_clk
+sinks, and every tree begins with a trunk from there.
 
 Synthesis flattens each mux into one gate, so the mux is found as the cell that
 both its functional clock and ``scan_clk`` enter, behind their port buffers.
@@ -402,23 +408,30 @@ tree) are taken off their nets before the trees are built, since the tree
 builder would otherwise give the SRAMs a macro tree clocked well apart from the
 registers. After the trees are built each SRAM clock pin gets a copy of the
 nearest leaf buffer of its tree, driven from that buffer's input and placed at
-the pin. The 20 copies are ``BUFx12_ASAP7_75t_L`` (``clkbuf_sram_0`` to
-``clkbuf_sram_19``). Their leaf buffers stand 4.2 to 14.7 um from the ``wclk``
-pins and 2.9 to 44.4 um from the ``rclk`` pins. The tree builder's own repair
+the pin. In run 10 the 20 copies (``clkbuf_sram_0`` to ``clkbuf_sram_19``)
+are 14 ``BUFx16f``, 3 ``BUFx12f``, 2 ``BUFx8`` and 1 ``BUFx4``. Their leaf
+buffers stand 5.2 to 13.3 um from the ``wclk`` pins and 7.4 to 47.1 um from
+the ``rclk`` pins. The tree builder's own repair
 of standing trees is then run with the SRAMs on them, and on the frozen netlist
 it changed no cell.
 
-The trees are built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` (LVT) with a skew
-limit of 80 ps per domain, and clock wires are estimated on M5. The tree's own
-figures count from the mux output at SS, on placement wires and without
-derates.
+The trees are built from ``BUFx16f``, ``BUFx12f``, ``BUFx12``, ``BUFx8`` and
+``BUFx4`` (LVT) with a skew limit of 80 ps per domain, and clock wires are
+estimated on M5. ``BUFx16f`` and ``BUFx12f`` drive the 40 to 50 fF of a trunk
+level some 8 to 10 ps faster than ``BUFx12``. Once the trees stand, every clock
+net above the leaves gets the rule ``clock_trunk`` at twice the width and
+spacing of each layer (``CLOCK_TRUNK_RULE``). The trunk runs on M6 and M7 over
+up to 270 um a level, where the resistance of a plain wire took most of each
+stage's delay, and double width halves it. The leaf nets keep the plain rule.
+In run 10, 81 trunk nets got the rule. The tree's own figures count from the
+mux output at SS, on placement wires and without derates.
 
 ==========  ======  =======  ============  =====  ==================  =========
 domain      sinks   buffers  leaf buffers  depth  latency             skew
 ==========  ======  =======  ============  =====  ==================  =========
-core_clk    15,840  445      418           5      288.3 to 309.1 ps   20.8 ps
-sw_clk      2,129   78       71            4      205.3 to 217.2 ps   11.9 ps
-ring_clk    1,645   58       46            6      283.1 to 287.0 ps   3.9 ps
+core_clk    15,840  386      333           6      258.8 to 270.2 ps   11.4 ps
+sw_clk      2,129   67       56            5      195.6 to 202.8 ps   7.2 ps
+ring_clk    1,645   59       45            6      263.1 to 267.1 ps   4.1 ps
 ==========  ======  =======  ============  =====  ==================  =========
 
 The SRAM clock pins are not among the sinks above. In shift mode scan_clk
@@ -432,18 +445,20 @@ the trees are built (placement wires, before the repairs) and after detailed
 routing (extracted wires).
 
 ==========  =====  ===============================  ===============================
-domain      edge   after the trees                  after detailed routing
+domain      edge   after the trees (run 10)         after detailed routing (run 10)
 ==========  =====  ===============================  ===============================
-core_clk    rise   315.6 to 396.1 ps, skew 80.5     287.6 to 361.8 ps, skew 74.2
-core_clk    fall   317.5 to 410.0 ps, skew 92.6     287.7 to 372.5 ps, skew 84.8
-sw_clk      rise   250.2 to 343.7 ps, skew 93.6     232.1 to 318.8 ps, skew 86.6
-sw_clk      fall   243.9 to 353.1 ps, skew 109.2    226.0 to 326.4 ps, skew 100.4
-ring_clk    rise   324.2 to 382.2 ps, skew 58.0     294.6 to 353.4 ps, skew 58.8
-ring_clk    fall   322.0 to 397.6 ps, skew 75.6     295.2 to 367.1 ps, skew 71.9
+core_clk    rise   262.2 to 333.0 ps, skew 70.8     261.4 to 332.6 ps, skew 71.2
+core_clk    fall   248.4 to 333.6 ps, skew 85.2     249.1 to 334.6 ps, skew 85.5
+sw_clk      rise   226.2 to 297.0 ps, skew 70.9     228.3 to 308.6 ps, skew 80.3
+sw_clk      fall   213.7 to 300.4 ps, skew 86.7     218.1 to 314.8 ps, skew 96.7
+ring_clk    rise   278.6 to 335.4 ps, skew 56.8     275.3 to 331.0 ps, skew 55.7
+ring_clk    fall   272.2 to 344.6 ps, skew 72.4     271.3 to 342.7 ps, skew 71.4
 ==========  =====  ===============================  ===============================
 
-Before and after routing the latest sw_clk pin is the ``rclk`` of bank 0,
-whose copied buffer stands 36.2 um from its leaf buffer. The figures are in
+In run 09, with ``BUFx4`` port buffers, ``BUFx12`` trees and the tree's own
+rule on the trunk, the latest pins were at 396.1 (core_clk), 343.7 (sw_clk)
+and 382.2 ps (ring_clk) after the trees and at 361.8, 318.8 and 353.4 ps after
+detailed routing, rising edges. The figures are in
 ``build/flow/reports/cts_latency_tree.rpt`` and ``route_latency.rpt``, with
 ``cts_latency.rpt`` and ``groute_latency.rpt`` for the stages between.
 
@@ -452,13 +467,20 @@ against the limits of 80 ps and 350 ps are those of the project's clock report
 (``make clock-report``, see Own layout reports), which measures every tree
 without derates on the parasitics that the sign-off run extracts.
 
-=================================  =======  =========================  ==================
-clock report                       limit    first routed layout        frozen layout
-                                            (run 08)
-=================================  =======  =========================  ==================
-skew per tree, SS                  80 ps    41.7 ps at most            41.5 ps at most
-insertion per tree, SS             350 ps   333.9 ps at most           351.6 ps (missed)
-=================================  =======  =========================  ==================
+=========================  =======  ===============  ===============  ===============
+clock report               limit    run 08           run 09           run 10
+=========================  =======  ===============  ===============  ===============
+skew per tree, SS          80 ps    41.7 ps at most  41.5 ps at most  40.0 ps at most
+insertion per tree, SS     350 ps   333.9 ps at      351.6 ps         340.9 ps
+                                    most             (missed)
+latest register, SS        none                      347.2 ps         320.7 ps
+=========================  =======  ===============  ===============  ===============
+
+In run 10 the latest sinks of core_clk are two SRAM clock pins, ``wclk`` of
+``g_desc[1]`` (340.9 ps in shift) and of bank 6 (324.0 ps), whose copied
+leaf buffers are a ``BUFx4`` and a ``BUFx8``. The copy takes the cell of the
+nearest leaf, which may drive only a few registers, while an SRAM clock pin
+loads about as much as a full leaf.
 
 Repair
 ------
@@ -606,9 +628,66 @@ first routed layout (run 08), although its drc check passed. After the fill the
 router mends the markers that the fill leaves and checks the wiring metal by
 metal. On the frozen layout it found no marker and no fault.
 
-The route stage writes ``final.odb``, ``final.def``, ``final.v`` and
-``final_power.v`` (with the supply pins) before it extracts for its slack
+The route stage writes ``7_route.odb`` before it extracts for its slack
 report, because that extraction drops the router's patches from the database.
+The ECO stage reads it and writes the files that sign-off reads.
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) takes the routed database of
+the route stage, ``7_route.odb``, and writes ``final.odb``, ``final.def``,
+``final.v`` and ``final_power.v``, which sign-off and the own reports read. It
+times both modes at SS and FF, like the repairs before it. The routed wires are
+extracted with the platform's ``rcx_patterns.rules`` and written to
+``build/flow/7_route.spef``, which every scene then reads
+(``read_spef -corner``). The rules have one process corner, so the corners
+differ only by their libraries. The constraints are read again after the
+parasitics, and the parasitics once more after them, for the reason given
+under Own layout reports.
+
+The stage repairs only where its own timing asks for it. It repairs setup
+where a slack falls below ``ECO_SETUP_MARGIN``, hold where one falls below
+``ECO_HOLD_MARGIN`` (both 0 ps), and slew, capacitance and fanout where any
+limit is broken. Setup repair aims at ``ECO_SETUP_TARGET`` (5 ps) and hold
+repair at the flow's hold margin of 10 ps, because the route of the changed
+nets takes back a little. On the first try of run 10 setup repair aimed at
+0 ps and ended at -0.2 ps once routed, which stopped the stage.
+``ECO_CHANGES`` can name a Tcl file of named changes (for
+example ``size_cell`` or ``insert_buffer`` with ``-buffer_name``), which is
+run first. Setup repair changes a few cells at a time, and no repair moves
+cells, swaps pins or rebuilds logic, so the netlist stays close to the one
+that was proven equal.
+
+=====================================  =============================================
+step                                   what is done
+=====================================  =============================================
+fill                                   removed before any edit, placed again after
+edits                                  named changes, ``repair_design``,
+                                       ``repair_timing -setup``, ``-hold``, inside
+                                       ``global_route -start_incremental``
+legalization                           unchanged cells are set ``LOCKED`` around
+                                       ``detailed_placement``, so that only new and
+                                       resized cells move
+wires                                  every net whose pins changed or moved loses
+                                       its wires (``odb::dbWire_destroy``), then
+                                       ``global_route -end_incremental`` and
+                                       ``detailed_route``
+blocked pins                           if the router stops with DRT-1231, the nets
+                                       that it names lose their wires too and the
+                                       route is run once more
+mending                                the route stage's finish hook, on every run,
+                                       since the extraction drops the router's
+                                       patches
+=====================================  =============================================
+
+When nothing asks for repair and no change is named, no cell or wire is
+changed, and the stage only mends, checks and writes the database. It stops
+with an error if the router leaves a violation or a wiring fault, or if a
+slack or limit still asks for repair afterwards. ``build/flow/reports/eco.rpt``
+gives the slacks and limit counts before and after by scene, the repairs
+made, the cells added, removed, resized and moved, the nets routed again, and
+the router's violations.
 
 GDS
 ---
@@ -659,6 +738,14 @@ that the sign-off run extracts for its corner
 loaded net that is not constant in both modes has parasitics. A dry run on
 parasitics estimated from the placement is possible
 (``REPORT_PARASITICS=estimate``), and its report says so in its first line.
+The constraints are read again once the scenes and parasitics stand, and the
+SPEF once more after them, as in the sign-off run. The port delays count from
+the register nearest the mean clock arrival, and the constraints choose that
+register as they are read. Read before the parasitics, they chose
+``u_write.g_bank[2].u_queue.entry_data[3][62]`` in shift mode, which the
+clock reaches later than sign-off's ``u_write.u_decoder.data[59]``, and the
+hold report gave
++7.6 ps at FF in shift (output ``deq_data[363]``) where sign-off gave +12.5 ps.
 The sessions write raw reports, which ``scripts/hold_report.py`` and
 ``scripts/clock_report.py`` read and judge. They write ``hold.rpt`` and
 ``clock.rpt`` in ``build/flow/reports``.
@@ -675,9 +762,8 @@ SRAMs, taps, fill and decap.
 
 The clock report takes as the root of each tree the output of the one cell
 that both the clock's port net and the scan_clk port net enter, and finds the
-sinks by walking each tree to the register and SRAM clock pins. Since the clock
-ports are buffered, that search no longer finds the muxes (see Not done). It
-takes the derates of the constraints off and measures the arrival at each
+sinks by walking each tree to the register and SRAM clock pins. Each port net
+is followed through its port buffer first. It takes the derates of the constraints off and measures the arrival at each
 sink at the edge that the sink uses, from the clock's edge at the port.
 Insertion is the latest arrival and skew the spread between the earliest and
 the latest. A sink that no edge of its clock reaches fails the report. The
@@ -787,8 +873,10 @@ model's least period of core_clk at SS was 924.2 ps against the block's own
 Not done
 --------
 
-- The insertion of scan_clk in shift on the core_clk tree is 351.6 ps at SS,
-  1.6 ps over the limit, since the clock ports were buffered.
+- The insertion of scan_clk in shift on the core_clk tree is 340.9 ps at SS
+  (run 10), within the limit of 350 ps but over the aim of 330 ps. The SRAM
+  taps that copy a small leaf buffer are the latest sinks. A tap cell of
+  their own, the strongest clock buffer, is not yet tried.
 - core_clk misses the placement target (-74.2 ps against -41.7 ps). The
   repairs of the later stages close it.
 - The tree builder does not balance scan_clk across the three trees. The
@@ -796,7 +884,6 @@ Not done
   S10 of the design review table asks for are not built.
 - The model's least core_clk period (924.2 ps against 826.2 ps on the first
   routed layout) is not explained.
-- No ECO scripts are written.
 - The review of the changed specification is open in rows S1, S4, S5, S7 and
   S10 to S12 of the design review table. The most severe, S1, is that legal
   Interlaken padding can put more than two events in one cycle.

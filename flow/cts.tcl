@@ -151,6 +151,43 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [flow::setting CLOCK_TREE_HOOK]
 
+# trunk nets at double width and spacing
+# every clock net above the leaves runs far on M6 and M7, where the resistance of a plain wire
+# set most of each stage's delay; the leaf nets keep the plain rule
+create_ndr -name clock_trunk -width [flow::setting CLOCK_TRUNK_RULE] -spacing [flow::setting CLOCK_TRUNK_RULE]
+proc trunk_nets {root} {
+  set trunk {}
+  set work [list $root]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set next {}
+    set leaf 0
+    foreach load [flow::loads $net] {
+      set inst [$load getInst]
+      if {[flow::is_register $inst] || [[$inst getMaster] isBlock]} {
+        set leaf 1
+        break
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+    if {$leaf} continue
+    lappend trunk $net
+    lappend work {*}$next
+  }
+  return $trunk
+}
+set trunk_count 0
+dict for {clock root} $roots {
+  foreach net [trunk_nets $root] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+puts "flow: $trunk_count trunk nets on the rule clock_trunk"
+
 # the tree at the slow corner, before the repairs
 report_clock_latency -scenes func_slow -digits 1 > [flow::report cts_latency_tree.rpt]
 report_clock_skew -setup -scenes func_slow -digits 1 > [flow::report cts_skew_tree.rpt]

@@ -49,6 +49,22 @@ switch [flow::setting REPORT_PARASITICS] {
   default { error "REPORT_PARASITICS is neither spef nor estimate" }
 }
 
+# constraints again, now that the scenes and parasitics stand
+# the port delays count from the register nearest the mean clock arrival, which the constraints
+# choose as they are read; read before the parasitics they chose another register than sign-off,
+# which reads its parasitics first, and put the ports' hold up to 5 ps apart from its figures
+read_sdc -mode func [flow::setting SDC_FUNC]
+read_sdc -mode shift [flow::setting SDC_SHIFT]
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+if {[flow::setting REPORT_PARASITICS] eq "spef"} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
 # drivers without parasitics
 # a net that nothing loads or that is constant in both modes may have none, every other one must
 set listing [file join [flow::setting REPORT_DIR] unannotated_hold_$corner.txt]

@@ -44,10 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 # the database is written before extraction, which drops the router's patches
-flow::save final
-write_def [flow::setting FLOW_DIR]/final.def
-write_verilog [flow::setting FLOW_DIR]/final.v
-write_verilog -include_pwr_gnd [flow::setting FLOW_DIR]/final_power.v
+flow::save 7_route
 
 # slack by mode, clock and corner on the extracted wires
 extract_parasitics -ext_model_file [flow::setting PLATFORM_DIR]/rcx_patterns.rules

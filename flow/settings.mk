@@ -54,8 +54,9 @@ export PLACE_DENSITY = 0.62
 
 # clock trees
 export CLOCK_WIRE_LAYER = M5
-export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_TRUNK_RULE = *2
 export CLOCK_TREE_HOOK = tools/clock_tree.tcl
 export CLOCK_MAX_SKEW = 80
 export SETUP_MARGIN = 0
@@ -72,6 +73,12 @@ export ROUTE_REPAIR_HOOK = tools/route_repair.tcl
 export ROUTE_FINISH_HOOK = tools/route_finish.tcl
 # plain fillers only: a decap cell beside some logic cells leaves their edge's gate cut without a gate (GCUT.AUX.1)
 export FILL_CELLS = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+# eco
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
+export ECO_SETUP_TARGET = 5
+export ECO_CHANGES ?= none
 
 # checks
 export CORE_ASPECT_TOLERANCE = 0.15
