@@ -78,8 +78,9 @@ clock_tree_synthesis -clk_nets [lmap net [dict values $roots] {$net getName}] -m
   -buf_list [flow::setting CLOCK_BUFFERS]
 
 # sram clock pins onto their tree
-# each pin gets a copy of the nearest leaf buffer of its tree, driven from that buffer's input and
-# placed at the pin, so that the sram is clocked with the registers and no leaf wire runs to it
+# each pin gets a buffer of its own beside the nearest leaf buffer of its tree, driven from that
+# buffer's input and placed at the pin, so that the sram is clocked with the registers and no leaf
+# wire runs to it; a copy of a small leaf buffer made the sram pins the tree's latest sinks
 proc leaf_buffers {root} {
   set leaves {}
   set work [list $root]
@@ -124,7 +125,7 @@ foreach item $sram_pins {
   foreach pin [$best getITerms] {
     if {[$pin isInputSignal]} { set trunk [$pin getNet] }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [flow::setting SRAM_CLOCK_BUFFER]] clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   $buffer setLocation $x $y
@@ -134,7 +135,7 @@ foreach item $sram_pins {
     if {[$pin isOutputSignal]} { $pin connect $net }
   }
   $iterm connect $net
-  puts "flow: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $clock, [[$best getMaster] getName] beside [$best getName] at [format %.1f [flow::microns $best_length]] um"
+  puts "flow: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $clock, beside [$best getName] ([[$best getMaster] getName]) at [format %.1f [flow::microns $best_length]] um"
   incr index
 }
 global_connect

@@ -6,14 +6,17 @@ import sys
 
 
 def settings_sections(path, names):
+    # a section starts at a comment after a blank line; a comment inside a section belongs to it
     sections = {}
     current = None
+    previous = ""
     for line in pathlib.Path(path).read_text().splitlines():
-        if line.startswith("# "):
+        if line.startswith("# ") and not previous.strip():
             current = line[2:].split()[0].rstrip(",")
             sections[current] = []
         elif current is not None:
             sections[current].append(line)
+        previous = line
     missing = [name for name in names if name not in sections]
     if missing:
         raise KeyError(f"{path} has no section {', '.join(missing)}")
