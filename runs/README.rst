@@ -92,6 +92,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - 257 edges over reduced capacity, all with free tracks
      - drc and lvs passed
      - core 35,445 um2, utilization 56.70%
+   * - 10 clock insertion, ECO stage and hold figures
+     - f1b4b37 (RTL of ec87857)
+     - ECO stage; sign-off slack at SS and TT only
+     - +19.4 at SS (sign-off); +3.9 (ECO stage's own)
+     - 0
+     - +13.3 ps (own hold report); 6,710 buffers, 2.78%
+     - n/a
+     - 0 router violations
+     - clock insertion 340.9 ps at SS (was 351.6)
 
 Records
 -------
@@ -106,3 +115,5 @@ Records
   and the pin phase of the east SRAM column.
 - ``08_first_signoff.rst``: the first whole sign-off run.
 - ``09_make_signoff.rst``: make signoff from a clean checkout at the RTL freeze.
+- ``10_clock_eco.rst``: the clock insertion miss, the ECO stage and the own
+  hold report's reading order.
