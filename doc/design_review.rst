@@ -142,7 +142,7 @@ protocol model document.
    * - S1
      - Legal Interlaken traffic can carry more than two events in a cycle: a one-word packet ends in an idle control word, padding idle words follow, and the next burst starts 32 bytes after the last. The third event is then ignored like a CRC failure and every open packet is marked errored, and three packet ends can fall in one cycle.
      - high
-     - Count only burst control words against the limit of two, decode up to three ends a cycle and re-derive the descriptor queue depths; or state BurstShort of 64 bytes as a link requirement. Not yet decided.
+     - Only burst control words count against the limit of two a cycle, and a third is ignored like a control word with a CRC error. Each of the three fragments of a cycle takes its own end, so three ends reach the descriptor writer within the five descriptors it forms a cycle. The descriptor queue bound, counted again with idle ends, stays at 17 and 7 entries. The RTL does not do this yet.
      - open; no testbench run sends this pattern
    * - S2
      - The next start after a truncation by a full bank queue is given as a range. Its low end could place a packet in a line that is already closed, and a third descriptor in one line.

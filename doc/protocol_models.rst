@@ -16,16 +16,21 @@ channel, sop, eop_format, CRC flag) or a data word, whose bank write queue may
 be full. Further rules end a cycle, lose and regain lane alignment, allocate an
 ahead line, flush an idle channel, write CHAN_1.enable and reset either side.
 The write side keeps the decoder state (current burst, discard after a rejected
-control word, events in the cycle) and for each channel its packet state, its
+control word, burst control words in the cycle) and for each channel its packet state, its
 next segment, the last claimed segment of the open packet and the packet ends in
 its current and ahead lines. An observer tracks the link as it was sent, so that
-a packet closed good can be compared with the packet that the link carried.
+a packet closed good can be compared with the packet that the link carried. It
+also records whether the link has carried anything that lets a packet close
+with error: a CRC error, an error end, an end with no open burst, a start on a
+channel with an open packet, a third burst control word in a cycle, an
+alignment loss, a reset or a write of CHAN_1.enable.
 
 The line is scaled down to four segments and the minimum claim to two, which
 keeps packet ends half a line apart as eight and four do. Channel 0 starts at
 segment 0 and channel 1 at the last segment of its line, so channel 1 stands for
 channel 7, whose first reservation crosses into the ahead line. The link may
-send any sequence, legal or not, with up to three events in a cycle.
+send any sequence, legal or not, with up to three burst control words and any
+number of idle control words that carry an end in a cycle.
 
 Every packet state has a defined action for every event, as listed below. An
 event that the state cannot take, such as a second descriptor for one packet or
@@ -59,6 +64,8 @@ every started packet gets exactly one descriptor      assertion at each descript
 no packet with lost, corrupted or foreign data is     assertion at each good close
 closed good, and a good close is the packet's own
 end
+no packet is closed with error unless the link has    assertion at each error descriptor
+carried one of the causes above
 a line holds at most two packet ends                  assertion at each descriptor
 a descriptor goes only to a line that the channel     assertion at each descriptor
 holds and has not closed
@@ -157,12 +164,14 @@ popped FIFO entry, the next pointer of a line already read) are undefined, which
 keeps equal states equal.
 
 The runs below used rumur v2025.02.02-1 and gcc 12.4.0, on a machine shared
-with other jobs. The whole target took 6 min 26 s.
+with other jobs. The whole target took 6 min 26 s. After idle ends stopped
+counting against the limit of a cycle, the burst model was run again alone with
+the commands of the target, and the line pool rows are from the earlier run.
 
 ==================  ======================  ==========  =============  ========  =========
 run                 configuration           states      rules fired    time (s)  result
 ==================  ======================  ==========  =============  ========  =========
-burst               as above                1,122,824   41,721,018     22        no error
+burst               as above                1,305,508   48,499,432     29        no error
 line_pool           one reset, liveness     3,271,315   18,295,178     184       no error
 line_pool_resets    two resets              7,169,896   42,352,631     126       no error
 line_pool_cap2      line cap 2, liveness    420,499     2,250,246      22        no error
@@ -176,30 +185,34 @@ free list, a full free FIFO, back-to-back reads, aborts, and each side running
 while the other is still held.
 
 ``make model-faults`` builds each deliberate fault below and passes only if the
-verifier stops with an error naming the property. It was run and every fault
-failed as listed. ``make model`` was also seen to fail on a copy with a fault
+verifier stops with an error naming the property. It was run after the change
+to idle ends and every fault failed as listed. The states explored before the
+error vary from run to run with the thread schedule. ``make model`` was also seen to fail on a copy with a fault
 and on a limit of 5 s.
 
 ==============================  ===============================================  ======  ==============================
 fault                           change                                           states  property that failed
 ==============================  ===============================================  ======  ==============================
-burst FLUSH_IN_PACKET           flush allowed with a packet open                 495     line closed while an open
+burst FLUSH_IN_PACKET           flush allowed with a packet open                 711     line closed while an open
                                                                                          packet claims it
-burst CLOSE_IN_PRACTICE         lines close only on a word beyond them or an     96      no line left open after its
+burst CLOSE_IN_PRACTICE         lines close only on a word beyond them or an     299     no line left open after its
                                 end in their last segment                                channel moved past it
-burst TRUNCATED_STAYS_OPEN      a truncated packet is closed with error again    267     second descriptor for one
+burst TRUNCATED_STAYS_OPEN      a truncated packet is closed with error again    275     second descriptor for one
                                 by an end, a start or an alignment loss                  packet
-burst DISABLED_KEEPS_PACKET     a burst of a disabled channel leaves the open    13,751  packet with lost or foreign
+burst DISABLED_KEEPS_PACKET     a burst of a disabled channel leaves the open    2,480   packet with lost or foreign
                                 packet as it is                                          data closed good
-line_pool NO_ACKNOWLEDGE        each side releases when its own queue reset      17,496  line delivered that is not
+burst IDLE_ENDS_COUNTED         idle control words that carry an end count       9,159   packet of a clean link closed
+                                against the limit of a cycle, as burst control           with error
+                                words do
+line_pool NO_ACKNOWLEDGE        each side releases when its own queue reset      25,140  line delivered that is not
                                 synchronizer releases                                    committed or was read before
-line_pool SYNCHRONIZED_ENTRY    the other domain learns of a reset through a     1,587   line delivered that is not
+line_pool SYNCHRONIZED_ENTRY    the other domain learns of a reset through a     1,136   line delivered that is not
                                 two-flop synchronizer                                    committed or was read before
-line_pool                       deq_ready tests only a full free FIFO            3,604   deq_ready was 1 and the grant
+line_pool                       deq_ready tests only a full free FIFO            5,524   deq_ready was 1 and the grant
 READY_IGNORES_INFLIGHT                                                                   got no response
-line_pool CLOSE_WITHOUT_AHEAD   a line closes while its channel holds no         2,458   read of an undefined next
+line_pool CLOSE_WITHOUT_AHEAD   a line closes while its channel holds no         2,448   read of an undefined next
                                 ahead line                                               pointer
-line_pool NO_TABLE_RESET        the queue reset leaves the line table unset      114     read of an undefined next
+line_pool NO_TABLE_RESET        the queue reset leaves the line table unset      118     read of an undefined next
                                                                                          pointer
 ==============================  ===============================================  ======  ==============================
 
@@ -223,8 +236,6 @@ Control words and packets
 - After a rejected control word the current burst stays as it was, so an end of
   packet in the next accepted control word closes that burst's packet, which the
   rejection has already marked errored.
-- Events are counted from the control word's fields whether or not its CRC
-  failed.
 - After a read side reset alone the decoder keeps its current burst. Its packet
   has been dropped, so the data is discarded.
 
@@ -323,4 +334,9 @@ Resets                         sw_rst_n is asserted while the read side         
                                                                                    lines free and no stale line.
 Resets                         sw_rst_n and core_rst_n overlap. No abort is owed,  Both resets overlapping in either order. No
                                since the switch side was reset too.                abort descriptor after the reset.
+Input decoding                 Two burst control words and an end in an idle       ``B0s d d d d B0 d I(end)``, then
+                               control word fall in one cycle. If idle ends are    ``I I B0s d I(end)``; and the same with the
+                               counted (only in the fault), the end is ignored as  first burst continuing an open packet of
+                               the third, the packet is marked errored and the     channel 1. Every packet of channel 0 good,
+                               next start closes it with error.                    none with error.
 =============================  ==================================================  =============================================

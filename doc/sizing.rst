@@ -26,8 +26,9 @@ line into the free FIFO at that edge and answers at edge n + 4. Commit counts
 and FIFO pointers cross through two flops of the receiving clock. The switch
 is a policy object (a channel granted every cycle, round robin over
 ``deq_ready``, or pauses). The source is an Interlaken burst scheduler with
-bursts of at most 256 bytes, BurstShort of 32 bytes, at most two events a cycle
-and per-channel XOFF.
+bursts of at most 256 bytes, BurstShort of 32 bytes and per-channel XOFF. A
+packet of one to three words ends in an idle control word, so a cycle can
+carry two starts and three ends.
 
 Two figures are not given by the specification and are assumed here.
 
@@ -234,32 +235,46 @@ cycles, a backlog of 12, and at WQ_DEPTH 4 the model truncates 14 packets in
 20 rounds, the first on channel 5 in the first round. Most lose their first
 word and so have no descriptor. Random traffic on 16 channels overflows
 rarely. Of 3,000 packets each of 1 to 120, 1 to 300 and 1 to 1,500 bytes,
-WQ_DEPTH 3 truncates 6, 8 and 1, and WQ_DEPTH 4 truncates 0, 0 and 1
+WQ_DEPTH 3 truncates 10, 7 and 1, and WQ_DEPTH 4, 5 and 6 truncate none
 (``random_120_truncated_wqD``, ``random_300_truncated_wqD``,
-``random_1500_truncated_wqD``). Depths 5 and 6 truncate none of them but
-exceed the latency bound.
+``random_1500_truncated_wqD``). Depths 5 and 6 exceed the latency bound.
 
 Descriptor write-queue depth
 ----------------------------
 
 Slot 0 of a line goes to D0 and slot 1 to D1, each written once a cycle. The
 first packet end in each line goes to D0, so a sequence that puts its ends in
-fresh lines loads D0 with up to two descriptors a cycle. The worst legal
+fresh lines loads D0 with up to three descriptors a cycle. The worst legal
 sequence is bounded by counting, per channel, the ends that can be the first
 in their line for a given number of link words. Each packet claims at least
-four segments and costs at least five link words (its burst control word and
-BurstShort), and two ends of one channel in one line are at least four
-segments apart. The best a channel can do is two first ends at five words
-each, a third at six words, and one per nine words after that. Summed over
-16 channels, the D0 queue can hold 17 entries and the D1 queue 7
-(``desc_bound_slot0``, ``desc_bound_slot1``). A legal sequence that reaches
-16 entries in D0 with no truncation at WQ_DEPTH 4 is built by ending one open
-packet per channel at segment 7 and then sending a 4-word and a 5-word packet
-per channel in turn (``desc_seen_slot0``). Its last descriptor is written 20
-core cycles after its control word (``desc_write_latency_seen``).
+four segments and costs at least five link words, from its burst control word
+to the next one (BurstShort), and two ends of one channel in one line are at
+least four segments apart. The best a channel can do is two first ends at five
+words each, a third at six words, and one per nine words after that.
+
+A packet that ends in an idle control word ends before its five words are
+spent. Over a window of whole cycles this matters at the two edges only. The
+burst open at the first word can end in that word, so one channel's first
+packet is charged its words in the window, less the three segments of its
+claim that may lie before them. The last burst of the window can end two words
+before its five are spent, so the window is taken two words longer. Summed
+over 16 channels, the D0 queue can hold 17 entries and the D1 queue 7
+(``desc_bound_slot0``, ``desc_bound_slot1``), as without idle ends. A legal
+sequence that reaches 16 entries in D0 with no truncation at WQ_DEPTH 4 is
+built by ending one open packet per channel at segment 7 and then sending a
+4-word and a 5-word packet per channel in turn (``desc_seen_slot0``). Its last
+descriptor is written 20 core cycles after its control word
+(``desc_write_latency_seen``).
+
+A one-word packet claims and costs as much as a 4-word packet, so idle ends
+add no first ends, only earlier ones. The traffic that puts two starts and
+three ends in one cycle on every channel (``scenarios.idle_ends``) runs 32
+such cycles over all 16 channels, mixed with 700-byte packets and with cycles
+of two burst control words that each carry an end, and needs 3 and 3 entries
+(``idle_end_cycles``, ``idle_end_channels``, ``desc_peak_idle_ends``).
 
 The descriptor queues are therefore 17 entries for D0 and 7 for D1. The
-design-review workloads need at most 4 and 3 (``desc_peak_workloads``).
+design-review workloads need at most 7 and 5 (``desc_peak_workloads``).
 Alignment loss closes packets only as fast as the queues take their
 descriptors, so it needs no further depth.
 
@@ -339,8 +354,6 @@ are part of the reference behaviour.
   the ahead line in the same way, and the ahead line becomes the current line.
 - A packet with no byte in the buffer gets no descriptor and counts in TRNC.
 - eop_format 0010 to 0111 ends the packet with error.
-- The third-event rule counts every control word that is an event by its
-  fields, with or without a CRC error.
 - A burst of a disabled channel closes an open packet of that channel with
   error, as the specification states.
 - Alignment loss closes at most two packets a cycle and only as fast as the
@@ -362,7 +375,7 @@ are part of the reference behaviour.
 What was run
 ------------
 
-``python3 model/sizing.py`` (all sections, about 90 s) produced every figure
+``python3 model/sizing.py`` (all sections, about 110 s) produced every figure
 above, and ``python3 -m pytest tests/test_model.py`` passes. The model has not
 been compared against the RTL. The ring node is not modelled, and a
 configuration transfer takes a fixed 60 core cycles. Flush patterns and XOFF

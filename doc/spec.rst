@@ -57,17 +57,44 @@ Input decoding
 
 A cycle with ``pcs_valid`` = 1 carries eight words, word 0 first. Control
 words divide the cycle into fragments: runs of data words between control
-words. An event is a burst control word or a control word with a nonzero
-eop_format. The link carries at most two events per cycle (the transmitter
-keeps burst control words at least 32 bytes apart, BurstShort = 32). Idle
-control words without an end of packet carry no event.
+words. The transmitter keeps at least 32 bytes (BurstShort) of data words and
+idle control words between two burst control words, so burst control words are
+at least five words apart. A packet of one to three data words ends in an idle
+control word, and idle control words without an end pad the rest of the gap.
+Each burst carries at least one data word and ends its packet at most once, in
+the control word after its last data word.
+
+A cycle holds the burst open at word 0 and the bursts opened by its own burst
+control words. Each packet end closes one of these bursts, so a cycle holds at
+most three ends. Three ends need the second burst control word at word 5 at the
+latest, to leave a data word and an end after it, so the first is at word 0 and
+carries the end of the burst open before it.
+
+===========================================  ====  ============================
+item in one cycle                            most  words of the example
+===========================================  ====  ============================
+burst control words                          2     0, 5
+idle control words that carry an end         2     4, 7
+packet starts                                2     0, 5
+packet ends                                  3     0, 4, 7
+control words that carry a start or an end   4     0, 4, 5, 7
+===========================================  ====  ============================
+
+The example is the cycle ``B(end, start) d d d I(end) B(start) d I(end)``, and
+it reaches every maximum at once. Three idle ends would need burst control
+words at words 1 and 6 and an end at word 8. The write side takes every item
+of a legal cycle in link order. Only burst control words are counted: the third
+and later burst control word of a cycle is outside the rules and has the one
+outcome of rule 1 below. Idle control words are never counted, and an end that
+finds no open burst is ignored, so a cycle never presents more than three ends.
 
 A control word is processed in link order:
 
-1. If its ``pcs_crc_err`` bit is 1, or it is the third or later event of its
-   cycle, its fields are ignored, every open packet of every channel is marked
-   errored, and data words are discarded until the next control word that is
-   accepted.
+1. If its ``pcs_crc_err`` bit is 1, or it is the third or later burst control
+   word of its cycle (counted whether or not its CRC failed), its fields are
+   ignored, every open packet of every channel is marked errored, and data
+   words are discarded until the next control word that is accepted. The
+   current burst stays open.
 2. Otherwise a nonzero eop_format ends the open packet of the current burst's
    channel. eop_format 0001 ends it with error. 1xyz ends it good (unless it
    is already marked errored or truncated) and sets the byte count of its last
@@ -130,8 +157,9 @@ word had been dropped. A dropped word that needs a line the channel does not
 hold stops the pointer at the end of the last line held, as a line truncation
 does, and writes no second descriptor.
 
-Write-side events at one position follow link order; two events of one
-channel in one cycle are applied in turn, as if one cycle apart.
+Write-side events at one position follow link order. The starts, ends and
+error closes of one channel in one cycle are applied in link order, each as if
+one cycle after the one before it.
 
 Lane alignment loss
 -------------------
@@ -262,7 +290,8 @@ queue                           near one segment, for example channel c receivin
                                 turn receiving 65-byte packets at full rate. It ends in
                                 truncation as stated above.
 descriptor write queues         17 entries for slot 0 and 7 for slot 1, from the worst
-                                legal sequence
+                                legal sequence, which includes packets that end in idle
+                                control words
 line round trip                 about 9 core cycles from close to the free list; one channel
                                 at full rate needs 12 lines
 line cap, XOFF, XON             48, 36 and 28 lines; POOL 24 and 48 free lines
@@ -288,7 +317,8 @@ Write side (core_clk):
 stage  work
 =====  ==========================================================================
 C0     input register at the west edge
-C1     decoder: events, fields and the up to three fragments of the cycle
+C1     decoder: the first two burst control words, the three fragments of the
+       cycle and the end that closes each fragment
 C2     plan: per fragment, word counts and their sums, and the state of the
        channels involved
 C3     burst tracker: per fragment, the channel's write pointer, reservation,
@@ -301,6 +331,47 @@ C5     descriptors into the two descriptor queues; each queue's head is
        launched from a falling-edge register and written at the next rising
        edge
 =====  ==========================================================================
+
+A cycle is presented to C2 and C3 as three fragments: fragment a continues the
+burst open at word 0, and fragments b and c are opened by the first two
+accepted burst control words. Each fragment carries its own end, taken from the
+first accepted control word after the fragment's burst control word (for
+fragment a, the first accepted control word of the cycle), burst or idle,
+when it carries one. Three ends a cycle therefore need no fourth fragment. The
+decoder also reports, for each fragment, whether an ignored control word lies
+before its end and whether one lies after it, and a mark after the end reaches
+only packets still open. The modules take the fragments as follows.
+
+=====================  ==================================================================
+module                 work on the fragments
+=====================  ==================================================================
+ilrx_decoder           counts burst control words alone against the limit of two; three
+                       one-hot searches find the closing control word of each fragment,
+                       which gives the fragment's end bit, good bit and byte count; six
+                       error marks give the ignored control words before and after each
+                       fragment's end
+ilrx_burst_plan        an end in fragment c closes the open packet of its role, so every
+                       role can end its first packet and roles a and b their second; the
+                       claim of a second packet that ends is the larger of four segments
+                       and its words, folded into the amounts of the second packet as for
+                       the first
+ilrx_burst_tracker     a second packet that ends leaves its role with no open packet, and
+                       slot c reports its end and the end's line; the pointer loop forms
+                       no further candidate, and its added select term is a C2 register
+ilrx_desc_writer       forms slot c's end as slot b's, in the descriptor that also carries
+                       slot c's truncation, and applies a mark after an end after it; a
+                       cycle forms at most five descriptors, the end or truncation of each
+                       fragment and the error closes of fragments b and c
+ilrx_desc_queue        each queue takes up to five descriptors a cycle; 17 (D0) and 7
+                       (D1) entries cover the worst legal sequence
+=====================  ==================================================================
+
+The three ends need no further stage. C1 runs its three searches side by side,
+C2 forms the claim of the second packet beside that of the first, and the term
+added to C3's open-packet result comes from a register, so the one-cycle
+pointer loop keeps its depth. The data path is not involved, so the write
+latency stays at 8 core cycles or fewer, the dequeue latency at 4 sw_clk cycles
+and the input at the link rate of 76.8 GB/s.
 
 Read side (sw_clk): R0 grant register, R1 lookup of head line and commit
 count, R2 falling-edge read address, R3 capture of SRAM outputs, R4 descriptor

@@ -52,6 +52,7 @@ model-faults: rumur
 	$(call expect_failure,burst_close_in_practice,burst.m,s/^  FAULT: 0;/  FAULT: 2;/,no line left open after its channel moved past it)
 	$(call expect_failure,burst_truncated_stays_open,burst.m,s/^  FAULT: 0;/  FAULT: 3;/,second descriptor for one packet)
 	$(call expect_failure,burst_disabled_keeps_packet,burst.m,s/^  FAULT: 0;/  FAULT: 4;/,packet with lost or foreign data closed good)
+	$(call expect_failure,burst_idle_ends_counted,burst.m,s/^  FAULT: 0;/  FAULT: 5;/,packet of a clean link closed with error)
 	$(call expect_failure,line_pool_no_acknowledge,line_pool.m,$(TWO_RESETS);s/^  FAULT: 0;/  FAULT: 1;/,line delivered that is not committed or was read before)
 	$(call expect_failure,line_pool_synchronized_entry,line_pool.m,$(TWO_RESETS);s/^  FAULT: 0;/  FAULT: 2;/,line delivered that is not committed or was read before)
 	$(call expect_failure,line_pool_ready_ignores_inflight,line_pool.m,s/^  FAULT: 0;/  FAULT: 3;/,deq_ready was 1 and the grant got no response)

@@ -10,6 +10,7 @@ const
   CLOSE_IN_PRACTICE: 2;
   TRUNCATED_STAYS_OPEN: 3;
   DISABLED_KEEPS_PACKET: 4;
+  IDLE_ENDS_COUNTED: 5;
 
 type
   channel_t: 0..1;
@@ -17,7 +18,7 @@ type
   position_t: 0..8;
   claim_t: 0..7;
   ends_t: 0..2;
-  events_t: 0..2;
+  bursts_t: 0..2;
 
   packet_t: enum { Idle, Open, Errored, Truncated };
   end_t: enum { NoEnd, EndGood, EndError };
@@ -36,16 +37,18 @@ type
   end;
 
 var
-  -- link as sent
+  -- link as sent, and whether it has carried anything that may close a packet with error
   link_burst: burst_t;
   link_open: array [channel_t] of boolean;
+  link_bursts: bursts_t;
+  link_clean: boolean;
 
   -- decoder
   input: input_t;
   burst: burst_t;
   burst_dropped: boolean;
   discarding: boolean;
-  events: events_t;
+  bursts: bursts_t;
   enable: boolean;
 
   chan: array [channel_t] of channel_state_t;
@@ -145,6 +148,11 @@ begin
   endalias;
 end;
 
+procedure error_descriptor();
+begin
+  assert !link_clean "packet of a clean link closed with error";
+end;
+
 procedure end_packet(c: channel_t);
 var last: claim_t;
 begin
@@ -172,6 +180,7 @@ begin
   switch chan[c].packet
     case Idle:
     case Open, Errored:
+      error_descriptor();
       end_packet(c);
     case Truncated:
       if FAULT = TRUNCATED_STAYS_OPEN then
@@ -234,11 +243,13 @@ begin
     link_open[c] := false;
     reset_channel(c);
   endfor;
+  link_bursts := 0;
+  link_clean := true;
   input := Taking;
   burst := 2;
   burst_dropped := false;
   discarding := false;
-  events := 0;
+  bursts := 0;
   enable := true;
 end;
 
@@ -248,20 +259,35 @@ ruleset kind: word_t; c: channel_t; sop: boolean; eop: end_t; crc: boolean do
 rule "control word"
   kind = BurstWord | (c = 0 & !sop)
 ==>
-var ended: burst_t; ended_good: boolean; third: boolean; target: channel_t;
+var ended: burst_t; ended_good: boolean; third: boolean; counted: boolean; target: channel_t;
     closed: array [channel_t] of boolean; started: boolean;
 begin
   ended := 2;
   ended_good := false;
-  if eop != NoEnd & link_burst != 2 then
-    if link_open[link_burst] then
+  if crc | eop = EndError then
+    link_clean := false;
+  endif;
+  if eop != NoEnd then
+    if link_burst = 2 then
+      link_clean := false;
+    elsif !link_open[link_burst] then
+      link_clean := false;
+    else
       ended := link_burst;
       ended_good := eop = EndGood;
       link_open[link_burst] := false;
     endif;
   endif;
   if kind = BurstWord then
+    if link_bursts = 2 then
+      link_clean := false;
+    else
+      link_bursts := link_bursts + 1;
+    endif;
     if sop then
+      if link_open[c] then
+        link_clean := false;
+      endif;
       link_open[c] := true;
     endif;
     link_burst := c;
@@ -273,12 +299,14 @@ begin
     return;
   endif;
 
+  -- only burst control words count against the two of a cycle, so idle ends are never limited
   third := false;
-  if kind = BurstWord | eop != NoEnd then
-    if events = 2 then
+  counted := kind = BurstWord | (FAULT = IDLE_ENDS_COUNTED & eop != NoEnd);
+  if counted then
+    if bursts = 2 then
       third := true;
     else
-      events := events + 1;
+      bursts := bursts + 1;
     endif;
   endif;
   if crc | third then
@@ -301,10 +329,13 @@ begin
         if eop = EndGood then
           assert !chan[target].lost "packet with lost or foreign data closed good";
           assert ended = target & ended_good "packet closed good without its own end";
+        else
+          error_descriptor();
         endif;
         end_packet(target);
         closed[target] := true;
       case Errored:
+        error_descriptor();
         end_packet(target);
       case Truncated:
         close_with_error(target);
@@ -378,10 +409,11 @@ end;
 endruleset;
 
 rule "next cycle"
-  events > 0
+  bursts > 0 | link_bursts > 0
 ==>
 begin
-  events := 0;
+  bursts := 0;
+  link_bursts := 0;
 end;
 
 -- lane alignment, both channels closed out in the cycle of the loss
@@ -390,6 +422,7 @@ rule "alignment lost"
   input = Taking
 ==>
 begin
+  link_clean := false;
   for c: channel_t do
     close_with_error(c);
   endfor;
@@ -404,7 +437,7 @@ begin
   burst := 2;
   burst_dropped := false;
   discarding := false;
-  events := 0;
+  bursts := 0;
 end;
 
 -- buffer lines
@@ -436,6 +469,7 @@ rule "channel 1 enable written"
   true
 ==>
 begin
+  link_clean := false;
   enable := !enable;
 end;
 
@@ -443,6 +477,7 @@ rule "read side reset"
   input = Taking
 ==>
 begin
+  link_clean := false;
   for c: channel_t do
     reset_channel(c);
   endfor;
@@ -453,13 +488,14 @@ rule "write side reset"
   input != QueueHeld
 ==>
 begin
+  link_clean := false;
   for c: channel_t do
     reset_channel(c);
   endfor;
   burst := 2;
   burst_dropped := false;
   discarding := false;
-  events := 0;
+  bursts := 0;
   input := QueueHeld;
 end;
 

@@ -1,4 +1,4 @@
-from collections import deque
+from collections import Counter, deque
 
 # times in units of 0.1 ps
 CORE_PERIOD = 8333
@@ -97,7 +97,7 @@ class Params:
         self.reset_stagger = True
         self.flush_stagger = True
         self.crc_check = True
-        self.event_limit = True
+        self.limit_counts = 'bursts'
         self.close_waits_for_end = True
         self.flush_to_ahead = True
         self.skip_after_two_ends = False
@@ -180,6 +180,9 @@ class Stats:
         self.deq_latency = set()
         self.commit_backlog_peak = 0
         self.violations = {}
+        # accepted burst control words, packet ends and starts of each decoded cycle
+        self.cycle_shapes = Counter()
+        self.three_end_channels = set()
 
     def violation(self, name, detail=None):
         entry = self.violations.setdefault(name, [0, detail])
@@ -380,7 +383,9 @@ class WriteSide:
     def decode(self, cycle, active):
         config = self.config
         params = self.params
-        events = 0
+        counted = 0
+        shape = [0, 0, 0]
+        ended = []
         ctrl = cycle.ctrl
         crc = cycle.crc
         for w in range(8):
@@ -388,20 +393,25 @@ class WriteSide:
             if (ctrl >> w) & 1:
                 burst = (word >> 62) & 1
                 eop = (word >> 57) & 15
-                is_event = burst or eop
-                if is_event:
-                    events += 1
-                if (params.crc_check and (crc >> w) & 1) or (params.event_limit and is_event and events >= 3):
+                if params.limit_counts == 'bursts':
+                    counts = burst
+                else:
+                    counts = burst or eop
+                counted += bool(counts)
+                if (params.crc_check and (crc >> w) & 1) or (params.limit_counts and counts and counted >= 3):
                     for channel in self.channels:
                         if channel.packet is not None:
                             channel.packet.errored = True
                     self.discarding = True
                     continue
                 self.discarding = False
+                shape[0] += burst
                 if eop and self.burst is not None and self.burst != DISCARD:
                     channel = self.channels[self.burst]
                     active.add(channel.index)
                     if channel.packet is not None:
+                        shape[1] += 1
+                        ended.append(channel.index)
                         if eop & 8:
                             self.end_packet(channel, eop & 7 or 8)
                         else:
@@ -426,6 +436,7 @@ class WriteSide:
                             channel.packet.errored = True
                             self.end_packet(channel, None)
                         self.start_packet(channel)
+                        shape[2] += 1
                     self.burst = number
                 else:
                     self.burst = None
@@ -436,6 +447,9 @@ class WriteSide:
                 active.add(channel.index)
                 if channel.packet is not None:
                     self.write_word(channel, word)
+        self.stats.cycle_shapes[tuple(shape)] += 1
+        if shape[1] >= 3:
+            self.stats.three_end_channels.update(ended)
 
     def holds(self, channel, index):
         if index <= channel.current or (index == channel.current + 1 and channel.ahead):

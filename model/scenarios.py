@@ -93,6 +93,22 @@ def short_packets(seed=3, count=2500, params=None):
     return simulate(source, ReadyRoundRobin(), count * 6 // 8 + 300, params=params)
 
 
+# After a 9-word packet every 29-word packet starts at word 2 and puts the next burst control word
+# at word 0. A 3-word and a 1-word packet then end in idle control words at words 4 and 7, so that
+# cycle holds two starts and three ends. Each round is a multiple of eight link words.
+def idle_ends(rounds=2, params=None):
+    sizes = [(CHANNELS - 1, 72)]
+    for _ in range(rounds):
+        for unit in range(CHANNELS):
+            for role, size in enumerate((225, 20, 5)):
+                sizes.append(((3 * unit + role) % CHANNELS, size))
+        sizes += [(c, 700) for c in range(CHANNELS)]
+        sizes += [(c, 40) for c in range(CHANNELS)]
+        sizes += [(c, 1 + c) for c in range(CHANNELS)]
+    source = LinkSource(packets_of(sizes))
+    return simulate(source, ReadyRoundRobin(), rounds * 500 + 400, params=params)
+
+
 def pool_pressure(channels=4, pause=900, params=None, config=None):
     sizes = [(c, 1500) for _ in range(30) for c in range(channels)]
     source = LinkSource(packets_of(sizes), order='rr')

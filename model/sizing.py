@@ -175,7 +175,10 @@ def bank_queues():
                    'of 3000 packets of 1 to %d bytes' % high)
 
 
-def descriptor_bound(slot, budget=400):
+# Every packet costs at least five link words, from its burst control word to the next one. Only
+# the burst open at the start of the window can end sooner, in its first word, and only the last
+# burst of the window can end up to two words before its five are spent.
+def channel_bound(slot, budget, initial_cost):
     low = -10 ** 9
     table = defaultdict(lambda: low)
     for segment in range(8):
@@ -186,7 +189,7 @@ def descriptor_bound(slot, budget=400):
                 end = segment + claims - 1
                 this = 1 if (end < 8 and flag) else 0
                 after = (segment + claims) % 8
-                key = (max(5, claims + 1), after, int(after != 0))
+                key = (initial_cost(claims), after, int(after != 0))
                 table[key] = max(table[key], int(this == slot))
     best = [0] * (budget + 1)
     for spent in range(budget + 1):
@@ -207,11 +210,19 @@ def descriptor_bound(slot, budget=400):
                     table[key] = max(table[key], value + int(this == slot))
     for spent in range(1, budget + 1):
         best[spent] = max(best[spent], best[spent - 1])
-    total = [0] * (budget + 1)
-    for _ in range(CHANNELS):
+    return best
+
+
+def descriptor_bound(slot, budget=400, idle_ends=True):
+    best = channel_bound(slot, budget, lambda claims: max(5, claims + 1))
+    # up to three claimed segments of the open burst may lie beyond its last word
+    current = channel_bound(slot, budget, lambda claims: max(1, claims - 2)) if idle_ends else best
+    spill = 2 if idle_ends else 0
+    total = current
+    for _ in range(CHANNELS - 1):
         total = [max(total[spent - part] + best[part] for part in range(spent + 1))
                  for spent in range(budget + 1)]
-    return max(total[min(budget, 8 * (cycle + 1))] - cycle for cycle in range(budget // 8))
+    return max(total[min(budget, 8 * (cycle + 1) + spill)] - cycle for cycle in range(budget // 8))
 
 
 def descriptor_queues():
@@ -228,6 +239,11 @@ def descriptor_queues():
         stats = run().stats
         peaks = [max(peaks[0], stats.desc_peak[0]), max(peaks[1], stats.desc_peak[1])]
     figure('desc_peak_workloads', '%d/%d' % tuple(peaks), 'DR3, DR6 and short random packets')
+    result = scenarios.idle_ends()
+    figure('idle_end_cycles', result.stats.cycle_shapes[(2, 3, 2)], 'cycles with two starts and three ends')
+    figure('idle_end_channels', len(result.stats.three_end_channels))
+    figure('desc_peak_idle_ends', '%d/%d' % tuple(result.stats.desc_peak), 'no truncation: %s'
+           % (not result.stats.truncations))
 
 
 def flush():

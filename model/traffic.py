@@ -42,8 +42,10 @@ def packets_of(sizes, at=0):
 
 
 class LinkSource:
-    def __init__(self, packets, burst_max=BURST_MAX, order='list', honour_xoff=True, unaligned=()):
+    def __init__(self, packets, burst_max=BURST_MAX, order='list', honour_xoff=True, unaligned=(),
+                 events_per_cycle=None):
         self.order = order
+        self.events_per_cycle = events_per_cycle
         self.honour_xoff = honour_xoff
         self.unaligned = set(unaligned)
         self.pending = [deque() for _ in range(CHANNELS)]
@@ -136,14 +138,16 @@ class LinkSource:
             return None
         cycle = position // 8
         before = self.events.get(cycle, 0)
-        if before >= 2:
+        limit = self.events_per_cycle
+        if limit is not None and before >= limit:
             return None
         c = self.pick(k, xoff)
         if c is None:
             return None
         burst = self.pending[c][0]
         end = position + 1 + len(burst.words)
-        if burst.eop and end // 8 == cycle and before >= 1:
+        # an end in an idle control word of the same cycle counts as a second event
+        if limit is not None and burst.eop and end // 8 == cycle and before >= limit - 1:
             return None
         self.pending[c].popleft()
         self.rotation = c

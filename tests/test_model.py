@@ -265,15 +265,48 @@ def test_crc_ignored_gives_corrupted_good_packet():
     assert good and len({good[0]['data'][i:i + 8] for i in range(0, len(good[0]['data']), 8)}) == 2
 
 
-def test_third_event_ignored():
+def test_third_burst_ignored():
     result = run_case('third_event')
-    assert [(p['status'], p['length']) for p in result.packets[1]] == [(STATUS_GOOD, 16)]
-    assert [(p['status'], p['length']) for p in result.packets[2]] == [(STATUS_ERROR, 16)]
+    assert clean(result)
+    assert outcomes(result, 1) == [(STATUS_GOOD, 16)]
+    assert outcomes(result, 2) == [(STATUS_GOOD, 8)]
+    assert outcomes(result, 3) == [(STATUS_ERROR, 8)]
+    assert outcomes(result, 4) == []
 
 
-def test_third_event_taken_fails():
-    result = run_case('third_event', event_limit=False)
-    assert [p['status'] for p in result.packets[2]] != [STATUS_ERROR]
+def test_third_burst_taken_fails():
+    result = run_case('third_event', limit_counts=None)
+    assert outcomes(result, 3) != [(STATUS_ERROR, 8)]
+
+
+# S1
+def test_three_ends_in_one_cycle():
+    result = run_case('three_ends')
+    assert clean(result)
+    assert result.stats.cycle_shapes[(2, 3, 2)] == 2
+    assert [outcomes(result, c) for c in range(4)] == [
+        [(STATUS_GOOD, 56)], [(STATUS_GOOD, 20)], [(STATUS_GOOD, 1)],
+        [(STATUS_GOOD, 40), (STATUS_GOOD, 12), (STATUS_GOOD, 1)]]
+
+
+def test_three_ends_with_idle_ends_counted_fails():
+    result = run_case('three_ends', limit_counts='events')
+    assert outcomes(result, 2) != [(STATUS_GOOD, 1)]
+
+
+def test_idle_ends_on_all_channels():
+    result = scenarios.idle_ends()
+    assert clean(result)
+    assert not result.stats.truncations and not result.stats.refusals and not scenarios.problems(result)
+    assert result.stats.cycle_shapes[(2, 3, 2)] == 32
+    assert result.stats.three_end_channels == set(range(CHANNELS))
+    assert (2, 2, 2) in result.stats.cycle_shapes
+    assert result.stats.desc_peak[0] <= 17 and result.stats.desc_peak[1] <= 7
+
+
+def test_idle_ends_counted_as_events_fails():
+    result = scenarios.idle_ends(params=Params(limit_counts='events'))
+    assert scenarios.problems(result)
 
 
 # R5
