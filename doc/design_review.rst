@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. A second review of the plan
 followed with six more cases (R1 to R6). The specification as changed during
 design was reviewed again by a reviewer who read only the requirements, the
-specification, the interface and the derived sizes (S1 to S12). Rows whose
+specification, the interface and the derived sizes (S1 to S12). The change
+made for S1 was reviewed in the same way (S13 to S16). Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -142,8 +143,8 @@ protocol model document.
    * - S1
      - Legal Interlaken traffic can carry more than two events in a cycle: a one-word packet ends in an idle control word, padding idle words follow, and the next burst starts 32 bytes after the last. The third event is then ignored like a CRC failure and every open packet is marked errored, and three packet ends can fall in one cycle.
      - high
-     - Only burst control words count against the limit of two a cycle, and a third is ignored like a control word with a CRC error. Each of the three fragments of a cycle takes its own end, so three ends reach the descriptor writer within the five descriptors it forms a cycle. The descriptor queue bound, counted again with idle ends, stays at 17 and 7 entries. The RTL does not do this yet.
-     - open; no testbench run sends this pattern
+     - Only burst control words count against the limit of two a cycle, and a third is ignored like a control word with a CRC error. Each of the three fragments of a cycle takes its own end, so three ends reach the descriptor writer within the five descriptors it forms a cycle. The descriptor queue bound, counted again with idle ends, stays at 17 and 7 entries. The RTL does so.
+     - ``short_packets``
    * - S2
      - The next start after a truncation by a full bank queue is given as a range. Its low end could place a packet in a line that is already closed, and a third descriptor in one line.
      - medium
@@ -199,3 +200,23 @@ protocol model document.
      - low
      - To be fixed in the interface document.
      - open
+   * - S13
+     - A cycle with three ends on one channel can move it past two lines: the first end closes the line that its packet's claim kept open, and the third fills the next line. Two lines would close in one cycle, against the rule of one close a channel a cycle.
+     - high
+     - The first line closes in the cycle and the second at the channel's next pass through C3, which the RTL already did, since the pointer stays past the end of the new current line. The specification states it, with the bound of 8n + 5 segments in n cycles that keeps at most one close owed.
+     - ``short_packets``; the bound is argued, not checked by the reference model
+   * - S14
+     - A start on a channel whose packet is still open adds an error close to each start, so 16 such starts fill D0 beyond 17 entries and D1 beyond 7. No outcome of a full descriptor queue was stated.
+     - medium
+     - Such a start is outside the Interlaken packet rules, and the queue depths are stated for traffic within them. The RTL does not guard a full queue: descriptors not yet written are lost, and an assertion stops simulation. The specification states this as a known limitation.
+     - open
+   * - S15
+     - Marks stated only against each fragment's end cannot tell a packet continued into a fragment, which an earlier ignored control word must error, from one started there, which it must not, and a mark after an end could be read as reaching a packet started later.
+     - medium
+     - A mark reaches only the packets open at the ignored control word: a packet continued into a fragment takes every mark before its end, and one started by a fragment only the marks after its start. The descriptor writer applies the six marks so, the marks before a fragment's start to the packet that the start closes.
+     - ``short_packets``
+   * - S16
+     - Role, open, first and second packet, candidate and slot c were not defined in the specification, and slot c was confused with the descriptor slots.
+     - low
+     - The implementation plan defines them, and names the fragment outputs after the fragments.
+     - the specification's implementation plan

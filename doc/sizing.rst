@@ -243,8 +243,13 @@ Descriptor write-queue depth
 ----------------------------
 
 Slot 0 of a line goes to D0 and slot 1 to D1, each written once a cycle. The
-first packet end in each line goes to D0, so a sequence that puts its ends in
-fresh lines loads D0 with up to three descriptors a cycle. The worst legal
+descriptor writer forms up to five descriptors a cycle: the end or truncation
+of each fragment and the error closes of fragments b and c. An error close
+needs a start on a channel whose packet is still open, which the Interlaken
+packet rules exclude, or a burst of a disabled channel. The depths below are
+derived for traffic within the packet rules and with every channel enabled.
+The first packet end in each line goes to D0, so a sequence that puts its ends
+in fresh lines loads D0 with up to three descriptors a cycle. The worst legal
 sequence is bounded by counting, per channel, the ends that can be the first
 in their line for a given number of link words. Each packet claims at least
 four segments and costs at least five link words, from its burst control word

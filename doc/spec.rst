@@ -202,7 +202,18 @@ counts as open until its end.
 A closed line is committed once all its data and descriptor writes have
 reached their SRAMs. Each channel keeps a count of committed lines, which
 rises by one for each committed line and crosses to the read side in Gray
-code. A channel closes at most one line a cycle.
+code. A channel closes at most one line a cycle. A cycle with three ends can
+move a channel past two lines, for example when the first end closes a line
+that its packet's claim kept open and the last end fills the next line. The
+first line is then closed in that cycle and the second at the channel's next
+pass through C3: in the next cycle when the channel has a fragment there,
+otherwise when the maintenance slot takes it. Nothing can be placed in the
+second line meanwhile, since the channel's pointer is already past it. Within the packet rules every data word takes
+one segment and every packet costs at least five link words for its four
+claimed segments, so a channel's pointer advances at most 8n + 5 segments in
+any n cycles (the 5 for a claim begun before them and a packet that ends early
+in their last cycle). The pointer therefore stays within the current and ahead
+lines after each pass, and at most one close is owed at a time.
 
 Read side
 ---------
@@ -290,8 +301,13 @@ queue                           near one segment, for example channel c receivin
                                 turn receiving 65-byte packets at full rate. It ends in
                                 truncation as stated above.
 descriptor write queues         17 entries for slot 0 and 7 for slot 1, from the worst
-                                legal sequence, which includes packets that end in idle
-                                control words
+                                sequence within the Interlaken packet rules, which
+                                includes packets that end in idle control words. A start
+                                on a channel whose packet is still open is outside these
+                                rules, and a sequence of them can overfill a queue. The
+                                write side does not guard against it: the queue's tail
+                                passes its head, descriptors not yet written are lost,
+                                and the lines concerned are undefined (known limitation).
 line round trip                 about 9 core cycles from close to the free list; one channel
                                 at full rate needs 12 lines
 line cap, XOFF, XON             48, 36 and 28 lines; POOL 24 and 48 free lines
@@ -337,10 +353,24 @@ burst open at word 0, and fragments b and c are opened by the first two
 accepted burst control words. Each fragment carries its own end, taken from the
 first accepted control word after the fragment's burst control word (for
 fragment a, the first accepted control word of the cycle), burst or idle,
-when it carries one. Three ends a cycle therefore need no fourth fragment. The
-decoder also reports, for each fragment, whether an ignored control word lies
-before its end and whether one lies after it, and a mark after the end reaches
-only packets still open. The modules take the fragments as follows.
+when it carries one. Three ends a cycle therefore need no fourth fragment.
+
+C2 groups the fragments of one channel into a role. There are at most three
+roles, named a, b and c after the first fragment of their channel. A role's
+open packet is the packet open at word 0, and its first and second packets are
+those started by its fragments in the cycle, in link order. A role with
+fragments a, b and c can therefore end three packets: its open packet in
+fragment a, its first in fragment b and its second in fragment c. C3 forms
+every position that a role's pointer and reservation end can take in the cycle
+(the candidates) and selects one with the refusal, truncation and end bits.
+
+The decoder reports six error marks: whether an ignored control word lies
+before, and whether one lies after, the closing word of each fragment. A mark
+reaches only the packets open at the ignored word. A packet that continues
+into a fragment (fragment a, or a burst control word with sop = 0) takes every
+mark before its end, and a packet started by a fragment's burst control word
+takes only the marks after that word. The modules take the fragments as
+follows.
 
 =====================  ==================================================================
 module                 work on the fragments
@@ -349,27 +379,30 @@ ilrx_decoder           counts burst control words alone against the limit of two
                        one-hot searches find the closing control word of each fragment,
                        which gives the fragment's end bit, good bit and byte count; six
                        error marks give the ignored control words before and after each
-                       fragment's end
-ilrx_burst_plan        an end in fragment c closes the open packet of its role, so every
-                       role can end its first packet and roles a and b their second; the
-                       claim of a second packet that ends is the larger of four segments
-                       and its words, folded into the amounts of the second packet as for
-                       the first
+                       fragment's closing word
+ilrx_burst_plan        an end in fragment c closes the packet of its role that is open
+                       there, so every role can end its open and its first packet and
+                       roles a and b their second; the claim of a second packet that ends
+                       is the larger of four segments and its words, folded into the
+                       amounts of the second packet as for the first
 ilrx_burst_tracker     a second packet that ends leaves its role with no open packet, and
-                       slot c reports its end and the end's line; the pointer loop forms
-                       no further candidate, and its added select term is a C2 register
-ilrx_desc_writer       forms slot c's end as slot b's, in the descriptor that also carries
-                       slot c's truncation, and applies a mark after an end after it; a
-                       cycle forms at most five descriptors, the end or truncation of each
-                       fragment and the error closes of fragments b and c
+                       the outputs of fragment c report its end and the end's line; the
+                       pointer loop forms no further candidate, and the terms added to
+                       its open bits are C2 registers; a second line passed in the cycle
+                       is closed at the channel's next pass
+ilrx_desc_writer       forms fragment c's end as fragment b's, in the descriptor that also
+                       carries fragment c's truncation, and applies each mark to the
+                       packets open at it; a cycle forms at most five descriptors, the
+                       end or truncation of each fragment and the error closes of
+                       fragments b and c
 ilrx_desc_queue        each queue takes up to five descriptors a cycle; 17 (D0) and 7
-                       (D1) entries cover the worst legal sequence
+                       (D1) entries cover the worst sequence within the packet rules
 =====================  ==================================================================
 
 The three ends need no further stage. C1 runs its three searches side by side,
-C2 forms the claim of the second packet beside that of the first, and the term
-added to C3's open-packet result comes from a register, so the one-cycle
-pointer loop keeps its depth. The data path is not involved, so the write
+C2 forms the claim of the second packet beside that of the first, and the terms
+added to C3's open-packet result come from registers, so the one-cycle pointer
+loop keeps its depth. The data path is not involved, so the write
 latency stays at 8 core cycles or fewer, the dequeue latency at 4 sw_clk cycles
 and the input at the link rate of 76.8 GB/s.
 

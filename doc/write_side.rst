@@ -36,8 +36,9 @@ PCS cycle (edge 0).
 stage   registered at   work
 ======  ==============  ==========================================================
 C0      edge 0          ``pcs_*`` into the input register, with no logic in front
-C1      edge 1          events, their fields, the three fragments (a, b and c) and
-                        the error marks of ignored control words
+C1      edge 1          the first two accepted burst control words, the three
+                        fragments (a, b and c), the control word that closes each,
+                        and the error marks of ignored control words
 C2      edge 2          each channel of the cycle becomes a role (at most three),
                         with its fragments in link order and the segment amounts
                         that its packets can claim
@@ -92,8 +93,8 @@ reservation end        burst tracker            end of the four segments of the 
                                                 packet, same code
 open, ahead, end seen  burst tracker            open packet, ahead line held, a
                                                 descriptor in the current line
-idle count             burst tracker            10 bits, cycles without an event, data
-                                                word or end of the channel
+idle count             burst tracker            10 bits, cycles without a burst control
+                                                word, data word or end of the channel
 drop                   crossbar                 the open packet lost a word to a full
                                                 bank queue
 packet state           descriptor writer        pending, start line and segment,
@@ -124,6 +125,21 @@ selects among them with the refusal and truncation bits of the packets. The
 state of the three role channels is read in C2 from the state registers, and
 the results of the previous cycle replace it where the channel was just
 updated, so that a channel may have words in every cycle.
+
+Each fragment can end the packet of its own burst, so a role can end its open
+packet and its first packet, and roles a and b, which own two starting
+fragments, also their second. A second packet that ends is given its claim in
+place of its words, so its candidate is the one already formed for a second
+packet that stays open, and the role is left with no open packet. The bits that
+say which packets end are C2 registers. The loop gains one AND term in the open
+bit of a second packet, and the end bit of role c's first packet, which was a
+constant 0, becomes a register.
+
+A cycle with three ends can move a channel past two lines. The pointer is
+shifted by one line, the first line is closed, and the pointer stays past the
+end of the new current line, so the second line is closed at the channel's
+next pass through C3, by its role or by the maintenance slot. No other state
+records the owed close.
 
 A packet that starts where its four reserved segments need a line that the
 channel does not hold is refused. A word that needs such a line truncates its
@@ -176,12 +192,13 @@ Descriptors
 
 The descriptor writer processes the fragments of a cycle in link order, with
 the packet state of a channel passed from one fragment to the next. It forms up
-to five descriptors a cycle: the end or truncation of fragment a, the error
-close and the end or truncation of fragment b, and the error close and the
-truncation of fragment c. The slot of a descriptor is the number of ends
-already in its line. Slot 0 descriptors go to the D0 queue and slot 1
-descriptors to the D1 queue. Each queue takes all five in one cycle and writes
-one a cycle through its falling-edge register.
+to five descriptors a cycle: the end or truncation of fragment a, and the error
+close and the end or truncation of fragments b and c. An end and a truncation
+of one fragment share a descriptor, since a truncated packet takes no end. The
+slot of a descriptor is the number of ends already in its line. Slot 0
+descriptors go to the D0 queue and slot 1 descriptors to the D1 queue. Each
+queue takes all five in one cycle and writes one a cycle through its
+falling-edge register.
 
 The queues hold 17 (D0) and 7 (D1) entries, the largest backlogs of any legal
 link sequence as counted in the ILRX derived sizes (Descriptor write-queue
@@ -226,19 +243,27 @@ freed line enters the bitmap one cycle after it leaves the FIFO.
 Errors, alignment loss and resets
 ---------------------------------
 
-A control word with a CRC error, or the third or later event of its cycle
-(events counted from their raw fields), is ignored. Every open packet is
-marked errored, data words are discarded until the next accepted control word,
-and the current burst stays open, so that the next accepted end of packet ends
-its packet. A mark in a fragment takes effect before the end that closes the
-fragment's packet.
+A control word with a CRC error, or the third or later burst control word of
+its cycle (counted whether or not its CRC failed), is ignored. Idle control
+words are never counted. Every open packet is marked errored, data words are
+discarded until the next accepted control word, and the current burst stays
+open, so that the next accepted end of packet ends its packet.
 
-A burst control word of a channel whose enable is 0 takes slot b or c with no
-words, marked disabled in C1. C2 treats it as a start of packet that opens
+Fragment a is closed by the first accepted control word of the cycle, and
+fragments b and c by the first accepted control word after their own burst
+control word. The decoder gives six marks, in link order: an ignored control
+word before and after the closing word of fragment a, of b and of c. The
+descriptor writer applies each mark to the packets open at it. A packet
+continued into a fragment takes the marks from the start of the cycle, or from
+the end of its channel's earlier fragment, up to its end, and a packet started
+by a fragment takes only the marks after its start.
+
+A burst control word of a channel whose enable is 0 takes fragment b or c with
+no words, marked disabled in C1. C2 treats it as a start of packet that opens
 none: the channel's open packet is closed with error through the error close
 of a start, the role's phase becomes dropped, so that later words of the
 channel are discarded, and no reservation is made. A burst of channel 16 or
-above takes no slot.
+above takes no fragment.
 
 ``pcs_aligned`` is registered in every cycle, whatever ``pcs_valid``. A loss is
 counted only after a cycle whose input was taken, so alignment is not watched
@@ -296,10 +321,12 @@ Rules where the specification is open or the model differs
 - The alignment close-out is not slowed by the descriptor queues. With 16
   open packets it adds 16 descriptors in 8 cycles, which D0 holds unless it
   already holds more than 9.
-- The link can carry more than two events in a cycle when packets of one to
-  three words follow each other, since an idle control word that carries an
-  end of packet is an event. The third is then ignored like a control word
-  with a CRC error.
+- A descriptor queue is not guarded against overfilling. Starts on channels
+  whose packets are still open, outside the packet rules, can overfill D0, and
+  descriptors not yet written are then lost. The queue's assertion stops a
+  simulation, and the reference model drops such a descriptor with its packet.
+- A burst with no data word, outside the packet rules, ends its packet with a
+  descriptor of length 0, where the reference model writes none.
 
 Results
 -------
@@ -331,3 +358,42 @@ about 100 ps were aimed at. The latest paths run through C3, from the close-out
 picks to the early read of the role state and from the bypass of the previous
 results to the slot results. Four-state simulation, gate-level simulation,
 layout and the equivalence check have not been run on the write side alone.
+
+Three ends a cycle
+~~~~~~~~~~~~~~~~~~
+
+The change that counts only burst control words and gives each fragment its
+own end was run as follows, on the uncommitted working copy and, for the
+figures before it, on the RTL as frozen, in the same session.
+
+The ILRX testbench passed eleven of its twelve runs. The ``align_crc`` run
+failed in its three-events case, whose cycle ``B3s d B5s(end) d B6s(end) d d
+I(end)`` has its idle end at word 7 accepted now, since only burst control
+words count. Channel 5's packet then ends there with error and 2 bytes, where
+the run still expects the end of the next cycle and 8 bytes. The reference
+model gives 2 bytes for the same cycle. A harness outside the repository
+drove ``ilrx_write`` with the reference model's case files, with cases of the
+change (three ends on one, two and three channels, ignored control words
+before and after each end, third burst control words, two lines passed by one
+channel in a cycle) and with 80 random sequences of short packets, and
+compared the descriptors with the reference model. They agreed, with the
+assertions on, except for the burst with no data word listed above. The reference
+model tests pass (56).
+
+=================================  =====================  =====================
+figure                             RTL as frozen          with the change
+=================================  =====================  =====================
+synthesized cells                  100,535                100,921
+registers                          19,614                 19,682
+core_clk setup slack, placement    -74.2 ps               -50.2 ps
+worst pointer loop path            +27.7 ps               +43.6 ps
+worst grant path                   +22.2 ps               -11.9 ps
+=================================  =====================  =====================
+
+The worst core_clk paths remain those from the start amounts of fragment c in
+C2 to its start segment in C3 (-50.2 and -49.3 ps). The grant path runs
+from ``r_grant`` through the line pool's spare count back to ``r_grant``, and
+ends in an undersized gate left by placement repair (138 ps slew). The placed
+design passes ``make check-timing``, and the equivalence check proves the
+placed netlist equal to the sources. Clock trees, routing, gate-level
+simulation and the mutants have not been run on the change.

@@ -20,11 +20,14 @@ module ilrx_burst_plan (
   input  logic         c_disabled,
   input  logic [3:0]   c_count,
   input  logic [2:0]   c_word,
+  input  logic         c_end,
   input  logic         end_a_good,
   input  logic [2:0]   end_a_bytes,
   input  logic         end_b_good,
   input  logic [2:0]   end_b_bytes,
-  input  logic [2:0]   mark,
+  input  logic         end_c_good,
+  input  logic [2:0]   end_c_bytes,
+  input  logic [5:0]   mark,
   input  logic [511:0] data,
   input  logic         closeout_next,
   input  logic [15:0]  pick_first,
@@ -37,8 +40,9 @@ module ilrx_burst_plan (
   output logic [15:0]  role_select [3],
   output logic [2:0]   role_t0,
   output logic [2:0]   role_has1,
-  output logic [1:0]   role_t1,
+  output logic [2:0]   role_t1,
   output logic [1:0]   role_has2,
+  output logic [1:0]   role_t2,
   output logic [16:0]  role_amount [3][10],
   output logic [2:0]   slot_present,
   output logic [1:0]   slot_role [3],
@@ -55,13 +59,13 @@ module ilrx_burst_plan (
   output logic [2:0]   slot_sop,
   output logic [2:0]   slot_eop,
   output logic [2:0]   slot_word [3],
-  output logic [1:0]   eop_good,
-  output logic [2:0]   eop_bytes [2],
-  output logic [2:0]   p_mark,
+  output logic [2:0]   eop_good,
+  output logic [2:0]   eop_bytes [3],
+  output logic [5:0]   p_mark,
   output logic [511:0] p_data
 );
 
-  // amounts, in the order the tracker expects them
+  // amounts, in the order the tracker expects them; m2 is the second packet's claim when it ends
   localparam int M0 = 0;
   localparam int M0K1 = 1;
   localparam int M0K1M2 = 2;
@@ -108,9 +112,9 @@ module ilrx_burst_plan (
     disabled[0] = {c_disabled, b_disabled, 1'b0};
     disabled[1] = {1'b0, c_disabled, b_disabled};
     disabled[2] = {1'b0, 1'b0, c_disabled};
-    eop[0] = {1'b0, b_end, a_end};
-    eop[1] = {1'b0, 1'b0, b_end};
-    eop[2] = 3'd0;
+    eop[0] = {c_end, b_end, a_end};
+    eop[1] = {1'b0, c_end, b_end};
+    eop[2] = {1'b0, 1'b0, c_end};
   end
 
   // scan of one role: the packet open at the start, then up to two packets started in the cycle
@@ -119,6 +123,7 @@ module ilrx_burst_plan (
   logic [3:0] m2 [3];
   logic [2:0] t0;
   logic [2:0] t1;
+  logic [2:0] t2;
   logic [2:0] has1;
   logic [1:0] has2;
   logic [1:0] element_phase [3][3];
@@ -135,6 +140,7 @@ module ilrx_burst_plan (
       m2[r] = '0;
       t0[r] = 1'b0;
       t1[r] = 1'b0;
+      t2[r] = 1'b0;
       has1[r] = 1'b0;
       second = 1'b0;
       phase = INITIAL;
@@ -182,6 +188,9 @@ module ilrx_burst_plan (
             if (phase == FIRST) begin
               t1[r] = 1'b1;
             end
+            if (phase == SECOND) begin
+              t2[r] = 1'b1;
+            end
             phase = DROPPED;
           end
         end
@@ -194,10 +203,12 @@ module ilrx_burst_plan (
 
   // a packet that ends claims at least four segments
   logic [3:0] k1 [3];
+  logic [3:0] k2 [3];
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       k1[r] = (t1[r] && m1[r] < 4'd4) ? 4'd4 : m1[r];
+      k2[r] = (t2[r] && m2[r] < 4'd4) ? 4'd4 : m2[r];
     end
   end
 
@@ -267,6 +278,7 @@ module ilrx_burst_plan (
       end
       role_t0 <= 3'b011;
       role_t1 <= '0;
+      role_t2 <= '0;
       role_has1 <= '0;
       role_has2 <= '0;
       for (int k = 0; k < 3; k++) begin
@@ -288,9 +300,9 @@ module ilrx_burst_plan (
       for (int r = 0; r < 3; r++) begin
         role_amount[r][M0] <= 17'(1) << (5'(m0[r]));
         role_amount[r][M0K1] <= 17'(1) << (5'(m0[r]) + 5'(k1[r]));
-        role_amount[r][M0K1M2] <= 17'(1) << (5'(m0[r]) + 5'(k1[r]) + 5'(m2[r]));
+        role_amount[r][M0K1M2] <= 17'(1) << (5'(m0[r]) + 5'(k1[r]) + 5'(k2[r]));
         role_amount[r][K1] <= 17'(1) << (5'(k1[r]));
-        role_amount[r][K1M2] <= 17'(1) << (5'(k1[r]) + 5'(m2[r]));
+        role_amount[r][K1M2] <= 17'(1) << (5'(k1[r]) + 5'(k2[r]));
         role_amount[r][M0P4] <= 17'(1) << (5'(m0[r]) + 5'd4);
         role_amount[r][M0K1P4] <= 17'(1) << (5'(m0[r]) + 5'(k1[r]) + 5'd4);
         role_amount[r][K1P4] <= 17'(1) << (5'(k1[r]) + 5'd4);
@@ -298,7 +310,8 @@ module ilrx_burst_plan (
         role_amount[r][M1] <= 17'(1) << (5'(m1[r]));
       end
       role_t0 <= t0;
-      role_t1 <= t1[1:0];
+      role_t1 <= t1;
+      role_t2 <= t2[1:0];
       role_has1 <= has1;
       role_has2 <= has2;
       // start and end of each slot's words as amounts over the pointer and the reservation end
@@ -338,7 +351,7 @@ module ilrx_burst_plan (
         slot_count[k] <= slot_count_in[k];
       end
       slot_sop <= {c_sop, b_sop, 1'b0};
-      slot_eop <= {1'b0, b_end, a_end};
+      slot_eop <= {c_end, b_end, a_end};
     end
   end
 
@@ -347,9 +360,10 @@ module ilrx_burst_plan (
     slot_word[0] <= 3'd0;
     slot_word[1] <= b_word;
     slot_word[2] <= c_word;
-    eop_good <= {end_b_good, end_a_good};
+    eop_good <= {end_c_good, end_b_good, end_a_good};
     eop_bytes[0] <= end_a_bytes;
     eop_bytes[1] <= end_b_bytes;
+    eop_bytes[2] <= end_c_bytes;
     p_data <= data;
   end
 

@@ -13,8 +13,9 @@ module ilrx_burst_tracker (
   input  logic [15:0] role_select [3],
   input  logic [2:0]  role_t0,
   input  logic [2:0]  role_has1,
-  input  logic [1:0]  role_t1,
+  input  logic [2:0]  role_t1,
   input  logic [1:0]  role_has2,
+  input  logic [1:0]  role_t2,
   input  logic [16:0] role_amount [3][10],
   input  logic [2:0]  slot_present,
   input  logic [1:0]  slot_role [3],
@@ -187,16 +188,17 @@ module ilrx_burst_tracker (
   logic [15:0] select [3];
   logic [2:0]  initial_closes;
   logic [2:0]  first_closes;
+  logic [2:0]  second_closes;
   logic [2:0]  has_first;
   logic [2:0]  has_second;
   logic [16:0] amount [3][10];
 
   always_comb begin
-    // words in a cycle are at most eight, and a packet that ends claims four segments
+    // eight words a cycle, control words included, and a packet that ends claims at most four segments more
     for (int r = 0; r < 3; r++) begin
       amount[r][M0] = {8'd0, role_amount[r][M0][8:0]};
       amount[r][M0K1] = {4'd0, role_amount[r][M0K1][12:0]};
-      amount[r][M0K1M2] = {4'd0, role_amount[r][M0K1M2][12:0]};
+      amount[r][M0K1M2] = {3'd0, role_amount[r][M0K1M2][13:0]};
       amount[r][K1] = {8'd0, role_amount[r][K1][8:0]};
       amount[r][K1M2] = {4'd0, role_amount[r][K1M2][12:0]};
       amount[r][M0P4] = {4'd0, role_amount[r][M0P4][12:0]};
@@ -209,9 +211,10 @@ module ilrx_burst_tracker (
     select = role_select;
     initial_closes = role_t0;
     has_first = role_has1;
+    first_closes = role_t1;
     // only roles a and b own two starting slots
-    first_closes = {1'b0, role_t1};
     has_second = {1'b0, role_has2};
+    second_closes = {1'b0, role_t2};
   end
 
   // channel state including the last results
@@ -345,7 +348,7 @@ module ilrx_burst_tracker (
       end else begin
         role_pointer[r] = pointer_second[r];
         role_reserve_end[r] = reserve_second[r];
-        role_open[r] = ~truncated_second[r];
+        role_open[r] = ~second_closes[r] & ~truncated_second[r];
       end
     end
   end
@@ -439,12 +442,14 @@ module ilrx_burst_tracker (
     for (int r = 0; r < 3; r++) begin
       logic ends_initial;
       logic ends_first;
+      logic ends_second;
       logic cut;
       ends_initial = open_in[r] & initial_closes[r] & ~truncated_initial[r];
       ends_first = has_first[r] & ~refused_first[r] & first_closes[r] & ~truncated_first[r];
+      ends_second = has_second[r] & ~refused_first[r] & ~refused_second[r] & second_closes[r] & ~truncated_second[r];
       cut = truncated_initial[r] | (has_first[r] & ~refused_first[r] & truncated_first[r]) | (has_second[r] & ~refused_first[r] & ~refused_second[r] & truncated_second[r]);
-      descriptor_any[r] = ends_initial | ends_first | cut;
-      descriptor_beyond[r] = (ends_initial & pointer_initial[r][8]) | (ends_first & pointer_first[r][8]) | (cut & (ahead[r] | third[r]));
+      descriptor_any[r] = ends_initial | ends_first | ends_second | cut;
+      descriptor_beyond[r] = (ends_initial & pointer_initial[r][8]) | (ends_first & pointer_first[r][8]) | (ends_second & pointer_second[r][8]) | (cut & (ahead[r] | third[r]));
     end
     descriptor_any[3] = 1'b0;
     descriptor_beyond[3] = 1'b0;
@@ -573,7 +578,6 @@ module ilrx_burst_tracker (
   logic [1:0]  fixed_closes [3];
   logic [2:0]  fixed_present;
   logic [2:0]  fixed_sop;
-  logic [2:0]  fixed_eop;
   logic [2:0]  has_words;
 
   always_comb begin
@@ -592,7 +596,6 @@ module ilrx_burst_tracker (
     end
     fixed_present = slot_present;
     fixed_sop = slot_sop & 3'b110;
-    fixed_eop = slot_eop & 3'b011;
   end
 
   logic [2:0]   live;
@@ -683,12 +686,16 @@ module ilrx_burst_tracker (
       // the packet this slot's end closes
       case (fixed_phase[k])
         INITIAL: begin
-          ends[k] = fixed_present[k] & fixed_eop[k] & valid[role] & open_in[k] & ~truncated_initial[role];
+          ends[k] = fixed_present[k] & slot_eop[k] & valid[role] & open_in[k] & ~truncated_initial[role];
           end_line[k] = line_before({pointer_initial[role][16], pointer_initial[role][8]});
         end
         FIRST: begin
-          ends[k] = fixed_present[k] & fixed_eop[k] & valid[role] & ~refused_first[role] & ~truncated_first[role];
+          ends[k] = fixed_present[k] & slot_eop[k] & valid[role] & ~refused_first[role] & ~truncated_first[role];
           end_line[k] = line_before({pointer_first[role][16], pointer_first[role][8]});
+        end
+        SECOND: begin
+          ends[k] = fixed_present[k] & slot_eop[k] & valid[role] & ~refused_second[role] & ~truncated_second[role];
+          end_line[k] = line_before({pointer_second[role][16], pointer_second[role][8]});
         end
         default: begin
           ends[k] = 1'b0;

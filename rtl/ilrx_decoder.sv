@@ -30,11 +30,14 @@ module ilrx_decoder (
   output logic         c_disabled,
   output logic [3:0]   c_count,
   output logic [2:0]   c_word,
+  output logic         c_end,
   output logic         end_a_good,
   output logic [2:0]   end_a_bytes,
   output logic         end_b_good,
   output logic [2:0]   end_b_bytes,
-  output logic [2:0]   mark,
+  output logic         end_c_good,
+  output logic [2:0]   end_c_bytes,
+  output logic [5:0]   mark,
   output logic [511:0] data
 );
 
@@ -72,7 +75,6 @@ module ilrx_decoder (
 
   // control word fields
   logic [7:0] is_ctrl;
-  logic [7:0] is_event;
   logic [7:0] is_burst;
   logic [7:0] word_sop;
   logic [7:0] has_eop;
@@ -83,7 +85,6 @@ module ilrx_decoder (
   logic [3:0] word_channel [8];
   logic [1:0] rank [8];
   logic [7:0] bad;
-  logic [7:0] good_event;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -96,54 +97,55 @@ module ilrx_decoder (
       word_channel[w] = in_data[64*w + 32 +: 4];
       channel_low[w] = in_data[64*w + 36 +: 4] == 4'd0;
       channel_on[w] = cfg_enable[in_data[64*w + 32 +: 4]];
-      is_event[w] = is_ctrl[w] & (is_burst[w] | has_eop[w]);
     end
+    // only burst control words count against the two of a cycle, with or without a CRC error
     rank[0] = 2'd0;
     for (int w = 1; w < 8; w++) begin
-      rank[w] = (rank[w-1] == 2'd2) ? 2'd2 : rank[w-1] + 2'(is_event[w-1]);
+      rank[w] = (rank[w-1] == 2'd2) ? 2'd2 : rank[w-1] + 2'(is_ctrl[w-1] & is_burst[w-1]);
     end
     for (int w = 0; w < 8; w++) begin
-      bad[w] = is_ctrl[w] & (in_crc[w] | (is_event[w] & rank[w] == 2'd2));
-      good_event[w] = is_event[w] & ~bad[w];
+      bad[w] = is_ctrl[w] & (in_crc[w] | (is_burst[w] & rank[w] == 2'd2));
     end
   end
 
-  // first and second accepted events, and the control word after each
+  function automatic logic [7:0] lowest(input logic [7:0] value);
+    return value & (~value + 8'd1);
+  endfunction
+
+  // words above and below a one-hot position; with no position, none above and all below
+  function automatic logic [7:0] above(input logic [7:0] onehot);
+    return ~(onehot | (onehot - 8'd1));
+  endfunction
+
+  function automatic logic [7:0] below(input logic [7:0] onehot);
+    return onehot - 8'd1;
+  endfunction
+
+  // the burst control words that open fragments b and c, and the control word that closes each fragment
   logic [7:0] first_ctrl;
   logic [7:0] good_ctrl;
-  logic [7:0] first_good;
-  logic [7:0] next_good0;
-  logic [7:0] event0;
-  logic [7:0] event1;
-  logic [7:0] after0;
-  logic [7:0] after1;
-  logic [7:0] ctrl_above0;
-  logic [7:0] ctrl_above1;
-  logic [7:0] next_ctrl0;
-  logic [7:0] next_ctrl1;
+  logic [7:0] good_burst;
+  logic [7:0] opens_b;
+  logic [7:0] opens_c;
+  logic [7:0] close_a;
+  logic [7:0] close_b;
+  logic [7:0] close_c;
+  logic [7:0] next_ctrl_b;
+  logic [7:0] next_ctrl_c;
   logic       any_ctrl;
-  logic       has0;
-  logic       has1;
-  logic [7:0] rest;
 
-  assign first_ctrl = is_ctrl & (~is_ctrl + 8'd1);
+  assign first_ctrl = lowest(is_ctrl);
   // an ignored control word leaves the current burst open
   assign good_ctrl = is_ctrl & ~bad;
-  assign first_good = good_ctrl & (~good_ctrl + 8'd1);
-  assign event0 = good_event & (~good_event + 8'd1);
-  assign rest = good_event & ~event0;
-  assign event1 = rest & (~rest + 8'd1);
+  assign good_burst = good_ctrl & is_burst;
+  assign opens_b = lowest(good_burst);
+  assign opens_c = lowest(good_burst & ~opens_b);
+  assign close_a = lowest(good_ctrl);
+  assign close_b = lowest(good_ctrl & above(opens_b));
+  assign close_c = lowest(good_ctrl & above(opens_c));
+  assign next_ctrl_b = lowest(is_ctrl & above(opens_b));
+  assign next_ctrl_c = lowest(is_ctrl & above(opens_c));
   assign any_ctrl = is_ctrl != 8'd0;
-  assign has0 = event0 != 8'd0;
-  assign has1 = event1 != 8'd0;
-  // words above a one-hot position
-  assign after0 = ~((event0 << 1) - 8'd1) & ~event0 & {8{has0}};
-  assign after1 = ~((event1 << 1) - 8'd1) & ~event1 & {8{has1}};
-  assign ctrl_above0 = is_ctrl & after0;
-  assign ctrl_above1 = is_ctrl & after1;
-  assign next_ctrl0 = ctrl_above0 & (~ctrl_above0 + 8'd1);
-  assign next_ctrl1 = ctrl_above1 & (~ctrl_above1 + 8'd1);
-  assign next_good0 = (good_ctrl & after0) & (~(good_ctrl & after0) + 8'd1);
 
   function automatic logic [3:0] index_of(input logic [7:0] onehot);
     logic [3:0] result;
@@ -157,94 +159,100 @@ module ilrx_decoder (
   endfunction
 
   logic [3:0] pos_first;
-  logic [3:0] pos0;
-  logic [3:0] pos1;
-  logic [3:0] pos_next0;
-  logic [3:0] pos_next1;
+  logic [3:0] pos_b;
+  logic [3:0] pos_c;
+  logic [3:0] pos_next_b;
+  logic [3:0] pos_next_c;
 
   assign pos_first = index_of(first_ctrl);
-  assign pos0 = index_of(event0);
-  assign pos1 = index_of(event1);
-  assign pos_next0 = index_of(next_ctrl0);
-  assign pos_next1 = index_of(next_ctrl1);
+  assign pos_b = index_of(opens_b);
+  assign pos_c = index_of(opens_c);
+  assign pos_next_b = index_of(next_ctrl_b);
+  assign pos_next_c = index_of(next_ctrl_c);
 
-  // fields of the two events
-  logic       burst0;
-  logic       burst1;
-  logic       sop0;
-  logic       sop1;
-  logic       eop0;
-  logic       eop1;
-  logic       good0;
-  logic       good1;
-  logic [2:0] bytes0;
-  logic [2:0] bytes1;
-  logic       low0;
-  logic       low1;
-  logic       ok0;
-  logic       ok1;
-  logic [3:0] channel0;
-  logic [3:0] channel1;
+  // fields of the two burst control words and of the three closing words
+  logic       sop_b;
+  logic       sop_c;
+  logic       low_b;
+  logic       low_c;
+  logic       ok_b;
+  logic       ok_c;
+  logic [3:0] channel_b;
+  logic [3:0] channel_c;
+  logic       eop_a;
+  logic       eop_b;
+  logic       eop_c;
+  logic       good_a;
+  logic       good_b;
+  logic       good_c;
+  logic [2:0] bytes_a;
+  logic [2:0] bytes_b;
+  logic [2:0] bytes_c;
 
   always_comb begin
-    burst0 = 1'b0;
-    burst1 = 1'b0;
-    sop0 = 1'b0;
-    sop1 = 1'b0;
-    eop0 = 1'b0;
-    eop1 = 1'b0;
-    good0 = 1'b0;
-    good1 = 1'b0;
-    bytes0 = '0;
-    bytes1 = '0;
-    low0 = 1'b0;
-    low1 = 1'b0;
-    ok0 = 1'b0;
-    ok1 = 1'b0;
-    channel0 = '0;
-    channel1 = '0;
+    sop_b = 1'b0;
+    sop_c = 1'b0;
+    low_b = 1'b0;
+    low_c = 1'b0;
+    ok_b = 1'b0;
+    ok_c = 1'b0;
+    channel_b = '0;
+    channel_c = '0;
+    eop_a = 1'b0;
+    eop_b = 1'b0;
+    eop_c = 1'b0;
+    good_a = 1'b0;
+    good_b = 1'b0;
+    good_c = 1'b0;
+    bytes_a = '0;
+    bytes_b = '0;
+    bytes_c = '0;
     for (int w = 0; w < 8; w++) begin
-      burst0 = burst0 | (event0[w] & is_burst[w]);
-      burst1 = burst1 | (event1[w] & is_burst[w]);
-      sop0 = sop0 | (event0[w] & word_sop[w]);
-      sop1 = sop1 | (event1[w] & word_sop[w]);
-      eop0 = eop0 | (event0[w] & has_eop[w]);
-      eop1 = eop1 | (event1[w] & has_eop[w]);
-      good0 = good0 | (event0[w] & eop_good[w]);
-      good1 = good1 | (event1[w] & eop_good[w]);
-      bytes0 = bytes0 | ({3{event0[w]}} & eop_bytes[w]);
-      bytes1 = bytes1 | ({3{event1[w]}} & eop_bytes[w]);
-      low0 = low0 | (event0[w] & channel_low[w]);
-      low1 = low1 | (event1[w] & channel_low[w]);
-      ok0 = ok0 | (event0[w] & channel_low[w] & channel_on[w]);
-      ok1 = ok1 | (event1[w] & channel_low[w] & channel_on[w]);
-      channel0 = channel0 | ({4{event0[w]}} & word_channel[w]);
-      channel1 = channel1 | ({4{event1[w]}} & word_channel[w]);
+      sop_b = sop_b | (opens_b[w] & word_sop[w]);
+      sop_c = sop_c | (opens_c[w] & word_sop[w]);
+      low_b = low_b | (opens_b[w] & channel_low[w]);
+      low_c = low_c | (opens_c[w] & channel_low[w]);
+      ok_b = ok_b | (opens_b[w] & channel_low[w] & channel_on[w]);
+      ok_c = ok_c | (opens_c[w] & channel_low[w] & channel_on[w]);
+      channel_b = channel_b | ({4{opens_b[w]}} & word_channel[w]);
+      channel_c = channel_c | ({4{opens_c[w]}} & word_channel[w]);
+      eop_a = eop_a | (close_a[w] & has_eop[w]);
+      eop_b = eop_b | (close_b[w] & has_eop[w]);
+      eop_c = eop_c | (close_c[w] & has_eop[w]);
+      good_a = good_a | (close_a[w] & eop_good[w]);
+      good_b = good_b | (close_b[w] & eop_good[w]);
+      good_c = good_c | (close_c[w] & eop_good[w]);
+      bytes_a = bytes_a | ({3{close_a[w]}} & eop_bytes[w]);
+      bytes_b = bytes_b | ({3{close_b[w]}} & eop_bytes[w]);
+      bytes_c = bytes_c | ({3{close_c[w]}} & eop_bytes[w]);
     end
   end
 
-  // slots: a carries the open burst, b and c are opened by the two events
+  // slots: a carries the open burst, b and c the bursts opened in the cycle
   logic       open_b;
   logic       open_c;
   logic       shut_b;
   logic       shut_c;
-  logic       end_at0;
-  logic       end_at1;
+  logic       end_a;
+  logic       end_b;
+  logic       end_c;
   logic       last_opens;
   logic [3:0] count_a;
   logic [3:0] count_b;
   logic [3:0] count_c;
 
-  assign open_b = has0 & burst0 & ok0;
-  assign open_c = has1 & burst1 & ok1;
+  assign open_b = ok_b;
+  assign open_c = ok_c;
   // a burst of a disabled channel takes a slot with no words, to close that channel's open packet
-  assign shut_b = has0 & burst0 & low0 & ~ok0;
-  assign shut_c = has1 & burst1 & low1 & ~ok1;
-  assign end_at0 = has0 & eop0 & (first_good == event0) & burst_q;
-  assign end_at1 = has1 & eop1 & (next_good0 == event1) & open_b;
+  assign shut_b = low_b & ~ok_b;
+  assign shut_c = low_c & ~ok_c;
+  // an end is ignored when its fragment's burst is not open
+  assign end_a = eop_a & burst_q;
+  assign end_b = eop_b & open_b;
+  assign end_c = eop_c & open_c;
   assign count_a = discard_q ? 4'd0 : pos_first;
-  assign count_b = open_b ? 4'(pos_next0 - pos0 - 4'd1) : 4'd0;
-  assign count_c = open_c ? 4'(pos_next1 - pos1 - 4'd1) : 4'd0;
+  assign count_b = open_b ? 4'(pos_next_b - pos_b - 4'd1) : 4'd0;
+  assign count_c = open_c ? 4'(pos_next_c - pos_c - 4'd1) : 4'd0;
 
   // the burst open after the last control word of the cycle
   logic [7:0] later_ctrl;
@@ -263,16 +271,17 @@ module ilrx_decoder (
   end
 
   assign any_good = good_ctrl != 8'd0;
-  assign last_opens = (open_c & (final_good == event1)) | (open_b & (final_good == event0));
+  assign last_opens = (open_c & (final_good == opens_c)) | (open_b & (final_good == opens_b));
 
-  // error marks by position relative to the two events
-  logic [7:0] before0;
-  logic [7:0] between;
-  logic [7:0] beyond1;
+  // error marks in link order: before and after the closing word of fragments a, b and c
+  logic [7:0] region [6];
 
-  assign before0 = has0 ? (event0 - 8'd1) : 8'hff;
-  assign between = has0 ? (after0 & (has1 ? (event1 - 8'd1) : 8'hff)) : 8'd0;
-  assign beyond1 = after1;
+  assign region[0] = below(close_a);
+  assign region[1] = above(close_a) & below(opens_b);
+  assign region[2] = above(opens_b) & below(close_b);
+  assign region[3] = above(close_b) & below(opens_c);
+  assign region[4] = above(opens_c) & below(close_c);
+  assign region[5] = above(close_c);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -293,7 +302,7 @@ module ilrx_decoder (
         burst_q <= 1'b0;
       end else if (taking && any_good) begin
         burst_q <= last_opens;
-        burst_channel_q <= (open_c & (final_good == event1)) ? channel1 : channel0;
+        burst_channel_q <= (open_c & (final_good == opens_c)) ? channel_c : channel_b;
       end
       // data after an ignored control word is discarded up to the next accepted one
       if (loss || (halted_q && !resume)) begin
@@ -313,6 +322,7 @@ module ilrx_decoder (
       c_valid <= 1'b0;
       a_end <= 1'b0;
       b_end <= 1'b0;
+      c_end <= 1'b0;
       mark <= '0;
     end else begin
       align_loss <= loss;
@@ -320,29 +330,34 @@ module ilrx_decoder (
       a_valid <= taking & burst_q;
       b_valid <= taking & (open_b | shut_b);
       c_valid <= taking & (open_c | shut_c);
-      a_end <= taking & end_at0;
-      b_end <= taking & end_at1;
-      mark <= {|(bad & beyond1), |(bad & between), |(bad & before0)};
+      a_end <= taking & end_a;
+      b_end <= taking & end_b;
+      c_end <= taking & end_c;
+      for (int m = 0; m < 6; m++) begin
+        mark[m] <= (bad & region[m]) != 8'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     a_channel <= burst_channel_q;
     a_count <= count_a;
-    b_channel <= channel0;
-    b_sop <= sop0;
-    b_disabled <= ~ok0;
+    b_channel <= channel_b;
+    b_sop <= sop_b;
+    b_disabled <= ~ok_b;
     b_count <= count_b;
-    b_word <= 3'(pos0 + 4'd1);
-    c_channel <= channel1;
-    c_sop <= sop1;
-    c_disabled <= ~ok1;
+    b_word <= 3'(pos_b + 4'd1);
+    c_channel <= channel_c;
+    c_sop <= sop_c;
+    c_disabled <= ~ok_c;
     c_count <= count_c;
-    c_word <= 3'(pos1 + 4'd1);
-    end_a_good <= good0;
-    end_a_bytes <= bytes0;
-    end_b_good <= good1;
-    end_b_bytes <= bytes1;
+    c_word <= 3'(pos_c + 4'd1);
+    end_a_good <= good_a;
+    end_a_bytes <= bytes_a;
+    end_b_good <= good_b;
+    end_b_bytes <= bytes_b;
+    end_c_good <= good_c;
+    end_c_bytes <= bytes_c;
     data <= in_data;
   end
 

@@ -25,10 +25,10 @@ module ilrx_desc_writer (
   input  logic [2:0]  ends,
   input  logic [1:0]  end_line [3],
   input  logic [1:0]  claim_line [3],
-  input  logic [1:0]  end_good,
-  input  logic [2:0]  end_bytes [2],
+  input  logic [2:0]  end_good,
+  input  logic [2:0]  end_bytes [3],
   input  logic [1:0]  closeout,
-  input  logic [2:0]  mark,
+  input  logic [5:0]  mark,
 
   input  logic [3:0]  fin_valid,
   input  logic [3:0]  fin_channel [4],
@@ -156,6 +156,7 @@ module ilrx_desc_writer (
       logic [2:0]  end_index;
       logic        cut;
       logic [1:0]  cut_line;
+      logic        closed_out;
       // state in: from the earlier slot of the channel or from the channel registers
       if (chained[k]) begin
         pending = slot_pending[prior[k]];
@@ -185,9 +186,9 @@ module ilrx_desc_writer (
       cut_line = bank_trunc[k] ? bank_trunc_line[k] : line_trunc_line[k];
       // the packet's words so far: the count before this cycle plus the few written in it
       packet_words = add_words(base, cycle_words);
-      // marks between the channel's last slot and this one
-      for (int m = 0; m < k; m++) begin
-        if (mark[m] && (!chained[k] || m > int'(prior[k]))) begin
+      // marks after the end of the channel's last slot, or from the start of the cycle, up to this slot
+      for (int m = 0; m < 2 * k; m++) begin
+        if (mark[m] && (!chained[k] || m > 2 * int'(prior[k]))) begin
           errored = errored | pending;
         end
       end
@@ -234,18 +235,19 @@ module ilrx_desc_writer (
         descriptor_line[end_index] = frame[cut_line];
         pending = 1'b0;
       end
-      // an ignored control word in the slot marks the packet before the end that closes it
-      if (mark[k]) begin
+      // an ignored control word before the end marks the packet that it closes
+      if (mark[2 * k]) begin
         errored = errored | pending;
       end
-      // end of packet, good or with error
-      if (present[k] && ends[k] && pending && k < 2) begin
+      // end of packet, good or with error; slot c never carries a close-out
+      closed_out = k < 2 && closeout[k];
+      if (present[k] && ends[k] && pending) begin
         descriptor_valid[end_index] = 1'b1;
         descriptor_line_select[end_index] = end_line[k];
         descriptor_first[end_index] = first;
         descriptor_group[end_index] = group[k];
-        descriptor_status[end_index] = (errored || !end_good[k] || closeout[k]) ? ERROR : GOOD;
-        descriptor_length[end_index] = byte_length(packet_words, add_fewer(base, cycle_words), end_good[k] & ~closeout[k], end_bytes[k]);
+        descriptor_status[end_index] = (errored || !end_good[k] || closed_out) ? ERROR : GOOD;
+        descriptor_length[end_index] = byte_length(packet_words, add_fewer(base, cycle_words), end_good[k] & ~closed_out, end_bytes[k]);
         descriptor_start_line[end_index] = packet_line;
         descriptor_start_seg[end_index] = packet_segment;
         descriptor_time[end_index] = packet_time;
@@ -401,7 +403,7 @@ module ilrx_desc_writer (
     end else begin
       // marks reach open packets of channels without slots in the cycle
       for (int c = 0; c < 16; c++) begin
-        if (mark != 3'd0) begin
+        if (mark != 6'd0) begin
           errored_q[c] <= errored_q[c] | pending_q[c];
         end
       end
@@ -412,7 +414,7 @@ module ilrx_desc_writer (
           start_seg_q[channel[k]] <= slot_start_seg[k];
           time_q[channel[k]] <= slot_time[k];
           words_q[channel[k]] <= add_words(slot_base[k], slot_cycle_words[k]);
-          errored_q[channel[k]] <= slot_errored[k] | (slot_pending[k] & ((mark >> (k + 1)) != 3'd0));
+          errored_q[channel[k]] <= slot_errored[k] | (slot_pending[k] & ((mark >> (2 * k + 1)) != 6'd0));
           ends_q[channel[k]][0] <= group_ends[group[k]][0];
           ends_q[channel[k]][1] <= group_ends[group[k]][1];
           tail_q[channel[k]] <= end_tails[k][1:0];

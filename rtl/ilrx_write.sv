@@ -102,11 +102,14 @@ module ilrx_write #(
   logic         c_disabled;
   logic [3:0]   c_count;
   logic [2:0]   c_word;
+  logic         c_end;
   logic         end_a_good;
   logic [2:0]   end_a_bytes;
   logic         end_b_good;
   logic [2:0]   end_b_bytes;
-  logic [2:0]   mark;
+  logic         end_c_good;
+  logic [2:0]   end_c_bytes;
+  logic [5:0]   mark;
   logic [511:0] d_data;
 
   ilrx_decoder u_decoder (
@@ -139,10 +142,13 @@ module ilrx_write #(
     .c_disabled    (c_disabled),
     .c_count       (c_count),
     .c_word        (c_word),
+    .c_end         (c_end),
     .end_a_good    (end_a_good),
     .end_a_bytes   (end_a_bytes),
     .end_b_good    (end_b_good),
     .end_b_bytes   (end_b_bytes),
+    .end_c_good    (end_c_good),
+    .end_c_bytes   (end_c_bytes),
     .mark          (mark),
     .data          (d_data)
   );
@@ -158,8 +164,9 @@ module ilrx_write #(
   logic [15:0]  role_select [3];
   logic [2:0]   role_t0;
   logic [2:0]   role_has1;
-  logic [1:0]   role_t1;
+  logic [2:0]   role_t1;
   logic [1:0]   role_has2;
+  logic [1:0]   role_t2;
   logic [16:0]  role_amount [3][10];
   logic [2:0]   slot_present;
   logic [1:0]   slot_role [3];
@@ -176,9 +183,9 @@ module ilrx_write #(
   logic [2:0]   slot_sop;
   logic [2:0]   slot_eop;
   logic [2:0]   slot_word [3];
-  logic [1:0]   p_eop_good;
-  logic [2:0]   p_eop_bytes [2];
-  logic [2:0]   p_mark;
+  logic [2:0]   p_eop_good;
+  logic [2:0]   p_eop_bytes [3];
+  logic [5:0]   p_mark;
   logic [511:0] p_data;
 
   ilrx_burst_plan u_plan (
@@ -202,10 +209,13 @@ module ilrx_write #(
     .c_disabled    (c_disabled),
     .c_count       (c_count),
     .c_word        (c_word),
+    .c_end         (c_end),
     .end_a_good    (end_a_good),
     .end_a_bytes   (end_a_bytes),
     .end_b_good    (end_b_good),
     .end_b_bytes   (end_b_bytes),
+    .end_c_good    (end_c_good),
+    .end_c_bytes   (end_c_bytes),
     .mark          (mark),
     .data          (d_data),
     .closeout_next (closeout_next),
@@ -220,6 +230,7 @@ module ilrx_write #(
     .role_has1     (role_has1),
     .role_t1       (role_t1),
     .role_has2     (role_has2),
+    .role_t2       (role_t2),
     .role_amount   (role_amount),
     .slot_present  (slot_present),
     .slot_role     (slot_role),
@@ -290,6 +301,7 @@ module ilrx_write #(
     .role_has1     (role_has1),
     .role_t1       (role_t1),
     .role_has2     (role_has2),
+    .role_t2       (role_t2),
     .role_amount   (role_amount),
     .slot_present  (slot_present),
     .slot_role     (slot_role),
@@ -341,16 +353,16 @@ module ilrx_write #(
   // data and end fields of the cycle, alongside the tracker results
   logic [511:0] t_data;
   logic [2:0]   t_word [3];
-  logic [1:0]   t_eop_good;
-  logic [2:0]   t_eop_bytes [2];
-  logic [2:0]   t_mark;
+  logic [2:0]   t_eop_good;
+  logic [2:0]   t_eop_bytes [3];
+  logic [5:0]   t_mark;
 
   always_ff @(posedge clk) begin
     t_data <= p_data;
     t_word <= slot_word;
     t_eop_good <= p_eop_good;
     t_eop_bytes <= p_eop_bytes;
-    t_mark <= clear ? 3'd0 : p_mark;
+    t_mark <= clear ? 6'd0 : p_mark;
   end
 
   // c4: admission and crossbar into the bank write queues
@@ -444,9 +456,9 @@ module ilrx_write #(
   logic [1:0]   x_end_line [3];
   logic [1:0]   x_claim_line [3];
   logic [1:0]   x_closeout;
-  logic [1:0]   x_eop_good;
-  logic [2:0]   x_eop_bytes [2];
-  logic [2:0]   x_mark;
+  logic [2:0]   x_eop_good;
+  logic [2:0]   x_eop_bytes [3];
+  logic [5:0]   x_mark;
   logic [3:0]   x_fin_valid;
   logic [3:0]   x_fin_channel [4];
   logic [3:0]   x_fin_close;
