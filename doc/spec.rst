@@ -57,17 +57,44 @@ Input decoding
 
 A cycle with ``pcs_valid`` = 1 carries eight words, word 0 first. Control
 words divide the cycle into fragments: runs of data words between control
-words. An event is a burst control word or a control word with a nonzero
-eop_format. The link carries at most two events per cycle (the transmitter
-keeps burst control words at least 32 bytes apart, BurstShort = 32). Idle
-control words without an end of packet carry no event.
+words. The transmitter keeps at least 32 bytes (BurstShort) of data words and
+idle control words between two burst control words, so burst control words are
+at least five words apart. A packet of one to three data words ends in an idle
+control word, and idle control words without an end pad the rest of the gap.
+Each burst carries at least one data word and ends its packet at most once, in
+the control word after its last data word.
+
+A cycle holds the burst open at word 0 and the bursts opened by its own burst
+control words. Each packet end closes one of these bursts, so a cycle holds at
+most three ends. Three ends need the second burst control word at word 5 at the
+latest, to leave a data word and an end after it, so the first is at word 0 and
+carries the end of the burst open before it.
+
+===========================================  ====  ============================
+item in one cycle                            most  words of the example
+===========================================  ====  ============================
+burst control words                          2     0, 5
+idle control words that carry an end         2     4, 7
+packet starts                                2     0, 5
+packet ends                                  3     0, 4, 7
+control words that carry a start or an end   4     0, 4, 5, 7
+===========================================  ====  ============================
+
+The example is the cycle ``B(end, start) d d d I(end) B(start) d I(end)``, and
+it reaches every maximum at once. Three idle ends would need burst control
+words at words 1 and 6 and an end at word 8. The write side takes every item
+of a legal cycle in link order. Only burst control words are counted: the third
+and later burst control word of a cycle is outside the rules and has the one
+outcome of rule 1 below. Idle control words are never counted, and an end that
+finds no open burst is ignored, so a cycle never presents more than three ends.
 
 A control word is processed in link order:
 
-1. If its ``pcs_crc_err`` bit is 1, or it is the third or later event of its
-   cycle, its fields are ignored, every open packet of every channel is marked
-   errored, and data words are discarded until the next control word that is
-   accepted.
+1. If its ``pcs_crc_err`` bit is 1, or it is the third or later burst control
+   word of its cycle (counted whether or not its CRC failed), its fields are
+   ignored, every open packet of every channel is marked errored, and data
+   words are discarded until the next control word that is accepted. The
+   current burst stays open.
 2. Otherwise a nonzero eop_format ends the open packet of the current burst's
    channel. eop_format 0001 ends it with error. 1xyz ends it good (unless it
    is already marked errored or truncated) and sets the byte count of its last
@@ -130,8 +157,9 @@ word had been dropped. A dropped word that needs a line the channel does not
 hold stops the pointer at the end of the last line held, as a line truncation
 does, and writes no second descriptor.
 
-Write-side events at one position follow link order; two events of one
-channel in one cycle are applied in turn, as if one cycle apart.
+Write-side events at one position follow link order. The starts, ends and
+error closes of one channel in one cycle are applied in link order, each as if
+one cycle after the one before it.
 
 Lane alignment loss
 -------------------
@@ -174,7 +202,18 @@ counts as open until its end.
 A closed line is committed once all its data and descriptor writes have
 reached their SRAMs. Each channel keeps a count of committed lines, which
 rises by one for each committed line and crosses to the read side in Gray
-code. A channel closes at most one line a cycle.
+code. A channel closes at most one line a cycle. A cycle with three ends can
+move a channel past two lines, for example when the first end closes a line
+that its packet's claim kept open and the last end fills the next line. The
+first line is then closed in that cycle and the second at the channel's next
+pass through C3: in the next cycle when the channel has a fragment there,
+otherwise when the maintenance slot takes it. Nothing can be placed in the
+second line meanwhile, since the channel's pointer is already past it. Within the packet rules every data word takes
+one segment and every packet costs at least five link words for its four
+claimed segments, so a channel's pointer advances at most 8n + 5 segments in
+any n cycles (the 5 for a claim begun before them and a packet that ends early
+in their last cycle). The pointer therefore stays within the current and ahead
+lines after each pass, and at most one close is owed at a time.
 
 Read side
 ---------
@@ -262,7 +301,13 @@ queue                           near one segment, for example channel c receivin
                                 turn receiving 65-byte packets at full rate. It ends in
                                 truncation as stated above.
 descriptor write queues         17 entries for slot 0 and 7 for slot 1, from the worst
-                                legal sequence
+                                sequence within the Interlaken packet rules, which
+                                includes packets that end in idle control words. A start
+                                on a channel whose packet is still open is outside these
+                                rules, and a sequence of them can overfill a queue. The
+                                write side does not guard against it: the queue's tail
+                                passes its head, descriptors not yet written are lost,
+                                and the lines concerned are undefined (known limitation).
 line round trip                 16 to 18 core cycles from close to the free list, 8 of them
                                 from close to commit; one channel at full rate needs 20
                                 lines, 21 when the switch grants on deq_ready
@@ -297,7 +342,8 @@ Write side (core_clk):
 stage  work
 =====  ==========================================================================
 C0     input register at the west edge
-C1     decoder: events, fields and the up to three fragments of the cycle
+C1     decoder: the first two burst control words, the three fragments of the
+       cycle and the end that closes each fragment
 C2     plan: per fragment, word counts and their sums, and the state of the
        channels involved
 C3     burst tracker: per fragment, the channel's write pointer, reservation,
@@ -310,6 +356,64 @@ C5     descriptors into the two descriptor queues; each queue's head is
        launched from a falling-edge register and written at the next rising
        edge
 =====  ==========================================================================
+
+A cycle is presented to C2 and C3 as three fragments: fragment a continues the
+burst open at word 0, and fragments b and c are opened by the first two
+accepted burst control words. Each fragment carries its own end, taken from the
+first accepted control word after the fragment's burst control word (for
+fragment a, the first accepted control word of the cycle), burst or idle,
+when it carries one. Three ends a cycle therefore need no fourth fragment.
+
+C2 groups the fragments of one channel into a role. There are at most three
+roles, named a, b and c after the first fragment of their channel. A role's
+open packet is the packet open at word 0, and its first and second packets are
+those started by its fragments in the cycle, in link order. A role with
+fragments a, b and c can therefore end three packets: its open packet in
+fragment a, its first in fragment b and its second in fragment c. C3 forms
+every position that a role's pointer and reservation end can take in the cycle
+(the candidates) and selects one with the refusal, truncation and end bits.
+
+The decoder reports six error marks: whether an ignored control word lies
+before, and whether one lies after, the closing word of each fragment. A mark
+reaches only the packets open at the ignored word. A packet that continues
+into a fragment (fragment a, or a burst control word with sop = 0) takes every
+mark before its end, and a packet started by a fragment's burst control word
+takes only the marks after that word. The modules take the fragments as
+follows.
+
+=====================  ==================================================================
+module                 work on the fragments
+=====================  ==================================================================
+ilrx_decoder           counts burst control words alone against the limit of two; three
+                       one-hot searches find the closing control word of each fragment,
+                       which gives the fragment's end bit, good bit and byte count; six
+                       error marks give the ignored control words before and after each
+                       fragment's closing word
+ilrx_burst_plan        an end in fragment c closes the packet of its role that is open
+                       there, so every role can end its open and its first packet and
+                       roles a and b their second; the claim of a second packet that ends
+                       is the larger of four segments and its words, folded into the
+                       amounts of the second packet as for the first
+ilrx_burst_tracker     a second packet that ends leaves its role with no open packet, and
+                       the outputs of fragment c report its end and the end's line; the
+                       pointer loop forms no further candidate, and the terms added to
+                       its open bits are C2 registers; a second line passed in the cycle
+                       is closed at the channel's next pass
+ilrx_desc_writer       forms fragment c's end as fragment b's, in the descriptor that also
+                       carries fragment c's truncation, and applies each mark to the
+                       packets open at it; a cycle forms at most five descriptors, the
+                       end or truncation of each fragment and the error closes of
+                       fragments b and c
+ilrx_desc_queue        each queue takes up to five descriptors a cycle; 17 (D0) and 7
+                       (D1) entries cover the worst sequence within the packet rules
+=====================  ==================================================================
+
+The three ends need no further stage. C1 runs its three searches side by side,
+C2 forms the claim of the second packet beside that of the first, and the terms
+added to C3's open-packet result come from registers, so the one-cycle pointer
+loop keeps its depth. The data path is not involved, so the write
+latency stays at 8 core cycles or fewer, the dequeue latency at 4 sw_clk cycles
+and the input at the link rate of 76.8 GB/s.
 
 Read side (sw_clk): R0 grant register, R1 lookup of head line and commit
 count, R2 falling-edge read address, R3 capture of SRAM outputs, R4 descriptor
