@@ -72,6 +72,7 @@
       "tb/ilrx_tb_pcs.sv",
       "tb/ilrx_tb_switch.sv",
       "tb/ilrx_tb_ring.sv",
+      "tb/ilrx_tb_short.sv",
       "tb/ilrx_tb.sv"
     ],
     "inc": [],
@@ -81,7 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=channels",
-      "+test=in_step,short_mix",
+      "+test=in_step,short_mix,short_packets",
       "+test=line_ends",
       "+test=bank_overflow",
       "+test=queue_full",

@@ -5,11 +5,12 @@ The top-level testbench ``ilrx_tb`` drives ILRX at its ports and checks every
 output against the ILRX specification and the ILRX interface document. It was
 written from those two documents alone. The design is instantiated once as
 ``dut``, with no parameter override and no reference inside it. All traffic
-is generated from seeds, so the bench reads and writes no files. Fifteen
+is generated from seeds, so the bench reads and writes no files. Sixteen
 tests, selected by ``+test=NAME``, cover normal operation, the limits of the
 buffer and the rows of the design review. The sign-off command takes at most
-twelve runs, so three runs hold two tests each. Names separated by a comma run
-in turn in one simulation, each test from a reset of all three domains.
+twelve runs, so two runs hold two tests each and one holds three. Names
+separated by a comma run in turn in one simulation, each test from a reset of
+all three domains.
 
 Testbench
 ---------
@@ -26,6 +27,8 @@ unit                  function
                       holds it
 ``ilrx_tb_pkg``       packet records, word formats, random streams and the
                       configuration in force
+``ilrx_tb_short``     the ``short_packets`` run, its directed link words and
+                      their expected outcomes
 ====================  ======================================================
 
 The core_clk period is taken from ``+period_ns`` (0.8333 ns at sign-off).
@@ -45,9 +48,15 @@ Traffic
 ~~~~~~~
 
 The source sends bursts of at most 256 bytes in turn over the channels that
-have data. Burst control words are at least four words apart (BurstShort of
-32 bytes), a cycle carries at most two events, and each packet's end is in the
-control word after its last data word. Unused control word fields, the
+have data, and each packet's end is in the control word after its last data
+word. By default burst control words are at least four words apart and a cycle
+carries at most two events (burst control words and ends). The runs written
+before the specification counted only burst control words keep this traffic
+unchanged, although four words apart leaves 24 bytes between burst control
+words, less than BurstShort. In ``short_packets`` the source keeps BurstShort
+alone: burst control words are at least five words apart, so a packet of one
+to three words ends in an idle control word followed by idle padding, and a
+cycle can carry two starts and three ends. Unused control word fields, the
 channel field of idle control words, the CRC flags of data words and all
 inputs of a cycle without ``pcs_valid`` are random. Bits 63 to 36 of a data
 word hold its channel, a packet serial and the word's index in its packet, and
@@ -64,6 +73,8 @@ Reference model
 
 The link model applies the decoding rules of the specification (Input
 decoding, Lane alignment loss) to every cycle that the write side accepts.
+Only burst control words count against the limit of two a cycle, a CRC-failed
+one included, and idle ends are never counted.
 For each channel it keeps the packets in link order with their words, byte
 count, status and start cycle. A burst control word of a disabled channel
 closes that channel's open packet with error, and ``pcs_aligned`` at 0 after
@@ -117,11 +128,11 @@ interval and 80 more while some packet may still be delivered).
 ``xoff`` must be all ones from the third core_clk edge of a core reset until
 the configuration is taken, and ``xoff[c]`` must be 1 while channel c is
 disabled. In ``workload``, ``channels``, ``in_step``, ``short_mix``,
-``line_ends`` and the first phase of ``flush`` every channel is granted and
-none comes near 36 lines in use, so ``xoff`` must be 0 from the cycle in
-which the configuration is taken. During a read side reset ``deq_ready`` and
-the responses are 0 from the third sw_clk edge. In four-state simulation no
-output may be unknown once checking has started.
+``line_ends``, ``short_packets`` and the first phase of ``flush`` every
+channel is granted and none comes near 36 lines in use, so ``xoff`` must be 0
+from the cycle in which the configuration is taken. During a read side reset
+``deq_ready`` and the responses are 0 from the third sw_clk edge. In
+four-state simulation no output may be unknown once checking has started.
 
 Ring frames must leave the node exactly two ring_clk cycles after they enter.
 A request to node 5 leaves as an acknowledge with its own data or as a
@@ -219,9 +230,9 @@ run                   traffic and what it checks in particular             cover
                       the end of its second line while channel 9 has a
                       packet open, then alignment is lost. Control words
                       with CRC errors every 150 cycles of traffic, and a
-                      cycle with three events. Every open packet closes
-                      with an error descriptor of the bytes written, no
-                      corrupted packet is good, ALIGN.
+                      cycle with a third burst control word. Every open
+                      packet closes with an error descriptor of the bytes
+                      written, no corrupted packet is good, ALIGN.
 ``reset_core``        16 channels of mixed traffic. ``core_rst_n`` alone   DR7, R5
                       is pulsed for 25, 1 and 4.4 core cycles at
                       different phases, while the source keeps sending.
@@ -271,6 +282,43 @@ run                   traffic and what it checks in particular             cover
                       ALIGN, every open packet closes with an error
                       descriptor of the bytes written, and the rest of
                       each burst is dropped.
+``short_packets``     16 channels at full rate with burst control words    S1, S13,
+                      five words apart, in three windows of 1,200          S15
+                      cycles: random packets of one to three words; the
+                      same with packets of up to seven words and one in
+                      five of 100 to 1,000 bytes; packets of 5, 3 and 1
+                      words in turn, which make every other cycle
+                      ``B(end, start) d d d I(end) B(start) d I(end)``.
+                      Every packet good, at least one cycle with three
+                      ends and one with two starts. Then directed
+                      cycles: two fragments of channel 0 in one cycle
+                      ending in an idle control word, alone and after a
+                      burst that continues a packet of channel 1; three
+                      ends on channels 0 to 2 in one cycle and three
+                      ends of channel 3 in one cycle; 16 cycles of two
+                      starts and three ends over all channels; a failed
+                      CRC between an idle end and the next burst control
+                      word (the earlier packet good, the open one
+                      errored); a failed CRC at word 0 before a fragment
+                      that continues a packet (errored) and one that
+                      starts a packet (good); an ignored control word
+                      before an idle end, in one cycle and across a
+                      cycle boundary (errored); a third burst control
+                      word after two idle ends, and one after an end
+                      carried by the second burst control word, with an
+                      idle end after it (every open packet errored, the
+                      idle ends taken, no packet from the ignored
+                      words). After a reset, one-word packets of channel
+                      4 in the third fragment end at word 7 and claim
+                      segments of the ahead line; channels 5 and 13 end
+                      an 88-byte packet at the end of a line and two
+                      more packets in one cycle, which closes two lines,
+                      channel 13 sending again in the next cycle; and
+                      channels 3 and 7 end packets in the second and
+                      third fragments and idle past the flush interval.
+                      Each outcome exactly, tails within the flush bounds
+                      and the next packets at segment c mod 8 of the
+                      next line.
 ``register_clamps``   channel 5 with xoff 3 and xon 6 and no grants:       S8
                       ``xoff[5]`` is set exactly while the channel holds
                       3 lines or more. POOL with pool_xoff 90 and
@@ -284,9 +332,9 @@ run                   traffic and what it checks in particular             cover
 ====================  ===================================================  ===========
 
 The bench list of the design holds twelve runs: ``workload``, ``channels``,
-``in_step,short_mix``, ``line_ends``, ``bank_overflow``, ``queue_full``,
-``align_crc``, ``reset_core,reset_sw``, ``ring,flush``, ``disabled_channel``,
-``idle_align`` and ``register_clamps``.
+``in_step,short_mix,short_packets``, ``line_ends``, ``bank_overflow``,
+``queue_full``, ``align_crc``, ``reset_core,reset_sw``, ``ring,flush``,
+``disabled_channel``, ``idle_align`` and ``register_clamps``.
 
 Every run prints ``FIGURE deq_latency_cycles``. A line ``FIGURE NAME VALUE``
 becomes the figure ``bench_NAME``.
@@ -299,6 +347,9 @@ run                figures
                    ``four_channels_gbyte_s`` and their ``_truncations``
 ``in_step``        ``in_step_gbyte_s``, ``in_step_after_flush_gbyte_s``
 ``short_mix``      ``short_mix_72_32_gbyte_s``, ``short_mix_72_8_gbyte_s``
+``short_packets``  ``short_packets_gbyte_s``, ``short_long_gbyte_s``,
+                   ``short_three_ends_gbyte_s``, ``short_three_end_cycles``,
+                   ``short_two_start_cycles``
 ``line_ends``      ``line_aligned_gbyte_s``, ``two_descriptor_lines``
 ``bank_overflow``  ``overflow_truncations``
 ``queue_full``     ``pool_xoff_free_lines``
@@ -438,6 +489,24 @@ On a copy of the RTL with the two clamps added in the register file and the
 line pool, kept outside the repository, ``register_clamps`` passes and so do
 all other runs but ``disabled_channel``. ``disabled_channel`` has not been run
 on a design that closes the packet.
+
+``short_packets`` checks the count of burst control words alone and the cases
+that depend on it (design review S1, S13 and S15). On the RTL of this branch,
+which still counts idle ends as events, the run
+``in_step,short_mix,short_packets`` fails at the first check of
+``short_packets``, ``channel 11 packet 4635 delivered with status 1, expected
+0`` at 8,044.9 ns (seed 1): that RTL ignores the third event of a cycle with
+three ends and marks every open packet errored. With ``+max_errors`` its
+directed cases fail too wherever a cycle holds a third event, and the check
+for three-end cycles fails when the source keeps its default two events a
+cycle. On a copy of the RTL that counts only burst control words, kept outside
+the repository, all twelve runs pass for seeds 1 to 3, every throughput window
+at 76.8 GB/s and the dequeue latency at 4 cycles. The twelve take about 5 s of
+wall time (seed 1), ``in_step,short_mix,short_packets`` under 1.0 s of it
+against 0.5 s without ``short_packets``. The write latency is internal to the
+design and is not measured by the bench. The data check bounds it only
+loosely, because a line is read only after its commit count has crossed to the
+read side, several cycles after the writes that the 8-cycle bound covers.
 
 In the four-state simulator every run gives the same ``BENCH PASS`` or
 ``BENCH FAIL`` as in Verilator (seed 1). The simulator still exits with 1 on every run,

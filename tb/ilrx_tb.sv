@@ -105,6 +105,8 @@ module ilrx_tb;
     .deq_desc1        (deq_desc1)
   );
 
+  ilrx_tb_short short_packets ();
+
   ilrx_tb_ring ring (
     .ring_clk       (ring_clk),
     .ring_in_valid  (ring_in_valid),
@@ -174,6 +176,7 @@ module ilrx_tb;
     pcs.error_percent = 0;
     pcs.honor_xoff = 0;
     pcs.interleave = 1;
+    pcs.burst_short = 0;
     pcs.burst_words = 32;
     pcs.gap_percent = 0;
     pcs.idle_valid = 1;
@@ -1117,7 +1120,8 @@ module ilrx_tb;
     while (!pcs.idle())
       core_cycles(1);
 
-    // a third event in one cycle is ignored like a CRC failure
+    // A third burst control word in one cycle is ignored like a CRC failure. Idle ends are not
+    // counted, so the one at word 7 ends the marked packet and the next finds no burst open.
     mark = packet_count;
     link.delete();
     link.push_back({1'b1, control_word(1, 1, 4'b0000, 3, 3)});
@@ -1127,22 +1131,22 @@ module ilrx_tb;
     link.push_back({1'b1, control_word(1, 1, 4'b1000, 6, 3)});
     link.push_back({1'b0, data_word(6, 60005, 0, 3)});
     link.push_back({1'b0, data_word(6, 60005, 1, 3)});
-    link.push_back({1'b1, control_word(0, 0, 4'b1010, 0, 3)});
+    link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
     link.push_back({1'b1, control_word(0, 0, 4'b1000, 0, 3)});
     for (int k = 0; k < 7; k++)
       link.push_back({1'b1, control_word(0, 0, 4'b0000, 0, 3)});
     pcs.send_words(link);
     drain();
     if (packets_since(mark, 3, ids) != 1)
-      fail("three events case: channel 3 packet missing");
+      fail("third burst control word case: channel 3 packet missing");
     else
-      expect_result(ids[0], 0, 8, "three events case, first packet");
+      expect_result(ids[0], 0, 8, "third burst control word case, first packet");
     if (packets_since(mark, 5, ids) != 1)
-      fail("three events case: channel 5 packet missing");
+      fail("third burst control word case: channel 5 packet missing");
     else
-      expect_result(ids[0], 1, 8, "three events case, packet open at the third event");
+      expect_result(ids[0], 1, 8, "third burst control word case, packet open at the third burst control word");
     if (packets_since(mark, 6, ids) != 0)
-      fail("three events case: the ignored burst control word started a packet");
+      fail("third burst control word case: the ignored burst control word started a packet");
     check_counters();
     ring_recount();
   endtask
@@ -1792,6 +1796,7 @@ module ilrx_tb;
         "disabled_channel": run_index = 13;
         "idle_align": run_index = 14;
         "register_clamps": run_index = 15;
+        "short_packets": run_index = short_packets.RUN;
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
       wait (run_done);

@@ -64,6 +64,7 @@ module ilrx_tb_pcs
   int round = 0;
   bit honor_xoff = 0;
   bit interleave = 1;
+  bit burst_short = 0;
   int burst_words = 32;
   int gap_percent = 0;
   bit idle_valid = 1;
@@ -254,7 +255,7 @@ module ilrx_tb_pcs
     control_eop = 0;
     for (int c = 0; c < channel_count; c++)
       busy[c] = 0;
-    last_burst_position = position - 4;
+    last_burst_position = position - 8;
   endfunction
 
   function automatic int pick();
@@ -312,7 +313,9 @@ module ilrx_tb_pcs
       end else begin
         placed = 0;
         c = pick();
-        if (c >= 0 && position - last_burst_position >= 4 && events < 2) begin
+        // With burst_short only the 32 bytes between burst control words limit the events of a
+        // cycle, so up to three ends can fall in one cycle.
+        if (c >= 0 && position - last_burst_position >= (burst_short ? 5 : 4) && (burst_short || events < 2)) begin
           sop = !busy[c];
           if (sop && queue_bytes[c].size() == 0)
             refill(c);
@@ -323,7 +326,7 @@ module ilrx_tb_pcs
           if (words > burst_words)
             words = burst_words;
           last = sop ? words == (queue_bytes[c][0] + 7) / 8 : sent_words[c] + words == total_words[c];
-          if (events == 0 || !last || w + words + 1 > 7) begin
+          if (burst_short || events == 0 || !last || w + words + 1 > 7) begin
             if (sop) begin
               send_bytes[c] = queue_bytes[c].pop_front();
               send_error[c] = queue_error[c].pop_front();
@@ -413,12 +416,11 @@ module ilrx_tb_pcs
   endfunction
 
   function automatic void model_cycle(raw_cycle_t in, longint at);
-    int events;
+    int bursts;
     bit [63:0] word;
     bit [3:0] eop;
     int c;
     int last_bytes;
-    bit is_event;
     if (accept != TAKE)
       return;
     if (!in.aligned) begin
@@ -436,15 +438,14 @@ module ilrx_tb_pcs
     was_aligned = 1;
     if (!in.valid)
       return;
-    events = 0;
+    bursts = 0;
     for (int w = 0; w < cycle_words; w++) begin
       word = in.data[64*w +: 64];
       if (in.ctrl[w]) begin
         eop = word[60:57];
-        is_event = word[62] || eop != 0;
-        if (is_event)
-          events++;
-        if (in.crc[w] || (is_event && events > 2)) begin
+        if (word[62])
+          bursts++;
+        if (in.crc[w] || (word[62] && bursts > 2)) begin
           for (int k = 0; k < channel_count; k++)
             if (open[k])
               marked[k] = 1;
