@@ -93,7 +93,7 @@ $(FLOW_DIR)/7_route.odb: $(STAMPS)/route.sha
 
 # repairs and named changes on the extracted routed layout, routed incrementally
 $(STAMPS)/eco.sha: FORCE | $(FLOW_DIR)/7_route.odb
-	$(call stamp,$(FLOW_DIR)/7_route.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/eco.tcl $(ROUTE_FINISH_HOOK) $(filter-out none,$(ECO_CHANGES)),every clock global detailed eco)
+	$(call stamp,$(FLOW_DIR)/7_route.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/eco.tcl $(ROUTE_FINISH_HOOK) $(SIGNOFF_TIMING_HOOK) $(filter-out none,$(ECO_CHANGES)),every clock global detailed eco views)
 
 $(FLOW_DIR)/final.def: $(STAMPS)/eco.sha
 	$(call layout,eco)

@@ -18,6 +18,10 @@ foreach mode {func shift} {
 source [flow::setting PLATFORM_DIR]/setRC.tcl
 set_extraction_rules_file [flow::setting PLATFORM_DIR]/rcx_patterns.rules
 set_dont_use [flow::setting SYNTH_DONT_USE]
+
+# the stage judges the paths as sign-off's timer does, since the router's default of gate inputs
+# switching together made the tracker's and-chains some tens of ps slower than sign-off sees them
+source [flow::setting SIGNOFF_TIMING_HOOK]
 set_routing_layers -signal [flow::setting SIGNAL_LAYERS] -clock [flow::setting SIGNAL_LAYERS]
 foreach {layer adjustment} [flow::setting ROUTE_ADJUSTMENTS] {
   set_global_routing_layer_adjustment $layer $adjustment
