@@ -198,12 +198,8 @@ protocol model document.
    * - S12
      - The length field's overflow, counters of a truncated packet that later ends with error, the timestamp stage and the lost ring frames after a ring reset are not single outcomes.
      - low
-<<<<<<< HEAD
      - The interface document states the outcomes as built: the length saturates at 2,047 words, a truncated packet counts once in TRNC and its later end counts nowhere, the timestamp is taken at the input register's edge, and a ring frame is dropped while ``ring_rst_n`` is low and at the first two ring_clk edges that sample it high.
      - ``line_ends`` for the saturated length (16,381 and 16,373 bytes for xyz = 5, 16,376 otherwise) and for truncated packets that later end good or with error (one status 2 descriptor, TRNC exact, PKTS and ERRS unchanged). Every run for the timestamps: starts k cycles apart differ by exactly k and starts in one cycle are equal. After a reset of all three domains the counter's zero must lie between the third core_clk edge after ``core_rst_n`` rises and the first cycle of input taken. The exact zero edge and the stage at which the timestamp is taken are a constant offset that shows at no port, so they are covered by the interface document only. ``ring`` for the frames after a ring reset: a frame in the input register as ``ring_rst_n`` falls and frames at the first two edges after its release are dropped, and frames from the third edge on leave two cycles after they enter.
-=======
-     - To be fixed in the interface document.
-     - open
    * - S13
      - A cycle with three ends on one channel can move it past two lines: the first end closes the line that its packet's claim kept open, and the third fills the next line. Two lines would close in one cycle, against the rule of one close a channel a cycle.
      - high
@@ -224,4 +220,3 @@ protocol model document.
      - low
      - The implementation plan defines them, and names the fragment outputs after the fragments.
      - the specification's implementation plan
->>>>>>> s1
