@@ -186,9 +186,9 @@ picture: $(PICTURE)
 
 $(PICTURE): $(PICTURE_DEF) flow/picture.tcl
 	@mkdir -p $(FLOW_DIR)/logs $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/picture.log; exit 1)
-	magick $(PICTURE) -colors 16 $(PICTURE)
+	magick $(PICTURE) -colors 16 -set comment "drawn by make picture from $(notdir $(PICTURE_DEF))" $(PICTURE)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(BUILD)/equivalence

@@ -436,11 +436,16 @@ it gave up without an answer, which fails the target. In the make signoff
 run of commit ec87857 the clock tree stage took 9 minutes, global route
 2 minutes and the route stage 2 minutes.
 
-The picture below is of an earlier placed layout. ``make picture`` now draws
-the routed layout into ``doc/images/ilrx_routed.png``, which is not yet in the
-repository.
+``make picture`` draws the routed layout (``build/flow/final.def``, or the DEF
+given as ``PICTURE_DEF``) into ``doc/images/ilrx_routed.png``. Routing, power
+straps and fill are hidden, the SRAMs are filled and labelled, and the pin
+markers stay on the die edges. The floorplan fences no region, so the picture
+script adds the west region, the channel and the east region as regions of its
+own copy of the database, bounded by the core and the two bank columns, and
+the shading marks them only. The comment of the PNG names the DEF it was drawn
+from.
 
-.. image:: images/ilrx_placed.png
+.. image:: images/ilrx_routed.png
    :width: 400
 
 Clock trees
