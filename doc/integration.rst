@@ -224,12 +224,16 @@ Known misses and weaknesses
 - Clock insertion of scan_clk in shift on the core_clk tree is 351.6 ps at SS,
   1.6 ps over the limit of 350 ps (own clock report, run 09).
 - The bank write queues hold four entries (WQ_DEPTH 4). Traffic whose write
-  pointers meet on one segment truncates packets, and random traffic on 16
-  channels truncated 1 packet in 3,000 of 1 to 1,500 bytes in the reference
-  model. A truncated packet's descriptor has status 2, and it counts in
-  TRNC.
-- Legal Interlaken padding can put more than two events in one cycle, and the
-  third is treated like a CRC failure (review row S1, open).
+  pointers meet on one segment truncates packets (the constructed pattern of
+  ILRX derived sizes, "Bank write-queue depth", truncates 14 packets in 20
+  rounds in the reference model). Random traffic on 16 channels overflows
+  rarely: the model truncated none of 3,000 packets of 1 to 120, 1 to 300 or
+  1 to 1,500 bytes at this depth. A truncated packet's descriptor has status
+  2, and it counts in TRNC.
+- The descriptor queues are sized for traffic within the Interlaken packet
+  rules. A run of starts on channels whose packets are still open (outside
+  the rules) can overfill them, and the block does not guard against it:
+  descriptors not yet written are lost (review row S14, open).
 - Release 1.0 has no clock gates, so the clock power (11.8 mW of 139.1 mW at
   TT in run 09) is spent in every cycle.
 - The SRAM has a typical view only. Its timing at SS and FF, its share of the
