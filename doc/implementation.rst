@@ -9,10 +9,13 @@ the SRAMs by their master ``fakeregfile_128x64``, their roles by the names
 ``bank`` and ``desc`` in their instance paths, the ports by the start of their
 names and the registers of each clock domain by the functional constraints.
 
-The figures below are those of the frozen RTL. Unless a section says otherwise
-they come from the make signoff run of commit ec87857, whose synthesis and
-layout stages repeated the figures of an earlier build of the same commit
-exactly.
+The RTL now takes up to three packet ends a cycle (design review, rows S1 and
+S13 to S16). The synthesis, floorplan, scan, clock tree and hold figures below
+are those of run 11 (commit 2578cde), the layout of that RTL, whose whole
+sign-off run has not yet finished. Other figures, and every section that names
+no run, come from run 09 (the make signoff run of commit ec87857) on the RTL
+before the change, whose synthesis and layout stages repeated the figures of an
+earlier build of the same commit exactly.
 
 Synthesis
 ---------
@@ -27,18 +30,18 @@ later. The asynchronous-reset flop ``DFFASRHQNx1`` stays allowed, because the
 reset synchronizers need it. Clock gates are not inferred. Synthesis times the
 design with the functional constraints.
 
-=================================  ==================
-figure (frozen RTL)                value
-=================================  ==================
-instances, SRAMs included          100,535
-registers                          19,614
-standard-cell area                 14,309 um2
-SRAM area (10 macros, LEF)         2,809 um2
-=================================  ==================
+=================================  ==================  ==================
+figure                             run 09              run 11
+=================================  ==================  ==================
+instances, SRAMs included          100,535             100,921
+registers                          19,614              19,682
+standard-cell area                 14,309 um2          14,345 um2
+SRAM area (10 macros, LEF)         2,809 um2           2,809 um2
+=================================  ==================  ==================
 
 The figures are recorded in ``build/synth/results.rpt`` and, cell by cell, in
-``build/synth/cells.rpt``. The total area there (17,061 um2) counts the SRAMs
-at their Liberty area of 2,752 um2.
+``build/synth/cells.rpt``. The total area there (17,097 um2 in run 11) counts
+the SRAMs at their Liberty area of 2,752 um2.
 
 Size
 ----
@@ -47,15 +50,19 @@ The planned size of ILRX is about 100,000 instances, which is the count at
 WQ_DEPTH 4, the least bank write-queue depth that keeps sixteen channels in
 step free of truncation. The first estimate of the plan was about 50,000
 instances, half of that. The synthesized netlist may hold up to 1.5 times the
-planned size, and the flat synthesis of the frozen RTL has 100,535 instances.
+planned size, and the flat synthesis has 100,921 instances in run 11 (100,535
+before the change for three packet ends a cycle).
 
-The size of each unit comes from a second synthesis of the frozen RTL with the
+The size of each unit comes from a second synthesis of the RTL before that
+change, with the
 same libraries, settings and constraints, in which every module keeps its
 borders (``make unit-report``, which writes ``build/synth/units.rpt``). No
 logic is optimized across the borders, so this netlist has 105,667 instances,
 5,132 (5.1 %) more than the flat synthesis, 19,616 registers (2 more) and
 14,521 um2 of standard cells (1.5 % more). The shares of the units therefore
-hold for the flat netlist only approximately.
+hold for the flat netlist only approximately. The unit synthesis was not run
+again on the RTL of run 11, whose flat netlist has 386 instances and 68
+registers more.
 
 =========================  ===============================  =======  =========  ==========
 unit                       instance                         cells    registers  area (um2)
@@ -107,17 +114,20 @@ sites (0.054 um) and M4 tracks (0.048 um). The die adds a margin of 2.16 um on
 each side for the pins.
 
 =================================  ==================
-figure (frozen RTL)                value
+figure (run 11)                    value
 =================================  ==================
-cells, scan flops counted          15,739 um2
+cells, scan flops counted          15,779 um2
 taps                               163 um2
 SRAMs                              2,809 um2
 core                               153.36 x 231.12 um
 die                                157.68 x 235.44 um
-utilization at the floorplan       52.8%
-channel logic                      2,797 um2
-channel between the columns        46.97 um
+utilization at the floorplan       52.9%
+channel logic                      2,834 um2
+channel between the columns        47.83 um
 =================================  ==================
+
+The figures are in ``build/flow/reports/floorplan.rpt``. On the RTL of run 09
+the channel logic was 2,797 um2 and the channel 46.97 um.
 
 The data flow sets the places of the SRAMs. PCS words enter on the west edge
 and lines leave on the east edge, and every word passes the crossbar into one
@@ -146,17 +156,24 @@ placed on the 2.16 um grid in y, so that their M4 pins lie on M4 tracks, and
 they are fixed. In x the west column and the descriptor SRAMs stand on the
 0.432 um grid. The east column is moved off that grid by the amount that puts
 its pins at the same place between the vertical M5 tracks as the west column's
-pins, which is 32 nm, so it stands at x = 102.416 um. On the grid every east
-pin centre lay exactly on an M5 track, and detailed routing could not escape
-the pins (see Detailed route and fill).
+pins, which is 32 nm, so it stands at x = 102.848 um, 32 nm east of the grid
+point 102.816 um. On the grid every east pin centre lay exactly on an M5 track,
+and detailed routing could not escape the pins (see Detailed route and fill).
 
 ==============================  ===========  ==========  ===================
-SRAMs                           orientation  x           y (lower left)
+SRAMs (run 11)                  orientation  x           y (lower left)
 ==============================  ===========  ==========  ===================
-banks 0 to 3, north to south    MY           47.088 um   150.48 to 49.68 um
-banks 4 to 7, north to south    R0           102.416 um  150.48 to 49.68 um
-descriptor SRAMs 0 and 1        MY           115.344 um  117.84 and 84.24 um
+banks 0 to 3, north to south    MY           46.656 um   150.48 to 49.68 um
+banks 4 to 7, north to south    R0           102.848 um  150.48 to 49.68 um
+descriptor SRAMs 0 and 1        MY           115.776 um  117.84 and 84.24 um
 ==============================  ===========  ==========  ===================
+
+The positions are those of the ``fakeregfile_128x64`` instances in the
+COMPONENTS of ``final.def`` (1,000 units a micron, orientations ``FN`` and
+``N``), and ``floorplan.rpt`` gives the same. The channel logic of the RTL of
+run 11 is wider by one step of the 0.432 um grid on each side, so the west
+column moved 0.432 um west and the east column and the descriptor SRAMs
+0.432 um east of the places of run 09 (47.088, 102.416 and 115.344 um).
 
 Taps (``TAPCELL_ASAP7_75t_R``) stand at both ends of each row piece and at a
 distance of 25 um, so that every cell lies within 30 um of a tap.
@@ -207,9 +224,9 @@ is unchanged and each chain inverts its data at every stage. Synthesis maps a
 falling-edge register to a rising-edge flop behind a clock inverter. Such a flop
 takes the clock itself and becomes an ``SDFL``, and the inverter is removed when
 nothing else uses it. ``SE`` joins ``scan_en`` and ``SI`` stays open until the
-chains are stitched. On the frozen RTL 18,880 flops became ``SDFH`` and 728
-became ``SDFL``, all 728 from behind a clock inverter, and 2 clock inverters
-were removed (``build/flow/reports/scan_swap.rpt``).
+chains are stitched. In run 11 18,948 flops became ``SDFH`` and 728 became
+``SDFL``, all 728 from behind a clock inverter, and 2 clock inverters were
+removed (``build/flow/reports/scan_swap.rpt``).
 
 The six flops of the three reset synchronizers have an asynchronous reset and
 no scan twin, so they stay out of the chains. In shift mode ``scan_mode``
@@ -232,13 +249,14 @@ buffers and ``scan_en`` a buffer tree from design repair.
 ==========  ======  ===================  ===============================
 domain      chains  flops per chain      head
 ==========  ======  ===================  ===============================
-core_clk    13      1,218 or 1,219       falling-edge flops where found
+core_clk    13      1,223 or 1,224       falling-edge flops where found
 sw_clk      2       1,063 or 1,064       falling-edge flops where found
 ring_clk    1       1,643                rising-edge flops only
 ==========  ======  ===================  ===============================
 
-The chains hold 19,608 flops. Chains 0 and 9 of core_clk and chain 14 of sw_clk
-found no falling-edge flop in their stripes and begin with a rising-edge one.
+In run 11 the chains hold 19,676 flops. Chains 0 and 8 of core_clk and chain
+14 of sw_clk found no falling-edge flop in their stripes and begin with a
+rising-edge one.
 ``build/flow/reports/chains.rpt`` lists each chain's domain, length, first
 edge, head and tail.
 
@@ -467,14 +485,18 @@ both its functional clock and ``scan_clk`` enter, behind their port buffers.
 The SRAM clock pins (``wclk`` on the core_clk tree, ``rclk`` on the sw_clk
 tree) are taken off their nets before the trees are built, since the tree
 builder would otherwise give the SRAMs a macro tree clocked well apart from the
-registers. After the trees are built each SRAM clock pin gets a copy of the
-nearest leaf buffer of its tree, driven from that buffer's input and placed at
-the pin. In run 10 the 20 copies (``clkbuf_sram_0`` to ``clkbuf_sram_19``)
-are 14 ``BUFx16f``, 3 ``BUFx12f``, 2 ``BUFx8`` and 1 ``BUFx4``. Their leaf
-buffers stand 5.2 to 13.3 um from the ``wclk`` pins and 7.4 to 47.1 um from
-the ``rclk`` pins. The tree builder's own repair
-of standing trees is then run with the SRAMs on them, and on the frozen netlist
-it changed no cell.
+registers. After the trees are built each SRAM clock pin gets a buffer of its
+own (``SRAM_CLOCK_BUFFER``, ``BUFx16f_ASAP7_75t_L``), driven from the input of
+the nearest leaf buffer of its tree and placed at the pin, so that the SRAM is
+clocked at the leaf level with its neighbours. An SRAM clock pin loads about
+as much as a full leaf. In run 10 the buffer was a copy of the nearest leaf,
+which may drive only a few registers, and the ``BUFx4`` and ``BUFx8`` copies
+made two SRAM pins the latest sinks of core_clk. In run 11 the 20 buffers
+(``clkbuf_sram_0`` to ``clkbuf_sram_19``) are all ``BUFx16f``. The leaf
+buffers beside them stand 5.2 to 13.0 um from the ``wclk`` pins and 5.9 to
+52.7 um from the ``rclk`` pins (``build/flow/logs/cts.log``). The tree
+builder's own repair of standing trees is then run with the SRAMs on them, and
+in run 11 it changed no cell.
 
 The trees are built from ``BUFx16f``, ``BUFx12f``, ``BUFx12``, ``BUFx8`` and
 ``BUFx4`` (LVT) with a skew limit of 80 ps per domain, and clock wires are
@@ -484,20 +506,20 @@ net above the leaves gets the rule ``clock_trunk`` at twice the width and
 spacing of each layer (``CLOCK_TRUNK_RULE``). The trunk runs on M6 and M7 over
 up to 270 um a level, where the resistance of a plain wire took most of each
 stage's delay, and double width halves it. The leaf nets keep the plain rule.
-In run 10, 81 trunk nets got the rule. The tree's own figures count from the
+In run 11, 78 trunk nets got the rule. The tree's own figures count from the
 mux output at SS, on placement wires and without derates.
 
-==========  ======  =======  ============  =====  ==================  =========
-domain      sinks   buffers  leaf buffers  depth  latency             skew
-==========  ======  =======  ============  =====  ==================  =========
-core_clk    15,840  386      333           6      258.8 to 270.2 ps   11.4 ps
-sw_clk      2,129   67       56            5      195.6 to 202.8 ps   7.2 ps
-ring_clk    1,645   59       45            6      263.1 to 267.1 ps   4.1 ps
-==========  ======  =======  ============  =====  ==================  =========
+==========  ======  =======  ============  ======  ==================  =========
+domain      sinks   buffers  leaf buffers  depth   latency             skew
+==========  ======  =======  ============  ======  ==================  =========
+core_clk    15,908  416      361           7       268.2 to 282.3 ps   14.1 ps
+sw_clk      2,129   81       70            5 to 6  208.1 to 214.0 ps   5.9 ps
+ring_clk    1,645   57       48            5       222.1 to 225.0 ps   2.9 ps
+==========  ======  =======  ============  ======  ==================  =========
 
-The SRAM clock pins are not among the sinks above. In shift mode scan_clk
-passes all three trees, which are not balanced against each other, and the
-tree repair estimated its skew at 117.5 ps.
+The figures are those of run 11. The SRAM clock pins are not among the sinks
+above. In shift mode scan_clk passes all three trees, which are not balanced
+against each other, and the tree repair estimated its skew at 92.4 ps.
 
 The timed latencies count from the clock port, through the port buffer and the
 mux, at SS with the derates of 5% early and late, which alone spread a latency
@@ -506,14 +528,14 @@ the trees are built (placement wires, before the repairs) and after detailed
 routing (extracted wires).
 
 ==========  =====  ===============================  ===============================
-domain      edge   after the trees (run 10)         after detailed routing (run 10)
+domain      edge   after the trees (run 11)         after detailed routing (run 11)
 ==========  =====  ===============================  ===============================
-core_clk    rise   262.2 to 333.0 ps, skew 70.8     261.4 to 332.6 ps, skew 71.2
-core_clk    fall   248.4 to 333.6 ps, skew 85.2     249.1 to 334.6 ps, skew 85.5
-sw_clk      rise   226.2 to 297.0 ps, skew 70.9     228.3 to 308.6 ps, skew 80.3
-sw_clk      fall   213.7 to 300.4 ps, skew 86.7     218.1 to 314.8 ps, skew 96.7
-ring_clk    rise   278.6 to 335.4 ps, skew 56.8     275.3 to 331.0 ps, skew 55.7
-ring_clk    fall   272.2 to 344.6 ps, skew 72.4     271.3 to 342.7 ps, skew 71.4
+core_clk    rise   272.4 to 346.6 ps, skew 74.2     269.4 to 349.7 ps, skew 80.3
+core_clk    fall   261.9 to 346.6 ps, skew 84.7     258.6 to 351.2 ps, skew 92.6
+sw_clk      rise   238.0 to 305.9 ps, skew 68.0     233.5 to 303.7 ps, skew 70.2
+sw_clk      fall   225.5 to 306.6 ps, skew 81.1     222.6 to 305.8 ps, skew 83.1
+ring_clk    rise   242.8 to 294.5 ps, skew 51.7     238.9 to 290.7 ps, skew 51.8
+ring_clk    fall   231.8 to 300.0 ps, skew 68.2     229.8 to 297.6 ps, skew 67.8
 ==========  =====  ===============================  ===============================
 
 In run 09, with ``BUFx4`` port buffers, ``BUFx12`` trees and the tree's own
@@ -528,20 +550,23 @@ against the limits of 80 ps and 350 ps are those of the project's clock report
 (``make clock-report``, see Own layout reports), which measures every tree
 without derates on the parasitics that the sign-off run extracts.
 
-=========================  =======  ===============  ===============  ===============
-clock report               limit    run 08           run 09           run 10
-=========================  =======  ===============  ===============  ===============
-skew per tree, SS          80 ps    41.7 ps at most  41.5 ps at most  40.0 ps at most
-insertion per tree, SS     350 ps   333.9 ps at      351.6 ps         340.9 ps
+=========================  =======  ===============  ===============  ===============  ===============
+clock report               limit    run 08           run 09           run 10           run 11
+=========================  =======  ===============  ===============  ===============  ===============
+skew per tree, SS          80 ps    41.7 ps at most  41.5 ps at most  40.0 ps at most  24.7 ps at most
+insertion per tree, SS     350 ps   333.9 ps at      351.6 ps         340.9 ps         336.7 ps
                                     most             (missed)
-latest register, SS        none                      347.2 ps         320.7 ps
-=========================  =======  ===============  ===============  ===============
+latest register, SS        none                      347.2 ps         320.7 ps         336.6 ps
+=========================  =======  ===============  ===============  ===============  ===============
 
-In run 10 the latest sinks of core_clk are two SRAM clock pins, ``wclk`` of
+In run 10 the latest sinks of core_clk were two SRAM clock pins, ``wclk`` of
 ``g_desc[1]`` (340.9 ps in shift) and of bank 6 (324.0 ps), whose copied
-leaf buffers are a ``BUFx4`` and a ``BUFx8``. The copy takes the cell of the
-nearest leaf, which may drive only a few registers, while an SRAM clock pin
-loads about as much as a full leaf.
+leaf buffers were a ``BUFx4`` and a ``BUFx8``. In run 11, with a ``BUFx16f``
+at every SRAM clock pin, the latest sink of core_clk is ``wclk`` of bank 3
+(335.9 ps in func, 336.7 ps in shift), within 0.1 ps of the latest registers
+(``u_write.u_plan.role_amount``, 336.6 ps in shift). The other trees end at
+289.4 ps (sw_clk) and 279.7 ps (ring_clk) in func, and 290.2 and 280.4 ps in
+shift. The figures are in ``build/flow/reports/clock.rpt``.
 
 Repair
 ------
@@ -584,9 +609,10 @@ At the clock tree stage 10 of the hold buffers came from the setup repair and
 everywhere. At global route 70 came from the setup repair and 2,014 from the
 hold repair. At the route stage no end was below the hold margin, and the
 router still padded 4,620 ends that it judged too close for coupling and
-variation. The routed design holds 8,230 hold buffers (593.7 um2, 3.47% of the
-standard-cell area), counted for this document from the instance names in
-``final.def``. The utilization is that of detailed placement, which counts the
+variation. The routed design of run 09 holds 8,230 hold buffers (593.7 um2,
+3.47% of the standard-cell area), counted for this document from the instance
+names in ``final.def``, and that of run 11 holds 7,028 (486.44 um2, 2.85%, own
+hold report). The utilization is that of detailed placement, which counts the
 taps and the SRAMs in the core.
 
 =========  ======  ===========  =========  ===========  =========  ===========  =========
@@ -750,6 +776,12 @@ gives the slacks and limit counts before and after by scene, the repairs
 made, the cells added, removed, resized and moved, the nets routed again, and
 the router's violations.
 
+In run 11 the stage began at -8.6 ps of setup at SS in func and repaired setup
+alone. It resized 156 cells, moved 22, added and removed none, and routed
+301 nets again with no violation and no wiring fault. Setup at SS in func
+ended at +0.1 ps by the stage's own timing, and hold stayed at +29.9 ps (SS)
+and +18.4 ps (FF). Sign-off's slack check of the same layout gives +1.3 ps.
+
 GDS
 ---
 
@@ -819,15 +851,22 @@ The router times the inputs of a gate that switch together as one event,
 where the sign-off timer takes them one at a time. The sessions of the hold
 report and of the views turn that off (``tools/signoff_timing.tcl``), so that
 they time as sign-off does. Before, the own hold report read +7.6 ps at FF in
-shift where sign-off read +12.5 ps. Run again on the layout of run 09 with
-this setting it reads:
+shift where sign-off read +12.5 ps. With this setting the worst hold slacks
+read:
 
-==========  ==========  ==========  ==========  ==========  ==========  ==========
-report      SS func     SS shift    TT func     TT shift    FF func     FF shift
-==========  ==========  ==========  ==========  ==========  ==========  ==========
-own         +36.6 ps    +37.2 ps    +21.0 ps    +21.0 ps    +12.5 ps    +10.1 ps
-sign-off    +33.8 ps    +32.1 ps    +21.0 ps    +21.0 ps    +12.5 ps    +12.5 ps
-==========  ==========  ==========  ==========  ==========  ==========  ==========
+================  ==========  ==========  ==========  ==========  ==========  ==========
+report            SS func     SS shift    TT func     TT shift    FF func     FF shift
+================  ==========  ==========  ==========  ==========  ==========  ==========
+own, run 09       +36.6 ps    +37.2 ps    +21.0 ps    +21.0 ps    +12.5 ps    +10.1 ps
+sign-off, run 09  +33.8 ps    +32.1 ps    +21.0 ps    +21.0 ps    +12.5 ps    +12.5 ps
+own, run 11       +29.2 ps    +25.5 ps    +24.8 ps    +21.0 ps    +16.6 ps    +16.6 ps
+sign-off, run 11  +27.6 ps    +24.7 ps    +24.0 ps    +20.7 ps    +16.6 ps    +16.6 ps
+================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The sign-off figures of run 11 are those of its slack check, run alone on the
+layout. Sign-off's worst hold at FF is a shift path inside the read side
+(``u_read.bank_r3[430]`` to the scan input of ``bank_r3[419]``), which it
+times in both modes.
 
 The hold buffers and the area are those of the layout and do not change with
 the setting.
@@ -851,21 +890,29 @@ Hold at the SRAM pins, the dequeue port and in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three places were expected to need many hold buffers. The figures are those of
-the layout of run 09 (hold report above, sign-off's timing reports of that run).
+the layout of run 11 (commit 2578cde), from its hold report and sign-off's
+slack check, with those of run 09 beside them.
 
-====================================  ==========  ==========  ================================
-place                                 buffers     area        share of the standard-cell area
-====================================  ==========  ==========  ================================
-SRAM input pins                       0           0 um2       0%
-dequeue outputs (east edge)           1,859       148.85 um2  0.87%
-PCS inputs (west edge)                1,058       79.93 um2   0.47%
-other ports (ring, resets, grant)     52          3.79 um2    0.02%
-scan inputs (shift)                   3,828       262.50 um2  1.53%
-functional paths                      1,433       98.63 um2   0.58%
-====================================  ==========  ==========  ================================
+====================================  ==========  ==========  ======  ==========  ==========  ======
+place                                 run 11                          run 09
+------------------------------------  ------------------------------  ------------------------------
+\                                     buffers     area        share   buffers     area        share
+====================================  ==========  ==========  ======  ==========  ==========  ======
+SRAM input pins                       0           0 um2       0%      0           0 um2       0%
+dequeue outputs (east edge)           1,290       96.13 um2   0.56%   1,859       148.85 um2  0.87%
+PCS inputs (west edge)                1,064       76.47 um2   0.45%   1,058       79.93 um2   0.47%
+other ports                           78          5.31 um2    0.03%   52          3.79 um2    0.02%
+scan inputs (shift)                   3,688       242.94 um2  1.42%   3,828       262.50 um2  1.53%
+functional paths                      908         65.59 um2   0.38%   1,433       98.63 um2   0.58%
+**total**                             7,028       486.44 um2  2.85%   8,230       593.70 um2  3.47%
+====================================  ==========  ==========  ======  ==========  ==========  ======
 
-The split of the 2,969 port buffers by port group was traced for this document
-through the buffers of ``final.v`` and is not part of the report.
+The share is that of the standard-cell area (17,068.85 um2 in run 11). The
+split of the port buffers by port group (2,432 in run 11, 2,969 in run 09) was
+traced for this document through the buffers of ``final.v``, by the same rule
+as the report, and is not part of the report. In run 11 the other ports are
+the ring outputs (76) and ``core_rst_n`` (2). No port buffer stands on
+``deq_grant`` or ``deq_channel``.
 
 The SRAMs' write pins are on the core_clk tree (``wclk``) and their read pins
 on the sw_clk tree (``rclk``). Their data, address and enables come from
@@ -874,27 +921,31 @@ register), so each SRAM input has half a period of hold margin against its own
 clock, and no path from one tree reaches a pin of the other, since writes and
 reads of one line are kept apart by the commit count. Each SRAM clock pin is
 taken off the macro tree and driven by a copy of the nearest leaf buffer of
-its register tree, so that the SRAM is clocked with its neighbours. This cost
-20 ``BUFx12_ASAP7_75t_L`` (4.67 um2) and no hold buffer. The SRAM has a typical
-view only, so the margins at its pins are estimates.
+its register tree, so that the SRAM is clocked with its neighbours. In run 11
+this cost 20 ``BUFx16f_ASAP7_75t_L`` (6.42 um2) and no hold buffer. The SRAM
+has a typical view only, so the margins at its pins are estimates.
 
 The dequeue outputs carry a minimum output delay of 0 against the mean clock
-arrival, so every output path must last longer than the spread between the early clock
-arrival at its output register (``u_read.deq_*``) and the late arrival at the
-register that stands for the mean, plus the hold uncertainty. The repair
-padded these outputs with 1,859 buffers. The same
-paths bind setup: the worst setup of the block is ``deq_data[452]`` at SS
-(+5.6 ps) and the worst hold at FF is the output register
-``u_read.deq_data[479]`` (+12.5 ps). The short clock branches to these
-registers that row S10 of the design review table asks for were not built.
+arrival, so every output path must last longer than the spread between the
+early clock arrival at its output register (``u_read.deq_*``) and the late
+arrival at the register that stands for the mean, plus the hold uncertainty.
+The repair padded these outputs with 1,290 buffers in run 11 (1,859 in run
+09). The dequeue port also binds setup. In sign-off's slack check of run 11
+the worst setup of the block is the input path from ``deq_channel[0]`` to
+``u_read.deq_ready[0]`` at SS (+1.3 ps), the worst output setup is
+``deq_data[47]`` (+15.1 ps at SS), and the dequeue outputs have a hold slack
+of 44.6 ps at FF (``deq_data[55]``, shift). The short clock branches to these
+registers that row S10 of the design review table once asked for were not
+built.
 
 In shift all three trees run from scan_clk through their muxes, with
-insertions that differ by up to 117.5 ps (the tree repair's estimate). The
+insertions that differ by up to 92.4 ps in the tree repair's estimate and
+67.4 ps at SS in the own clock report (run 11). The
 chains are stitched within one domain each, so that no shift path crosses from
 one tree to another, and within a chain the falling-edge flops come first.
 The shift paths are flop to flop with no logic, so the skew inside each tree
-still needs 3,828 buffers, the largest cause. The worst shift hold is +10.1 ps
-at FF (own report) and +12.5 ps (sign-off).
+still needs 3,688 buffers in run 11, the largest cause. The worst shift hold
+is +16.6 ps at FF in the own report and in sign-off.
 
 The clock report takes as the root of each tree the output of the one cell
 that both the clock's port net and the scan_clk port net enter, and finds the
@@ -932,20 +983,28 @@ database written again between the corners, or hold buffers that differ
 between the corners. ``make test-reports`` runs each report on good raw
 reports and on bad ones.
 
-=================================  =========  ======================  ==================
-figure                             limit      first routed layout     frozen layout
-                                              (run 08)
-=================================  =========  ======================  ==================
-hold-buffer area                   8%         3.09%                   3.47%
-worst hold slack at FF             0 ps       +12.9 ps                +7.6 ps
-clock skew, SS                     80 ps      41.7 ps at most         41.5 ps at most
-insertion, SS                      350 ps     333.9 ps at most        351.6 ps (missed)
-SLVT share                         28%        0%                      0%
-utilization                        60%        56.52%                  56.70%
-scan shift                         all bits   not recorded            16 chains pass
-=================================  =========  ======================  ==================
+=================================  =========  ================  ================  ================
+figure                             limit      run 08 (first     run 09            run 11
+                                              routed layout)
+=================================  =========  ================  ================  ================
+hold-buffer area                   8%         3.09%             3.47%             2.85%
+worst hold slack at FF             0 ps       +12.9 ps          +7.6 ps           +16.6 ps
+clock skew, SS                     80 ps      41.7 ps at most   41.5 ps at most   24.7 ps at most
+insertion, SS                      350 ps     333.9 ps at most  351.6 ps          336.7 ps
+                                                                (missed)
+SLVT share                         28%        0%                0%                0%
+utilization                        60%        56.52%            56.70%            56.54%
+scan shift                         all bits   not recorded      16 chains pass    not yet run
+=================================  =========  ================  ================  ================
 
-The frozen layout's figures come from the own reports run on ``final.def``,
+The figures of run 11 (commit 2578cde) come from the hold, clock and cell
+reports run on its ``final.odb`` and ``final.def`` with the parasitics of
+sign-off's slack check on the same layout. Its scan shift check runs with the
+whole sign-off run, which has not yet finished. In run 11 the routed design
+holds 118,214 standard cells, 31.2% LVT and 68.8% RVT
+(``build/flow/reports/cells.rpt``).
+
+The figures of run 09 come from the own reports run on ``final.def``,
 ``final.odb`` and ``final.v`` of the make signoff run of commit ec87857, with
 the parasitics that its sign-off run extracted, and with the clock report of
 commit d2cce89. The insertion of 351.6 ps is that of scan_clk in shift on the
@@ -1009,10 +1068,13 @@ output, min        delay - late arrival
 
 These are the arrivals that the timer adds for a ``-reference_pin``. What a
 plain value cannot carry is the common clock path between the reference
-register and the register of the path, which the timer credits. At SS that is
-31.0 ps on the worst dequeue output: flat with the block's own constraints and
-without drivers it has -2.6 ps, with the hand-off constraints -33.6 ps.
-Sign-off, with the drivers, passed it at +5.6 ps.
+register and the register of the path, which the timer credits. On the layout
+of run 09 that was 31.0 ps at SS on the worst dequeue output: flat with the
+block's own constraints and without drivers it had -2.6 ps, with the hand-off
+constraints -33.6 ps, and sign-off, with the drivers, passed it at +5.6 ps. On
+the layout of run 11 the dequeue outputs have -24.9 ps at SS with the hand-off
+constraints (read-back below), where sign-off passed them at +15.1 ps. The
+figure without drivers was not measured on that layout.
 
 ``scripts/check_views.py`` holds the LEF pins, the netlist ports and each
 model's pins to the ports of the routed netlist, checks the header line of
@@ -1024,18 +1086,19 @@ FF. It writes ``build/flow/reports/views.rpt``. ``make test-views`` runs it on
 good and bad files, and also runs the read-back and layout checks below on
 small cases.
 
-The figures below were read from the views of the layout of run 09 (``make
-views`` on its database and parasitics), at 20 ps transition and 4 fF.
+The figures below were read from the views of the layouts of run 09 and run 11
+(``make views`` on each database and its sign-off parasitics), at 20 ps
+transition and 4 fF. The least period was not read from the views of run 11.
 
-==========================================  ========  ========  ========
-figure                                      SS        TT        FF
-==========================================  ========  ========  ========
-``deq_valid``, late clock-to-output         493.4 ps  347.7 ps  265.3 ps
-``deq_valid``, early clock-to-output        455.6     326.0     251.2
-``pcs_data``, setup                         -175.4    -142.2    -118.6
-``pcs_data``, hold                          285.9     221.8     185.7
-least core_clk period                       771.4     584.5     490.5
-==========================================  ========  ========  ========
+==========================================  ===========================  ===========================
+figure                                      run 09, SS / TT / FF         run 11, SS / TT / FF
+==========================================  ===========================  ===========================
+``deq_valid``, late clock-to-output         493.4 / 347.7 / 265.3 ps     478.9 / 342.6 / 266.3 ps
+``deq_valid``, early clock-to-output        455.6 / 326.0 / 251.2        446.8 / 322.4 / 252.0
+``pcs_data``, setup                         -175.4 / -142.2 / -118.6     -110.0 / -104.5 / -95.7
+``pcs_data``, hold                          285.9 / 221.8 / 185.7        270.2 / 208.0 / 174.4
+least core_clk period                       771.4 / 584.5 / 490.5        not read
+==========================================  ===========================  ===========================
 
 The setup and hold figures are in ps, at the block's clock pin, without the
 top's derates. At SS the least core_clk period is set by a register path of
@@ -1106,30 +1169,35 @@ passes it stays small against every margin of the block.
 corner  ports            setup,    setup,    hold,     hold,
                          flat      model     flat      model
 ======  ===============  ========  ========  ========  ========
-SS      ``pcs_*`` in     268.8     268.8     36.9      36.9
-SS      ``deq_*`` in     34.7      34.7      26.5      26.5
-SS      ``ring_*`` in    2526.1    2526.1    45.9      45.9
-SS      ``xoff``         214.9     214.7     74.1      73.9
-SS      ``deq_*`` out    -33.6     -34.0     119.7     119.5
-SS      ``ring_*`` out   2612.5    2612.3    89.2      89.0
-FF      ``pcs_*`` in     346.6     346.6     21.5      21.5
-FF      ``deq_*`` in     129.1     129.1     27.8      27.8
-FF      ``ring_*`` in    2686.1    2686.1    29.7      29.7
-FF      ``xoff``         328.5     328.2     24.7      24.6
-FF      ``deq_*`` out    111.7     111.3     52.3      52.3
-FF      ``ring_*`` out   2735.4    2735.1    31.8      31.7
+SS      ``pcs_*`` in     225.2     225.2     29.9      29.9
+SS      ``deq_*`` in     18.0      17.9      27.9      27.9
+SS      ``ring_*`` in    2552.4    2552.4    28.4      28.4
+SS      ``xoff``         208.3     207.9     69.2      69.2
+SS      ``deq_*`` out    -24.9     -25.1     103.8     103.7
+SS      ``ring_*`` out   2561.4    2561.2    133.1     133.1
+FF      ``pcs_*`` in     336.4     336.4     21.7      21.7
+FF      ``deq_*`` in     120.4     120.4     25.5      25.5
+FF      ``ring_*`` in    2699.4    2699.4    20.7      20.7
+FF      ``xoff``         323.9     323.7     24.4      24.4
+FF      ``deq_*`` out    114.5     114.3     44.8      44.7
+FF      ``ring_*`` out   2710.7    2710.6    53.0      52.8
 ======  ===============  ========  ========  ========  ========
 
-The slacks are in ps. The largest difference is 0.4 ps (dequeue outputs,
-setup). ``make views-readback-fault`` reads the SS model in place of the FF
-one, which must fail. It did, with differences of up to 245 ps.
+The slacks are in ps, from ``build/flow/reports/readback.rpt`` of the views of
+run 11 (commit 2578cde). The largest difference that the report computes from
+the unrounded slacks is 0.3 ps (``xoff`` and the ring outputs at SS, setup).
+On the views of run 09 it was 0.4 ps (dequeue outputs, setup), with -33.6 ps
+on the dequeue outputs at SS. ``make views-readback-fault`` reads the SS model
+in place of the FF one, which must fail. It did, with differences of up to 245
+ps.
 
 ``make views-layout`` reads the LEF and the GDS together
 (``scripts/lef_gds.py``). It checks that the GDS cell spans the LEF outline,
 that every signal pin of the LEF has a label of its name on its layer inside
 its shape in the GDS, that the supply pins lie on M7 only and that the GDS has
 as many M7 pin shapes as the LEF has supply straps, and it lists the pins by
-edge and layer and the obstruction layers. On the views of run 09 it found the
+edge and layer and the obstruction layers. On the views of run 09 and of run
+11 alike it found the
 outline of 157.68 by 235.44 um, 530 pins on the west edge and 675 on the east
 (M4), 114 on the south and 41 on the north (M5), 29 supply straps, and
 obstructions on M1 to M7 and on the four threshold-voltage implant layers.
@@ -1138,23 +1206,35 @@ obstructions on M1 to M7 and on the four threshold-voltage implant layers.
 Not done
 --------
 
-- The insertion of scan_clk in shift on the core_clk tree is 340.9 ps at SS
-  (run 10), within the limit of 350 ps but over the aim of 330 ps. The SRAM
-  taps that copy a small leaf buffer are the latest sinks. A tap cell of
-  their own, the strongest clock buffer, is not yet tried.
-- core_clk misses the placement target (-74.2 ps against -41.7 ps). The
-  repairs of the later stages close it.
+- The whole sign-off run of the layout of run 11 (commit 2578cde) has not yet
+  finished. Its slack and electrical checks pass, run alone on the same
+  layout, and the own hold, clock and cell reports pass. The power, drop, DRC,
+  LVS and scan shift figures of that layout are not yet known, and this
+  document gives those of run 09.
+- The insertion of scan_clk in shift on the core_clk tree is 336.7 ps at SS
+  (run 11), within the limit of 350 ps but over the aim of 330 ps. With a
+  ``BUFx16f`` at every SRAM clock pin the SRAMs are no longer late, and the
+  latest registers stand within 0.1 ps of the latest SRAM pin.
+- The worst setup slack of the block is +1.3 ps at SS (``deq_channel[0]`` to
+  ``u_read.deq_ready[0]``, run 11), which leaves almost no margin on the
+  dequeue input path.
+- core_clk misses the placement target (-74.2 ps against -41.7 ps in run 09).
+  The repairs of the later stages close it.
 - The tree builder does not balance scan_clk across the three trees. The
   short clock branches to the east-edge output and ready registers that row
-  S10 of the design review table asks for are not built.
+  S10 of the design review table once asked for are not built.
 - With the hand-off constraints the dequeue outputs miss setup at SS by
-  33.6 ps, since a plain port delay carries no credit for the clock path that
-  the reference register shares with the output registers (see Hand-off
-  views).
+  24.9 ps (run 11), since a plain port delay carries no credit for the clock
+  path that the reference register shares with the output registers (see
+  Hand-off views).
 - The figures of the SRAM's timing, power and drop rest on its typical view
   and are estimates.
-- The review of the changed specification is open in rows S1 and
-  S10 to S12 of the design review table. The most severe, S1, is that legal
-  Interlaken padding can put more than two events in one cycle.
+- The descriptor queues do not guard against starts on channels whose packets
+  are still open, which lie outside the Interlaken packet rules (row S14 of the
+  design review table, open). Three packet ends in one cycle (row S1) and the
+  rows S13, S15 and S16 that its change raised are settled in the RTL of
+  run 11.
+- The unit synthesis (Size) and the placement, repair, route and GDS figures
+  were not made again on the RTL of run 11.
 - The open items of verification are listed in the README and in the test
   plan.

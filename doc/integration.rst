@@ -6,10 +6,18 @@ ILRX is delivered as a hardened block of ASAP7 standard cells and ten
 above M7. The chip places it whole, joins its VDD and VSS straps from M8,
 drives its four clocks and three resets, and times its ports with the views
 that ``make views`` writes. The figures in this document come from the layout
-of run 09 (the make signoff run of commit ec87857) and its sign-off reports,
-and from ``make views`` on that layout, unless a row says otherwise. Figures
-that rest on the SRAM's timing or power are estimates, because the SRAM has a
-typical view only.
+of run 11 (commit 2578cde): the sign-off slack and electrical checks on that
+layout, the own layout reports, and ``make views`` with its read-back. The
+whole sign-off run of that layout has not yet finished, so the power and
+drop figures are still those of run 09 (the make signoff run of commit
+ec87857, on the RTL before the change for three packet ends a cycle), and say
+so. Figures that rest on the SRAM's timing or power are estimates, because the
+SRAM has a typical view only.
+
+The RTL of run 11 takes up to three packet ends in one cycle, which legal
+Interlaken padding can give (design review, rows S1 and S13 to S16). The
+change kept every port, width and budget, and the pin counts below are those
+of the earlier layouts.
 
 Outline and pins
 ----------------
@@ -31,9 +39,9 @@ north    M5     41      the four clocks, the three resets, ``scan_mode``, ``scan
 =======  =====  ======  =============================================================
 
 The pin counts were read from the LEF and the GDS together by ``make
-views-layout``, which also checks that every LEF pin has a label of its name
-on its layer in the GDS. Ports, widths and formats are given in ILRX
-interface.
+views-layout`` on the views of run 11 (commit 2578cde), which also checks that
+every LEF pin has a label of its name on its layer in the GDS. Ports, widths
+and formats are given in ILRX interface.
 
 Supplies
 --------
@@ -45,35 +53,42 @@ last VSS strap alone at the east edge. Below them the block's grid runs M5 and
 M6 straps at 5.4 um and the M1 and M2 rails. The top joins each strap from M8
 with via arrays of its own. The block has one supply and no power domains.
 
-In run 09 the sign-off drop analysis fed each net at all its M7 straps and
-loaded the block with its TT power (139.1 mW at 0.7 V), of which the ten
-SRAMs took 87.5 mW (8.75 mW each, from the power check's activity on the
-SRAM's typical Liberty, an estimate). The worst static drop inside the block
-was 12.5 mV (1.78%) on VSS and 1.67% on VDD. With a limit of 3% at the cells,
-the top's grid down to the M7 straps may take 1.22% (8.5 mV) at the block's
-current. The block draws its current over the whole outline, with the SRAM
-columns in the middle of it.
+The drop figures below are those of run 09 (commit ec87857) and have not been
+measured on the layout of run 11. In run 09 the sign-off drop analysis fed
+each net at all its M7 straps and loaded the block with its TT power (139.1 mW
+at 0.7 V), of which the ten SRAMs took 87.5 mW (8.75 mW each, from the power
+check's activity on the SRAM's typical Liberty, an estimate). The worst static
+drop inside the block was 12.5 mV (1.78%) on VSS and 1.67% on VDD. With a
+limit of 3% at the cells, the top's grid down to the M7 straps may take 1.22%
+(8.5 mV) at the block's current. The block draws its current over the whole
+outline, with the SRAM columns in the middle of it.
 
 Clocks
 ------
 
 ==========  =========  ==========================================  ========================
-clock       period     domain                                      mean insertion SS/TT/FF
+clock       period     domain                                      insertion SS/TT/FF
 ==========  =========  ==========================================  ========================
-core_clk    833.3 ps   write side, SRAM write ports, counters      322.0 / 240.8 / 194.5 ps
-sw_clk      800 ps     read side, dequeue port, SRAM read ports    264.1 / 194.2 / 154.6 ps
-ring_clk    5 ns       register ring node and register file        328.0 / 241.6 / 191.9 ps
-scan_clk    10 ns      every flop, in shift mode only              318.7 / 237.4 / 191.1 ps
+core_clk    833.3 ps   write side, SRAM write ports, counters      335.9 / 254.1 / 208.5 ps
+sw_clk      800 ps     read side, dequeue port, SRAM read ports    289.4 / 212.7 / 171.1 ps
+ring_clk    5 ns       register ring node and register file        279.7 / 210.2 / 171.8 ps
+scan_clk    10 ns      every flop, in shift mode only              336.7 / 254.5 / 208.7 ps
 ==========  =========  ==========================================  ========================
 
-The insertions are sign-off's mean clock arrival at the registers in run 09
-(scan_clk in shift). The three functional clocks are asynchronous to each
+The insertions are the latest clock arrival at a register or SRAM clock pin,
+from the clock's edge at the port and without derates, as the own clock report
+measures them on the layout of run 11 (commit 2578cde) with sign-off's
+parasitics. For scan_clk the latest of the three trees in shift is given,
+which is the core_clk tree. The earliest arrivals at SS are 311.2 (core_clk),
+268.5 (sw_clk) and 275.6 ps (ring_clk), and the skew inside one tree is
+24.7 ps at most. The three functional clocks are asynchronous to each
 other. Every path between them is a listed crossing inside the block, bounded
 by ``set_max_delay`` and without hold check, and none leaves the block, so the
 top needs no relation between them. Each port is buffered
-(``BUFx4_ASAP7_75t_L``) and then enters a clock mux, flattened by synthesis
-into one gate, that selects scan_clk when ``scan_mode`` is 1. The SRAMs' clock
-pins hang on the register trees. There are no clock gates in release 1.0.
+(``BUFx12f_ASAP7_75t_L``) and then enters a clock mux, flattened by synthesis
+into one gate, that selects scan_clk when ``scan_mode`` is 1. Each SRAM clock
+pin is driven by a ``BUFx16f_ASAP7_75t_L`` of its own at the leaf level of its
+register tree. There are no clock gates in release 1.0.
 
 The clock tree path arcs of each model give the insertion at its corner, so
 that the top's tree can be balanced against it.
@@ -134,8 +149,21 @@ outside on each side, the outputs stand 280 ps after the edge and the grant is
 due 520 ps after it, which leaves 240 ps for the wires to the switch, its
 arbiter and the wires back, counted from the block's mean clock arrival. In
 the hand-off constraints the same budgets are written against the clock edge
-at the block's pin, with the mean arrival of that corner added (for sw_clk at
-SS 799.7 ps for the grant and 279.6 ps for the outputs).
+at the block's pin, with the arrival of the reference register of that corner
+added, the register whose arrival is nearest the mean. For sw_clk at SS this
+gives 792.6 ps for the grant and 287.4 ps for the outputs. The arrivals in the
+hand-off constraints of run 11 (commit 2578cde), with derates, are:
+
+==========  ======  ===================  ===================  ===================
+clock       mode    SS early / late      TT early / late      FF early / late
+==========  ======  ===================  ===================  ===================
+core_clk    func    270.7 / 319.3 ps     205.0 / 239.0 ps     168.2 / 195.2 ps
+sw_clk      func    232.6 / 272.6 ps     171.9 / 202.1 ps     139.1 / 162.9 ps
+ring_clk    func    233.3 / 274.0 ps     176.0 / 205.1 ps     143.8 / 167.2 ps
+scan_clk    shift   261.2 / 310.7 ps     196.5 / 232.7 ps     160.9 / 189.6 ps
+==========  ======  ===================  ===================  ===================
+
+The comment lines of each hand-off file name its reference registers.
 
 Scan
 ----
@@ -143,21 +171,24 @@ Scan
 In shift (``scan_mode`` = 1, ``scan_en`` = 1) scan_clk reaches every flop
 through the three muxes and the reset synchronizers are bypassed. The 16
 chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one
-domain: 13 on core_clk (1,218 or 1,219 flops), 2 on sw_clk (1,063 or 1,064) and
-1 on ring_clk (1,643). Every stage inverts, and a chain may begin with
-falling-edge flops. The lengths, heads, tails and inversions are in
-``build/flow/reports/chains.rpt``. The six flops of the reset synchronizers
-are on no chain. The functional clocks must be held at 0 in shift, and
-``scan_in`` is held at 0 in func.
+domain: 13 on core_clk (1,223 or 1,224 flops), 2 on sw_clk (1,063 or 1,064)
+and 1 on ring_clk (1,643), in run 11 (commit 2578cde). Every stage inverts,
+and a chain may begin with falling-edge flops. The lengths, heads, tails and
+inversions are in ``build/flow/reports/chains.rpt``. The six flops of the
+reset synchronizers are on no chain. The functional clocks must be held at 0
+in shift, and ``scan_in`` is held at 0 in func.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/views`` from whatever layout
 ``build/flow/final.*`` holds, with the parasitics that sign-off extracted for
-it. Each file whose format allows a comment begins with a line that names what
-it was made from and by which step. The GDS has no such line, and is a
-byte copy of ``build/flow/final.gds``.
+it. Those files are written by the ECO stage, which follows detailed routing
+and repairs the routed layout where its own timing asks for it (ILRX
+implementation, ECO). In run 11 it resized 156 cells for setup and added none.
+Each file whose format allows a comment begins with a line that names what it
+was made from and by which step. The GDS has no such line, and is a byte copy
+of ``build/flow/final.gds``.
 
 ==================================  =========  ========  ==============================================
 file                                corner     mode      contents
@@ -191,9 +222,28 @@ the timer warns about them.
 
 ``make views-readback`` times the block flat (routed netlist with the SPEF)
 and as its model inside ``tests/readback/ilrx_readback.v``, both with the
-hand-off constraints, at SS and FF. On the views of the layout of run 09 the
-worst slack of each port group agreed within 0.4 ps, against a tolerance of
-5 ps (ILRX implementation, Hand-off views).
+hand-off constraints, at SS and FF. On the views of the layout of run 11
+(commit 2578cde) the worst slack of each port group agreed within 0.3 ps (from
+the unrounded slacks), against a tolerance of 5 ps (ILRX implementation,
+Hand-off views).
+
+======  ====================  ==========  ==========  ==========  ==========
+corner  ports                 setup,      setup,      hold,       hold,
+                              flat        model       flat        model
+======  ====================  ==========  ==========  ==========  ==========
+SS      ``pcs_*`` in          225.2 ps    225.2 ps    29.9 ps     29.9 ps
+SS      ``deq_*`` in          18.0        17.9        27.9        27.9
+SS      ``ring_*`` in         2552.4      2552.4      28.4        28.4
+SS      ``xoff``              208.3       207.9       69.2        69.2
+SS      ``deq_*`` out         -24.9       -25.1       103.8       103.7
+SS      ``ring_*`` out        2561.4      2561.2      133.1       133.1
+FF      ``pcs_*`` in          336.4       336.4       21.7        21.7
+FF      ``deq_*`` in          120.4       120.4       25.5        25.5
+FF      ``ring_*`` in         2699.4      2699.4      20.7        20.7
+FF      ``xoff``              323.9       323.7       24.4        24.4
+FF      ``deq_*`` out         114.5       114.3       44.8        44.7
+FF      ``ring_*`` out        2710.7      2710.6      53.0        52.8
+======  ====================  ==========  ==========  ==========  ==========
 
 What the top must constrain
 ---------------------------
@@ -215,14 +265,18 @@ Known misses and weaknesses
 ---------------------------
 
 - With the hand-off constraints the dequeue outputs miss setup at SS by
-  33.6 ps, flat and in the model alike, where sign-off passed them at +5.6 ps.
-  Sign-off measured the budget from a register of the block's own tree and
-  credited the clock path that it shares with the output registers. A plain
-  delay against the pin has no such credit, and a top whose capture registers
-  are on its own tree gets none either. The top must find those 34 ps, or the
-  budget of 520 ps must shrink.
-- Clock insertion of scan_clk in shift on the core_clk tree is 351.6 ps at SS,
-  1.6 ps over the limit of 350 ps (own clock report, run 09).
+  24.9 ps flat and 25.1 ps in the model, where sign-off passed them at
+  +15.1 ps (``deq_data[47]``, run 11, commit 2578cde). Sign-off measured the
+  budget from a register of the block's own tree and credited the clock path
+  that it shares with the output registers. A plain delay against the pin has
+  no such credit, and a top whose capture registers are on its own tree gets
+  none either. The top must find those 25 ps, or the budget of 520 ps must
+  shrink.
+- The dequeue input path from ``deq_channel`` to the ``deq_ready`` registers
+  has the block's worst setup slack, +1.3 ps at SS in sign-off (run 11). The
+  short clock branches to the east-edge registers that review row S10 once
+  asked for were not built, and the port meets its budgets with the tree as it
+  stands. The dequeue outputs carry 1,290 hold buffers.
 - The bank write queues hold four entries (WQ_DEPTH 4). Traffic whose write
   pointers meet on one segment truncates packets (the constructed pattern of
   ILRX derived sizes, "Bank write-queue depth", truncates 14 packets in 20
@@ -242,7 +296,9 @@ Known misses and weaknesses
   These are the crossings inside the block and the bound on ``scan_out``,
   which keeps its clock-to-output arc and finds its bound in the hand-off
   constraints.
-- The dequeue path carries 1,859 hold buffers, and the short clock branches to
-  the east-edge output registers (review row S10) are not built.
-- The views' SPEF is sign-off's. The router's own extraction gave 8.7% more
-  wire capacitance (147.2 against 135.4 pF at SS) and is not used.
+- The views' SPEF is sign-off's. On the layout of run 09 the router's own
+  extraction gave 8.7% more wire capacitance (147.2 against 135.4 pF at SS),
+  and it is not used.
+- The power, drop, DRC and LVS figures of the layout of run 11 come from its
+  whole sign-off run, which has not yet finished. Until then the power and
+  drop figures of this document are those of run 09.
