@@ -188,7 +188,7 @@ protocol model document.
    * - S10
      - The dequeue output budget leaves 256 ps from the sw_clk root to the pins, less than the 350 ps insertion allowed, and the ``deq_ready`` register samples the grant pins directly, which needs hold delay at FF.
      - medium
-     - No short branches were built. The sw_clk tree reaches its registers at 268.5 to 289.4 ps at SS, and the port budgets follow the tree, so the dequeue port met at SS and FF in run 11 (commit 2578cde): at SS, input setup +1.3 ps (``deq_channel`` to ``deq_ready``) and output setup +15.1 ps (``deq_data``); at FF, grant hold +28.7 ps (``deq_grant`` to the R0 grant register) and output hold +68.6 ps. The hold of the ready and grant registers at FF is met with hold buffers on the dequeue inputs (ports: 2,432 hold buffers in all, 1.04% of cell area, own hold report of run 11). The input setup margin at SS is thin.
+     - No short branches were built. The sw_clk tree reaches its registers at 268.5 to 289.4 ps at SS, and the port budgets follow the tree, so the dequeue port met at SS and FF in run 11 (commit 2578cde): at SS, input setup +1.3 ps (``deq_channel`` to ``deq_ready``) and output setup +15.1 ps (``deq_data``); at FF, grant hold +28.7 ps (``deq_grant`` to the R0 grant register) and output hold +68.6 ps. The grant and ready registers meet hold at FF without hold buffers on the dequeue inputs; the port hold buffers (2,432, 1.04% of cell area, own hold report of run 11) sit on the dequeue outputs and the PCS inputs. The input setup margin at SS is thin.
      - sign-off slack check and own clock and hold reports of run 11
    * - S11
      - Grants while ``deq_ready`` is low with lines committed, the stage at which a line enters the free FIFO, read enables on empty grants and the order of commits were not stated.

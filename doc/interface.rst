@@ -201,7 +201,7 @@ Requests that meet
 ==========================================================  ======================================================================
 case                                                        outcome
 ==========================================================  ======================================================================
-two packet ends in one cycle                                both descriptors are written; each takes the next free slot of its own
+two or three packet ends in one cycle                       every descriptor is written; each takes the next free slot of its own
                                                             line, in the order of the ends on the link
 two packet ends in one line                                 the first end on the link takes slot 0, the second slot 1;
                                                             deq_desc_valid is 11 when that line is read
