@@ -717,6 +717,57 @@ mutant 27 proved equivalent) and 17 of 20 in control logic (85%), in 11 min.
 Both bars are met. The survivors are 18, 21 and 26 over all modules and 98, 108
 and 109 in control logic.
 
+The RTL of commit 2578cde, which takes up to three packet ends a cycle, drew
+its mutants afresh again. The mutant check alone on that RTL,
+``signoff run signoff/ilrx.toml --only mutants``, with all twelve runs, caught
+26 of 30 over all modules and 16 of 20 in control logic, so both bars are met.
+The figures of a whole sign-off run are those of its own run record. The
+survivors 18, 21 and 27 are the bank 4 write clock, the counter copy's ring
+reset and bit 13 of the tracker's pointer sum (26 in the table above), and
+their analysis stands. The new survivors are analysed below. The cases added
+for them were checked by hand: each mutant was applied to a copy of the RTL
+outside the repository, and ``in_step,short_mix,short_packets`` was simulated
+on it and on the unchanged RTL (seed 1). The unchanged RTL passes and both
+mutants fail.
+
+======  =============================================================================
+mutant  analysis
+======  =============================================================================
+2       After an end in fragment c the descriptor writer keeps the packet pending,
+        so the channel's register still holds an open packet. No descriptor changes,
+        because a start sets the bit anyway and the tracker reports no end,
+        truncation or error close for a channel without an open packet. The bit
+        reaches the continue bits instead: every line from the packet's first line
+        in the cycle to the role's last claimed line is marked as continuing. When
+        no later start in the line writes the bit again, as after a flush or a claim
+        that reaches the ahead line, the line is delivered with its continue bit
+        set, and a reset of the write side alone then gives the channel an aborted
+        descriptor. Caught by the write side reset added at the end of
+        ``short_packets``, after every packet has been delivered: channels 4 and 7
+        last ended packets in the third fragment, and channel 4 receives an aborted
+        descriptor although no packet is open.
+107     The slot 0 descriptor queue takes no data for descriptor 3, the error close
+        of the packet that fragment c's start closes, although its tail moves past
+        the entry. When that close is the first end of its line, the descriptor SRAM
+        receives the entry's old contents. No run closed a packet by a start in the
+        third fragment before any other end in the line. Caught by the case added to
+        ``short_packets`` after that reset: channel 9 leaves a five-word packet open,
+        and the next cycle carries a packet of channel 2 and then a start of channel
+        9 in the third fragment. With the mutant the descriptor in channel 9's line
+        names channel 1.
+97      The read side records a line's continue bit also while it is stopped. A line
+        can be in R3 while the read side is stopped only in the first cycle of a
+        stop, and R4 drops it. A stop begins either with the read side's own reset,
+        which clears the record with priority, or with the queue hold of a write side
+        reset, and ``write_reset_seen`` rises at the same edge as that hold and
+        clears the record in exactly that cycle. The record is therefore never
+        different, and the mutant is judged equivalent. This follows from the reset
+        handshake as written and is not a proof, so no case was added.
+======  =============================================================================
+
+The control survivors 108 and 109, in the counter copy handshake, were not
+analysed further, since that bar is met.
+
 The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and
 from all ones. In run 09 all 24 items passed.

@@ -189,6 +189,7 @@ module ilrx_tb_short;
     int mark;
     real wait_ns;
     int ids [$];
+    longint aborts_before;
 
     // one to three words on all channels at line rate, alone and between long bursts
     ilrx_tb.pcs.xoff_quiet = 1;
@@ -477,6 +478,33 @@ module ilrx_tb_short;
         if (wait_ns < (cfg_flush - 4) * ilrx_tb.core_period || wait_ns > (cfg_flush + 60) * ilrx_tb.core_period)
           fail($sformatf("flush case: channel %0d tail delivered %0.1f ns after its end, flush interval %0d cycles", c, wait_ns, cfg_flush));
       end
+    check_expected(mark);
+
+    // Every delivered line now ends with a packet end, on channels 4 and 7 one in the third
+    // fragment, so a reset of the write side alone must give no aborted descriptor.
+    aborts_before = ilrx_tb.sw.aborts;
+    ilrx_tb.pulse(1, 4.0 * ilrx_tb.core_period + 0.3, 7);
+    ilrx_tb.wait_accept();
+    ilrx_tb.core_cycles(100);
+    if (ilrx_tb.sw.aborts != aborts_before)
+      fail($sformatf("%0d aborted descriptors after a write side reset with no packet open", ilrx_tb.sw.aborts - aborts_before));
+
+    // the third fragment's start closes channel 9's packet with the first end of its line
+    mark = packet_count;
+    burst(9, 1);
+    expect_packet(9, 1, 40, "open packet closed by a start in the third fragment");
+    data(9, 5);
+    idle();
+    idle();
+    burst(2, 1);
+    expect_packet(2, 0, 32, "end carried by the third fragment's start");
+    data(2, 4);
+    burst(9, 1, 4'b1000);
+    expect_packet(9, 0, 8, "start in the third fragment after an error close");
+    data(9, 1);
+    idle(4'b1000);
+    send();
+    ilrx_tb.drain();
     check_expected(mark);
     ilrx_tb.pcs.add_packet(7, 16);
     ilrx_tb.pcs.add_packet(3, 16);
