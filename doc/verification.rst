@@ -768,6 +768,15 @@ mutant  analysis
 The control survivors 108 and 109, in the counter copy handshake, were not
 analysed further, since that bar is met.
 
+The mutant check was run again with these cases
+(``signoff run signoff/ilrx.toml --only bench,mutants -j 2`` on commit
+c4ea5b7): 27 of 30 over all modules (90%) and 16 of 20 in control logic
+(80%). Mutant 2 is caught. Mutant 107 still survives there: the sign-off
+command's mutant leaves only the entry's data unwritten, while the copy of
+the RTL used above also left its line and stamp unwritten, and the new case
+shows only the latter. It needs a case in which the stale data of such an
+entry reaches a port, which has not been written.
+
 The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and
 from all ones. In run 09 all 24 items passed.
