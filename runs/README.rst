@@ -101,6 +101,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - 0 router violations
      - clock insertion 340.9 ps at SS (was 351.6)
+   * - 11 make signoff of the three-end RTL, with --record
+     - 2578cde
+     - sign-off and own checks: SIGNOFF PASS, own checks pass
+     - +1.3 worst at SS (sign-off)
+     - 0
+     - +16.6 ps (sign-off and own hold report); 486 um2, 2.85%
+     - n/a
+     - drc and lvs passed; 0 router violations
+     - core 35,445 um2, utilization 56.54%
 
 Records
 -------
@@ -117,3 +126,5 @@ Records
 - ``09_make_signoff.rst``: make signoff from a clean checkout at the RTL freeze.
 - ``10_clock_eco.rst``: the clock insertion miss, the ECO stage and the own
   hold report's reading order.
+- ``11_three_ends_signoff.rst``: make signoff of the RTL that takes three
+  packet ends a cycle, with ``--record``; SIGNOFF PASS.
