@@ -12,7 +12,7 @@ names and the registers of each clock domain by the functional constraints.
 The RTL now takes up to three packet ends a cycle (design review, rows S1 and
 S13 to S16). The synthesis, floorplan, scan, clock tree and hold figures below
 are those of run 11 (commit 2578cde), the layout of that RTL, whose whole
-sign-off run has not yet finished. Other figures, and every section that names
+sign-off run gave SIGNOFF PASS. Other figures, and every section that names
 no run, come from run 09 (the make signoff run of commit ec87857) on the RTL
 before the change, whose synthesis and layout stages repeated the figures of an
 earlier build of the same commit exactly.
@@ -994,13 +994,14 @@ insertion, SS                      350 ps     333.9 ps at most  351.6 ps        
                                                                 (missed)
 SLVT share                         28%        0%                0%                0%
 utilization                        60%        56.52%            56.70%            56.54%
-scan shift                         all bits   not recorded      16 chains pass    not yet run
+scan shift                         all bits   not recorded      16 chains pass    16 chains pass
 =================================  =========  ================  ================  ================
 
 The figures of run 11 (commit 2578cde) come from the hold, clock and cell
 reports run on its ``final.odb`` and ``final.def`` with the parasitics of
-sign-off's slack check on the same layout. Its scan shift check runs with the
-whole sign-off run, which has not yet finished. In run 11 the routed design
+sign-off's slack check on the same layout, and ``make signoff`` of that
+commit gave the same hold, clock and cell figures and shifted all 16 chains.
+In run 11 the routed design
 holds 118,214 standard cells, 31.2% LVT and 68.8% RVT
 (``build/flow/reports/cells.rpt``).
 
@@ -1206,11 +1207,9 @@ obstructions on M1 to M7 and on the four threshold-voltage implant layers.
 Not done
 --------
 
-- The whole sign-off run of the layout of run 11 (commit 2578cde) has not yet
-  finished. Its slack and electrical checks pass, run alone on the same
-  layout, and the own hold, clock and cell reports pass. The power, drop, DRC,
-  LVS and scan shift figures of that layout are not yet known, and this
-  document gives those of run 09.
+- Sections that name run 09 were not remade on the layout of run 11, whose
+  whole sign-off run (SIGNOFF PASS) and own checks are recorded in the runs
+  folder.
 - The insertion of scan_clk in shift on the core_clk tree is 336.7 ps at SS
   (run 11), within the limit of 350 ps but over the aim of 330 ps. With a
   ``BUFx16f`` at every SRAM clock pin the SRAMs are no longer late, and the

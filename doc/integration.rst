@@ -7,11 +7,8 @@ above M7. The chip places it whole, joins its VDD and VSS straps from M8,
 drives its four clocks and three resets, and times its ports with the views
 that ``make views`` writes. The figures in this document come from the layout
 of run 11 (commit 2578cde): the sign-off slack and electrical checks on that
-layout, the own layout reports, and ``make views`` with its read-back. The
-whole sign-off run of that layout has not yet finished, so the power and
-drop figures are still those of run 09 (the make signoff run of commit
-ec87857, on the RTL before the change for three packet ends a cycle), and say
-so. Figures that rest on the SRAM's timing or power are estimates, because the
+layout, the own layout reports, ``make views`` with its read-back, and the
+whole sign-off run of that commit (``make signoff``, SIGNOFF PASS). Figures that rest on the SRAM's timing or power are estimates, because the
 SRAM has a typical view only.
 
 The RTL of run 11 takes up to three packet ends in one cycle, which legal
@@ -53,12 +50,11 @@ last VSS strap alone at the east edge. Below them the block's grid runs M5 and
 M6 straps at 5.4 um and the M1 and M2 rails. The top joins each strap from M8
 with via arrays of its own. The block has one supply and no power domains.
 
-The drop figures below are those of run 09 (commit ec87857) and have not been
-measured on the layout of run 11. In run 09 the sign-off drop analysis fed
-each net at all its M7 straps and loaded the block with its TT power (139.1 mW
-at 0.7 V), of which the ten SRAMs took 87.5 mW (8.75 mW each, from the power
-check's activity on the SRAM's typical Liberty, an estimate). The worst static
-drop inside the block was 12.5 mV (1.78%) on VSS and 1.67% on VDD. With a
+In run 11 the sign-off drop analysis fed each net at all its M7 straps and
+loaded the block with its TT power (139.1 mW at 0.7 V), of which the ten SRAMs
+took 87.5 mW (8.75 mW each, from the power check's activity on the SRAM's
+typical Liberty, an estimate). The worst static drop inside the block was
+12.5 mV (1.78%) on VSS and 12.4 mV (1.78%) on VDD, both at bank 0. With a
 limit of 3% at the cells, the top's grid down to the M7 straps may take 1.22%
 (8.5 mV) at the block's current. The block draws its current over the whole
 outline, with the SRAM columns in the middle of it.
@@ -288,8 +284,8 @@ Known misses and weaknesses
   rules. A run of starts on channels whose packets are still open (outside
   the rules) can overfill them, and the block does not guard against it:
   descriptors not yet written are lost (review row S14, open).
-- Release 1.0 has no clock gates, so the clock power (11.8 mW of 139.1 mW at
-  TT in run 09) is spent in every cycle.
+- Release 1.0 has no clock gates, so the clock power (12.2 mW of 139.1 mW at
+  TT in run 11) is spent in every cycle.
 - The SRAM has a typical view only. Its timing at SS and FF, its share of the
   power and the drop it causes are estimates.
 - The models leave out exceptions written with ``-to`` (the router warns).
@@ -299,6 +295,3 @@ Known misses and weaknesses
 - The views' SPEF is sign-off's. On the layout of run 09 the router's own
   extraction gave 8.7% more wire capacitance (147.2 against 135.4 pF at SS),
   and it is not used.
-- The power, drop, DRC and LVS figures of the layout of run 11 come from its
-  whole sign-off run, which has not yet finished. Until then the power and
-  drop figures of this document are those of run 09.
