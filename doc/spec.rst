@@ -470,7 +470,8 @@ of its clock mux.
 At TT, with the activity of the sixteen-channel workload at 76.8 GB/s, the
 routed block takes 139.1 mW (run 11, commit 2578cde): 87.5 mW in the ten SRAMs
 (63%, an estimate from their typical Liberty), 29.2 mW in the flops, 12.2 mW
-in the clock network, 10.2 mW in the other logic and 1.3 mW of leakage.
+in the clock network and 10.2 mW in the other logic. Leakage is 1.3 mW of the
+total.
 
 Module interfaces
 -----------------
