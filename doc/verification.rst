@@ -779,7 +779,10 @@ entry reaches a port, which has not been written.
 
 The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and
-from all ones. In run 09 all 24 items passed.
+from all ones. In run 09 and in run 11 (commit 2578cde, the RTL that takes
+three ends a cycle) all 24 items passed. In run 11 the mutant check of the
+whole run caught 26 of 30 over all modules and 16 of 20 in control logic,
+with the bench of that commit.
 
 Coverage
 --------
@@ -794,7 +797,11 @@ bench                   lines                     branches
 ======================  ========================  ========================
 twelve earlier runs     99.49% (1,758 of 1,767)   97.53% (474 of 486)
 ten runs                99.49% (1,758 of 1,767)   97.53% (474 of 486)
+run 11, twelve runs     99.50% (1,794 of 1,803)   98.16% (479 of 488)
 ======================  ========================  ========================
+
+The row of run 11 is the whole sign-off run of commit 2578cde, with the RTL
+that takes three ends a cycle and ``short_packets``.
 
 The bar was met before these changes. The additions that pass on the RTL
 (``idle_align``, the channel 3 case and the exact restart) reach no further
