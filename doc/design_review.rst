@@ -10,7 +10,7 @@ made for S1 was reviewed in the same way (S13 to S16). Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
-the reference model's test file; the two protocol models are described in the
+the reference model's test file; the three protocol models are described in the
 protocol model document.
 
 .. list-table::
@@ -204,7 +204,7 @@ protocol model document.
      - A cycle with three ends on one channel can move it past two lines: the first end closes the line that its packet's claim kept open, and the third fills the next line. Two lines would close in one cycle, against the rule of one close a channel a cycle.
      - high
      - The first line closes in the cycle and the second at the channel's next pass through C3, which the RTL already did, since the pointer stays past the end of the new current line. The specification states it, with the bound of 8n + 5 segments in n cycles that keeps at most one close owed.
-     - ``short_packets``; the bound is argued, not checked by the reference model
+     - ``short_packets``; the line close protocol model checks the bound on every legal link and finds at most 8n + 1 segments and at most one close owed
    * - S14
      - A start on a channel whose packet is still open adds an error close to each start, so 16 such starts fill D0 beyond 17 entries and D1 beyond 7. No outcome of a full descriptor queue was stated.
      - medium

@@ -1,12 +1,14 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocols that ILRX keeps across bursts and across
+Three Murphi models check the protocols that ILRX keeps across bursts and across
 its two data clock domains. The burst model follows the write side's packet
 state through the link words of two channels. The line pool model follows the
 buffer lines, cycle by cycle, from allocation on the write side through commit,
-read and return to the free list, including a reset of either side. Both are
-checked with rumur by ``make model`` in ``formal/``, which runs outside CI.
+read and return to the free list, including a reset of either side. The line
+close model follows one channel's write pointer through legal traffic and checks
+that the channel never owes more than one line close. All three are checked with
+rumur by ``make model`` in ``formal/``, which runs outside CI.
 
 Channel burst model
 -------------------
@@ -147,34 +149,139 @@ and the SRAM read timing. A line is taken as read at R2, which holds because its
 reuse is several core_clk cycles after it leaves the free FIFO. More than one
 allocation a cycle is allowed, which covers a free list that allocates one.
 
+Line close model
+----------------
+
+A channel closes at most one line a cycle, although a cycle with three ends can
+move its pointer past two lines. The second close is then owed to the channel's
+next pass through C3. The specification argues that the pointer advances at
+most 8n + 5 segments in any n cycles, so that no second close falls due while
+one is owed. ``formal/line_close.m`` checks this over every legal link.
+
+The model keeps the sizes of the buffer: lines of eight segments, a claim of
+four segments at each start and eight words a cycle. Each rule takes one link
+word: a data word, an idle control word with or without an end, or a burst
+control word of the tracked channel or of another channel (one stands for all
+15), with its sop and eop bits and, for the tracked channel, an enable of 0. The
+link keeps the packet rules as the specification states them:
+
+- a burst control word comes at least five words after the one before it,
+- a burst control word is followed by a data word,
+- an end is carried only by the control word after a data word,
+- the tracked channel starts a packet only with none open, and sends a burst
+  with sop = 0 only with one open.
+
+The most events of a cycle (two burst control words, three ends, two idle ends)
+follow from these rules, and the model does not count them. Further rules take
+a cycle with ``pcs_valid`` = 0, a cycle of alignment loss and the end of a
+cycle.
+
+The write side keeps the pointer, counted from the oldest line not yet closed,
+whether a packet is open, and how many of its claimed segments lie beyond the
+pointer. A data word of an open packet moves the pointer by one. A good end and
+every error close (a disabled burst, an alignment loss) move it over the rest of
+the claim. After an error close the rest of the packet is discarded. A line is
+closable when the pointer lies in a later line and no open packet has its last
+claimed segment in it.
+
+At the end of a cycle in which the channel wrote, started or ended a packet, its
+pass closes the oldest line if that line is closable. In any other cycle the
+maintenance slot may close it, leave it, or flush a line of a channel with no
+open packet and nothing owed, which puts the pointer at any segment of the next
+line. An owed close is therefore met at the next pass or earlier by the
+maintenance slot, and may wait for any number of idle cycles.
+
+The model checks these properties:
+
+=====================================================  ==========================================
+property                                               checked as
+=====================================================  ==========================================
+the pointer advances at most 8n + 5 segments in any n  assertion at each move, against the
+cycles                                                 largest excess over eight segments a
+                                                       cycle of any run of cycles that ends in
+                                                       the current one
+at most one close is owed, so an owed close is met     invariant at each cycle boundary: the line
+before another falls due                               after the oldest open line is not
+                                                       closable
+after each cycle the pointer and the claim end of the  invariant at each cycle boundary
+open packet are at most 16, the range of their
+registers
+a pass needs no line beyond the owed line, the         assertions at each move and each start
+current line and a line taken in its cycle
+(position 24)
+two lines passed in one cycle, an owed close met by    cover properties, each of which fails the
+the next pass, an owed close waiting for the           run when it is never reached
+maintenance slot, a pass that reaches a line taken
+in its cycle, and an advance of 8n + 1 segments are
+all reached
+no deadlock                                            rumur deadlock detection (stuttering)
+=====================================================  ==========================================
+
+The model takes every line as available: the line cap, the free list and the
+allocation of ahead lines are left out, so no packet is refused or truncated
+for want of a line. A refusal or a line truncation only stops the pointer, and
+without its next line a channel cannot move past the line that waits to close.
+Also left out are the bank write queues (a word dropped for a full queue moves
+the pointer as a written one does), CRC errors and rejected control words (they
+only mark packets and discard data), descriptors and ends per line, byte
+counts, the flush interval and the idle count (a flush may follow any idle
+cycle), the pipeline from the input to C3 and the other channels' state. A
+channel whose only event in a cycle is a burst control word with sop = 0 and no
+data gets no pass in the model, while its role in C3 may close a line, so the
+model closes no more often than the RTL. Alignment loss closes the open packet
+in the cycle of the loss. The close-out may come later, but no input is taken
+meanwhile. After the loss the model lets the next burst control word come at
+once, which is earlier than a link could send it. The enable of the channel is
+a free choice at each of its burst control words. A reset returns the channel
+to a start state, in which the pointer stands at any segment of its line.
+
+The largest advance reached is 8n + 1 segments in n cycles, and 9 in one cycle,
+against the 8n + 5 of the specification. The model therefore also runs with a
+slack of 1, and with a slack of 0 it must fail. An advance of 9 in one cycle is
+reached by a packet that starts at word 7 and writes five words in the next
+cycle, whose end starts a packet of one word that an idle control word ends
+(``B(start) | d d d d d B(end, start) d I(end)``). The largest pointer reached
+in a pass is 17 and the largest claim end 19, so a pass reaches into a line
+taken in its cycle and stays 5 segments short of position 24. After each cycle
+the pointer is at most 9 and the claim end at most 11. These figures come from
+cover statements in a scratch copy. Counters in another scratch copy confirmed
+that a cycle of the model holds at most two burst control words, three ends,
+two idle ends and four control words with a start or an end, and reaches each
+of them, and further covers saw an alignment loss and a disabled burst close an
+open packet, a maintenance close, a flush and an empty cycle inside a burst.
+
 Runs
 ----
 
-``make model`` installs rumur if it is missing, generates each verifier, compiles
-it with ``cc -O2 -mcx16 -pthread`` and runs it with four threads and a limit of
-300 s. An error, a deadlock, a failed liveness check, a time-out or a crash fails
-the target. The line pool model runs in three configurations. The first has one
-reset and the liveness check. The second has two resets, the second taken while
-the handshake of the first is in progress, and no liveness check, because both
-together exceed the limit. The third has the smallest line cap, 2, with one
-reset and the liveness check. A second reset after a completed handshake starts from
-the reset state again, which the first configuration covers. Fields that hold
-nothing in a state (the claim of an idle channel, the line of an empty stage, a
-popped FIFO entry, the next pointer of a line already read) are undefined, which
-keeps equal states equal.
+``make model`` installs rumur if it is missing, generates each verifier,
+compiles it with ``cc -O2 -mcx16 -pthread`` and runs it with four threads and a
+limit of 300 s. An error, a deadlock, a failed liveness check, a cover statement
+never reached, a time-out or a crash fails the target. The line pool model runs
+in three configurations. The first has one reset and the liveness check. The
+second has two resets, the second taken while the handshake of the first is in
+progress, and no liveness check, because both together exceed the limit. The
+third has the smallest line cap, 2, with one reset and the liveness check. A
+second reset after a completed handshake starts from the reset state again,
+which the first configuration covers. Fields that hold nothing in a state (the
+claim of an idle channel, the line of an empty stage, a popped FIFO entry, the
+next pointer of a line already read) are undefined, which keeps equal states
+equal. The line close model runs with the slack of the specification, 5, and
+again with 1, the smallest that holds.
 
-The runs below used rumur v2025.02.02-1 and gcc 12.4.0, on a machine shared
-with other jobs. The whole target took 6 min 26 s. After idle ends stopped
-counting against the limit of a cycle, the burst model was run again alone with
-the commands of the target, and the line pool rows are from the earlier run.
+The runs below are one run of the whole target, made after the line close
+model was added, with rumur v2025.02.02-1 and gcc 12.4.0 on a machine shared
+with other jobs. It took 6 min 38 s. The burst and line pool models gave the
+same counts of states and rules as in their earlier runs.
 
 ==================  ======================  ==========  =============  ========  =========
 run                 configuration           states      rules fired    time (s)  result
 ==================  ======================  ==========  =============  ========  =========
-burst               as above                1,305,508   48,499,432     29        no error
-line_pool           one reset, liveness     3,271,315   18,295,178     184       no error
+burst               as above                1,305,508   48,499,432     26        no error
+line_pool           one reset, liveness     3,271,315   18,295,178     190       no error
 line_pool_resets    two resets              7,169,896   42,352,631     126       no error
-line_pool_cap2      line cap 2, liveness    420,499     2,250,246      22        no error
+line_pool_cap2      line cap 2, liveness    420,499     2,250,246      25        no error
+line_close          slack 5                 15,863      39,879         < 1       no error
+line_close_tight    slack 1                 15,863      39,879         < 1       no error
 ==================  ======================  ==========  =============  ========  =========
 
 The same line pool model with two resets and the liveness check took 430 s. With
@@ -185,35 +292,44 @@ free list, a full free FIFO, back-to-back reads, aborts, and each side running
 while the other is still held.
 
 ``make model-faults`` builds each deliberate fault below and passes only if the
-verifier stops with an error naming the property. It was run after the change
-to idle ends and every fault failed as listed. The states explored before the
-error vary from run to run with the thread schedule. ``make model`` was also seen to fail on a copy with a fault
-and on a limit of 5 s.
+verifier stops with an error naming the property. It was last run after the
+line close model was added, took 1 min 20 s, and every fault failed as listed.
+The states explored before the error vary from run to run with the thread
+schedule. ``make model`` was also seen to fail on a copy with a fault and on a
+limit of 5 s.
 
 ==============================  ===============================================  ======  ==============================
 fault                           change                                           states  property that failed
 ==============================  ===============================================  ======  ==============================
-burst FLUSH_IN_PACKET           flush allowed with a packet open                 711     line closed while an open
+burst FLUSH_IN_PACKET           flush allowed with a packet open                 463     line closed while an open
                                                                                          packet claims it
-burst CLOSE_IN_PRACTICE         lines close only on a word beyond them or an     299     no line left open after its
+burst CLOSE_IN_PRACTICE         lines close only on a word beyond them or an     162     no line left open after its
                                 end in their last segment                                channel moved past it
-burst TRUNCATED_STAYS_OPEN      a truncated packet is closed with error again    275     second descriptor for one
+burst TRUNCATED_STAYS_OPEN      a truncated packet is closed with error again    836     second descriptor for one
                                 by an end, a start or an alignment loss                  packet
-burst DISABLED_KEEPS_PACKET     a burst of a disabled channel leaves the open    2,480   packet with lost or foreign
+burst DISABLED_KEEPS_PACKET     a burst of a disabled channel leaves the open    4,436   packet with lost or foreign
                                 packet as it is                                          data closed good
-burst IDLE_ENDS_COUNTED         idle control words that carry an end count       9,159   packet of a clean link closed
+burst IDLE_ENDS_COUNTED         idle control words that carry an end count       1,776   packet of a clean link closed
                                 against the limit of a cycle, as burst control           with error
                                 words do
-line_pool NO_ACKNOWLEDGE        each side releases when its own queue reset      25,140  line delivered that is not
+line_pool NO_ACKNOWLEDGE        each side releases when its own queue reset      877     line delivered that is not
                                 synchronizer releases                                    committed or was read before
-line_pool SYNCHRONIZED_ENTRY    the other domain learns of a reset through a     1,136   line delivered that is not
+line_pool SYNCHRONIZED_ENTRY    the other domain learns of a reset through a     1,319   line delivered that is not
                                 two-flop synchronizer                                    committed or was read before
-line_pool                       deq_ready tests only a full free FIFO            5,524   deq_ready was 1 and the grant
+line_pool                       deq_ready tests only a full free FIFO            2,545   deq_ready was 1 and the grant
 READY_IGNORES_INFLIGHT                                                                   got no response
-line_pool CLOSE_WITHOUT_AHEAD   a line closes while its channel holds no         2,448   read of an undefined next
+line_pool CLOSE_WITHOUT_AHEAD   a line closes while its channel holds no         438     read of an undefined next
                                 ahead line                                               pointer
 line_pool NO_TABLE_RESET        the queue reset leaves the line table unset      118     read of an undefined next
                                                                                          pointer
+line_close                      a pass closes only a line that its own cycle     13,234  at most one close owed
+OWED_LEFT_TO_MAINTENANCE        made closable, and leaves an owed close to the
+                                maintenance slot
+line_close REACH 16             a pass reaches only the owed and the current     1,928   claim beyond the lines that a
+                                line                                                     pass reaches
+line_close SLACK 0              a bound of 8n segments in n cycles               10,865  pointer advanced more than
+                                                                                         8n + SLACK segments in n
+                                                                                         cycles
 ==============================  ===============================================  ======  ==============================
 
 Decisions
@@ -339,4 +455,10 @@ Input decoding                 Two burst control words and an end in an idle    
                                counted (only in the fault), the end is ignored as  first burst continuing an open packet of
                                the third, the packet is marked errored and the     channel 1. Every packet of channel 0 good,
                                next start closes it with error.                    none with error.
+Closing, flushing and          A channel writes into its next line and ends two    The three-ends cycle of one channel, then words
+committing lines               packets in one cycle, which passes two lines. A     of that channel in every cycle. Every line is
+                               pass that leaves the owed close to the maintenance  delivered once, in order, with its data and
+                               slot (only in the fault) owes a second close at     descriptors in place.
+                               the next cycle, since a channel with words in
+                               every cycle never gets the slot.
 =============================  ==================================================  =============================================

@@ -10,6 +10,11 @@ MODEL_CFLAGS = -O2 -mcx16 -pthread
 TWO_RESETS = s/^  RESETS: [0-9]*;/  RESETS: 2;/;s/^  DRAIN: [a-z]*;/  DRAIN: false;/
 SMALLEST_CAP = s/^  CAP: [0-9]*;/  CAP: 2;/
 
+# line_close.m also runs with the tightest bound that holds, and must fail one segment below it
+TIGHT_BOUND = s/^  SLACK: [0-9]*;/  SLACK: 1;/
+BOUND_8N = s/^  SLACK: [0-9]*;/  SLACK: 0;/
+TWO_LINE_REACH = s/^  REACH: [0-9]*;/  REACH: 16;/
+
 # $(1) run name, $(2) model, $(3) sed script
 define build
 	sed -e '$(3)' $(2) > $(WORK)/$(1).m
@@ -45,6 +50,8 @@ model: rumur
 	$(call verify,line_pool,line_pool.m,)
 	$(call verify,line_pool_resets,line_pool.m,$(TWO_RESETS))
 	$(call verify,line_pool_cap2,line_pool.m,$(SMALLEST_CAP))
+	$(call verify,line_close,line_close.m,)
+	$(call verify,line_close_tight,line_close.m,$(TIGHT_BOUND))
 
 model-faults: rumur
 	mkdir -p $(WORK)
@@ -58,6 +65,9 @@ model-faults: rumur
 	$(call expect_failure,line_pool_ready_ignores_inflight,line_pool.m,s/^  FAULT: 0;/  FAULT: 3;/,deq_ready was 1 and the grant got no response)
 	$(call expect_failure,line_pool_close_without_ahead,line_pool.m,s/^  FAULT: 0;/  FAULT: 4;/,read of undefined value in next_line)
 	$(call expect_failure,line_pool_no_table_reset,line_pool.m,s/^  FAULT: 0;/  FAULT: 5;/,read of undefined value in next_line)
+	$(call expect_failure,line_close_owed_left_to_maintenance,line_close.m,s/^  FAULT: 0;/  FAULT: 1;/,at most one close owed)
+	$(call expect_failure,line_close_two_line_reach,line_close.m,$(TWO_LINE_REACH),beyond the lines that a pass reaches)
+	$(call expect_failure,line_close_bound_8n,line_close.m,$(BOUND_8N),pointer advanced more than 8n + SLACK segments in n cycles)
 
 rumur:
 	command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
