@@ -277,11 +277,12 @@ run                   traffic and what it checks in particular             cover
                       packet open, then alignment is lost. Control words
                       with CRC errors every 150 cycles of traffic, and a
                       cycle with a third burst control word. Seven cycles
-                      with a control word failing CRC in lane 0 to 6, data
-                      up to lane 6 and a burst control word in lane 7,
-                      whose 24-byte packet must arrive whole. Every open
-                      packet closes with an error descriptor of the
-                      bytes written, no corrupted packet is good, ALIGN.
+                      with a control word failing CRC in lane 0 to 6,
+                      data up to lane 6 and a burst control word in
+                      lane 7, whose 24-byte packet must arrive whole.
+                      Every open packet closes with an error descriptor
+                      of the bytes written, no corrupted packet is good,
+                      ALIGN.
 ``reset_core``        16 channels of mixed traffic. ``core_rst_n`` alone   DR7, R5
                       is pulsed for 25, 1 and 4.4 core cycles at
                       different phases, while the source keeps sending.
@@ -378,7 +379,13 @@ run                   traffic and what it checks in particular             cover
                       third fragments and idle past the flush interval.
                       Each outcome exactly, tails within the flush bounds
                       and the next packets at segment c mod 8 of the
-                      next line.
+                      next line. Then a core reset with no packet open
+                      (no aborted descriptor), a start in the third
+                      fragment that closes channel 9's open packet, and
+                      17 rounds in which such a start closes channel
+                      11's 96-byte packet with the first end of its
+                      line, so that these closes pass through every
+                      entry of the slot 0 descriptor queue.
 ``register_clamps``   channel 5 with xoff 3 and xon 6 and no grants:       S8
                       ``xoff[5]`` is set exactly while the channel holds
                       3 lines or more. POOL with pool_xoff 90 and
@@ -765,17 +772,83 @@ mutant  analysis
         handshake as written and is not a proof, so no case was added.
 ======  =============================================================================
 
-The control survivors 108 and 109, in the counter copy handshake, were not
-analysed further, since that bar is met.
-
 The mutant check was run again with these cases
 (``signoff run signoff/ilrx.toml --only bench,mutants -j 2`` on commit
-c4ea5b7): 27 of 30 over all modules (90%) and 16 of 20 in control logic
-(80%). Mutant 2 is caught. Mutant 107 still survives there: the sign-off
-command's mutant leaves only the entry's data unwritten, while the copy of
-the RTL used above also left its line and stamp unwritten, and the new case
-shows only the latter. It needs a case in which the stale data of such an
-entry reaches a port, which has not been written.
+c4ea5b7), and once more after the channel 11 case below was added (the same
+command on commit d25ae88 with that case, ``--out build/so-mut``, 17 min).
+Both runs drew the same 50 mutants.
+
+=======================================  ========================  ====================
+bench                                    all modules (26 needed)   control (14 needed)
+=======================================  ========================  ====================
+commit c4ea5b7                           27 of 30                  16 of 20
+commit d25ae88 and the channel 11 case   27 of 30                  17 of 20
+=======================================  ========================  ====================
+
+Mutant 2 is caught in both runs, and 107 only in the second, by the channel
+11 case. The survivors of the second run are 18, 21 and 27 over all modules
+and 97 in control logic, analysed above, and 108 and 109 in control logic.
+Mutants 107, 108 and 109 are analysed below. Each was applied by hand to a
+copy of the RTL outside the repository and simulated beside the unchanged RTL,
+107 with ``in_step,short_mix,short_packets`` (seeds 1 to 3) and 108 and 109
+with all twelve runs (seed 1). For 107 the bench was also built on the
+sign-off command's mutated netlist and run with that mutant selected.
+
+======  =============================================================================
+mutant  analysis
+======  =============================================================================
+107     The sign-off command's mutant withholds descriptor 3 from entry 12 of the
+        slot 0 queue's 17 entries only. In its netlist the one changed enable drives
+        the entry's data, line and stamp, so the entry keeps the descriptor last
+        written there. The queue writes that descriptor to its old line again, and
+        the line of the close delivers whatever its slot 0 held before. The channel
+        9 case puts its close into entry 1, because the core reset before it clears
+        the queue, and the one other such close in the twelve runs goes to entry 3
+        (``line_ends``). The copy of the RTL used for the table
+        above withheld descriptor 3 from all entries, which is why it was caught
+        there. In the new case channel 11 opens a packet with seven words. In the
+        next cycle one burst control word continues it for five words and a second
+        starts a one-word packet in the third fragment, which closes the open packet
+        with the first end of its line. The next round's first control word ends the
+        one-word packet. Each round after the first puts two descriptors into the
+        slot 0 queue, so the 17 closes go once to each entry. On the unchanged RTL
+        the closes arrive with status 1 and 96 bytes and the one-word packets good.
+        With the mutant the fourteenth close goes to entry 12, and the bench fails
+        with ``descriptor 3d5f000c00000cb9 in a line of channel 11 names channel
+        15`` at 13,884.1 ns, a descriptor left in that line before the core reset.
+        The copy of the RTL first stops on the line pool's assertion ``write to a
+        committed line``, from the old descriptor written to its old line. The
+        mutant check reports the same bench failure.
+108     The ring side raises the next request one ring_clk cycle after each copy
+        instead of waiting until the synchronized acknowledge has fallen, and the
+        stale acknowledge lets it take the held value again at the following edge.
+        The core side still sees the request fall and rise, since one ring_clk
+        cycle spans six core_clk cycles, and copies the counters about three
+        core_clk cycles after the rise, before the ring side takes them. Each copy
+        is therefore a whole snapshot of the counters, only a fresher one. With a
+        probe bound to the counter copy, ``workload`` took 709 copies in 1,442
+        ring_clk cycles against 237 on the unchanged RTL, the acknowledge was high
+        at each copy, and all twelve runs passed. The documents bound only the age of a copy
+        (twelve ring_clk cycles in the read side document, 200 in the interface),
+        so no read can fail on a fresher one. What the mutant loses is the margin of
+        the crossing. The ring side takes the held value less than one ring_clk
+        cycle after it changes instead of after a whole handshake round, which
+        rests on the ratio of the clocks and does not show in zero-delay
+        simulation. No case was added, and the mutant survives.
+109     The core side copies the counters at each core_clk edge at which its
+        acknowledge is low, instead of only at the edge at which the synchronized
+        request rises. That edge is the last of these copies, and the held value
+        stays frozen while the acknowledge is high. The ring side takes the held
+        value only when it sees the acknowledge while its request is still high,
+        and the acknowledge stays high until the request falls. The acknowledge
+        follows the request within about three core_clk cycles, well inside a
+        ring_clk cycle, also when a ring reset cuts a handshake short. The value
+        taken is therefore the one the unchanged RTL takes. With the same probe,
+        the copies in all twelve runs took the same values at the same times as on
+        the unchanged RTL, and the acknowledge was high at each copy. The mutant is
+        judged equivalent. The argument assumes the clock ratio and is not a proof,
+        so no case was added.
+======  =============================================================================
 
 The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and

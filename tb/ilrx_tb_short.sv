@@ -506,6 +506,27 @@ module ilrx_tb_short;
     send();
     ilrx_tb.drain();
     check_expected(mark);
+
+    // Seventeen rounds in which a start in the third fragment closes channel 11's open packet
+    // with the first end of its line. Every round after the first puts two descriptors into
+    // the slot 0 queue, the end of the previous round's one-word packet and the close, so the
+    // closes land once in each of its 17 entries.
+    mark = packet_count;
+    for (int r = 0; r < 17; r++) begin
+      burst(11, 1, r == 0 ? 4'b0000 : 4'b1000);
+      expect_packet(11, 1, 96, $sformatf("open packet closed in round %0d", r));
+      data(11, 7);
+      burst(11, 0);
+      data(11, 5);
+      burst(11, 1);
+      expect_packet(11, 0, 8, $sformatf("one word after the close in round %0d", r));
+      data(11, 1);
+    end
+    idle(4'b1000);
+    pad();
+    send();
+    ilrx_tb.drain();
+    check_expected(mark);
     ilrx_tb.pcs.add_packet(7, 16);
     ilrx_tb.pcs.add_packet(3, 16);
     ilrx_tb.drain();
