@@ -20,7 +20,7 @@ include flow/views.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -151,6 +151,15 @@ fourstate-fault:
 	$(call fourstate_sim,$(FOURSTATE_TB),$(addprefix $(FOURSTATE_DIR)/bad/,$(FOURSTATE_RTL)),$(FOURSTATE_DIR)/bad.log); status=$$?; \
 	  grep "FOURSTATE" $(FOURSTATE_DIR)/bad.log; echo "fourstate-fault: exit $$status, a failure is expected"; \
 	  test $$status -ne 0 && grep -q "^FOURSTATE FAIL" $(FOURSTATE_DIR)/bad.log
+
+# every run of the bench in four states from the sources under BENCH_ROOT, seed 1
+BENCH_ROOT ?= .
+BENCH_FOURSTATE_DIR ?= $(BUILD)/bench_fourstate
+design_field = $(shell $(PYTHON) -c "import json; design = json.load(open('design.json')); print($(1))")
+BENCH_TOP = $(call design_field,design['bench']['top'])
+BENCH_SOURCES = $(addprefix $(BENCH_ROOT)/,$(FOURSTATE_RTL) $(call design_field,' '.join(design['bench']['files'])))
+BENCH_RUNS = $(patsubst +test=%,%,$(call design_field,' '.join(design['bench']['plusargs'])))
+BENCH_PERIOD = $(call design_field,design['clocks'][0]['period_ns'])
 
 # protocol models, outside CI
 model:
