@@ -34,6 +34,22 @@ define fourstate_sim
 $(SIMULATION) sim --timescale 1ns/1fs --threads $(THREADS) --top $(basename $(notdir $(1))) $(2) $(1) > $(3) 2>&1
 endef
 
+# every run of the bench in four states; a run passes on its verdict alone, since the line pool's
+# assertions fire in the start reset from an unknown state and the simulator then exits with 1
+.PHONY: bench-fourstate
+bench-fourstate:
+	@rm -rf $(BENCH_FOURSTATE_DIR) && mkdir -p $(BENCH_FOURSTATE_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_FOURSTATE_DIR)/$$run.log; \
+	  $(SIMULATION) sim --timescale 1ns/1fs --threads $(THREADS) --top $(BENCH_TOP) $(BENCH_SOURCES) \
+	    +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep "^BENCH" $$log | tail -1); \
+	  errors=$$(awk '/^ERROR/ { count++; getline; last = $$2 } \
+	    END { if (count) printf "%d errors, the last at %.3f ns", count, last / 1e6; else printf "no errors" }' $$log); \
+	  echo "$$run: $${verdict:-no verdict}, exit $$status, $$errors"; \
+	  test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; test $$failed -eq 0
+
 # gate-level simulation of the testbench $(1) on the netlist and cell models $(2), includes from $(3), log in $(4)
 define netlist_sim
 $(SIMULATION) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(basename $(notdir $(1))) -I $(3) $(2) $(1) > $(4) 2>&1
