@@ -53,54 +53,54 @@ instances, half of that. The synthesized netlist may hold up to 1.5 times the
 planned size, and the flat synthesis has 100,921 instances in run 11 (100,535
 before the change for three packet ends a cycle).
 
-The size of each unit comes from a second synthesis of the RTL before that
-change, with the
-same libraries, settings and constraints, in which every module keeps its
-borders (``make unit-report``, which writes ``build/synth/units.rpt``). No
-logic is optimized across the borders, so this netlist has 105,667 instances,
-5,132 (5.1 %) more than the flat synthesis, 19,616 registers (2 more) and
-14,521 um2 of standard cells (1.5 % more). The shares of the units therefore
-hold for the flat netlist only approximately. The unit synthesis was not run
-again on the RTL of run 11, whose flat netlist has 386 instances and 68
-registers more.
+The size of each unit comes from a second synthesis with the same libraries,
+settings and constraints, in which every module keeps its borders.
+``make unit-report`` runs it and writes ``build/synth/units.rpt``. The table
+is from its run on commit d478d19 (THREADS=4, 46 s), whose RTL is that of
+run 11. No logic is optimized across the borders, so this netlist has
+105,461 instances, 4,540 (4.5 %) more than the flat synthesis of run 11,
+19,684 registers (2 more) and 14,536 um2 of standard cells (1.3 % more). The
+flat synthesis was not repeated on that commit. The shares of the units
+therefore hold for the flat netlist only approximately.
 
 =========================  ===============================  =======  =========  ==========
 unit                       instance                         cells    registers  area (um2)
 =========================  ===============================  =======  =========  ==========
-write side, between units  ``u_write``                      1,594    680        254.8
-decoder (C0, C1)           ``u_write/u_decoder``            2,822    1,103      435.7
-plan (C2)                  ``u_write/u_plan``               3,881    1,263      552.0
-burst tracker (C3)         ``u_write/u_tracker``            15,413   1,379      2,029.9
-crossbar (C4)              ``u_write/u_crossbar``           7,220    100        846.4
-bank write queues (8)      ``u_write/g_bank[*].u_queue``    12,929   2,936      1,901.2
-descriptor writer (C5)     ``u_write/u_desc_writer``        10,127   1,474      1,351.1
-D0 write queue (17)        ``u_write/u_slot0_queue``        8,056    1,415      1,185.2
-D1 write queue (7)         ``u_write/u_slot1_queue``        3,396    633        505.8
-line pool                  ``u_write/u_line_pool``          17,402   2,697      2,254.4
-XOFF                       ``u_write/u_xoff``               460      33         51.4
-counters                   ``u_write/u_counters``           5,012    929        616.9
-**write side**             ``u_write`` and below            88,312   14,642     11,984.8
-read side                  ``u_read``                       5,675    1,662      874.5
+write side, between units  ``u_write``                      1,639    697        262.2
+decoder (C0, C1)           ``u_write/u_decoder``            2,825    1,111      436.2
+plan (C2)                  ``u_write/u_plan``               4,050    1,303      572.6
+burst tracker (C3)         ``u_write/u_tracker``            15,238   1,382      2,022.5
+crossbar (C4)              ``u_write/u_crossbar``           7,255    100        860.9
+bank write queues (8)      ``u_write/g_bank[*].u_queue``    12,978   2,936      1,911.7
+descriptor writer (C5)     ``u_write/u_desc_writer``        10,424   1,474      1,373.2
+D0 write queue (17)        ``u_write/u_slot0_queue``        8,061    1,415      1,188.1
+D1 write queue (7)         ``u_write/u_slot1_queue``        3,420    633        504.5
+line pool                  ``u_write/u_line_pool``          16,600   2,697      2,183.6
+XOFF                       ``u_write/u_xoff``               460      33         51.6
+counters                   ``u_write/u_counters``           4,962    929        616.6
+**write side**             ``u_write`` and below            87,912   14,710     11,983.7
+read side                  ``u_read``                       5,731    1,662      880.3
 ring node                  ``u_ring``                       289      98         42.2
-register file              ``u_ring/u_registers``           2,036    376        272.7
-free FIFO                  ``u_free_fifo``                  827      217        117.0
+register file              ``u_ring/u_registers``           2,025    376        272.2
+free FIFO                  ``u_free_fifo``                  828      217        117.0
 commit count synchronizer  ``u_commit_sync``                512      256        85.8
-configuration transfer     ``u_cfg_sync``                   2,294    763        349.4
-counter copies             ``u_stat_sync``                  4,731    1,574      713.9
-reset control              ``u_reset_ctrl``                 76       28         12.0
+configuration transfer     ``u_cfg_sync``                   2,295    763        349.5
+counter copies             ``u_stat_sync``                  4,734    1,574      714.6
+reset control              ``u_reset_ctrl``                 77       28         12.0
 clock muxes (3)            ``u_*_clock_mux``                6        0          0.6
-top level                  ``ilrx``                         899      0          67.6
-SRAM wrappers (10)         ``g_bank[*].u_sram``,            10       0          2,752.0
+top level                  ``ilrx``                         1,042    0          78.4
+SRAM wrappers (10)         ``g_bank[*].u_sram``,            10       0          2,751.9
                            ``g_desc[*].u_sram``
-**total**                                                   105,667  19,616     17,272.5
+**total**                                                   105,461  19,684     17,288.3
 =========================  ===============================  =======  =========  ==========
 
-The write side holds 84 % of the cells and 83 % of the standard-cell area, and
+The write side holds 83 % of the cells and 82 % of the standard-cell area, and
 its line pool, burst tracker, descriptor writer and descriptor queues alone
-hold half of the cells. The eight bank queues have 1,584 to 1,623 cells each.
-The top level holds only the inverters and buffers that the kept borders leave
-between modules and at the ports. The SRAM wrappers hold the macros alone,
-counted at their Liberty area.
+hold half of the cells. The eight bank queues have 1,619 to 1,626 cells each.
+The top level holds 1,039 inverters and buffers that the kept borders leave
+between modules and at the ports, one OR gate and two tie cells (counted by
+cell type in a second session of the same script). The SRAM wrappers hold the
+macros alone, counted at their Liberty area.
 
 Floorplan
 ---------
@@ -1233,7 +1233,7 @@ Not done
   design review table, open). Three packet ends in one cycle (row S1) and the
   rows S13, S15 and S16 that its change raised are settled in the RTL of
   run 11.
-- The unit synthesis (Size) and the placement, repair, route and GDS figures
-  were not made again on the RTL of run 11.
+- The placement, repair, route and GDS figures were not made again on the RTL
+  of run 11.
 - The open items of verification are listed in the README and in the test
   plan.

@@ -63,7 +63,9 @@ inputs of a cycle without ``pcs_valid`` are random. Bits 63 to 36 of a data
 word hold its channel, a packet serial and the word's index in its packet, and
 the bits below are random, so any word found in a line names its packet. The
 random streams are the bench's own and are seeded by ``+seed=N`` (default 1),
-so the traffic is the same in every simulator.
+so a run repeats exactly in one simulator. The four-state simulator gives
+other packet counts than Verilator in eight of the twelve runs (see Results
+on the RTL).
 
 The switch side samples ``deq_ready`` and grants the ready channels round
 robin, one grant every sw_clk cycle, unless a run stops it. Inputs change on
@@ -525,15 +527,17 @@ data word instead of its last claimed segment                  crossings)
 Results on the RTL
 ------------------
 
-The last bench check on the RTL of this branch,
-``signoff run signoff/ilrx.toml --only bench``, passed all 18 items in 32 s:
-the twelve runs of the bench list (seed 1), the single instance of the
-design, the four clock periods and the reset share. The twelve runs took
-4.7 s of simulation together, 0.23 s (``bank_overflow``) to 0.75 s
-(``reset_core,reset_sw``) each. ``disabled_channel`` and ``register_clamps`` pass, as
-the RTL now closes a disabled channel's open packet and applies both clamps.
-All twelve runs also pass for seeds 2 and 3 (Verilator 5.046, core_clk
-0.8333 ns).
+The last bench check on the RTL,
+``signoff run signoff/ilrx.toml --only lock,design,bench -j 2`` on commit
+d478d19, passed all 18 items in 75 s: the twelve runs of the bench list
+(seed 1), the single instance of the design, the four clock periods and the
+reset share. Most of that time went into building the bench, while a whole
+sign-off run shared the machine. The twelve runs took 7.0 s of simulation
+together, 0.17 s (``bank_overflow``) to 1.12 s (``reset_core,reset_sw``) each,
+and simulated 92 us. ``disabled_channel`` and ``register_clamps`` pass, as the
+RTL now closes a disabled channel's open packet and applies both clamps. All
+twelve runs also pass for seeds 2 and 3 with the same build (Verilator 5.046,
+core_clk 0.8333 ns).
 
 ``short_packets`` checks the count of burst control words alone and the cases
 that depend on it (design review S1, S13 and S15). On the RTL before that
@@ -548,11 +552,25 @@ it only loosely, because a line is read only after its commit count has
 crossed to the read side, several cycles after the writes that the 8-cycle
 bound covers.
 
-The four-state simulator was last run with the bench before the S11 and S12
-cases. Every run then gave the same ``BENCH PASS`` or ``BENCH FAIL`` as in
-Verilator (seed 1), and the simulator exited with 1 on every run, because the
-line pool's assertions fire in the first 6.25 ns of the start reset from an
-unknown state (see Four-state reset simulation).
+``make bench-fourstate`` runs every run of the bench list in the four-state
+simulator with seed 1, on the RTL and the SRAM model, and writes one log a run
+to ``build/bench_fourstate``. It passes when every run ends with
+``BENCH PASS``. On commit d478d19 (THREADS=2, 13 s for all twelve) every run
+ended with ``BENCH PASS``, the same verdict as in the bench check above. The
+simulator exited with 1 on every run, because the line pool's assertions fire
+337 times in the first 6.25 ns of the start reset from the unknown start
+state (see Four-state reset simulation), and no assertion fired later. With
+registers started at 0, ``align_crc`` and ``line_ends`` (run by hand) exited
+with 0. The target therefore judges a run by its verdict alone. On a copy with
+the ``restart_low_end`` patch below it failed, with ``bank_overflow`` stopped
+at the same check as in Verilator.
+
+The runs' own summaries differ from the two-state runs in eight of the twelve
+runs, although every check passes in both. For example ``align_crc`` delivers
+240 packets against 230, and in ``line_ends`` the line-aligned window ends one
+core cycle earlier and ``two_descriptor_lines`` is 594 against 595. The
+differences remain with registers started at 0, so they do not come from the
+unknown start. Their cause was not traced.
 
 The checks that pass on the RTL were seen to fail on these faults.
 ``tests/bench_faults/run.py`` copies ``rtl`` and ``tb`` to
@@ -871,22 +889,41 @@ bench                   lines                     branches
 twelve earlier runs     99.49% (1,758 of 1,767)   97.53% (474 of 486)
 ten runs                99.49% (1,758 of 1,767)   97.53% (474 of 486)
 run 11, twelve runs     99.50% (1,794 of 1,803)   98.16% (479 of 488)
+commit d478d19          99.50% (1,794 of 1,803)   98.16% (479 of 488)
 ======================  ========================  ========================
 
 The row of run 11 is the whole sign-off run of commit 2578cde, with the RTL
 that takes three ends a cycle and ``short_packets``.
 
-The bar was met before these changes. The additions that pass on the RTL
-(``idle_align``, the channel 3 case and the exact restart) reach no further
-line or branch, and ``disabled_channel`` and ``register_clamps`` were not
-counted. The points not reached are the scan_mode arms of the clock mux
-and the reset synchronizer, the saturation of the descriptor writer's word
-count at 2,047 words, the line range of an error close in the descriptor
-writer's continue bits, and several line and phase selections in the burst
-plan, the burst tracker and the crossbar. Four points in constant functions
-are not counted. The long packets of ``line_ends`` now reach the
-saturation of the word count, but coverage has not been measured again since
-they were added.
+The row of commit d478d19 comes from
+``signoff run signoff/ilrx.toml --only lock,design,bench,coverage -j 2`` on
+that commit, whose bench adds the cases of channels 9 and 11 to
+``short_packets`` (147 s for coverage). The bar was met before these changes. The additions
+that pass on the RTL (``idle_align``, the channel 3 case and the exact
+restart) reach no further line or branch, and ``disabled_channel`` and
+``register_clamps`` were not counted in the first two rows. The long packets
+of ``line_ends`` reach the saturation of the descriptor writer's word count at
+2,047 words, which the first two rows missed.
+
+In this run ``coverage/uncovered.txt`` lists the same nine branch points as in
+run 11. The nine lines not reached belong to the four ``if`` and ``case`` arms
+among them, at lines 160, 594, 677 and 315, each with its body. Four points in
+constant functions are not counted.
+
+==============================  ============================================================
+point                           arm not reached
+==============================  ============================================================
+``ilrx_clock_mux.sv:8``         ``scan_mode`` at 1
+``ilrx_reset_sync.sv:19``       ``scan_mode`` at 1
+``ilrx_burst_plan.sv:160``      a start, or a burst of a disabled channel, that closes a
+                                packet in phase FIRST
+``ilrx_burst_tracker.sv:594``   slot 1 in phase SECOND, which the tracker drops
+``ilrx_burst_tracker.sv:670``   a start in the third line
+``ilrx_burst_tracker.sv:677``   the error close of a packet in phase FIRST
+``ilrx_crossbar.sv:114``        a truncation that loses one of the first nine segments
+``ilrx_crossbar.sv:184``        a word written to the third line
+``ilrx_desc_writer.sv:315``     the line range of an error close in the continue bits
+==============================  ============================================================
 
 Four-state reset simulation
 ---------------------------
