@@ -12,7 +12,8 @@ names and the registers of each clock domain by the functional constraints.
 The RTL now takes up to three packet ends a cycle (design review, rows S1 and
 S13 to S16). The synthesis, floorplan, scan, clock tree and hold figures below
 are those of run 11 (commit 2578cde), the layout of that RTL, whose whole
-sign-off run gave SIGNOFF PASS. Other figures, and every section that names
+sign-off run gave SIGNOFF PASS. Run 12, ``make signoff`` of release 1.0
+(commit d25ae88), rebuilt that layout byte for byte. Other figures, and every section that names
 no run, come from run 09 (the make signoff run of commit ec87857) on the RTL
 before the change, whose synthesis and layout stages repeated the figures of an
 earlier build of the same commit exactly.

@@ -8,8 +8,11 @@ drives its four clocks and three resets, and times its ports with the views
 that ``make views`` writes. The figures in this document come from the layout
 of run 11 (commit 2578cde): the sign-off slack and electrical checks on that
 layout, the own layout reports, ``make views`` with its read-back, and the
-whole sign-off run of that commit (``make signoff``, SIGNOFF PASS). Figures that rest on the SRAM's timing or power are estimates, because the
-SRAM has a typical view only.
+whole sign-off run of that commit (``make signoff``, SIGNOFF PASS). Run 12,
+``make signoff`` of release 1.0 (commit d25ae88), rebuilt that layout byte for
+byte, and its views equal those of run 11, so these are the release's
+figures. Figures that rest on the SRAM's timing or power are estimates,
+because the SRAM has a typical view only.
 
 The RTL of run 11 takes up to three packet ends in one cycle, which legal
 Interlaken padding can give (design review, rows S1 and S13 to S16). The

@@ -870,10 +870,12 @@ mutant  analysis
 
 The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and
-from all ones. In run 09 and in run 11 (commit 2578cde, the RTL that takes
-three ends a cycle) all 24 items passed. In run 11 the mutant check of the
-whole run caught 26 of 30 over all modules and 16 of 20 in control logic,
-with the bench of that commit.
+from all ones. In run 09, in run 11 (commit 2578cde, the RTL that takes
+three ends a cycle) and in run 12 (commit d25ae88, release 1.0) all 24 items
+passed. In run 11 the mutant check of the whole run caught 26 of 30 over all
+modules and 16 of 20 in control logic, with the bench of that commit. In run
+12 it caught 27 of 30 and 16 of 20, with the bench of d25ae88, which has the
+channel 9 case but not the channel 11 case.
 
 Coverage
 --------
