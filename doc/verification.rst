@@ -387,7 +387,19 @@ run                   traffic and what it checks in particular             cover
                       17 rounds in which such a start closes channel
                       11's 96-byte packet with the first end of its
                       line, so that these closes pass through every
-                      entry of the slot 0 descriptor queue.
+                      entry of the slot 0 descriptor queue. Channel 1
+                      then ends two packets that take it from segment 1
+                      of its line past the next line, idles one cycle
+                      and passes again with the second close still
+                      owed: a 48-byte packet at the start of its ahead
+                      line and a one-word packet started at word 7 whose
+                      claim reaches two segments into the line taken in
+                      that pass, its descriptor in that line. Outside
+                      the packet rules, a start in the third fragment
+                      closes the packet started by the second, on
+                      channel 6 with no burst open at word 0 and on
+                      channel 14 after fragment a ends its packet (32
+                      bytes, errored, the other packets good).
 ``register_clamps``   channel 5 with xoff 3 and xon 6 and no grants:       S8
                       ``xoff[5]`` is set exactly while the channel holds
                       3 lines or more. POOL with pool_xoff 90 and
@@ -892,6 +904,9 @@ twelve earlier runs     99.49% (1,758 of 1,767)   97.53% (474 of 486)
 ten runs                99.49% (1,758 of 1,767)   97.53% (474 of 486)
 run 11, twelve runs     99.50% (1,794 of 1,803)   98.16% (479 of 488)
 commit d478d19          99.50% (1,794 of 1,803)   98.16% (479 of 488)
+commit 09a895b and the  99.89% (1,801 of 1,803)   98.77% (482 of 488)
+channel 1, 6 and 14
+cases
 ======================  ========================  ========================
 
 The row of run 11 is the whole sign-off run of commit 2578cde, with the RTL
@@ -907,25 +922,52 @@ restart) reach no further line or branch, and ``disabled_channel`` and
 of ``line_ends`` reach the saturation of the descriptor writer's word count at
 2,047 words, which the first two rows missed.
 
-In this run ``coverage/uncovered.txt`` lists the same nine branch points as in
-run 11. The nine lines not reached belong to the four ``if`` and ``case`` arms
-among them, at lines 160, 594, 677 and 315, each with its body. Four points in
-constant functions are not counted.
+In that run ``coverage/uncovered.txt`` listed the same nine branch points as
+in run 11, and the nine lines not reached belonged to the four ``if`` and
+``case`` arms among them, at lines 160, 594, 677 and 315, each with its body.
+
+The last row comes from
+``signoff run signoff/ilrx.toml --only lock,design,bench,coverage -j 2 --out build/so-cov``
+on commit 09a895b with the cases of channels 1, 6 and 14 added to the end of
+``short_packets`` (104 s for the bench, 107 s for coverage, every item
+passed). The starts of channels 6 and 14 that close the packet started
+earlier in their cycle reach the close in phase FIRST in the plan and the
+tracker (lines 160 and 677). Channel 6's closed packet runs from segment 6
+into the next line, which also reaches the line range of an error close in
+the descriptor writer (line 315). The channel 1 case reaches no further
+point. The six points below are not reached, and the only lines not reached
+are line 594 of the tracker and its body. Four points in constant functions
+are not counted.
 
 ==============================  ============================================================
 point                           arm not reached
 ==============================  ============================================================
 ``ilrx_clock_mux.sv:8``         ``scan_mode`` at 1
 ``ilrx_reset_sync.sv:19``       ``scan_mode`` at 1
-``ilrx_burst_plan.sv:160``      a start, or a burst of a disabled channel, that closes a
-                                packet in phase FIRST
 ``ilrx_burst_tracker.sv:594``   slot 1 in phase SECOND, which the tracker drops
 ``ilrx_burst_tracker.sv:670``   a start in the third line
-``ilrx_burst_tracker.sv:677``   the error close of a packet in phase FIRST
 ``ilrx_crossbar.sv:114``        a truncation that loses one of the first nine segments
 ``ilrx_crossbar.sv:184``        a word written to the third line
-``ilrx_desc_writer.sv:315``     the line range of an error close in the continue bits
 ==============================  ============================================================
+
+The two third-line arms cannot be reached within the packet rules. A copy of
+the line close model (ILRX protocol models, Line close model) was run with two
+further assertions: no packet starts, and no data word is written, at segment
+16 or beyond, counted from the oldest line not yet closed. It found no error
+in its 15,863 states, and with the limit set at segment 15 both assertions
+failed, so starts and words reach segment 15 and no further. A pass therefore
+reaches the line taken in its cycle only through the claim of a packet that
+starts at segment 13 to 15, as in the channel 1 case. The two arms, and the
+third-line terms of the tracker's masks, serve links outside the packet rules
+only.
+
+The close in phase FIRST has no sequence within the packet rules. It needs a
+start of a channel in a cycle in which an earlier burst control word of the
+same channel started a packet that is still open, and within the rules a
+channel starts a packet only with none open. The channels 6 and 14 cases
+break that rule on purpose. A burst of a disabled channel cannot make the
+close, because enable is sampled once a cycle for every burst control word,
+so the earlier start of the cycle was disabled too and opened no packet.
 
 Four-state reset simulation
 ---------------------------

@@ -527,6 +527,57 @@ module ilrx_tb_short;
     send();
     ilrx_tb.drain();
     check_expected(mark);
+
+    // Channel 1 starts at segment 1 of line 1 and ends two packets at segment 16, past two
+    // lines, so the second close is owed. After one idle cycle its next pass starts at segment
+    // 8 with that close owed, and the start at word 7 claims two segments of the line taken in
+    // that pass.
+    mark = packet_count;
+    idle();
+    burst(1, 1);
+    expect_packet(1, 0, 88, "packet ending in the line left owed");
+    data(1, 11);
+    burst(1, 1, 4'b1000);
+    expect_packet(1, 0, 8, "end at segment 16 leaving a close owed");
+    data(1, 1);
+    idle(4'b1000);
+    repeat (cycle_words)
+      idle();
+    burst(1, 1);
+    expect_packet(1, 0, 48, "first packet of the pass with a close owed");
+    data(1, 6);
+    burst(1, 1, 4'b1000);
+    expect_packet(1, 0, 8, "claim in the line taken by the pass with a close owed");
+    data(1, 1);
+    idle(4'b1000);
+    pad();
+
+    // Outside the packet rules, a start closes the packet started earlier in its cycle: channel
+    // 6 with no packet open at word 0, and channel 14 after fragment a ends its open packet.
+    burst(6, 1);
+    expect_packet(6, 1, 32, "packet of the second fragment closed by the third");
+    data(6, 4);
+    burst(6, 1);
+    expect_packet(6, 0, 3, "start closing the packet of its cycle");
+    data(6, 1);
+    idle(4'b1011);
+    idle();
+    idle();
+    idle();
+    burst(14, 1);
+    expect_packet(14, 0, 40, "end carried by the second fragment's start");
+    data(14, 5);
+    burst(14, 1, 4'b1000);
+    expect_packet(14, 1, 32, "packet of the second fragment closed by the third after fragment a");
+    data(14, 4);
+    burst(14, 1);
+    expect_packet(14, 0, 8, "start closing the packet of its cycle after fragment a");
+    data(14, 1);
+    idle(4'b1000);
+    pad();
+    send();
+    ilrx_tb.drain();
+    check_expected(mark);
     ilrx_tb.pcs.add_packet(7, 16);
     ilrx_tb.pcs.add_packet(3, 16);
     ilrx_tb.drain();
