@@ -813,7 +813,13 @@ bench                                    all modules (26 needed)   control (14 n
 =======================================  ========================  ====================
 commit c4ea5b7                           27 of 30                  16 of 20
 commit d25ae88 and the channel 11 case   27 of 30                  17 of 20
+commit ed62923 (``make function``)       27 of 30                  17 of 20
 =======================================  ========================  ====================
+
+The last row is ``make function`` (the lock, design, bench, coverage and
+mutant checks) on commit ed62923, whose bench also has the cases of channels
+1, 6 and 14. It drew the same mutants and left the same survivors as the
+second run.
 
 Mutant 2 is caught in both runs, and 107 only in the second, by the channel
 11 case. The survivors of the second run are 18, 21 and 27 over all modules
