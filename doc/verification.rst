@@ -890,7 +890,10 @@ The synthesized and routed netlists are simulated by the sign-off command's
 gate-level check, which runs the bench on both from three random starts and
 from all ones. In run 09, in run 11 (commit 2578cde, the RTL that takes
 three ends a cycle) and in run 12 (commit d25ae88, release 1.0) all 24 items
-passed. In run 11 the mutant check of the whole run caught 26 of 30 over all
+passed, and so did the gate-level check alone
+(``signoff run signoff/ilrx.toml --only lock,design,gatesim -j 2``) with the
+bench of commit ed62923, which adds the cases of channels 1, 6, 11 and 14, on
+the same layout (850 s). In run 11 the mutant check of the whole run caught 26 of 30 over all
 modules and 16 of 20 in control logic, with the bench of that commit. In run
 12 it caught 27 of 30 and 16 of 20, with the bench of d25ae88, which has the
 channel 9 case but not the channel 11 case.
