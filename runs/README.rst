@@ -110,6 +110,24 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - drc and lvs passed; 0 router violations
      - core 35,445 um2, utilization 56.54%
+   * - 12 make signoff of release 1.0, with --record
+     - d25ae88
+     - sign-off and own checks: SIGNOFF PASS, own checks pass; views pass
+     - +1.3 worst at SS (sign-off)
+     - 0
+     - +16.6 ps (sign-off and own hold report); 486 um2, 2.85%
+     - n/a
+     - drc and lvs passed; 0 router violations
+     - layout byte for byte that of run 11
+   * - 13 release run of release 1.0
+     - d25ae88
+     - release run: SIGNOFF PASS, 29 checks, lock and record compared
+     - +1.3 worst at SS (sign-off)
+     - 0
+     - +16.6 ps (sign-off)
+     - n/a
+     - drc and lvs passed
+     - run 12's layout
 
 Records
 -------
@@ -128,3 +146,5 @@ Records
   hold report's reading order.
 - ``11_three_ends_signoff.rst``: make signoff of the RTL that takes three
   packet ends a cycle, with ``--record``; SIGNOFF PASS.
+- ``12_release.rst``: release 1.0, make signoff with ``--record`` (run 12),
+  the views from its layout and the release run (run 13).
