@@ -22,27 +22,50 @@ proc stamp_view {path comment} {
   if {[file size $path] <= [string length $comment] + 1} { error "$path is empty" }
 }
 
-# the register that at_mean_arrival takes for each clock, with its early and late arrival of the
-# rising edge, so that the port delays can be written as plain values against the clock
-proc write_references {path mode corner} {
-  set raw [open $path.part w]
-  puts $raw "mode $mode"
-  puts $raw "corner $corner"
-  puts $raw "database $::database [file size $::database] [file mtime $::database]"
+# the register that at_mean_arrival takes for each clock, with the early and late arrival of its
+# rising edge as sign-off times it, derates included
+proc find_references {} {
+  set found {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set words [at_mean_arrival $name]
     set at [lsearch -exact $words -reference_pin]
     if {$at < 0} {
-      puts $raw "reference $name none"
+      dict set found $name none
       continue
     }
     set pin [lindex $words $at+1]
-    with_output_to_variable text {report_arrival -digits 3 $pin}
-    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "no rising arrival of $name at [get_full_name $pin]"
+    dict set found $name [concat [list $pin] [rising_arrival $name $pin]]
+  }
+  return $found
+}
+
+proc rising_arrival {name pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $name at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# the hand-off constraints count the port delays from the reference register's arrival without
+# derates, so that the outside gets the whole budget and derates its own paths; the derates are
+# removed here, so this is the session's last timing step
+proc write_references {path mode corner found} {
+  unset_timing_derate
+  set raw [open $path.part w]
+  puts $raw "mode $mode"
+  puts $raw "corner $corner"
+  puts $raw "database $::database [file size $::database] [file mtime $::database]"
+  dict for {name reference} $found {
+    if {$reference eq "none"} {
+      puts $raw "reference $name none"
+      continue
     }
-    puts $raw "reference $name [get_full_name $pin] $early $late"
+    lassign $reference pin early late
+    lassign [rising_arrival $name $pin] plain_early plain_late
+    set nominal [format %.3f [expr {($plain_early + $plain_late) / 2.0}]]
+    puts $raw "reference $name [get_full_name $pin] $early $late $nominal"
   }
   puts $raw "end"
   close $raw
@@ -86,7 +109,7 @@ if {$mode eq "func"} {
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc [flow::setting VIEWS_SDC_[string toupper $mode]]
-write_references $work/reference_${mode}_$corner.raw $mode $corner
+set references [find_references]
 read_spef $spef
 report_parasitic_annotation
 
@@ -97,3 +120,5 @@ if {$mode eq "func"} {
   stamp_view $model "/* $origin, $corner, func mode, constraints [flow::setting VIEWS_SDC_FUNC] */"
   read_liberty $model
 }
+
+write_references $work/reference_${mode}_$corner.raw $mode $corner $references

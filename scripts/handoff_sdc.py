@@ -16,7 +16,8 @@ class CannotRun(Exception):
 
 
 def read_references(path):
-    """{clock: (pin, early, late)} from the raw file of a views session, None for a clock without a tree."""
+    """{clock: (pin, early, late, nominal)} from the raw file of a views session, None for a clock without
+    a tree; early and late are sign-off's arrivals with the derates, nominal the arrival without them."""
     try:
         lines = path.read_text().splitlines()
     except OSError as error:
@@ -32,11 +33,15 @@ def read_references(path):
             found["database"] = f"{words[1]} ({words[2]} bytes, time {words[3]})"
         elif len(words) == 3 and words[0] == "reference" and words[2] == "none":
             found["references"][words[1]] = None
-        elif len(words) == 5 and words[0] == "reference":
+        elif len(words) == 6 and words[0] == "reference":
             try:
-                found["references"][words[1]] = (words[2], float(words[3]), float(words[4]))
+                early, late, nominal = (float(word) for word in words[3:])
             except ValueError:
                 raise CannotRun(f"{path}:{number}: cannot read '{line}'")
+            if not early <= nominal <= late:
+                raise CannotRun(f"{path}:{number}: the arrival without derates is not between the early and "
+                                f"late ones in '{line}'")
+            found["references"][words[1]] = (words[2], early, late, nominal)
         else:
             raise CannotRun(f"{path}:{number}: cannot read '{line}'")
     missing = [key for key in ("mode", "corner", "database") if key not in found]
@@ -58,12 +63,12 @@ def split_delay(text):
     return side, float(value), objects
 
 
-def resolve(command, side, value, reference):
-    """The delay against the clock edge at the block's pin, for the reference register's arrivals."""
-    _, early, late = reference
-    if command == "set_input_delay":
-        return value + (early if side == "-min" else late)
-    return value - (late if side == "-min" else early)
+def resolve(command, value, reference):
+    """The delay against the clock edge at the block's pin: the budget counts from the reference
+    register's arrival without derates, both sides, so that the outside gets the whole budget and
+    derates its own launch and capture paths."""
+    nominal = reference[3]
+    return value + nominal if command == "set_input_delay" else value - nominal
 
 
 def convert(source, found):
@@ -106,7 +111,7 @@ def convert(source, found):
             except ValueError:
                 raise CannotRun(f"{where}: cannot read '{line.strip()}'")
             for flag in ([side] if side else ["-max", "-min"]):
-                resolved = value if reference is None else resolve(command, flag, value, reference)
+                resolved = value if reference is None else resolve(command, value, reference)
                 out.append(f"{indent}{command} -clock {clock} {flag} {resolved:.1f} {objects}")
             continue
         if not line.lstrip().startswith("#") and any(word in line for word in FORBIDDEN):
@@ -125,8 +130,10 @@ def header(source, found, clocks, notes, script):
         if reference is None:
             lines.append(f"# {clock} has no tree in this mode, its port delays are as written")
         else:
-            lines.append(f"# port delays of {clock} include its arrival at {reference[0]}, "
-                         f"{reference[1]:.1f} ps early and {reference[2]:.1f} ps late")
+            lines.append(f"# port delays of {clock} count from its arrival at {reference[0]} without derates, "
+                         f"{reference[3]:.1f} ps ({reference[1]:.1f} ps early and {reference[2]:.1f} ps late "
+                         f"with the derates, as sign-off times it)")
+    lines.append("# the top derates its own launch and capture paths")
     lines += [f"# {note}" for note in notes]
     return lines
 
