@@ -30,10 +30,10 @@ REPORT_SPEF = $(if $(filter spef,$(REPORT_PARASITICS)),$(SPEF_DIR)/%.spef)
 REPORT_INPUTS = $(wildcard $(REPORT_DB)) flow/lib.tcl flow/reports.mk $(SDC_FUNC) $(SDC_SHIFT) $(REPORT_SPEF) \
   $(SIGNOFF_TIMING_HOOK)
 
-.PHONY: hold-report clock-report cell-report test-reports
+.PHONY: hold-report clock-report cell-report port-report test-reports
 
 # one router session a corner, one at a time, since the sessions of a report share a log name
-.NOTPARALLEL: hold-report clock-report
+.NOTPARALLEL: hold-report clock-report port-report
 
 $(REPORT_DIR)/hold_%.raw $(REPORT_DIR)/clock_%.raw: THREADS = $(REPORT_THREADS)
 $(REPORT_DIR)/hold_%.raw $(REPORT_DIR)/clock_%.raw: export REPORT_CORNER = $*
@@ -66,6 +66,29 @@ cell-report: $(REPORT_DEF)
 	$(PYTHON) scripts/cell_report.py --def $(REPORT_DEF) --lef $(LEFS) --core-margin $(CORE_MARGIN) \
 	  --slvt-max $(SLVT_SHARE_MAX) --utilization-max $(FINAL_UTILIZATION_MAX) \
 	  --utilization-target $(CORE_UTILIZATION) --out $(REPORT_DIR)/cells.rpt
+
+# the dequeue port's worst paths at SS and FF, in both modes, as sign-off and as the hand-off views
+# time them; PORT_LEAST is the least slack that the views must give each dequeue input and output
+PORT_DIR ?= $(REPORT_DIR)/port
+PORT_CORNERS = SS FF
+PORT_LEAST ?= 10
+PORT_RAW = $(foreach kind,signoff view,$(foreach mode,func shift,$(foreach corner,$(PORT_CORNERS),$(PORT_DIR)/$(kind)_$(mode)_$(corner).paths)))
+
+$(PORT_DIR)/%.paths: THREADS = $(REPORT_THREADS)
+$(PORT_DIR)/%.paths: export PORT_DIR := $(PORT_DIR)
+$(PORT_DIR)/%.paths: export PYTHON := $(PYTHON)
+$(PORT_DIR)/%.paths: export PORT_KIND = $(word 1,$(subst _, ,$*))
+$(PORT_DIR)/%.paths: export PORT_MODE = $(word 2,$(subst _, ,$*))
+$(PORT_DIR)/%.paths: export REPORT_CORNER = $(word 3,$(subst _, ,$*))
+$(PORT_DIR)/%.paths: flow/port_report.tcl scripts/handoff_sdc.py $(wildcard $(REPORT_DB)) flow/lib.tcl flow/reports.mk \
+  $(SDC_FUNC) $(SDC_SHIFT) $(SIGNOFF_TIMING_HOOK)
+	@rm -f $@ && mkdir -p $(PORT_DIR)
+	$(call layout,port_report)
+	cp $(FLOW_DIR)/logs/port_report.log $(PORT_DIR)/$*.log
+
+port-report: $(PORT_RAW)
+	$(PYTHON) scripts/port_report.py --hold-pattern '$(HOLD_BUFFER_PATTERN)' --least $(PORT_LEAST) \
+	  --out $(REPORT_DIR)/port.rpt $(PORT_RAW)
 
 test-reports:
 	$(PYTHON) -m pytest -q tests/test_reports.py
