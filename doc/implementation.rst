@@ -1033,7 +1033,8 @@ file                                     contents
 ``ilrx.lef``                             abstract: signal pins on M4 and M5, VDD and VSS on M7, M1 to
                                          M7 blocked over the die
 ``ilrx.v``                               routed netlist
-``ilrx_SS.lib``, ``_TT``, ``_FF``        timing model of cell ``ilrx`` in mode func, one a corner
+``ilrx_func_SS.lib`` to ``_FF``,         timing model of cell ``ilrx`` of each mode and corner
+``ilrx_shift_SS.lib`` to ``_FF``
 ``ilrx_SS.spef``, ``_TT``, ``_FF``       the sign-off run's parasitics of the corner
 ``ilrx_func_SS.sdc`` to ``_FF``,         hand-off constraints of each mode and corner, with no line
 ``ilrx_shift_SS.sdc`` to ``_FF``         that needs the sign-off installation
@@ -1041,14 +1042,14 @@ file                                     contents
                                          reports)
 =======================================  ==============================================================
 
-Each corner's model is written in a router session of its own, because with
-several corners loaded the fast model gets the slow clock-to-output. The
-models are made from the constraints without ``set_driving_cell``
-(``build/flow/views/ilrx_func_model.sdc``), because the model would count the
-clock port's driver into every arc and the top adds its own. They carry no
-derates, since the top applies its own, and the read-back below shows the
-top's 5% landing on them once. Exceptions written with ``-to`` are left out of
-the models.
+Each model is written in a router session of its own, one corner and one mode,
+because with several corners loaded the fast model gets the slow
+clock-to-output. The models are made from the constraints without
+``set_driving_cell`` (``build/flow/views/ilrx_func_model.sdc`` and
+``ilrx_shift_model.sdc``), because the model would count the clock port's
+driver into every arc and the top adds its own. They carry no derates, since
+the top applies its own, and the read-back below shows the top's 5% landing on
+them once. Exceptions written with ``-to`` are left out of the models.
 
 The hand-off constraints are written by ``scripts/handoff_sdc.py`` from
 ``constraints/ilrx_func.sdc`` and ``ilrx_shift.sdc``. In the corner's session
@@ -1084,9 +1085,12 @@ every file, the SPEF header and the GDS header, refuses a hand-off constraint
 file with a ``source``, ``at_mean_arrival``, ``-reference_pin`` or
 ``set_driving_cell`` line or a port delay that is no number against a clock,
 and requires the late clock-to-output of ``deq_valid`` to fall from SS to TT to
-FF. It writes ``build/flow/reports/views.rpt``. ``make test-views`` runs it on
-good and bad files, and also runs the read-back and layout checks below on
-small cases.
+FF in each mode. Each model must carry the library name and first line of its
+mode and corner (``ilrx_shift_SS`` in ``ilrx_shift_SS.lib``), and a Liberty
+file of any other name in the folder, such as a model of an earlier naming,
+fails the check. It writes ``build/flow/reports/views.rpt``.
+``make test-views`` runs it on good and bad files, and also runs the read-back
+and layout checks below on small cases.
 
 The figures below were read from the views of the layouts of run 09 and run 11
 (``make views`` on each database and its sign-off parasitics), at 20 ps
@@ -1148,17 +1152,23 @@ was not measured again.
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-readback`` times the block at SS and FF twice, both times with
-the hand-off constraints of the corner: flat, on the routed database with the
-corner's SPEF, and as the model ``ilrx_<corner>.lib`` inside the top
-``tests/readback/ilrx_readback.v``, which instantiates the block with every
-port wired to a top port of the same name and reads the block's LEF with the
-kit's technology LEF (``flow/readback.tcl``). For each group of ports it
-compares the worst setup and hold slack of the paths from the inputs or to the
-outputs. With the same constraints on both sides, a difference in slack is a
-difference in the boundary arc (input setup and hold, clock-to-output).
-``scripts/readback.py`` fails when a group differs by more than 5 ps, is timed
-on one side only, or a session did not write its report to the end.
+``make views-readback`` times the block in each mode at SS and FF twice, both
+times with the hand-off constraints of the mode and corner: flat, on the routed
+database with the corner's SPEF, and as the model ``ilrx_<mode>_<corner>.lib``
+inside the top ``tests/readback/ilrx_readback.v``, which instantiates the block
+with every port wired to a top port of the same name and reads the block's LEF
+with the kit's technology LEF (``flow/readback.tcl``). For each group of ports
+it compares the worst setup and hold slack of the paths from the inputs or to
+the outputs. With the same constraints on both sides, a difference in slack is
+a difference in the boundary arc (input setup and hold, clock-to-output). In
+shift the resets, ``scan_in`` and ``scan_out`` are compared as well. In func
+they are left out, because the resets and ``scan_out`` are bounded by
+``set_max_delay -ignore_clock_latency`` alone, which the model cannot hold
+since its arcs start at the clock port, and ``scan_in`` is held at 0.
+``scripts/readback.py`` pairs the sessions by mode and corner, and fails when a
+group differs by more than 5 ps, is timed on one side only, a session did not
+write its report to the end, or a flat session has no model session of its mode
+and corner.
 
 The tolerance of 5 ps allows for what the model cannot hold: its tables are
 read by interpolation between their points, and the flat timing sees the
@@ -1190,8 +1200,8 @@ run 11 (commit 2578cde). The largest difference that the report computes from
 the unrounded slacks is 0.3 ps (``xoff`` and the ring outputs at SS, setup).
 On the views of run 09 it was 0.4 ps (dequeue outputs, setup), with -33.6 ps
 on the dequeue outputs at SS. ``make views-readback-fault`` reads the SS model
-in place of the FF one, which must fail. It did, with differences of up to 245
-ps.
+of each mode in place of the FF one, which must fail on the slacks. On the
+views of run 11 it did in func, with differences of up to 245 ps.
 
 ``make views-layout`` reads the LEF and the GDS together
 (``scripts/lef_gds.py``). It checks that the GDS cell spans the LEF outline,

@@ -195,16 +195,18 @@ file                                corner     mode      contents
 ``ilrx.gds``                        none       none      layout, the SRAMs as empty cells of their name
 ``ilrx.lef``                        none       none      abstract: pins, supplies on M7, obstructions
 ``ilrx.v``                          none       none      routed netlist, scan chains included
-``ilrx_SS.lib``, ``_TT``, ``_FF``   each       func      timing model of cell ``ilrx``
+``ilrx_func_SS.lib`` and so on      each       func      timing model of cell ``ilrx``
+``ilrx_shift_SS.lib`` and so on     each       shift     timing model of cell ``ilrx``
 ``ilrx_SS.spef``, ``_TT``, ``_FF``  each       both      sign-off's parasitics of the routed block
 ``ilrx_func_SS.sdc`` and so on      each       func      hand-off constraints, port delays resolved
 ``ilrx_shift_SS.sdc`` and so on     each       shift     hand-off constraints, port delays resolved
 ``hold_SS_func.rpt`` and so on      each       each      hold slack and hold buffers by cause
 ==================================  =========  ========  ==============================================
 
-The models cover func mode only, and carry no derates, so the top's own
-derates apply to them once. They are written without input drivers, each in a
-session with one corner. The SRAM's arcs are typical at every corner, so any
+The shift models hold the arcs of shift mode, all of them against scan_clk.
+The models carry no derates, so the top's own derates apply to them once.
+They are written without input drivers, each in a session with one corner
+and one mode. The SRAM's arcs are typical at every corner, so any
 model figure of a path through an SRAM is an estimate. No boundary path of
 the block passes an SRAM: every input enters a register and every output
 leaves one.

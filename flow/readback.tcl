@@ -1,12 +1,14 @@
 source [file dirname [info script]]/lib.tcl
 
 # the boundary of the block timed flat on the routed database with the views' parasitics, or as
-# the model inside a small top, both with the hand-off constraints of one corner
+# the model inside a small top, both with the hand-off constraints of one mode and corner
 set kind [flow::setting READBACK_KIND]
+set mode [flow::setting READBACK_MODE]
 set corner [flow::setting READBACK_CORNER]
 set folder [flow::setting VIEWS_DIR]
 set design [flow::setting DESIGN]
-set constraints $folder/${design}_func_$corner.sdc
+if {$mode ni {func shift} || $corner ni {SS TT FF}} { error "no read-back of mode $mode at corner $corner" }
+set constraints $folder/${design}_${mode}_$corner.sdc
 
 if {$kind eq "flat"} {
   set libraries [string map [list _SS_ _${corner}_] [flow::setting LIBERTY]]
@@ -42,6 +44,11 @@ set groups {
   output deq {deq_ready[*] deq_valid deq_line_channel[*] deq_line[*] deq_data[*] deq_desc_valid[*] deq_desc0[*] deq_desc1[*]}
   output ring {ring_out_valid ring_out_data[*]}
 }
+# in func the resets and scan_out are bounded by set_max_delay -ignore_clock_latency alone, which
+# the model cannot hold since its arcs start at the clock port, and scan_in is held at 0
+if {$mode eq "shift"} {
+  lappend groups input reset {core_rst_n sw_rst_n ring_rst_n} input scan {scan_in[*]} output scan {scan_out[*]}
+}
 
 proc worst {direction ports delay} {
   if {$direction eq "input"} {
@@ -61,6 +68,7 @@ proc worst {direction ports delay} {
 set raw_path [flow::setting READBACK_RAW]
 set raw [open $raw_path.part w]
 puts $raw "kind $kind"
+puts $raw "mode $mode"
 puts $raw "corner $corner"
 puts $raw "source $source"
 puts $raw "constraints $constraints"

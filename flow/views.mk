@@ -15,7 +15,8 @@ export VIEWS_DIR VIEWS_WORK VIEWS_DB VIEWS_SDC_FUNC VIEWS_SDC_SHIFT
 # the database is a prerequisite only once it exists, so that a missing one stops the router
 # session with its own message
 VIEWS_INPUTS = $(wildcard $(VIEWS_DB)) flow/views.tcl flow/lib.tcl $(SIGNOFF_TIMING_HOOK)
-VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEWS_REFERENCES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/reference_$(mode)_$(corner).raw))
 
@@ -25,11 +26,12 @@ VIEWS_REFERENCES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNER
 .NOTPARALLEL: views views-readback views-readback-fault
 .SECONDARY: $(VIEWS_REFERENCES)
 
-views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_MODELS) $(VIEWS_SDC) views-hold \
-  views-readback views-layout
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_MODELS) $(VIEWS_SPEF) \
+  $(VIEWS_SDC) views-hold views-readback views-layout
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEWS_CORNERS) \
-	  --modes $(VIEWS_MODES) --model-sdc $(VIEWS_SDC_FUNC) $(VIEWS_SDC_SHIFT) --output deq_valid:sw_clk \
-	  --input pcs_data:core_clk --out $(FLOW_DIR)/reports/views.rpt
+	  --modes $(VIEWS_MODES) --model-sdc $(VIEWS_SDC_FUNC) $(VIEWS_SDC_SHIFT) \
+	  --output func:deq_valid:sw_clk shift:deq_valid:scan_clk --input func:pcs_data:core_clk shift:pcs_data:scan_clk \
+	  --out $(FLOW_DIR)/reports/views.rpt
 
 $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
 
@@ -44,19 +46,20 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_INPUTS)
 	$(call layout,views)
 	cp $(FLOW_DIR)/logs/views.log $(FLOW_DIR)/logs/views_abstract.log
 
-# the func session copies the corner's parasitics from the sign-off run and writes its model, the
-# shift session only measures the clock arrivals of shift mode on them
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/reference_func_%.raw: export VIEW = $*_func
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/reference_func_%.raw &: $(VIEWS_SDC_FUNC) $(VIEWS_INPUTS) \
-  $(SPEF_DIR)/%.spef
-	@rm -f $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_DIR)/$(DESIGN)_$*.spef $(VIEWS_WORK)/reference_func_$*.raw
+# the func session copies the corner's parasitics from the sign-off run, and each session writes
+# the model of its mode and measures its clock arrivals on them
+$(VIEWS_DIR)/$(DESIGN)_func_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/reference_func_%.raw: export VIEW = $*_func
+$(VIEWS_DIR)/$(DESIGN)_func_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/reference_func_%.raw &: $(VIEWS_SDC_FUNC) \
+  $(VIEWS_INPUTS) $(SPEF_DIR)/%.spef
+	@rm -f $(VIEWS_DIR)/$(DESIGN)_func_$*.lib $(VIEWS_DIR)/$(DESIGN)_$*.spef $(VIEWS_WORK)/reference_func_$*.raw
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(call layout,views)
-	cp $(FLOW_DIR)/logs/views.log $(FLOW_DIR)/logs/views_$*.log
+	cp $(FLOW_DIR)/logs/views.log $(FLOW_DIR)/logs/views_$*_func.log
 
-$(VIEWS_WORK)/reference_shift_%.raw: export VIEW = $*_shift
-$(VIEWS_WORK)/reference_shift_%.raw: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_SDC_SHIFT) $(VIEWS_INPUTS)
-	@rm -f $@
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib $(VIEWS_WORK)/reference_shift_%.raw: export VIEW = $*_shift
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib $(VIEWS_WORK)/reference_shift_%.raw &: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_SDC_SHIFT) \
+  $(VIEWS_INPUTS)
+	@rm -f $(VIEWS_DIR)/$(DESIGN)_shift_$*.lib $(VIEWS_WORK)/reference_shift_$*.raw
 	$(call layout,views)
 	cp $(FLOW_DIR)/logs/views.log $(FLOW_DIR)/logs/views_$*_shift.log
 
@@ -83,25 +86,27 @@ views-hold: $(HOLD_RAW)
 test-views:
 	$(PYTHON) -m pytest -q tests/test_views.py tests/test_readback.py
 
-# read-back: the block's boundary timed flat and as the model in a small top, at SS and FF
+# read-back: the block's boundary timed flat and as the model in a small top, in both modes at SS and FF
 READBACK_CORNERS = SS FF
 READBACK_TOP = tests/readback/ilrx_readback.v
 READBACK_DIR = $(FLOW_DIR)/readback
 # the model's tables are read by interpolation at slews and loads between their points, and the flat
 # timing sees the port nets' wires where the model has a pin capacitance
 READBACK_TOLERANCE ?= 5
-READBACK_FLAT = $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/flat_$(corner).raw)
-READBACK_MODELS = $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/model_$(corner).raw)
+READBACK_PAIRS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode)_$(corner)))
+READBACK_FLAT = $(foreach pair,$(READBACK_PAIRS),$(READBACK_DIR)/flat_$(pair).raw)
+READBACK_MODELS = $(foreach pair,$(READBACK_PAIRS),$(READBACK_DIR)/model_$(pair).raw)
 
 $(READBACK_DIR)/%.raw: THREADS = $(VIEWS_THREADS)
 $(READBACK_DIR)/%.raw: export READBACK_TOP := $(READBACK_TOP)
 $(READBACK_DIR)/%.raw: export READBACK_RAW = $@
-$(READBACK_DIR)/%.raw: export READBACK_CORNER = $(lastword $(subst _, ,$*))
+$(READBACK_DIR)/%.raw: export READBACK_MODE = $(word 2,$(subst _, ,$*))
+$(READBACK_DIR)/%.raw: export READBACK_CORNER = $(word 3,$(subst _, ,$*))
 $(READBACK_DIR)/flat_%.raw: export READBACK_KIND = flat
 $(READBACK_DIR)/model_%.raw: export READBACK_KIND = model
-$(READBACK_DIR)/model_%.raw: export READBACK_MODEL ?= $(VIEWS_DIR)/$(DESIGN)_$(lastword $(subst _, ,$*)).lib
+$(READBACK_DIR)/model_%.raw: export READBACK_MODEL ?= $(VIEWS_DIR)/$(DESIGN)_$(READBACK_MODE)_$(READBACK_CORNER).lib
 
-$(READBACK_DIR)/%.raw: flow/readback.tcl $(READBACK_TOP) $(VIEWS_MODELS) $(VIEWS_SDC)
+$(READBACK_DIR)/%.raw: flow/readback.tcl $(READBACK_TOP) $(VIEWS_MODELS) $(VIEWS_SPEF) $(VIEWS_SDC)
 	@rm -f $@ && mkdir -p $(READBACK_DIR)
 	$(call layout,readback)
 	cp $(FLOW_DIR)/logs/readback.log $(READBACK_DIR)/$*.log
@@ -110,14 +115,19 @@ views-readback: $(READBACK_FLAT) $(READBACK_MODELS)
 	$(PYTHON) scripts/readback.py --flat $(READBACK_FLAT) --model $(READBACK_MODELS) \
 	  --tolerance $(READBACK_TOLERANCE) --out $(FLOW_DIR)/reports/readback.rpt
 
-# the SS model timed as if it were the FF one must fail the comparison
+# in each mode the SS model timed as if it were the FF one must fail the comparison on its slacks,
+# not for a session that could not be read
 views-readback-fault: $(READBACK_FLAT)
 	@mkdir -p $(READBACK_DIR)/fault
-	$(MAKE) --no-print-directory $(READBACK_DIR)/fault/model_FF.raw READBACK_DIR=$(READBACK_DIR)/fault \
-	  READBACK_MODEL=$(VIEWS_DIR)/$(DESIGN)_SS.lib
-	$(PYTHON) scripts/readback.py --flat $(READBACK_DIR)/flat_FF.raw --model $(READBACK_DIR)/fault/model_FF.raw \
-	  --tolerance $(READBACK_TOLERANCE); status=$$?; echo "views-readback-fault: exit $$status, a failure is expected"; \
-	  test $$status -ne 0
+	@for mode in $(VIEWS_MODES); do \
+	  $(MAKE) --no-print-directory $(READBACK_DIR)/fault/model_$${mode}_FF.raw READBACK_DIR=$(READBACK_DIR)/fault \
+	    READBACK_MODEL=$(VIEWS_DIR)/$(DESIGN)_$${mode}_SS.lib || exit 1; \
+	  $(PYTHON) scripts/readback.py --flat $(READBACK_DIR)/flat_$${mode}_FF.raw \
+	    --model $(READBACK_DIR)/fault/model_$${mode}_FF.raw --tolerance $(READBACK_TOLERANCE) \
+	    --out $(READBACK_DIR)/fault/$$mode.rpt; status=$$?; \
+	  echo "views-readback-fault: $$mode, exit $$status, a failure is expected"; \
+	  test $$status -ne 0 && grep -q "differs from the flat" $(READBACK_DIR)/fault/$$mode.rpt || exit 1; \
+	done
 
 # the abstract and the layout read together: outline, pins by edge and layer, supplies, obstructions
 GDS_LAYERS = M1:19 M2:20 M3:30 M4:40 M5:50 M6:60 M7:70

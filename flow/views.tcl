@@ -113,12 +113,10 @@ set references [find_references]
 read_spef $spef
 report_parasitic_annotation
 
-# model of the func mode, read back once it carries its header
-if {$mode eq "func"} {
-  set model $folder/${design}_$corner.lib
-  write_timing_model -library_name ${design}_$corner -cell_name $design $model.part
-  stamp_view $model "/* $origin, $corner, func mode, constraints [flow::setting VIEWS_SDC_FUNC] */"
-  read_liberty $model
-}
+# model of the mode, read back once it carries its header
+set model $folder/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model.part
+stamp_view $model "/* $origin, $corner, $mode mode, constraints [flow::setting VIEWS_SDC_[string toupper $mode]] */"
+read_liberty $model
 
 write_references $work/reference_${mode}_$corner.raw $mode $corner $references

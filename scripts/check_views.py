@@ -347,11 +347,29 @@ def check_model_sdc(path):
     return []
 
 
-def pair(text):
-    name, _, clock = text.partition(":")
-    if not name or not clock:
-        raise argparse.ArgumentTypeError(f"'{text}' is not PIN:CLOCK")
-    return name, clock
+def check_model_name(path, library, design, mode, corner):
+    """The library is named by design, mode and corner, and the first line names the mode and corner."""
+    problems = []
+    name = f"{design}_{mode}_{corner}"
+    if library.args != [name]:
+        problems.append(f"{path}: library {' '.join(library.args)}, not {name}")
+    with path.open() as file:
+        line = file.readline()
+    if f", {corner}, {mode} mode," not in line:
+        problems.append(f"{path}: the first line does not name {corner} and {mode} mode")
+    return problems
+
+
+def stray_models(folder, expected):
+    return [f"{path}: no model of this name is written, so it is left from an earlier run"
+            for path in sorted(folder.glob("*.lib")) if path not in expected]
+
+
+def triple(text):
+    words = text.split(":")
+    if len(words) != 3 or not all(words):
+        raise argparse.ArgumentTypeError(f"'{text}' is not MODE:PIN:CLOCK")
+    return words[0], (words[1], words[2])
 
 
 def main():
@@ -361,12 +379,20 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True, help="from the slowest to the fastest")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--model-sdc", nargs="+", type=pathlib.Path, required=True)
-    parser.add_argument("--output", type=pair, required=True, help="PIN:CLOCK for the clock-to-output")
-    parser.add_argument("--input", type=pair, required=True, help="PIN:CLOCK for setup and hold")
+    parser.add_argument("--output", type=triple, nargs="+", required=True,
+                        help="MODE:PIN:CLOCK for the clock-to-output, one for each mode")
+    parser.add_argument("--input", type=triple, nargs="+", required=True,
+                        help="MODE:PIN:CLOCK for setup and hold, one for each mode")
     parser.add_argument("--slew", type=float, default=20.0, help="transition at the clock and data pins")
     parser.add_argument("--load", type=float, default=4.0, help="load on the output")
     parser.add_argument("--out", type=pathlib.Path)
     arguments = parser.parse_args()
+    outputs = dict(arguments.output)
+    inputs = dict(arguments.input)
+    for option, given in (("--output", arguments.output), ("--input", arguments.input)):
+        modes = [mode for mode, _ in given]
+        if sorted(modes) != sorted(arguments.modes):
+            parser.error(f"{option} names the modes {' '.join(modes)}, not each of {' '.join(arguments.modes)} once")
 
     folder = arguments.views
     design = arguments.design
@@ -381,37 +407,42 @@ def main():
                 problems += check_handoff_sdc(folder / f"{design}_{mode}_{corner}.sdc")
         for path in arguments.model_sdc:
             problems += check_model_sdc(path)
-        late = []
-        report.append(f"{'corner':8}{'late output':>12}{'early output':>14}{'setup':>8}{'hold':>8}")
         for corner in arguments.corners:
             check_spef(folder / f"{design}_{corner}.spef", design)
-            path = folder / f"{design}_{corner}.lib"
-            library, cell = model_cell(path, design)
-            problems += compare_pins(path, model_pins(path, cell), ports, "model pin")
-            values = figures(path, library, cell, arguments.output, arguments.input, arguments.slew, arguments.load)
-            late.append(values["late"])
-            report.append(f"{corner:8}{values['late']:12.1f}{values['early']:14.1f}"
-                          f"{values['setup']:8.1f}{values['hold']:8.1f}")
+        models = [folder / f"{design}_{mode}_{corner}.lib" for mode in arguments.modes for corner in arguments.corners]
+        problems += stray_models(folder, models)
+        report.append(f"{'mode':7}{'corner':8}{'late output':>12}{'early output':>14}{'setup':>8}{'hold':>8}")
+        for mode in arguments.modes:
+            late = []
+            for corner in arguments.corners:
+                path = folder / f"{design}_{mode}_{corner}.lib"
+                library, cell = model_cell(path, design)
+                problems += check_model_name(path, library, design, mode, corner)
+                problems += compare_pins(path, model_pins(path, cell), ports, "model pin")
+                values = figures(path, library, cell, outputs[mode], inputs[mode], arguments.slew, arguments.load)
+                late.append(values["late"])
+                report.append(f"{mode:7}{corner:8}{values['late']:12.1f}{values['early']:14.1f}"
+                              f"{values['setup']:8.1f}{values['hold']:8.1f}")
+            for slow, fast, slow_value, fast_value in zip(arguments.corners, arguments.corners[1:], late, late[1:]):
+                if fast_value >= slow_value:
+                    problems.append(f"{outputs[mode][0]}: late clock-to-output in {mode} mode at {fast} "
+                                    f"({fast_value:.1f} ps) is not shorter than at {slow} ({slow_value:.1f} ps)")
         written = [folder / f"{design}.{kind}" for kind in ("lef", "v")]
-        written += [folder / f"{design}_{corner}.{kind}" for corner in arguments.corners for kind in ("lib", "spef")]
+        written += [folder / f"{design}_{corner}.spef" for corner in arguments.corners] + models
         databases = {path: origin(path) for path in written}
         if len(set(databases.values())) > 1:
             first = databases[written[0]]
             other = next(path for path in written if databases[path] != first)
             problems.append(f"{other}: written from {databases[other]}, but {written[0].name} from {first}, "
                             f"so the database was written again between the views")
-        for slow, fast, slow_value, fast_value in zip(arguments.corners, arguments.corners[1:], late, late[1:]):
-            if fast_value >= slow_value:
-                problems.append(f"{arguments.output[0]}: late clock-to-output at {fast} ({fast_value:.1f} ps) "
-                                f"is not shorter than at {slow} ({slow_value:.1f} ps)")
     except CannotRun as error:
         print(f"views: {error}")
         return 1
 
-    output, clock = arguments.output
-    data, data_clock = arguments.input
-    report.insert(0, f"clock-to-output of {output} from {clock}, setup and hold of {data} at {data_clock} "
-                     f"(worst bit), in ps at {arguments.slew:g} ps transition and {arguments.load:g} fF load")
+    heading = [f"{mode}: clock-to-output of {outputs[mode][0]} from {outputs[mode][1]}, setup and hold of "
+               f"{inputs[mode][0]} at {inputs[mode][1]}" for mode in arguments.modes]
+    heading.append(f"worst bit, in ps at {arguments.slew:g} ps transition and {arguments.load:g} fF load")
+    report[0:0] = heading
     report.append("views: " + (f"{len(problems)} problems" if problems else "passed"))
     report[-1:-1] = problems
     text = "\n".join(report) + "\n"

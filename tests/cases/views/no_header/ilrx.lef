@@ -49,6 +49,14 @@ MACRO ilrx
         RECT  0 1 0.084 1.024 ;
     END
   END sw_clk
+  PIN scan_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 1 0.084 1.024 ;
+    END
+  END scan_clk
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
