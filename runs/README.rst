@@ -128,6 +128,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - drc and lvs passed
      - run 12's layout
+   * - 14 dequeue port of release 1.0 in the corrected views, split
+     - 1775dd4, 87efe8d, 64996ca on run 12's layout
+     - views and port report, no layout change
+     - views: outputs -5.3 flat, -5.5 model at SS (were -24.9, -25.1)
+     - n/a
+     - views: outputs +31.0 at FF in shift; 1,290 hold buffers on the dequeue outputs
+     - n/a
+     - n/a
+     - run 12's layout
 
 Records
 -------
@@ -148,12 +157,5 @@ Records
   packet ends a cycle, with ``--record``; SIGNOFF PASS.
 - ``12_release.rst``: release 1.0, make signoff with ``--record`` (run 12),
   the views from its layout and the release run (run 13).
-   * - 14 dequeue port of release 1.0 in the corrected views, split
-     - 1775dd4, 87efe8d, 64996ca on run 12's layout
-     - views and port report, no layout change
-     - views: outputs -5.3 flat, -5.5 model at SS (were -24.9, -25.1)
-     - n/a
-     - views: outputs +31.0 at FF in shift; 1,290 hold buffers on the dequeue outputs
-     - n/a
-     - n/a
-     - run 12's layout
+- ``14_port_split.rst``: the dequeue port of release 1.0 in the corrected
+  hand-off views, and its worst paths split into their parts.
