@@ -6,7 +6,9 @@ and read only the requirements and the plan. A second review of the plan
 followed with six more cases (R1 to R6). The specification as changed during
 design was reviewed again by a reviewer who read only the requirements, the
 specification, the interface and the derived sizes (S1 to S12). The change
-made for S1 was reviewed in the same way (S13 to S16). Rows whose
+made for S1 was reviewed in the same way (S13 to S16). The plan for release
+1.1, which fixes the dequeue port, was read against the figures of runs 11 and
+12 and showed four faults (P1 to P4). Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -220,3 +222,48 @@ protocol model document.
      - low
      - The implementation plan defines them, and names the fragment outputs after the fragments.
      - the specification's implementation plan
+   * - P1
+     - The hand-off constraints wrote an output's maximum delay against the
+       reference register's early arrival and its minimum delay against the
+       late one, while sign-off measures setup from the late arrival and hold
+       from the early one. The views thus differed from sign-off by the
+       reference's own spread (40.0 ps at SS, 23.8 ps at FF), and counted from
+       the reference's arrival without derates they gave the outside 540 ps
+       instead of 520 ps. Most of the outputs' miss of 24.9 ps came from this.
+     - high
+     - Every port delay of both modes counts from the reference's arrival
+       without derates, so the outside gets exactly its budget and derates its
+       own paths (integration notes).
+     - run 14 (outputs -5.3 ps instead of -24.9 ps on release 1.0's layout);
+       view tests with the old reference format as bad input
+   * - P2
+     - The 16 ``deq_ready`` registers capture the worst input path
+       (``deq_grant`` and ``deq_channel`` compared for each channel) and also
+       launch the ``deq_ready`` outputs, and the arbiter's loop returns to them,
+       so no clock arrival helps both sides.
+     - medium
+     - The split shows their outputs' miss came from hold buffers, not from
+       their clock. With those buffers gone the outputs have room, and the
+       registers get one BUFx12f per leaf net. A later group (one BUFx4) made
+       them the tree's latest sinks (373.1 ps, over 350).
+     - runs 14, 15 (15b, 15e, 15f)
+   * - P3
+     - The port registers are a third of sw_clk's registers (675 of 2,131),
+       so a group offset of D moves the reference register, which stands near
+       the mean, by about 0.3 D, and gains only about 0.7 D.
+     - medium
+     - No offset for the port group. The whole sw_clk tree gets buffer stages
+       at its root, which move its reference with it (implementation, Clock
+       trees).
+     - runs 15 and 16
+   * - P4
+     - In shift mode the outputs' minimum delay counts from scan_clk's
+       reference on the core_clk tree, and release 1.0's sw_clk tree ended
+       about 30 ps earlier at FF. Every dequeue output carried hold buffers
+       (1,290), which cost 77 to 133 ps of setup at SS in func mode. An
+       earlier branch for the output registers would widen that gap.
+     - high
+     - Three BUFx12f stages at the sw_clk root bring its mean arrival to the
+       core_clk tree's, and the output paths are left out of the router's hold
+       repairs, whose timer reads the reference's late arrival for output hold.
+     - runs 14, 15 (15c, 15e) and 16; port report in both modes

@@ -193,8 +193,13 @@ north    clocks, resets, ``scan_mode``, ``scan_en``,          M5
 =======  ===================================================  ======
 
 A port that matches no edge stops the floorplan. The pins are placed again
-after the scan chains are stitched, on the same edges, so that each
-``scan_in`` and ``scan_out`` stands near its chain.
+after the first global placement and the scan chains, on the same edges, so
+that each pin stands near the cells it serves and each ``scan_in`` and
+``scan_out`` near its chain. The port buffers are inserted after that, beside
+their pins. Up to release 1.0 the buffers came first, so the second placement
+of the pins followed the buffers, which stood where the floorplan had put the
+pins with no cell placed, and the ``deq_line`` outputs ended 105 um from
+their registers (run 14).
 
 Power grid
 ----------
@@ -499,6 +504,51 @@ buffers beside them stand 5.2 to 13.0 um from the ``wclk`` pins and 5.9 to
 builder's own repair of standing trees is then run with the SRAMs on them, and
 in run 11 it changed no cell.
 
+In shift mode every tree carries scan_clk, and every port's budget counts
+from scan_clk's reference register, the register nearest the mean arrival of
+all 18,964 scan_clk sinks. The core_clk tree holds 15,188 of them, so the
+reference is a core_clk register. A dequeue output register at arrival
+:math:`t_o` meets hold in shift when
+:math:`t_o + d_{min} \ge t_{ref} + u_{hold}`, where :math:`d_{min}` is its
+clock-to-output, inverter and port buffer (about 45 ps at FF) and
+:math:`u_{hold}` is 10 ps. In release 1.0 the sw_clk tree ended about 30 ps
+(FF) and 42 ps (SS) before the core_clk tree, and every dequeue output got two
+or three hold buffers, 77 to 133 ps of delay at SS in func mode (run 14).
+
+A clock offset :math:`D` on a group of :math:`n` of a domain's :math:`N`
+registers moves the domain's mean by :math:`D n / N`, and the reference
+register, which stands nearest the mean, moves with it. The dequeue port
+registers are 675 of sw_clk's 2,131 (:math:`n/N = 0.32`), so an offset of
+their own gains only about :math:`0.7 D` against the reference in func mode.
+In shift mode the scan_clk reference does not move, so an earlier branch for
+the output registers would lose the whole :math:`D` of hold there, and hold
+buffers cost 1.5 to 2 times as much delay at SS as they buy at FF.
+
+The sw_clk tree is therefore delayed as a whole. After the trees are built,
+``BUFx12f`` stages (``CLOCK_DELAY_BUFFER``) are inserted at the sw_clk root
+(``CLOCK_DELAYED_TREES``), one at a time, until the tree's mean arrival at SS
+is within half a stage of the core_clk tree's. Every sw_clk register and the
+func reference move by the same amount (:math:`n/N = 1`), so the func port
+timing keeps its shape, while in shift the gap to the scan_clk reference
+closes. Stages of buffers, not wire, are used so that the delay follows the
+core_clk tree's own buffers over the corners. In run 15e three stages (22.4,
+16.7 and 16.4 ps at SS) moved the sw_clk mean from about 272 to 318.8 ps
+against 325.7 ps for core_clk, in the tree stage's estimate. The stage stops
+if more than ``CLOCK_DELAY_STAGES_MAX`` (6) stages would be needed. ring_clk
+may be listed as well, and after the pins' change its tree needed no stage.
+
+The longer tree spreads the derated arrivals further apart. The input paths
+launch from the reference's late arrival and are captured at the early one,
+without reconvergence credit, and in run 15c, without more, the worst input
+path from ``deq_channel`` missed by 15.8 ps in the router's timing. The 16
+``deq_ready`` registers that end those paths drive only the ``deq_ready``
+outputs, whose setup has room once they carry no hold buffer, so each leaf net
+that clocks them gets one ``BUFx12f`` (``CLOCK_LATE_BUFFER``) placed amid its
+registers. They are found as the registers behind the ports
+``CLOCK_LATE_PORTS``. A ``BUFx4`` there (runs 15a and 15b) put them 30 ps
+after the mean at SS, made them the tree's latest sinks at 373.1 ps (limit
+350 ps) and drew hold buffers onto the input paths.
+
 The trees are built from ``BUFx16f``, ``BUFx12f``, ``BUFx12``, ``BUFx8`` and
 ``BUFx4`` (LVT) with a skew limit of 80 ps per domain, and clock wires are
 estimated on M5. ``BUFx16f`` and ``BUFx12f`` drive the 40 to 50 fF of a trunk
@@ -580,6 +630,16 @@ SRAM's typical view at both). Setup is repaired first, with a margin of 0, and
 hold after it, with a margin of 10 ps. The repairs do not buffer nets against
 crosstalk, which no limit asks for, and detailed placement legalizes the new
 cells after each.
+
+The dequeue output paths, from the launching register through its inverter
+and port buffer to the pin (``HOLD_FREE_OUTPUTS``, found by walking back from
+each port through one-input cells), are set dont_touch during every hold
+repair and released after it. The router's timer reads the reference
+register's late arrival for an output's hold check, where sign-off reads its
+early one, which at FF is about 30 ps stricter. With the hold margin that left
+a hold buffer of up to 97 ps at SS on dequeue outputs that sign-off does not
+ask to pad (run 15c). Their hold is judged by the port report, in both modes
+with sign-off's and with the hand-off constraints, and by sign-off.
 
 - The clock tree stage repairs on placement wires.
 - The global route stage repairs on parasitics estimated from the global
