@@ -150,7 +150,70 @@ set_mode func
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# sw_clk tree delayed to the core_clk tree's mean insertion
+# in shift mode every tree carries scan_clk, and the port budgets count from a register near the
+# mean of all its sinks, which the core_clk tree holds; a sw_clk tree that ends earlier than that
+# needed hold buffers on every dequeue output, which then missed setup in func mode. Buffer stages
+# at the root, not wire, so that the delay follows the core_clk tree's buffers over the corners
+set stage_buffer [flow::setting CLOCK_DELAY_BUFFER]
+set target [mean_clock_arrival core_clk func_slow]
+foreach clock [flow::setting CLOCK_DELAYED_TREES] {
+  set root [dict get $roots $clock]
+  set mean [mean_clock_arrival $clock func_slow]
+  set stages 0
+  set last_stage 0.0
+  while {$target - $mean > $last_stage / 2} {
+    if {$stages >= [flow::setting CLOCK_DELAY_STAGES_MAX]} { error "$clock needs more than $stages root stages" }
+    insert_buffer -net [$root getName] -buffer_cell $stage_buffer -buffer_name ${clock}_delay -net_name ${clock}_delayed
+    foreach net [$block getNets] {
+      if {[string match ${clock}_delayed* [$net getName]]} { $net setSigType CLOCK }
+    }
+    incr stages
+    estimate_parasitics -placement
+    set last_stage [expr {[mean_clock_arrival $clock func_slow] - $mean}]
+    set mean [expr {$mean + $last_stage}]
+    puts "flow: $clock mean insertion [format %.1f $mean] ps after $stages root stages, core_clk [format %.1f $target] ps"
+  }
+}
 source [flow::setting CLOCK_TREE_HOOK]
+
+# dequeue ready registers clocked late
+# they capture the worst input path (deq_grant and deq_channel against each channel) and also drive
+# deq_ready, whose outputs have the larger margin once they carry no hold buffers; one buffer on each
+# leaf net that clocks them, placed amid its registers
+set ready_ports [get_ports [flow::setting CLOCK_LATE_PORTS]]
+set ready_registers {}
+foreach cell [get_fanin -to $ready_ports -startpoints_only -only_cells] {
+  if {[get_full_name $cell] ne ""} { lappend ready_registers $cell }
+}
+if {[llength $ready_registers] != [llength $ready_ports]} {
+  error "[llength $ready_registers] registers drive the [llength $ready_ports] ports [flow::setting CLOCK_LATE_PORTS]"
+}
+set leaf_nets [dict create]
+foreach pin [get_pins -of_objects $ready_registers -filter "name == CLK"] {
+  dict lappend leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $leaf_nets {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [centre [[sta::sta_to_db_inst [$pin instance]] getBBox]] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  insert_buffer -load_pins $pins -buffer_cell [flow::setting CLOCK_LATE_BUFFER] \
+    -location [list [flow::microns [expr {$x / $count}]] [flow::microns [expr {$y / $count}]]] \
+    -buffer_name deq_ready_clock_$index -net_name deq_ready_clock_$index
+  incr index
+}
+foreach net [$block getNets] {
+  if {[string match deq_ready_clock_* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "flow: [llength $ready_registers] registers late behind $index buffers"
+estimate_parasitics -placement
 
 # trunk nets at double width and spacing
 # every clock net above the leaves runs far on M6 and M7, where the resistance of a plain wire
@@ -198,7 +261,14 @@ set report [open [flow::report cts.rpt] w]
 repair_timing -setup -setup_margin [flow::setting SETUP_MARGIN]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+# the router's timer reads the reference register's late arrival for an output's hold check, where
+# sign-off reads its early one, about 30 ps more strictly at FF; with the hold margin that gave
+# dequeue outputs hold buffers of up to 97 ps at SS that sign-off does not ask for, so their paths
+# are left out of the hold repair, and the port report and sign-off judge their hold
+set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
+set_dont_touch $hold_free
 repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN]
+unset_dont_touch $hold_free
 set hold_count 0
 set hold_area 0.0
 foreach inst [$block getInsts] {

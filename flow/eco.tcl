@@ -140,7 +140,10 @@ if {[llength $kinds] || $changes ne "none"} {
       -skip_cell_moves
   }
   if {"hold" in $kinds} {
+    set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
+    set_dont_touch $hold_free
     repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN] -skip_pin_swap -skip_remap -skip_cell_moves
+    unset_dont_touch $hold_free
   }
 
   # only new and resized cells move in legalization

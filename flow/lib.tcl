@@ -207,3 +207,23 @@ proc flow::remove_dead_logic {net} {
     lappend work {*}[lsort -unique $inputs]
   }
 }
+
+# nets from each output port matched by the patterns back through one-input cells to the register
+# that launches it
+proc flow::output_path_nets {patterns} {
+  set found {}
+  foreach port [get_ports $patterns -filter "direction == output"] {
+    set net [get_nets -of_objects $port]
+    while {$net ne ""} {
+      lappend found $net
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set inst [get_cells -of_objects $driver]
+      if {[flow::is_register [sta::sta_to_db_inst $inst]]} break
+      set inputs [get_pins -of_objects $inst -filter "direction == input"]
+      if {[llength $inputs] != 1} break
+      set net [get_nets -quiet -of_objects $inputs]
+    }
+  }
+  return $found
+}

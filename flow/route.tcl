@@ -33,7 +33,10 @@ detailed_route -output_drc [flow::report route_drc.rpt] -droute_end_iter [flow::
   -top_routing_layer [lindex [split [flow::setting SIGNAL_LAYERS] -] 1]
 
 # repair on extracted wires, then fill the rows and mend what the route left
+set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
+set_dont_touch $hold_free
 source [flow::setting ROUTE_REPAIR_HOOK]
+unset_dont_touch $hold_free
 filler_placement [flow::setting FILL_CELLS]
 global_connect
 check_placement

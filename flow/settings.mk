@@ -62,6 +62,12 @@ export CLOCK_TREE_HOOK = tools/clock_tree.tcl
 export CLOCK_MAX_SKEW = 80
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
+export CLOCK_DELAYED_TREES = sw_clk
+export CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_STAGES_MAX = 6
+export CLOCK_LATE_PORTS = deq_ready*
+export CLOCK_LATE_BUFFER = BUFx12f_ASAP7_75t_L
+export HOLD_FREE_OUTPUTS = deq_*
 
 # global route
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.25
