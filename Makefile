@@ -185,7 +185,7 @@ signoff: $(FLOW_DIR)/final.gds
 
 # the project's own checks of the routed layout: hold buffers by cause, clock trees, cell mix,
 # scan shift and the four-state reset simulation; each runs even when an earlier one fails
-OWN_CHECKS = hold-report clock-report cell-report scan-shift fourstate
+OWN_CHECKS = hold-report clock-report cell-report port-report scan-shift fourstate
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed: $(OWN_CHECKS)"
