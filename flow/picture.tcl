@@ -55,6 +55,28 @@ gui::set_display_controls "Layers/M5" color "#ff5030"
 foreach item $banks { gui::highlight_inst [[lindex $item 1] getName] 0 }
 foreach item $descriptors { gui::highlight_inst [[lindex $item 1] getName] 1 }
 
+# dequeue port registers, found back from each output through one-input cells
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match [flow::setting PICTURE_PORTS] [$bterm getName]]} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver [flow::driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[flow::is_register $inst]} {
+      dict set port_registers [$inst getName] [string match [flow::setting PICTURE_LATE_PORTS] [$bterm getName]]
+      break
+    }
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
+    if {[llength $inputs] != 1} break
+    set net [lindex $inputs 0]
+  }
+}
+if {![dict size $port_registers]} { error "no register drives a port of [flow::setting PICTURE_PORTS]" }
+dict for {name late} $port_registers { gui::highlight_inst $name [expr {$late ? 3 : 2}] }
+puts "picture: [dict size $port_registers] port registers"
+
 proc label_beside {inst side text} {
   set box [$inst getBBox]
   set y [flow::microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -88,6 +110,7 @@ gui::add_label -3 [expr {$die_y / 2}] "PCS" "right center" white 16 ""
 gui::add_label [expr {$die_x + 3}] [expr {$die_y / 2}] "deq" "left center" white 16 ""
 gui::add_label [expr {$die_x / 2}] [expr {$die_y + 5}] "clocks, resets, scan" "bottom center" white 16 ""
 gui::add_label [expr {$die_x / 2}] -5 "ring, xoff" "top center" white 16 ""
+gui::add_label [expr {$die_x - 2}] -5 "deq registers" "top right" cyan 14 ""
 
 gui::fit
 save_image -area [list -20 -16 [expr {$die_x + 20}] [expr {$die_y + 16}]] -width [flow::setting PICTURE_WIDTH] \

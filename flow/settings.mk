@@ -103,3 +103,5 @@ export EQUIVALENCE_BUDGET = 900
 export PICTURE = doc/images/ilrx_routed.png
 export PICTURE_DEF = $(FLOW_DIR)/final.def
 export PICTURE_WIDTH = 800
+export PICTURE_PORTS = deq_*
+export PICTURE_LATE_PORTS = deq_ready*
