@@ -137,6 +137,24 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - n/a
      - run 12's layout
+   * - 15 dequeue port fixed in the clock trees (six attempts)
+     - flow of 5d73ba5 with its changes; 15e merged at 35e4279
+     - detailed route and ECO (15c, 15e, 15f); global route (15a, 15b)
+     - 15e: router +4.6; views +20.3 outputs, +43.7 inputs at SS
+     - 0 (15e); -15.8 (15c), -11.0 (15f)
+     - views +25.4 outputs at FF in shift; 2.24% hold buffers, none on dequeue outputs
+     - n/a
+     - 0 router violations (15e)
+     - sw_clk insertion 339.8 ps (15e), 373.1 ps (15b, over 350)
+   * - 16 make signoff of release 1.1, with --record
+     - de0a33c
+     - sign-off and own checks: SIGNOFF PASS, own checks pass; views pass
+     - +4.0 worst at SS (sign-off)
+     - 0
+     - +4.2 ps (sign-off); 382 um2, 2.24%
+     - n/a
+     - drc and lvs passed; 0 router violations
+     - layout byte for byte that of run 15e; utilization 56.42%
 
 Records
 -------
@@ -159,3 +177,7 @@ Records
   the views from its layout and the release run (run 13).
 - ``14_port_split.rst``: the dequeue port of release 1.0 in the corrected
   hand-off views, and its worst paths split into their parts.
+- ``15_port_attempts.rst``: six flow runs that fixed the dequeue port in the
+  clock trees, the pins and the hold repair.
+- ``16_release_1_1.rst``: release 1.1, make signoff with ``--record`` and the
+  views of its layout.
