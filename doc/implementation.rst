@@ -13,10 +13,15 @@ The RTL now takes up to three packet ends a cycle (design review, rows S1 and
 S13 to S16). The synthesis, floorplan, scan, clock tree and hold figures below
 are those of run 11 (commit 2578cde), the layout of that RTL, whose whole
 sign-off run gave SIGNOFF PASS. Run 12, ``make signoff`` of release 1.0
-(commit d25ae88), rebuilt that layout byte for byte. Other figures, and every section that names
-no run, come from run 09 (the make signoff run of commit ec87857) on the RTL
-before the change, whose synthesis and layout stages repeated the figures of an
-earlier build of the same commit exactly.
+(commit d25ae88), rebuilt that layout byte for byte. Release 1.1 (commit
+de0a33c, run 16) keeps that netlist and changes the pins, the sw_clk tree, the
+clocks of the ``deq_ready`` registers and the hold repair of the dequeue
+outputs; the sections on those steps and the own report table give its
+figures as those of run 16 or run 15e, whose layout run 16 rebuilt byte for
+byte. Other figures, and every section that names no run, come from run 09
+(the make signoff run of commit ec87857) on the RTL before the change, whose
+synthesis and layout stages repeated the figures of an earlier build of the
+same commit exactly.
 
 Synthesis
 ---------
@@ -991,7 +996,12 @@ arrival, so every output path must last longer than the spread between the
 early clock arrival at its output register (``u_read.deq_*``) and the late
 arrival at the register that stands for the mean, plus the hold uncertainty.
 The repair padded these outputs with 1,290 buffers in run 11 (1,859 in run
-09). The dequeue port also binds setup. In sign-off's slack check of run 11
+09), for shift mode, where the mean is the core_clk tree's (run 14). Release
+1.1 closes that gap in the clock tree (see Clock trees) and leaves the output
+paths out of the hold repairs (see Repair), so in run 16 no dequeue output
+carries a hold buffer, and the hold report counts 856 port buffers (0.38%),
+all on other ports, and 5,597 in all (2.24%). The dequeue port also binds
+setup. In sign-off's slack check of run 11
 the worst setup of the block is the input path from ``deq_channel[0]`` to
 ``u_read.deq_ready[0]`` at SS (+1.3 ps), the worst output setup is
 ``deq_data[47]`` (+15.1 ps at SS), and the dequeue outputs have a hold slack
@@ -1044,19 +1054,27 @@ database written again between the corners, or hold buffers that differ
 between the corners. ``make test-reports`` runs each report on good raw
 reports and on bad ones.
 
-=================================  =========  ================  ================  ================
-figure                             limit      run 08 (first     run 09            run 11
-                                              routed layout)
-=================================  =========  ================  ================  ================
-hold-buffer area                   8%         3.09%             3.47%             2.85%
-worst hold slack at FF             0 ps       +12.9 ps          +7.6 ps           +16.6 ps
-clock skew, SS                     80 ps      41.7 ps at most   41.5 ps at most   24.7 ps at most
-insertion, SS                      350 ps     333.9 ps at most  351.6 ps          336.7 ps
+=================================  =========  ================  ================  ================  ================
+figure                             limit      run 08 (first     run 09            run 11            run 16 (release
+                                              routed layout)                                        1.1)
+=================================  =========  ================  ================  ================  ================
+hold-buffer area                   8%         3.09%             3.47%             2.85%             2.24%
+worst hold slack at FF             0 ps       +12.9 ps          +7.6 ps           +16.6 ps          +4.2 ps
+clock skew, SS                     80 ps      41.7 ps at most   41.5 ps at most   24.7 ps at most   27.9 ps at most
+insertion, SS                      350 ps     333.9 ps at most  351.6 ps          336.7 ps          342.5 ps
                                                                 (missed)
-SLVT share                         28%        0%                0%                0%
-utilization                        60%        56.52%            56.70%            56.54%
-scan shift                         all bits   not recorded      16 chains pass    16 chains pass
-=================================  =========  ================  ================  ================
+SLVT share                         28%        0%                0%                0%                0%
+utilization                        60%        56.52%            56.70%            56.54%            56.42%
+scan shift                         all bits   not recorded      16 chains pass    16 chains pass    16 chains pass
+dequeue port in the views          10 ps      n/a               n/a               -24.9 ps          +21.4 ps
+=================================  =========  ================  ================  ================  ================
+
+The figures of run 16 (commit de0a33c) come from the own checks of its
+``make signoff``, on its layout and sign-off's parasitics. Its worst hold is a
+scan link from ``deq_data[242]`` to ``deq_data[243]``: the link starts on the
+output register's own output net, which is part of the output path and so is
+left out of the hold repairs with it. The dequeue port figure of run 11 is
+that of its views before the correction of run 14 (-5.3 ps after it).
 
 The figures of run 11 (commit 2578cde) come from the hold, clock and cell
 reports run on its ``final.odb`` and ``final.def`` with the parasitics of
@@ -1115,29 +1133,31 @@ The hand-off constraints are written by ``scripts/handoff_sdc.py`` from
 ``constraints/ilrx_func.sdc`` and ``ilrx_shift.sdc``. In the corner's session
 the constraints without drivers are read on the sign-off parasitics, and for
 every clock the register that ``at_mean_arrival`` takes is recorded with the
-early and late arrival of its rising edge (``build/flow/views/reference_*.raw``).
-The script then drops the sign-off helper and the drivers, makes the clocks
-propagated without condition, and writes each port delay against the clock at
-the block's pin:
+early and late arrival of its rising edge. As the session's last step the
+derates are taken off and that register's arrival is measured again
+(``build/flow/views/reference_*.raw`` holds all three). The script then drops
+the sign-off helper and the drivers, makes the clocks propagated without
+condition, and writes each port delay against the clock at the block's pin:
 
-=================  =================================================
+=================  ======================================================
 delay              plain value
-=================  =================================================
-input, max         delay + late arrival of the reference register
-input, min         delay + early arrival
-output, max        delay - early arrival
-output, min        delay - late arrival
-=================  =================================================
+=================  ======================================================
+input, max, min    delay + arrival of the reference register, no derates
+output, max, min   delay - arrival of the reference register, no derates
+=================  ======================================================
 
-These are the arrivals that the timer adds for a ``-reference_pin``. What a
-plain value cannot carry is the common clock path between the reference
-register and the register of the path, which the timer credits. On the layout
-of run 09 that was 31.0 ps at SS on the worst dequeue output: flat with the
-block's own constraints and without drivers it had -2.6 ps, with the hand-off
-constraints -33.6 ps, and sign-off, with the drivers, passed it at +5.6 ps. On
-the layout of run 11 the dequeue outputs have -24.9 ps at SS with the hand-off
-constraints (read-back below), where sign-off passed them at +15.1 ps. The
-figure without drivers was not measured on that layout.
+The outside thus gets exactly its budget from the reference's edge and
+derates its own paths. Sign-off adds the reference's derated arrivals for a
+``-reference_pin``: an output's setup counts from the late arrival and its
+hold from the early one, an input launches from the late arrival for setup and
+from the early one for hold. Up to release 1.0 the script took the early
+arrival for an output's maximum delay and the late one for its minimum, which
+differed from sign-off by the whole spread of the reference (40.0 ps at SS)
+and gave the outside 540 ps. On release 1.0's layout the dequeue outputs read
+-24.9 ps at SS that way and -5.3 ps counted without derates (run 14), against
++15.1 ps in sign-off. On release 1.1's layout (run 16) they read +21.5 ps in
+the views and +45.5 ps in sign-off. The script rejects a reference without
+the arrival without derates or with one outside the derated pair.
 
 ``scripts/check_views.py`` holds the LEF pins, the netlist ports and each
 model's pins to the ports of the routed netlist, checks the header line of
@@ -1281,22 +1301,26 @@ Not done
 - Sections that name run 09 were not remade on the layout of run 11, whose
   whole sign-off run (SIGNOFF PASS) and own checks are recorded in the runs
   folder.
-- The insertion of scan_clk in shift on the core_clk tree is 336.7 ps at SS
-  (run 11), within the limit of 350 ps but over the aim of 330 ps. With a
-  ``BUFx16f`` at every SRAM clock pin the SRAMs are no longer late, and the
-  latest registers stand within 0.1 ps of the latest SRAM pin.
-- The worst setup slack of the block is +1.3 ps at SS (``deq_channel[0]`` to
-  ``u_read.deq_ready[0]``, run 11), which leaves almost no margin on the
-  dequeue input path.
+- The insertion is 342.5 ps at SS in run 16 (scan_clk in shift on the
+  sw_clk tree, which now ends with the core_clk tree), within the limit of
+  350 ps but over the aim of 330 ps.
+- The worst setup slack of the block is +4.0 ps at SS (``deq_channel[0]`` to
+  ``u_read.deq_ready[0]``, run 16; +1.3 ps in run 11), short of the aim of
+  +10 ps. A later clock for the ``deq_ready`` registers than one buffer made
+  them the tree's latest sinks over 350 ps (run 15).
+- The worst hold slack of the block is +4.2 ps at FF (run 16), on a scan link
+  that starts on a dequeue output register's own output net, which the hold
+  repairs leave alone with the output path. Taking only the nets with no other
+  load into the dont_touch set would let the repair pad such links; it was
+  not run.
 - core_clk misses the placement target (-74.2 ps against -41.7 ps in run 09).
   The repairs of the later stages close it.
-- The tree builder does not balance scan_clk across the three trees. The
-  short clock branches to the east-edge output and ready registers that row
-  S10 of the design review table once asked for are not built.
-- With the hand-off constraints the dequeue outputs miss setup at SS by
-  24.9 ps (run 11), since a plain port delay carries no credit for the clock
-  path that the reference register shares with the output registers (see
-  Hand-off views).
+- The tree builder does not balance scan_clk across the three trees; the
+  root stages of the sw_clk tree do it for sw_clk against core_clk (31.1 ps
+  of scan_clk skew over all trees at SS in run 16, 67.4 ps in run 11). The
+  short clock branches to the east-edge output registers that row S10 of the
+  design review table once asked for are not built, since an earlier branch
+  would widen the gap to the scan_clk reference (rows P3 and P4).
 - The figures of the SRAM's timing, power and drop rest on its typical view
   and are estimates.
 - The descriptor queues do not guard against starts on channels whose packets
