@@ -1311,8 +1311,8 @@ Not done
 - The worst hold slack of the block is +4.2 ps at FF (run 16), on a scan link
   that starts on a dequeue output register's own output net, which the hold
   repairs leave alone with the output path. Taking only the nets with no other
-  load into the dont_touch set would let the repair pad such links; it was
-  not run.
+  load into the dont_touch set let the repair pad such links in a trial (run
+  17: +13.6 ps on the router's extraction), which is not in release 1.1.
 - core_clk misses the placement target (-74.2 ps against -41.7 ps in run 09).
   The repairs of the later stages close it.
 - The tree builder does not balance scan_clk across the three trees; the

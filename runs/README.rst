@@ -155,6 +155,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - drc and lvs passed; 0 router violations
      - layout byte for byte that of run 15e; utilization 56.42%
+   * - 17 hold repair on the output registers' shared nets (trial)
+     - 7425148 with the change in the record
+     - detailed route and ECO, router's extraction only
+     - +2.8 (router)
+     - 0
+     - +13.6 ps (own hold report, router's extraction); 296 um2, 1.75%
+     - n/a
+     - 0 router violations
+     - not in release 1.1, not committed to the flow
 
 Records
 -------
@@ -181,3 +190,5 @@ Records
   clock trees, the pins and the hold repair.
 - ``16_release_1_1.rst``: release 1.1, make signoff with ``--record`` and the
   views of its layout.
+- ``17_hold_shared_nets.rst``: a trial that opens the output registers'
+  shared nets to the hold repair.
