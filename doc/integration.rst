@@ -9,10 +9,12 @@ that ``make views`` writes. The figures in this document come from the layout
 of release 1.1 (commit de0a33c), which run 16, ``make signoff`` from a clean
 checkout, built and signed off, and which is byte for byte the layout of run
 15e: the sign-off checks on that layout, the own layout reports and ``make
-views`` with its read-back. Release 1.1 keeps release 1.0's RTL, constraints
-and ports and changes the clock trees, the pins and the hand-off constraints
-(design review, rows P1 to P4). Figures that rest on the SRAM's timing or
-power are estimates, because the SRAM has a typical view only.
+views`` with its read-back. Run 19, the release run of the same commit on
+its layout built again, passed with every sign-off figure equal. Release 1.1
+keeps release 1.0's RTL, constraints and ports and changes the clock trees,
+the pins and the hand-off constraints (design review, rows P1 to P4).
+Figures that rest on the SRAM's timing or power are estimates, because the
+SRAM has a typical view only.
 
 The RTL of run 11 takes up to three packet ends in one cycle, which legal
 Interlaken padding can give (design review, rows S1 and S13 to S16). The
@@ -320,7 +322,13 @@ Known misses and weaknesses
   scan chain link runs from an output register's output, which is on that
   path, to the next register, it is left out too, and the block's worst hold
   is such a link: ``deq_data[242]`` to ``deq_data[243]``, +4.2 ps at FF in
-  sign-off (release 1.0: +16.6 ps on another link).
+  sign-off (release 1.0: +16.6 ps on another link). The sign-off command's
+  help ("closing", ASAP7 at 20,000 cells and more) reports hold inside a
+  block read 4 to 6 ps worse in a top's flat timing than in the block alone.
+  A top that times this block flat may therefore read this link at about
+  -2 to 0 ps at FF; that was not run here. Run 17 (a trial, not in the
+  release) opened such links to the hold repair and gave +13.6 ps on the
+  router's extraction.
 - The router's copy of the reference helper counts the SRAM clock pins among
   the sinks, where sign-off's leaves them out. In one trial layout it took an
   SRAM pin as sw_clk's reference. In release 1.1 every reference of the views

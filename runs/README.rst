@@ -164,6 +164,24 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - 0 router violations
      - not in release 1.1, not committed to the flow
+   * - 18 layout of release 1.1 again, on a replaced machine
+     - de0a33c
+     - make gds from a clean checkout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every figure of run 16 again (run 19's record check)
+   * - 19 release run of release 1.1
+     - de0a33c
+     - release run: SIGNOFF PASS, 29 checks, lock and record compared
+     - +4.0 worst at SS (sign-off)
+     - 0
+     - +4.2 ps (sign-off)
+     - n/a
+     - drc and lvs passed
+     - run 18's layout
 
 Records
 -------
@@ -192,3 +210,5 @@ Records
   views of its layout.
 - ``17_hold_shared_nets.rst``: a trial that opens the output registers'
   shared nets to the hold repair.
+- ``18_release_run_1_1.rst``: release 1.1's layout built again (run 18) and
+  its release run (run 19).
