@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/reports.mk
 include tests/scan/scan.mk
 include flow/views.mk
+include eco/eco1.mk
 
 # a stage is redone when its inputs or its sections of the settings change
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")

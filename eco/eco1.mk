@@ -1,0 +1,44 @@
+# functional ECO 1 on release 1.1's routed layout: the patched sources and bench, their synthesis,
+# and the ECO stage; rtl/, tb/ and release 1.1's flow stay as they are
+ECO_NAME = eco1
+ECO_DIR = $(BUILD)/$(ECO_NAME)
+ECO_PATCHES = $(wildcard eco/$(ECO_NAME)_rtl.patch eco/$(ECO_NAME)_tb.patch)
+ECO_NETLIST = $(ECO_DIR)/synth/ilrx.v
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_CONFIG = signoff/ilrx_$(ECO_NAME).toml
+
+.PHONY: eco1-copy eco1-synth eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1
+
+eco1-copy: $(ECO_DIR)/copy.done
+eco1-synth: $(ECO_NETLIST)
+
+# patched copy of the sources and the bench
+$(STAMPS)/$(ECO_NAME)_copy.sha: FORCE
+	$(call stamp,$(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES) eco/design.json,)
+
+$(ECO_DIR)/copy.done: $(STAMPS)/$(ECO_NAME)_copy.sha
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched sources, as release 1.1's
+$(STAMPS)/$(ECO_NAME)_synth.sha: FORCE | $(ECO_DIR)/copy.done
+	$(call stamp,$(ECO_DIR)/copy.done $(SDC_FUNC) tools/synth.tcl tools/tools.mk,every synthesis)
+
+$(ECO_NETLIST): SYNTH_DIR = $(ECO_DIR)/synth
+$(ECO_NETLIST): $(STAMPS)/$(ECO_NAME)_synth.sha
+	@rm -rf $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/synth/rtl
+	cp $(ECO_DIR)/rtl/*.sv $(ECO_DIR)/synth/rtl/
+	$(call synthesize,$(sort $(wildcard $(ECO_DIR)/synth/rtl/*.sv)))
+
+# the ECO configuration's function checks on the patched copy
+function-eco1: $(ECO_DIR)/copy.done
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(ECO_NAME)_function
+
+# the patched bench on release 1.1's sources
+bench-eco1-base: $(ECO_DIR)/copy.done
+	signoff run $(ECO_CONFIG) -D design=eco/design_base.json --only bench --out $(BUILD)/signoff/$(ECO_NAME)_base
+
+signoff-early-eco1: $(ECO_NETLIST)
+	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST)

@@ -1,0 +1,109 @@
+include = "signoff/ilrx.limits.toml"
+design = "$design"
+patience = 3
+
+# release 1.2: functional ECO 1 on release 1.1's routed layout (build/flow/final), with the patched
+# sources and bench that make eco1-copy writes into build/eco1; -D design=eco/design_base.json runs
+# the patched bench on release 1.1's sources
+[vars]
+design = "eco/design.json"
+layout = "build/eco1/layout/final"
+start = "build/flow/final"
+
+# the outline is release 1.1's; hold at FF at least +10 ps, and setup no worse than release 1.1's
+[[goal]]
+figure = "core_area_um2"
+max = 35445
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# the ECO keeps release 1.1's ports, pins, outline, placement and clock tree
+[frozen]
+start = "$start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on release 1.1's routed layout: new cells only, placed beside their logic"
+
+[files]
+synth = "build/eco1/synth/ilrx.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ilrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ilrx_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# scan enable and chains exist only in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_free_fifo.read_gray", "u_free_fifo.write_gray", "u_write.u_line_pool.gray_q", "u_cfg_sync.request", "u_cfg_sync.acknowledge", "u_cfg_sync.need", "u_stat_sync.request", "u_stat_sync.acknowledge", "u_reset_ctrl.core_request", "u_reset_ctrl.core_acknowledge", "u_reset_ctrl.sw_request", "u_reset_ctrl.sw_acknowledge"]
+reason = "Gray-coded pointers of the free-line FIFO and the commit counts, and the request and acknowledge levels of the configuration, statistics and reset handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_ctrl.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["sw_rst_n"]
+to = ["u_reset_ctrl.u_sw_reset_sync.stage"]
+modes = ["func"]
+reason = "sw_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on sw_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ctrl.u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_free_fifo.entry"]
+to = ["u_write.u_line_pool.returned_channel_q", "u_write.u_line_pool.returned_line_q"]
+reason = "free-line FIFO words, read on core_clk only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write.u_line_pool.next_q", "u_write.u_line_pool.ends_q", "u_write.u_line_pool.cont_q"]
+to = ["u_read.head_line", "u_read.ends_r1", "u_read.cont_r1"]
+reason = "line table entries of committed lines, read on sw_clk only below the synchronized Gray commit count, and not written again until the line is freed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.held"]
+to = ["u_cfg_sync.core_config"]
+reason = "configuration held on ring_clk from the request until the acknowledge returns, and taken on core_clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stat_sync.held"]
+to = ["u_stat_sync.ring_counters"]
+reason = "counters copied on core_clk on the synchronized request, held until the next request, and taken on ring_clk on the synchronized acknowledge"
