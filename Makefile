@@ -21,7 +21,7 @@ include eco/eco1.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function function-release test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -131,6 +131,10 @@ ci-flow: test-checks check-timing check-layout equivalence signoff-early
 function:
 	signoff run signoff/ilrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# release 1.1's sources and bench are locked, so CI runs their mutants and coverage only through the ECO's copy
+function-release:
+	signoff run signoff/ilrx.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
 test:
 	$(PYTHON) -m pytest -q tests
 
@@ -166,7 +170,7 @@ BENCH_PERIOD = $(call design_field,design['clocks'][0]['period_ns'])
 model:
 	$(MAKE) -C formal model
 
-ci: function test ci-flow
+ci: function-release function-eco1 test ci-flow signoff-early-eco1
 
 # gds of the routed layout, cells from the kit's libraries and the srams as empty abstracts
 GDS_LIBRARIES = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)

@@ -30,7 +30,7 @@ $(ECO_NETLIST): SYNTH_DIR = $(ECO_DIR)/synth
 $(ECO_NETLIST): $(STAMPS)/$(ECO_NAME)_synth.sha
 	@rm -rf $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/synth/rtl
 	cp $(ECO_DIR)/rtl/*.sv $(ECO_DIR)/synth/rtl/
-	$(call synthesize,$(sort $(wildcard $(ECO_DIR)/synth/rtl/*.sv)))
+	$(call synthesize,$(addprefix $(ECO_DIR)/synth/rtl/,$(notdir $(RTL))))
 
 # the ECO configuration's function checks on the patched copy
 function-eco1: $(ECO_DIR)/copy.done
