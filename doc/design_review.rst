@@ -8,7 +8,11 @@ design was reviewed again by a reviewer who read only the requirements, the
 specification, the interface and the derived sizes (S1 to S12). The change
 made for S1 was reviewed in the same way (S13 to S16). The plan for release
 1.1, which fixes the dequeue port, was read against the figures of runs 11 and
-12 and showed four faults (P1 to P4). Rows whose
+12 and showed four faults (P1 to P4). The plan for release 1.2, a functional
+ECO of the descriptor path, was reviewed by one reviewer who had no part in
+the change and read the requirements, the plan, the specification, the write
+side and sizing documents and the descriptor path's RTL (E1 to E5); a reading
+of the same path while the ECO was written added E6. Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -210,8 +214,8 @@ protocol model document.
    * - S14
      - A start on a channel whose packet is still open adds an error close to each start, so 16 such starts fill D0 beyond 17 entries and D1 beyond 7. No outcome of a full descriptor queue was stated.
      - medium
-     - Such a start is outside the Interlaken packet rules, and the queue depths are stated for traffic within them. The RTL does not guard a full queue: descriptors not yet written are lost, and an assertion stops simulation. The specification states this as a known limitation.
-     - open
+     - Such a start is outside the Interlaken packet rules, and the queue depths are stated for traffic within them. The RTL does not guard a full queue: descriptors not yet written are lost, and an assertion stops simulation. The specification states this as a known limitation. Release 1.2 is to meet the outcome for every input (E2, E3); the guard is not built yet.
+     - open (E2, E3)
    * - S15
      - Marks stated only against each fragment's end cannot tell a packet continued into a fragment, which an earlier ignored control word must error, from one started there, which it must not, and a mark after an end could be read as reaching a packet started later.
      - medium
@@ -267,3 +271,33 @@ protocol model document.
        core_clk tree's, and the output paths are left out of the router's hold
        repairs, whose timer reads the reference's late arrival for output hold.
      - runs 14, 15 (15c, 15e) and 16; port report in both modes
+   * - E1
+     - The loss within the packet rules overfills D1, not D0. Fourteen or more channels each end a packet at segment 3 of a fresh line and open a one-word packet at segment 4, and then ``pcs_aligned`` falls. Each close lies in a line that already holds an end, so it takes slot 1. The first pair reaches the queues seven cycles after the loss, D1 takes two a cycle and writes one, and holds 8 of its 7 entries six cycles later. The sizing document said that the close-out waits for the queues; it does not.
+     - high
+     - The close-out closes one open packet a cycle, lowest channel first. Its descriptors follow those of the last input cycle, so a queue holds at most the bound of the packet rules when the close-out begins, and one descriptor in and one written a cycle never make it grow. This is smaller than the plan's close-out that waits on each queue, and gives the same outcome; the derivation is in the derived sizes.
+     - directed case of the loss with every close in D1 (fails on release 1.1's RTL, to pass on the patched copy) and the same with every close in D0 and D0 partly full; descriptor queue protocol model at close-out rates 2 (overflow found) and 1
+   * - E2
+     - Room reserved for the close of every open packet refuses legal traffic: 16 packets can be open within the rules, and with 7 entries in D1 the eighth channel's one-word packet of the E1 case would be refused where release 1.1 takes it. Depths that avoid it are about 33 and 23 entries with those in flight, some 2,500 flops behind five write ports.
+     - high
+     - Planned: an error close that finds no room promised in its queue is owed by its channel (one at most) and written when the queue has room, and a start on a channel that owes is refused whole and counted in TRNC. Not built yet.
+     - open; directed case of runs of starts on open channels at full rate followed by legal traffic
+   * - E3
+     - An owed close is in no queue, so the commit rule (a line commits once no queue head is older than its close) does not hold its line back. A channel with an end at segment 3 of a line and an open one-word packet in segments 4 to 7 owes its close, its next claimed segment is in the next line, so the line closes and commits about 8 cycles later while the close waits behind up to 15 others. The switch reads the line with a stale slot 1, and the late write lands on a committed line. A flush has the same hole.
+     - high
+     - Planned: a line that holds an owed close neither closes nor is flushed until the close is in its queue. Not built yet; release 1.2 as it stands owes no close.
+     - open; protocol model with owed closes and the commit rule, directed case of an owed close in a line that would otherwise flush, and the assertion that no write reaches a committed line
+   * - E4
+     - Claimed: the ECO's sign-off configuration cannot pass the lock check, since a configuration must include the locked limits of its own name.
+     - medium
+     - None needed. The lock check passes on ``signoff/ilrx_eco1.toml``, which includes ``signoff/ilrx.limits.toml``.
+     - ``signoff run signoff/ilrx_eco1.toml --only lock``: PASS, 0 of 31 locked files missing or changed
+   * - E5
+     - The ECO's synthesis ran inside a stage that follows release 1.1's routed database, which CI does not build, so the patch, its bench cases, coverage and mutants would run only in the whole sign-off, and a change in ``eco/`` could land with a failing bench.
+     - medium
+     - The patched copy (``make eco1-copy``) and its synthesis (``make eco1-synth``) have make targets ahead of the layout. CI runs the ECO configuration's lock, design, bench, coverage and mutants on the copy and its early check on the patched netlist.
+     - CI on every landing
+   * - E6
+     - The depths are derived for bursts at least five words apart (BurstShort). Bursts closer than that, outside the packet rules, end packets faster. Sixteen open packets placed as in E1, each then ended by a burst of its channel two a cycle, bring D1 to about 8 by the count of the derived sizes, with no start on an open channel and no alignment loss. The plan's owed closes cover error closes only.
+     - medium
+     - None yet. A guard must act only when a queue would overflow, since the bench's own traffic places burst control words four words apart and must keep release 1.1's descriptors.
+     - open; found by reasoning, not run

@@ -340,10 +340,20 @@ Known misses and weaknesses
   rarely: the model truncated none of 3,000 packets of 1 to 120, 1 to 300 or
   1 to 1,500 bytes at this depth. A truncated packet's descriptor has status
   2, and it counts in TRNC.
+- Releases 1.0 and 1.1 lose descriptors on an alignment loss within the
+  packet rules. The close-out closes two open packets a cycle whatever the
+  descriptor queues hold, and when fourteen or more channels each have an
+  end at segment 3 of a line and a one-word packet open at segment 4, every
+  close takes slot 1 and the 7-entry D1 queue overflows. Descriptors not yet
+  written are lost and the lines concerned are undefined. D0 overflows the
+  same way when every close is a first end and D0 already holds ten or more
+  entries (review row E1). Release 1.2 closes one packet a cycle.
 - The descriptor queues are sized for traffic within the Interlaken packet
-  rules. A run of starts on channels whose packets are still open (outside
-  the rules) can overfill them, and the block does not guard against it:
-  descriptors not yet written are lost (review row S14, open).
+  rules. A run of starts on channels whose packets are still open, bursts of
+  disabled channels and bursts shorter than BurstShort (all outside the
+  rules) can overfill them, and the block does not guard against it:
+  descriptors not yet written are lost (review rows S14, E2, E3 and E6, open
+  in every release so far).
 - Release 1.1 has no clock gates, so the clock power is spent in every cycle
   (12.2 mW of 139.1 mW at TT in run 11; the split was not taken again in run
   16, whose total is 139.1 mW).

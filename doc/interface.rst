@@ -230,6 +230,17 @@ a ring write while traffic runs                             the new value applie
                                                             value is applied whole, never a mix of old and new fields
 alignment loss inside a burst                               the burst's data from that cycle on is dropped and every open packet is
                                                             closed with an error descriptor
+descriptors meeting on one descriptor queue                 within the packet rules every descriptor is written in the queue of its
+                                                            slot and none over another; every packet with a byte in the buffer
+                                                            gets exactly one descriptor, a refused start writes no byte and counts
+                                                            in TRNC, and every line returns to the free list once read
+closes of an alignment close-out and a queue                one open packet a cycle, lowest channel first, whatever the queues
+                                                            hold, so no queue grows; n open packets take n cycles (at most 16),
+                                                            and input is taken again from the first cycle with pcs_aligned = 1
+                                                            after the last close (release 1.1: two a cycle, which overfills D1
+                                                            when every close takes slot 1)
+starts on open channels, disabled bursts, short bursts      outside the packet rules; a sequence of them can still overfill a queue,
+                                                            and the descriptors not yet written are then lost (open)
 set and clear of one xoff bit in one cycle                  the bit is set; this happens where xon is at or above xoff, or pool_xon
                                                             below pool_xoff
 a PCS word in the first core cycle after a core reset ends  ignored while xoff is all ones; accepted from the first cycle in which

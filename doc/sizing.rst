@@ -305,8 +305,33 @@ of two burst control words that each carry an end, and needs 3 and 3 entries
 
 The descriptor queues are therefore 17 entries for D0 and 7 for D1. The
 design-review workloads need at most 7 and 5 (``desc_peak_workloads``).
-Alignment loss closes packets only as fast as the queues take their
-descriptors, so it needs no further depth.
+
+An alignment loss adds the closes of the open packets, and this derivation
+earlier stated that the close-out waits for the queues. It does not. In
+releases 1.0 and 1.1 the close-out takes two open packets a cycle whatever the
+queues hold, and the close of an open packet takes the slot of the line of its
+last claimed segment. Within the packet rules every channel can hold an open
+packet whose last claimed segment lies in a line that already holds an end (an
+end at segment 3 of a fresh line, then a one-word packet opened at segment 4).
+Sixteen such closes enter D1 two a cycle while D1 writes one, so D1 holds 8 of
+its 7 entries about six cycles after the first pair arrives, even when it was
+empty. D0 overflows the same way when every close is a first end and D0
+already holds ten or more entries.
+
+Release 1.2 closes one open packet a cycle. The close-out's descriptors follow
+those of the last input cycle through the pipeline, so when the first close
+reaches a queue, the queue holds at most what the input left, which the bound
+above covers. From then on the queue takes at most one descriptor a cycle and
+writes one a cycle while it is not empty, so it never grows, and neither depth
+changes. The close-out lasts one cycle for each open packet, at most 16.
+
+The bounds above assume the packet rules. Starts on channels whose packets are
+still open, and bursts of disabled channels, add error closes that no link
+word pays for, and bursts shorter than BurstShort end packets faster than one
+in five words. By the count above, sixteen open packets placed as above and
+then ended two a cycle by bursts three words apart would bring D1 to about 8;
+no run has shown it yet. The write side does not guard against such input
+(specification, Descriptor queues).
 
 Flush interval
 --------------

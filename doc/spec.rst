@@ -167,9 +167,33 @@ Lane alignment loss
 ``pcs_aligned`` is sampled in every cycle in which the write side takes input,
 with ``pcs_valid`` 1 or 0. When it is 0 after being 1, the write side counts
 one alignment loss, discards input, and closes every open packet with an error
-descriptor, at most two a cycle, lowest channel first. Input is taken again
-from the first cycle with ``pcs_aligned`` = 1 after the last close, and a burst
-then needs a burst control word with sop = 1.
+descriptor, one a cycle, lowest channel first. Input is taken again from the
+first cycle with ``pcs_aligned`` = 1 after the last close, and a burst then
+needs a burst control word with sop = 1.
+
+The close-out's descriptors reach the descriptor queues after those of the last
+input cycle, and each queue writes one descriptor a cycle, so a close-out never
+makes a queue grow, whatever the queues hold when it begins and whichever slot
+each close takes. With n open packets the closes take n cycles (at most 16).
+Release 1.1 closed two a cycle whatever the queues held: open packets whose
+closes all take slot 1 (fourteen or more channels, each with an end at segment
+3 of a line and a one-word packet open at segment 4) overfill the 7-entry D1
+queue, and descriptors are then lost. This is a known fault of releases 1.0 and
+1.1.
+
+Descriptor queues
+-----------------
+
+Every packet with a byte in the buffer gets exactly one descriptor, in the
+slot that the ends before it in its line give, and no descriptor is written
+over another. Every line comes back to the free list after the read side has
+read it. A start that the write side refuses writes no byte and counts in
+TRNC. Traffic within the packet rules, with any alignment loss, meets this
+with the depths of the derived sizes, and gives exactly the descriptors of
+release 1.1. A start on a channel whose packet is still open, a burst of a
+disabled channel that closes an open packet, and bursts shorter than
+BurstShort can still overfill a queue, so for such input this outcome is not
+met in release 1.2 (see Derived sizes).
 
 Closing, flushing and committing lines
 --------------------------------------
@@ -302,12 +326,16 @@ queue                           near one segment, for example channel c receivin
                                 truncation as stated above.
 descriptor write queues         17 entries for slot 0 and 7 for slot 1, from the worst
                                 sequence within the Interlaken packet rules, which
-                                includes packets that end in idle control words. A start
-                                on a channel whose packet is still open is outside these
-                                rules, and a sequence of them can overfill a queue. The
-                                write side does not guard against it: the queue's tail
-                                passes its head, descriptors not yet written are lost,
-                                and the lines concerned are undefined (known limitation).
+                                includes packets that end in idle control words. An
+                                alignment close-out adds one descriptor a cycle and needs
+                                no further depth. Starts on channels whose packets are
+                                still open, bursts of disabled channels and bursts shorter
+                                than BurstShort lie outside the derivation, and a
+                                sequence of them can overfill a queue. The write side
+                                does not guard against it: the queue's tail passes its
+                                head, descriptors not yet written are lost, and the lines
+                                concerned are undefined (known limitation, open in
+                                release 1.2).
 line round trip                 16 to 18 core cycles from close to the free list, 8 of them
                                 from close to commit; one channel at full rate needs 20
                                 lines, 21 when the switch grants on deq_ready

@@ -268,10 +268,11 @@ above takes no fragment.
 ``pcs_aligned`` is registered in every cycle, whatever ``pcs_valid``. A loss is
 counted only after a cycle whose input was taken, so alignment is not watched
 before the first configuration. On an alignment loss the decoder stops taking
-input. C3 closes the open packets two a cycle, lowest channel first, with the
-picks made a cycle ahead. Input is taken again from the first aligned cycle
-after the last close, and a burst then needs a burst control word with
-sop = 1.
+input. C3 closes the open packets one a cycle, lowest channel first, with the
+pick made a cycle ahead, so that no descriptor queue grows during the
+close-out (release 1.1 closed two a cycle). Input is taken again from the
+first aligned cycle after the last close, and a burst then needs a burst
+control word with sop = 1.
 
 Queue state is cleared by ``rst`` or ``queue_rst``, registered once. Open
 packets are dropped with no descriptor, and the input is ignored while
@@ -318,11 +319,13 @@ Rules where the specification is open or the model differs
   admission).
 - The free list hands out the lowest and highest free lines, not the oldest.
 - An ignored control word leaves the current burst open.
-- The alignment close-out is not slowed by the descriptor queues. With 16
-  open packets it adds 16 descriptors in 8 cycles, which D0 holds unless it
-  already holds more than 9.
+- The alignment close-out is not slowed by the descriptor queues, and needs
+  not be: it adds one descriptor a cycle, which the queue of its slot writes in
+  the same cycle. Release 1.1 added two a cycle, which overfills D1 when every
+  close takes slot 1 (see the derived sizes).
 - A descriptor queue is not guarded against overfilling. Starts on channels
-  whose packets are still open, outside the packet rules, can overfill D0, and
+  whose packets are still open, bursts of disabled channels and bursts shorter
+  than BurstShort, all outside the packet rules, can overfill a queue, and
   descriptors not yet written are then lost. The queue's assertion stops a
   simulation, and the reference model drops such a descriptor with its packet.
 - A burst with no data word, outside the packet rules, ends its packet with a

@@ -7,20 +7,20 @@ ECO_NETLIST = $(ECO_DIR)/synth/ilrx.v
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_CONFIG = signoff/ilrx_$(ECO_NAME).toml
 
-.PHONY: eco1-copy eco1-synth eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1
+.PHONY: eco1-registers eco1-copy eco1-synth eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1
 
 eco1-copy: $(ECO_DIR)/copy.done
 eco1-synth: $(ECO_NETLIST)
 
 # patched copy of the sources and the bench
 $(STAMPS)/$(ECO_NAME)_copy.sha: FORCE
-	$(call stamp,$(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES) eco/design.json,)
+	$(call stamp,$(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES) eco/design.json eco/eco1.mk,)
 
 $(ECO_DIR)/copy.done: $(STAMPS)/$(ECO_NAME)_copy.sha
 	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; done
-	touch $@
+	cd $(ECO_DIR) && sha256sum rtl/*.sv tb/*.sv > copy.done
 
 # synthesis of the patched sources, as release 1.1's
 $(STAMPS)/$(ECO_NAME)_synth.sha: FORCE | $(ECO_DIR)/copy.done
@@ -42,3 +42,11 @@ bench-eco1-base: $(ECO_DIR)/copy.done
 
 signoff-early-eco1: $(ECO_NETLIST)
 	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST)
+
+# registers whose next state the patch changes, added or removed, by RTL name
+ECO_REGISTERS = $(ECO_DIR)/registers.txt
+eco1-registers: $(ECO_REGISTERS)
+
+$(ECO_REGISTERS): $(ECO_DIR)/copy.done scripts/eco_registers.py
+	$(PYTHON) scripts/eco_registers.py --before $(RTL) --after $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL))) \
+	  --macro rtl/macros/$(MACRO_MASTER).sv --out $@
