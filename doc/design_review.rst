@@ -12,7 +12,7 @@ made for S1 was reviewed in the same way (S13 to S16). The plan for release
 ECO of the descriptor path, was reviewed by one reviewer who had no part in
 the change and read the requirements, the plan, the specification, the write
 side and sizing documents and the descriptor path's RTL (E1 to E5); a reading
-of the same path while the ECO was written added E6. Rows whose
+of the same path while the ECO was written added E6 and E7. Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -300,4 +300,9 @@ protocol model document.
      - The depths are derived for bursts at least five words apart (BurstShort). Bursts closer than that, outside the packet rules, end packets faster. Sixteen open packets placed as in E1, each then ended by a burst of its channel two a cycle, bring D1 to about 8 by the count of the derived sizes, with no start on an open channel and no alignment loss. The plan's owed closes cover error closes only.
      - medium
      - None yet. A guard must act only when a queue would overflow, since the bench's own traffic places burst control words four words apart and must keep release 1.1's descriptors.
+     - open; found by reasoning, not run
+   * - E7
+     - The depths bound the backlog that traffic within the packet rules builds, counted over every window of cycles. A descriptor that no link word pays for (an error close of a start on an open channel, or a close owed under E2 and written once its queue has room) adds one to every window that holds it, so a legal burst of ends that follows it can overfill the queue by one. A guard that admits such descriptors while the queue has room is therefore not enough on its own.
+     - medium
+     - None yet. Either the queues gain as many entries as such descriptors can stand in them at once, or every descriptor, ends included, is guarded against the room left.
      - open; found by reasoning, not run

@@ -86,11 +86,11 @@
       "+test=line_ends",
       "+test=bank_overflow",
       "+test=queue_full",
-      "+test=align_crc",
-      "+test=reset_core,reset_sw",
+      "+test=align_crc,align_slot1",
+      "+test=reset_core,reset_sw,align_resets",
       "+test=ring,flush",
-      "+test=disabled_channel",
-      "+test=idle_align",
+      "+test=disabled_channel,disabled_full",
+      "+test=idle_align,align_slot0",
       "+test=register_clamps"
     ]
   },

@@ -7,7 +7,7 @@ ECO_NETLIST = $(ECO_DIR)/synth/ilrx.v
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_CONFIG = signoff/ilrx_$(ECO_NAME).toml
 
-.PHONY: eco1-registers eco1-copy eco1-synth eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1
+.PHONY: eco1-registers eco1-copy eco1-synth eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1 eco1-digests eco1-misses
 
 eco1-copy: $(ECO_DIR)/copy.done
 eco1-synth: $(ECO_NETLIST)
@@ -65,3 +65,23 @@ own-checks-eco1: $(ECO_DIR)/copy.done
 	$(MAKE) own-checks FLOW_DIR=$(ECO_LAYOUT) SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics SCAN_DIR=$(ECO_DIR)/scan \
 	  SCAN_STITCH_REPORT=$(if $(wildcard $(ECO_LAYOUT)/reports/chains.rpt),$(ECO_LAYOUT)/reports/chains.rpt,$(FLOW_DIR)/reports/chains.rpt) \
 	  FOURSTATE_DIR=$(ECO_DIR)/fourstate FOURSTATE_RTL="$(ECO_SOURCES) rtl/macros/$(MACRO_MASTER).sv"
+
+# the locked runs with the patched bench on release 1.1's sources and on the patched copy: the
+# descriptors of every run must be equal, counting each start line by its place in its channel's queue
+.PHONY: eco1-digests
+eco1-digests: $(ECO_DIR)/copy.done
+	signoff run $(ECO_CONFIG) -D design=eco/digest_base.json --only bench --out $(BUILD)/signoff/$(ECO_NAME)_digest_base
+	signoff run $(ECO_CONFIG) -D design=eco/digest.json --only bench --out $(BUILD)/signoff/$(ECO_NAME)_digest
+	$(PYTHON) scripts/compare_digests.py --base $(BUILD)/signoff/$(ECO_NAME)_digest_base/bench \
+	  --patched $(BUILD)/signoff/$(ECO_NAME)_digest/bench --out $(ECO_DIR)/digests.rpt
+
+# cases that the patch does not yet meet, run alone on the patched copy and on release 1.1's sources;
+# the target fails when one of them passes, so that the list is kept
+ECO_MISSES = open_starts
+.PHONY: eco1-misses
+eco1-misses: $(ECO_DIR)/copy.done
+	for design in design design_base; do \
+	  $(PYTHON) -c "import json, sys; d = json.load(open('eco/' + sys.argv[1] + '.json')); d['bench']['plusargs'] = ['+test=' + t for t in sys.argv[2:]]; json.dump(d, open('$(ECO_DIR)/misses_' + sys.argv[1] + '.json', 'w'), indent=2)" $$design $(ECO_MISSES); \
+	  if signoff run $(ECO_CONFIG) -D design=$(ECO_DIR)/misses_$$design.json --only bench --out $(BUILD)/signoff/$(ECO_NAME)_misses_$$design; then \
+	    echo "a listed miss passes on $$design: take it off the list"; exit 1; fi; \
+	done; echo "listed misses fail on both: $(ECO_MISSES)"

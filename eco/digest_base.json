@@ -1,0 +1,117 @@
+{
+  "top": "ilrx",
+  "files": [
+    "rtl/ilrx.sv",
+    "rtl/ilrx_bank_queue.sv",
+    "rtl/ilrx_burst_plan.sv",
+    "rtl/ilrx_burst_tracker.sv",
+    "rtl/ilrx_cfg_sync.sv",
+    "rtl/ilrx_clock_mux.sv",
+    "rtl/ilrx_counters.sv",
+    "rtl/ilrx_crossbar.sv",
+    "rtl/ilrx_decoder.sv",
+    "rtl/ilrx_desc_queue.sv",
+    "rtl/ilrx_desc_writer.sv",
+    "rtl/ilrx_free_fifo.sv",
+    "rtl/ilrx_line_pool.sv",
+    "rtl/ilrx_read.sv",
+    "rtl/ilrx_registers.sv",
+    "rtl/ilrx_reset_ctrl.sv",
+    "rtl/ilrx_reset_sync.sv",
+    "rtl/ilrx_ring.sv",
+    "rtl/ilrx_sram_128x64.sv",
+    "rtl/ilrx_stat_sync.sv",
+    "rtl/ilrx_sync.sv",
+    "rtl/ilrx_write.sv",
+    "rtl/ilrx_xoff.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "sw_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sw_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ilrx_tb",
+    "files": [
+      "build/eco1/tb/ilrx_tb_pkg.sv",
+      "build/eco1/tb/ilrx_tb_pcs.sv",
+      "build/eco1/tb/ilrx_tb_switch.sv",
+      "build/eco1/tb/ilrx_tb_ring.sv",
+      "build/eco1/tb/ilrx_tb_short.sv",
+      "build/eco1/tb/ilrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=channels",
+      "+test=in_step,short_mix,short_packets",
+      "+test=line_ends",
+      "+test=bank_overflow",
+      "+test=queue_full",
+      "+test=align_crc",
+      "+test=reset_core,reset_sw",
+      "+test=ring,flush",
+      "+test=disabled_channel",
+      "+test=idle_align",
+      "+test=register_clamps"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ilrx_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/ilrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbyte_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
