@@ -65,7 +65,14 @@ the bits below are random, so any word found in a line names its packet. The
 random streams are the bench's own and are seeded by ``+seed=N`` (default 1),
 so a run repeats exactly in one simulator. The four-state simulator gives
 other packet counts than Verilator in eight of the twelve runs (see Results
-on the RTL).
+on the RTL). In ``channels`` this was traced to the bench itself: a test that
+changes the source at core_clk's falling edge and the link driver's
+falling-edge block act at the same instant, in an order the language leaves
+open, and the two simulators take them in different orders. Channel 5 is
+refilled at cycle 75 in one and 76 in the other, and since the idle filler
+words and the packet sizes come from one random stream, every later packet
+differs. The other seven runs were not traced one by one. The bench is
+locked, so the race stays.
 
 The switch side samples ``deq_ready`` and grants the ready channels round
 robin, one grant every sw_clk cycle, unless a run stops it. Inputs change on
@@ -419,6 +426,57 @@ The bench list of the design holds twelve runs: ``workload``, ``channels``,
 
 Every run prints ``FIGURE deq_latency_cycles``. A line ``FIGURE NAME VALUE``
 becomes the figure ``bench_NAME``.
+
+Release 1.2 bench
+~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 is locked. Release 1.2's cases are a patch
+(``eco/eco1_tb.patch``) that the build applies to a copy, and each new case
+joins one of the twelve runs after the locked tests in it, so that those keep
+their traffic.
+
+========================  =================================================  ========
+case (run)                traffic and what it checks                         covers
+========================  =================================================  ========
+``align_slot1``           every channel ends a packet at segment 3 of a      E1
+(``align_crc``)           fresh line and leaves a one-word packet open at
+                          segment 4, within the packet rules, and then
+                          ``pcs_aligned`` falls for 40 cycles, so every
+                          close takes slot 1. Each packet's status and
+                          length, traffic after the loss, the free list
+                          full again, counters and ALIGN.
+``align_slot0``           channels 0 to 7 leave a packet open whose claim    E1
+(``idle_align``)          crosses into a fresh line, so every close takes
+                          slot 0, and channels 8 to 15 add three first
+                          ends each just before the loss. Checks as above.
+``align_resets``          a core, a switch and a ring reset, each during     DR7, E1
+(``reset_core``)          the close-out of 16 open packets at full rate,
+                          with a PCS word, a grant or a ring read in the
+                          first cycle after each reset. The ring case also
+                          checks the free list and the counters.
+``disabled_full``         channel 6 is disabled with a packet open while     S3
+(``disabled_channel``)    the other 15 load D0 as far as the packet rules
+                          allow, and a burst of channel 6 then adds its
+                          error close. Every packet, the channel enabled
+                          again, the free list and the counters.
+``open_starts``           outside the packet rules: each channel holds a     S14, E2
+(none)                    fresh line open, then a run of starts, each also
+                          ending the previous burst's packet, loads D0 at
+                          about three descriptors a cycle. No descriptor
+                          over another, one descriptor for each packet with
+                          bytes, refused starts in TRNC, the free list,
+                          counters. A listed miss: it fails on both
+                          sources, so it runs alone (``make eco1-misses``).
+========================  =================================================  ========
+
+Every run of the patched bench prints ``descriptor digest D, by queue place
+P, over N descriptors``: D hashes every descriptor that the switch side
+receives, in order, and P the same with each start line taken as its place
+in its channel's queue. ``make eco1-digests`` runs the twelve locked runs with
+the patched bench on release 1.1's sources and on the patched copy and
+compares them, run by run (``scripts/compare_digests.py``, tested with equal,
+moved, differing and missing digests in ``tests/test_digests.py``). The
+results are in run 20.
 
 =================  ============================================================
 run                figures

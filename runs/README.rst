@@ -182,6 +182,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - drc and lvs passed
      - run 18's layout
+   * - 20 the close-out fault on release 1.1's RTL, the ECO's bench
+     - 2ad552c (layout: ba90496)
+     - make gds of release 1.1 again; the patched bench on both sources
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - align_slot1 overfills D1 on release 1.1 and passes on the patch
 
 Records
 -------
@@ -212,3 +221,5 @@ Records
   shared nets to the hold repair.
 - ``18_release_run_1_1.rst``: release 1.1's layout built again (run 18) and
   its release run (run 19).
+- ``20_eco1_fault.rst``: the close-out fault shown on release 1.1's RTL, and
+  the ECO's bench on both sources.
