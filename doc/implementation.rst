@@ -848,6 +848,36 @@ alone. It resized 156 cells, moved 22, added and removed none, and routed
 ended at +0.1 ps by the stage's own timing, and hold stayed at +29.9 ps (SS)
 and +18.4 ps (FF). Sign-off's slack check of the same layout gives +1.3 ps.
 
+Functional ECO 1
+----------------
+
+Release 1.2 changes the RTL of release 1.1 as an ECO. ``eco/eco1_rtl.patch``
+and ``eco/eco1_tb.patch`` are applied to copies of ``rtl/`` and ``tb/`` in
+``build/eco1`` (``make eco1-copy``), and the copy is synthesized exactly as
+release 1.1 is (``make eco1-synth``, ``build/eco1/synth/ilrx.v``). The patch
+holds the close-out's second pick at 0 and keeps its 16 registers, so that the
+burst plan's role selects and the tracker's early reads keep their cones. An
+earlier form that removed the registers changed the cones of 195 register
+bits, among them the tracker's pointer loop.
+
+``make eco1-registers`` elaborates both RTL trees flat (assertions removed,
+arrays taken as registers) and compares each register bit's fan-in cone,
+read back to registers, ports and SRAM outputs
+(``scripts/eco_registers.py``). For this patch it lists the 16 bits of
+``u_write.pick_second`` and no added or removed register.
+
+==========================  ==================  ==================
+synthesis                   release 1.1         patched copy
+==========================  ==================  ==================
+cells                       100,921             101,121
+registers                   19,682              19,682
+cell area                   17,096.9 um2        17,075.4 um2
+==========================  ==================  ==================
+
+The patch adds no flop. Synthesis maps the whole design again, and its cell
+count moves by 200 (0.2%) where only the 16 cones changed, so the layout takes
+the changed cones alone and not the new netlist.
+
 GDS
 ---
 

@@ -85,3 +85,13 @@ eco1-misses: $(ECO_DIR)/copy.done
 	  if signoff run $(ECO_CONFIG) -D design=$(ECO_DIR)/misses_$$design.json --only bench --out $(BUILD)/signoff/$(ECO_NAME)_misses_$$design; then \
 	    echo "a listed miss passes on $$design: take it off the list"; exit 1; fi; \
 	done; echo "listed misses fail on both: $(ECO_MISSES)"
+
+# layout picture of the ECO, its cells marked
+ECO_PICTURE = doc/images/ilrx_eco1.png
+.PHONY: picture-eco1
+picture-eco1: $(ECO_LAYOUT)/final.def flow/picture_eco1.tcl flow/picture.tcl
+	@mkdir -p $(ECO_LAYOUT)/logs
+	PICTURE=$(ECO_PICTURE) PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_ECO_CELLS='$(ECO_NAME)_*' QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init flow/picture_eco1.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1)
+	magick $(ECO_PICTURE) -colors 32 -set comment "drawn by make picture-eco1 from the ECO layout's final.def" $(ECO_PICTURE)
