@@ -12,7 +12,7 @@ made for S1 was reviewed in the same way (S13 to S16). The plan for release
 ECO of the descriptor path, was reviewed by one reviewer who had no part in
 the change and read the requirements, the plan, the specification, the write
 side and sizing documents and the descriptor path's RTL (E1 to E5); a reading
-of the same path while the ECO was written added E6 and E7. Rows whose
+of the same path and its protocol model while the ECO was written added E6 to E8. Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -275,12 +275,12 @@ protocol model document.
      - The loss within the packet rules overfills D1, not D0. Fourteen or more channels each end a packet at segment 3 of a fresh line and open a one-word packet at segment 4, and then ``pcs_aligned`` falls. Each close lies in a line that already holds an end, so it takes slot 1. The first pair reaches the queues seven cycles after the loss, D1 takes two a cycle and writes one, and holds 8 of its 7 entries six cycles later. The sizing document said that the close-out waits for the queues; it does not.
      - high
      - The close-out closes one open packet a cycle, lowest channel first. Its descriptors follow those of the last input cycle, so a queue holds at most the bound of the packet rules when the close-out begins, and one descriptor in and one written a cycle never make it grow. This is smaller than the plan's close-out that waits on each queue, and gives the same outcome; the derivation is in the derived sizes.
-     - directed case of the loss with every close in D1 (fails on release 1.1's RTL, to pass on the patched copy) and the same with every close in D0 and D0 partly full; descriptor queue protocol model at close-out rates 2 (overflow found) and 1
+     - ``align_slot1`` (fails on release 1.1's RTL with the D1 queue's assertion, passes on the patched copy, run 20), ``align_slot0`` and ``align_resets``; descriptor queue protocol model: two closes a cycle overflow D1, one a cycle passes for every link within the packet rules at the model's scale
    * - E2
      - Room reserved for the close of every open packet refuses legal traffic: 16 packets can be open within the rules, and with 7 entries in D1 the eighth channel's one-word packet of the E1 case would be refused where release 1.1 takes it. Depths that avoid it are about 33 and 23 entries with those in flight, some 2,500 flops behind five write ports.
      - high
      - Planned: an error close that finds no room promised in its queue is owed by its channel (one at most) and written when the queue has room, and a start on a channel that owes is refused whole and counted in TRNC. Not built yet.
-     - open; directed case of runs of starts on open channels at full rate followed by legal traffic
+     - open; ``open_starts`` (starts on open channels at full rate, then legal traffic) fails on both sources and is a listed miss; the protocol model finds the planned owed closes (room promised with the descriptors in flight) overflow on starts on open channels, and its close-out then waits within the packet rules
    * - E3
      - An owed close is in no queue, so the commit rule (a line commits once no queue head is older than its close) does not hold its line back. A channel with an end at segment 3 of a line and an open one-word packet in segments 4 to 7 owes its close, its next claimed segment is in the next line, so the line closes and commits about 8 cycles later while the close waits behind up to 15 others. The switch reads the line with a stale slot 1, and the late write lands on a committed line. A flush has the same hole.
      - high
@@ -300,9 +300,14 @@ protocol model document.
      - The depths are derived for bursts at least five words apart (BurstShort). Bursts closer than that, outside the packet rules, end packets faster. Sixteen open packets placed as in E1, each then ended by a burst of its channel two a cycle, bring D1 to about 8 by the count of the derived sizes, with no start on an open channel and no alignment loss. The plan's owed closes cover error closes only.
      - medium
      - None yet. A guard must act only when a queue would overflow, since the bench's own traffic places burst control words four words apart and must keep release 1.1's descriptors.
-     - open; found by reasoning, not run
+     - open; the protocol model overflows with short bursts at its scale, with and without owed closes
    * - E7
      - The depths bound the backlog that traffic within the packet rules builds, counted over every window of cycles. A descriptor that no link word pays for (an error close of a start on an open channel, or a close owed under E2 and written once its queue has room) adds one to every window that holds it, so a legal burst of ends that follows it can overfill the queue by one. A guard that admits such descriptors while the queue has room is therefore not enough on its own.
      - medium
      - None yet. Either the queues gain as many entries as such descriptors can stand in them at once, or every descriptor, ends included, is guarded against the room left.
-     - open; found by reasoning, not run
+     - open; the protocol model with owed closes finds it: an error close takes the room left in D0 and the good ends of the next two cycles overfill it
+   * - E8
+     - A truncation by a full bank queue at a packet's first data word places the descriptor one word after the burst control word, up to four words before the end that the depth derivation charges (it allows two, for an end in an idle control word). Counted with that allowance the depths would be 18 and 8, one more than built in each queue, within the packet rules. Whether a bank queue can be full at the first word of every packet of such a sequence was not checked.
+     - medium
+     - None yet. Either the sequence is shown not to occur with the bank queues as built, or each queue gains an entry.
+     - open; descriptor queue protocol model with full bank queues at the model's scale (overflow); no bench case yet

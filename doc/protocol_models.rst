@@ -1,14 +1,16 @@
 Protocol models
 ===============
 
-Three Murphi models check the protocols that ILRX keeps across bursts and across
+Four Murphi models check the protocols that ILRX keeps across bursts and across
 its two data clock domains. The burst model follows the write side's packet
 state through the link words of two channels. The line pool model follows the
 buffer lines, cycle by cycle, from allocation on the write side through commit,
 read and return to the free list, including a reset of either side. The line
 close model follows one channel's write pointer through legal traffic and checks
-that the channel never owes more than one line close. All three are checked with
-rumur by ``make model`` in ``formal/``, which runs outside CI.
+that the channel never owes more than one line close. The descriptor queue model
+follows the two descriptor queues through alignment close-outs and through links
+outside the packet rules, for release 1.2. All four are checked with rumur by
+``make model`` in ``formal/``, which runs outside CI.
 
 Channel burst model
 -------------------
@@ -249,6 +251,223 @@ that a cycle of the model holds at most two burst control words, three ends,
 two idle ends and four control words with a start or an end, and reaches each
 of them, and further covers saw an alignment loss and a disabled burst close an
 open packet, a maintenance close, a flush and an empty cycle inside a burst.
+
+Descriptor queue model
+----------------------
+
+The close-out after an alignment loss closes the open packets one a cycle,
+where release 1.1 closed two. Every close of a loss can take slot 1, for example
+when each channel has ended a packet at segment 3 of a fresh line and holds a
+one-word packet open at segment 4. Two closes a cycle then fill D1 by one entry a
+cycle, and 14 or more such channels overfill it. ``formal/desc_queues.m`` checks
+that one close a cycle keeps both descriptor queues within their depths for
+every link within the packet rules, and shows what links outside the rules do to
+them, with and without owed error closes.
+
+The model halves the buffer and the link: lines of four segments, a claim of two
+segments, four words a cycle and burst control words at least three words apart
+(a claim plus its control word, as BurstShort is four words plus one). Four
+channels form a scalarset, so that rumur treats channels that differ only by
+number as one. The depths are those that the counting of the ILRX derived sizes
+(Descriptor write-queue depth) gives for this link and four channels.
+
+=====================  ==============  ==========
+figure                 model           ILRX
+=====================  ==============  ==========
+channels               4               16
+segments a line        4               8
+claim                  2               4
+words a cycle          4               8
+burst spacing (words)  3               5
+D0 and D1 depth        3 and 2         17 and 7
+=====================  ==============  ==========
+
+Each rule takes one link word, as in the line close model: a data word, an idle
+control word with or without an end, or a burst control word of any channel with
+its sop and eop bits. The link keeps the packet rules, and constants allow three
+departures from them: a start on a channel whose packet is still open, a burst
+of a disabled channel, and burst control words closer than three words. A data
+word of an open packet may also find its bank write queue full, which truncates
+the packet, when a fourth constant allows it.
+
+Each channel keeps its pointer from the start of its oldest line not closed, the
+claimed segments of its open packet beyond the pointer, and the packet ends in
+that line and the next. The slot of a descriptor is the count of ends in the line
+of the packet's last claimed segment. A line closes as soon as the pointer lies
+beyond it and no open packet claims its last segment. The descriptors decided in
+a cycle (C3) pass C4 and enter their queues at the second cycle end. At each
+cycle end a queue writes its head, and then takes the descriptors of C4. A queue
+overflows when the descriptors that it holds after its write and those entering
+exceed its depth, which is the rule of the reference model.
+
+After an alignment loss no link word is taken. Two empty cycles pass before the
+first close, then the close-out closes CLOSEOUT_RATE open packets a cycle in any
+order of channels (which covers lowest channel first, since the channels are
+symmetric). Two empty cycles follow the last close before input is taken again,
+as the RTL takes input from the third cycle after the last close. The link's
+open packets are then forgotten, so that a burst needs sop = 1. Each
+channel starts at any segment of a fresh line, or after one end in its line.
+
+With OWED set, an error close of a start or of a disabled burst that finds no
+room promised in its queue is owed by its channel. The room promised is the
+depth less the descriptors in the queue, in C4 and decided earlier in the cycle.
+A channel that owes refuses a start whole, and the line of the owed close does
+not close. At the end of a cycle one owed close whose queue has room is paid into
+the cycle's descriptors, and its line may then close. The close-out closes a
+packet only where its queue has room, and may wait while any close lacks it. OWED
+2 instead owes every such error close and pays it only where its queue, C4 and
+the cycle hold no descriptor for that queue.
+
+The model checks these properties:
+
+=====================================================  ==========================================
+property                                               checked as
+=====================================================  ==========================================
+no descriptor queue overflows                          assertion at each queue entry
+a line receives at most two packet ends                assertion at each descriptor
+a channel owes at most one close                       assertion at each owed close
+no line closes while its owed close is unpaid, so      assertion at each line close
+the close record covers it
+the close-out never waits for room within the packet   assertion at each close-out cycle
+rules, so the close-out behaves as with no owed
+closes
+owed closes are paid and the close-out ends            liveness (from every state, a state with
+                                                       input taken and nothing owed is reachable)
+no deadlock                                            rumur deadlock detection (stuttering)
+=====================================================  ==========================================
+
+The model leaves out data, byte counts and CRC errors, the bank write queues
+(a full queue is a free choice), the flush (a channel starts from a fresh line
+only at the start of a run) and the line cap and free list, so that an ahead line
+is always held. A line that is held for an owed close is the only reason for a
+refusal or a line truncation. Closes are not limited to one a channel a cycle,
+which the line close model covers. The close queue, the commit count, the read
+and the return of a line are left out. A close record covers the descriptors
+decided in its cycle and the next, so the model checks instead that every
+descriptor of a line is decided by the cycle in which the line closes. The line
+pool model covers the rest of the line's way.
+
+Results
+~~~~~~~
+
+``make model`` runs the model in the configurations below, with four threads
+and a limit of 300 s, after the three models above. The runs that must fail
+pass the target only when the verifier stops with a descriptor queue overflow.
+The owed closes run with three channels, since four exceed the limit, and with
+three channels the derived depths are the same, 3 and 2. Each run's figures come
+from one run of each configuration with the commands of the target.
+
+=================================  ===========================  ==========  ===========  ========  ====================
+run                                configuration                states      rules fired  time (s)  result
+=================================  ===========================  ==========  ===========  ========  ====================
+desc_queues                        as above, one close a cycle  23,535,301  59,931,361   177       no error
+desc_queues_owed                   OWED 1                       2,472,119   4,909,409    12        close-out waited
+                                                                                                   (expected)
+desc_queues_closeout_two           two closes a cycle           11,091,809  26,053,943   52        overflow (expected)
+desc_queues_bank_full              full bank queues             22,447,097  52,977,019   88        overflow (expected)
+desc_queues_open_starts            starts on open channels      2,148,360   4,524,701    8         overflow (expected)
+desc_queues_disabled_bursts        disabled bursts              5,791,914   15,357,456   24        overflow (expected)
+desc_queues_short_bursts           short bursts                 5,749,156   15,150,763   25        overflow (expected)
+desc_queues_owed_open_starts       3 channels, OWED 1, starts   3,147,195   7,820,498    11        overflow (expected)
+                                   on open channels
+desc_queues_owed_disabled_bursts   3 channels, OWED 1,          12,631,382  42,811,696   83        no error
+                                   disabled bursts
+desc_queues_owed_short_bursts      3 channels, OWED 1, short    2,753,152   7,655,988    9         overflow (expected)
+                                   bursts
+desc_queues_empty_open_starts      3 channels, OWED 2, starts   15,474,440  49,023,907   205       no error
+                                   on open channels
+=================================  ===========================  ==========  ===========  ========  ====================
+
+The states of a failing run are those explored before the error and vary with
+the thread schedule. The first run took 177 s, close to the limit on a shared
+machine, and the others 9 min 33 s together. The three models above were
+not run again.
+
+With one close a cycle no link within the packet rules overfills a queue. With
+two closes a cycle the verifier finds the fault of release 1.1 at this scale.
+
+A close-out that waits for room promised (OWED 1 or 2) waits within the packet
+rules. Three packets open at segment 2 of lines with one end each are closed into
+D1 one a cycle. At the third close, D1 holds one and C4 one, which leaves no room
+promised in a queue of two, although the head is written before the close
+enters. The close-out then ends a cycle later than in release 1.1 and input is
+taken again a cycle later, so traffic within the rules no longer behaves as
+before. At full size the same holds for the sixteen closes of the slot 1
+sequence above, which D1 takes at one a cycle. A close-out at one a cycle needs
+no room, since a queue that takes one and writes one a cycle does not grow, and
+the payment of owed closes counts the close-out's descriptors as it counts every
+other. Owed closes with a close-out that does not wait were not run.
+
+A truncation by a full bank queue at a packet's first data word places its
+descriptor one word after its burst control word, up to four words before the end
+that the counting of the derived sizes charges (two for an end in an idle control
+word). With that allowance the counting gives 4 and 3 for the model and 18 and 8
+for ILRX, one entry more than built in each queue. Whether a bank queue can be
+full at the first word of every packet of such a sequence was not checked. The
+model with depths of 4 and 3 and full bank queues did not finish within 300 s
+(62 million states).
+
+Each link outside the packet rules overfills a queue of release 1.1 with the
+close-out at one a cycle. With owed closes as planned (OWED 1), the error close
+of a start takes room that ends of other channels need in later cycles, and the
+queue overflows at one of those ends. With the same rule a disabled burst no
+longer overfills a queue with three channels, although it does without owed
+closes. OWED 2 holds for starts on open channels, and its run with
+disabled bursts explored 23 million states with no error but did not finish the
+liveness check within 300 s. Bursts shorter than BurstShort overfill D0 with
+good ends alone, which no owed close can defer, under either rule.
+
+Findings and tests
+~~~~~~~~~~~~~~~~~~
+
+Each counterexample is a case for the testbench. The link words are given at the
+model's scale, with ``Bn`` a burst control word of channel n, ``s`` and ``e``
+its sop and eop bits, ``d`` a data word, ``I`` an idle control word, ``|`` a
+cycle boundary and ``-`` an empty cycle. Each channel starts with one end in its
+line and its pointer at segment 2 unless stated.
+
+=============================  ==================================================  =============================================
+run                            counterexample                                      test
+=============================  ==================================================  =============================================
+desc_queues_closeout_two       ``I I B2s d | d B0s d d | B3s d d B1s |`` and the   Channels 0 to 15 each end a packet at segment
+                               loss. Four packets are open at segment 2 of lines   3 of a fresh line and open a one-word packet
+                               with one end each, so every close takes slot 1,     at segment 4, then the alignment is lost.
+                               and two a cycle put 3 entries in D1.                Sixteen error descriptors of 8 bytes, one a
+                                                                                   cycle, and no D1 overflow (14 overflow it
+                                                                                   with two closes a cycle).
+desc_queues_bank_full          ``I B0s d d | B2se d d B1se | d d B3se d |``, the   The D1 worst sequence of the derived sizes
+                               last data word finding its bank queue full. Three   with the last packet truncated at its first
+                               second ends and a truncation at a first word put    data word by a full bank queue. D1 holds at
+                               four slot 1 descriptors in two cycles.              most 7 entries, or the sequence is recorded
+                                                                                   as a limit.
+desc_queues_open_starts        ``I I B1s d | d B2s d d | B3se d d B1se |``. The    Starts on channels whose packets are open,
+                               last burst control word ends channel 3's packet     each with one end in its line, two a cycle.
+                               and starts on channel 1, whose packet is open:      The outcome of a full queue is stated by the
+                               two ends and an error close in slot 1 in one        specification (review row S14).
+                               cycle.
+desc_queues_disabled_bursts    The same with the last word a burst of disabled     Bursts of channels disabled while their
+                               channel 1 that ends channel 3's packet.             packets are open, each with an end of
+                                                                                   another channel in the same control word.
+desc_queues_short_bursts       ``I B0s d B0se | d B2se d B3se | d B1se d Ie |``.   Packets of one word on every channel with
+                               Bursts two words apart end a packet in slot 1 at    burst control words two words apart. Good
+                               every other word.                                   ends alone overfill a queue.
+desc_queues_owed_open_starts   Three channels in fresh lines at segments 0, 1 and  A start on an open channel with room in D0
+                               2. ``I B0s d d | d B1s d d | B1s d d B0se | d d     for its error close, then first ends of the
+                               B2se d | d B2se d Ie |``. The error closes of the   other channels at the legal rate. No D0
+                               starts on channels 1 and 0 take the room left in    overflow and the error close written.
+                               D0, and the good ends of the next two cycles
+                               overfill it.
+desc_queues_owed_short_bursts  The same channels. ``I B0s d d | d B0se d B1se |    As for desc_queues_short_bursts.
+                               d B1se d B2se | d B2se d Ie |``.
+=============================  ==================================================  =============================================
+
+``make model-faults`` has three further faults of the owed closes, on two
+channels with OWED 2 and starts on open channels, each run once with its settings
+outside the target. A line that closes while its
+owed close is unpaid stops the check at the close (NO_HOLD, 414 states), an
+owed close that is never paid fails the liveness property (NEVER_PAID, 462,386
+states), and a start admitted on a channel that owes gives a second owed close
+(NO_REFUSAL, 4,839 states).
 
 Runs
 ----

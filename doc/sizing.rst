@@ -325,6 +325,15 @@ above covers. From then on the queue takes at most one descriptor a cycle and
 writes one a cycle while it is not empty, so it never grows, and neither depth
 changes. The close-out lasts one cycle for each open packet, at most 16.
 
+A truncation by a full bank queue at a packet's first data word places its
+descriptor one word after the burst control word, up to four words before the
+end that the counting above charges, where it allows two for an end in an idle
+control word. Counted with that allowance the depths would be 18 and 8, one
+more than built in each queue (the descriptor queue protocol model finds the
+overflow at its scale with bank queues full at will). Whether the bank queues
+as built can be full at the first word of each packet of such a sequence was
+not checked (review row E8).
+
 The bounds above assume the packet rules. Starts on channels whose packets are
 still open, and bursts of disabled channels, add error closes that no link
 word pays for, and bursts shorter than BurstShort end packets faster than one
@@ -419,8 +428,9 @@ are part of the reference behaviour.
 - eop_format 0010 to 0111 ends the packet with error.
 - A burst of a disabled channel closes an open packet of that channel with
   error, as the specification states.
-- Alignment loss closes at most two packets a cycle and only as fast as the
-  descriptor queues take them.
+- Alignment loss closes one packet a cycle, whatever the descriptor queues
+  hold, and input is taken again from the third cycle after the last close
+  (release 1.2; ``closeout_rate`` 2 gives release 1.1).
 - A descriptor that finds its queue full (possible only outside the
   Interlaken packet rules) is dropped with its packet, which counts in TRNC.
 - A bank write queue is full when it holds WQ_DEPTH words after the write of

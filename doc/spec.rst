@@ -174,7 +174,10 @@ needs a burst control word with sop = 1.
 The close-out's descriptors reach the descriptor queues after those of the last
 input cycle, and each queue writes one descriptor a cycle, so a close-out never
 makes a queue grow, whatever the queues hold when it begins and whichever slot
-each close takes. With n open packets the closes take n cycles (at most 16).
+each close takes. With n open packets the closes take n cycles (at most 16),
+and input is taken again at the earliest in the (n + 4)th cycle after the
+first one sampled with ``pcs_aligned`` = 0 (the reference model's rule, read
+from the RTL; the bench checks the traffic after a loss, not this cycle).
 Release 1.1 closed two a cycle whatever the queues held: open packets whose
 closes all take slot 1 (fourteen or more channels, each with an end at segment
 3 of a line and a one-word packet open at segment 4) overfill the 7-entry D1

@@ -15,6 +15,18 @@ TIGHT_BOUND = s/^  SLACK: [0-9]*;/  SLACK: 1;/
 BOUND_8N = s/^  SLACK: [0-9]*;/  SLACK: 0;/
 TWO_LINE_REACH = s/^  REACH: [0-9]*;/  REACH: 16;/
 
+# desc_queues.m runs the close-out of release 1.1, links outside the packet rules and owed closes,
+# the owed closes with three channels, where four exceed the time limit
+CLOSEOUT_TWO = s/^  CLOSEOUT_RATE: [0-9]*;/  CLOSEOUT_RATE: 2;/
+THREE_CHANNELS = s/^  CHANNELS: [0-9]*;/  CHANNELS: 3;/
+TWO_CHANNELS = s/^  CHANNELS: [0-9]*;/  CHANNELS: 2;/
+BANK_FULL = s/^  BANK_FULL: [0-9]*;/  BANK_FULL: 1;/
+OPEN_STARTS = s/^  OPEN_STARTS: [0-9]*;/  OPEN_STARTS: 1;/
+DISABLED_BURSTS = s/^  DISABLED_BURSTS: [0-9]*;/  DISABLED_BURSTS: 1;/
+SHORT_BURSTS = s/^  SHORT_BURSTS: [0-9]*;/  SHORT_BURSTS: 1;/
+OWED_ROOM = s/^  OWED: [0-9]*;/  OWED: 1;/
+OWED_EMPTY = s/^  OWED: [0-9]*;/  OWED: 2;/
+
 # $(1) run name, $(2) model, $(3) sed script
 define build
 	sed -e '$(3)' $(2) > $(WORK)/$(1).m
@@ -52,6 +64,17 @@ model: rumur
 	$(call verify,line_pool_cap2,line_pool.m,$(SMALLEST_CAP))
 	$(call verify,line_close,line_close.m,)
 	$(call verify,line_close_tight,line_close.m,$(TIGHT_BOUND))
+	$(call verify,desc_queues,desc_queues.m,)
+	$(call expect_failure,desc_queues_owed,desc_queues.m,$(OWED_ROOM),close-out waited within the packet rules)
+	$(call expect_failure,desc_queues_closeout_two,desc_queues.m,$(CLOSEOUT_TWO),descriptor queue overflow)
+	$(call expect_failure,desc_queues_bank_full,desc_queues.m,$(BANK_FULL),descriptor queue overflow)
+	$(call expect_failure,desc_queues_open_starts,desc_queues.m,$(OPEN_STARTS),descriptor queue overflow)
+	$(call expect_failure,desc_queues_disabled_bursts,desc_queues.m,$(DISABLED_BURSTS),descriptor queue overflow)
+	$(call expect_failure,desc_queues_short_bursts,desc_queues.m,$(SHORT_BURSTS),descriptor queue overflow)
+	$(call expect_failure,desc_queues_owed_open_starts,desc_queues.m,$(THREE_CHANNELS);$(OWED_ROOM);$(OPEN_STARTS),descriptor queue overflow)
+	$(call verify,desc_queues_owed_disabled_bursts,desc_queues.m,$(THREE_CHANNELS);$(OWED_ROOM);$(DISABLED_BURSTS))
+	$(call expect_failure,desc_queues_owed_short_bursts,desc_queues.m,$(THREE_CHANNELS);$(OWED_ROOM);$(SHORT_BURSTS),descriptor queue overflow)
+	$(call verify,desc_queues_empty_open_starts,desc_queues.m,$(THREE_CHANNELS);$(OWED_EMPTY);$(OPEN_STARTS))
 
 model-faults: rumur
 	mkdir -p $(WORK)
@@ -68,6 +91,9 @@ model-faults: rumur
 	$(call expect_failure,line_close_owed_left_to_maintenance,line_close.m,s/^  FAULT: 0;/  FAULT: 1;/,at most one close owed)
 	$(call expect_failure,line_close_two_line_reach,line_close.m,$(TWO_LINE_REACH),beyond the lines that a pass reaches)
 	$(call expect_failure,line_close_bound_8n,line_close.m,$(BOUND_8N),pointer advanced more than 8n + SLACK segments in n cycles)
+	$(call expect_failure,desc_queues_no_hold,desc_queues.m,$(TWO_CHANNELS);$(OWED_EMPTY);$(OPEN_STARTS);s/^  FAULT: 0;/  FAULT: 1;/,line closed before its owed close is paid)
+	$(call expect_failure,desc_queues_never_paid,desc_queues.m,$(TWO_CHANNELS);$(OWED_EMPTY);$(OPEN_STARTS);s/^  FAULT: 0;/  FAULT: 2;/,liveness property "owed closes paid and the close-out over" violated)
+	$(call expect_failure,desc_queues_no_refusal,desc_queues.m,$(TWO_CHANNELS);$(OWED_EMPTY);$(OPEN_STARTS);s/^  FAULT: 0;/  FAULT: 3;/,at most one close owed)
 
 rumur:
 	command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }

@@ -18,6 +18,13 @@ INPUT_TO_POINTER = {'built': 4, 'plan': 3}
 CLOSE_WAIT = 6
 COMMIT_AFTER_READY = 2
 
+# alignment close-out, in pointer stage slots: the first close two slots after the loss, no input
+# before the third, and input again from the third slot after the last close, when the close-out
+# no longer holds the decoder
+CLOSEOUT_DELAY = 2
+LOSS_HOLD = 3
+CLOSE_TO_RESUME = 3
+
 DISCARD = -1
 
 STATUS_GOOD = 0
@@ -111,6 +118,8 @@ class Params:
         self.same_cycle_margin = 3
         self.first_word_descriptor = True
         self.disabled_close = True
+        self.closeout_rate = 1
+        self.closeout_waits = False
         self.reset_handshake = 'full'
         self.cfg_after_core_reset = True
         for name, value in values.items():
@@ -182,6 +191,8 @@ class Stats:
         self.truncations = []
         self.refusals = []
         self.desc_overflow = 0
+        self.closeout_slots = []
+        self.closeout_waits = 0
         self.round_trips = []
         self.same_cycle_lines = 0
         self.close_to_commit = []
@@ -221,6 +232,8 @@ class WriteSide:
         self.xoff_history = {}
         self.aligned_before = True
         self.closeout = False
+        self.closeout_from = 0
+        self.resume_from = 0
         self.discarding = False
         self.burst = None
         self.pool_xoff = False
@@ -287,6 +300,7 @@ class WriteSide:
         self.burst = None
         self.discarding = False
         self.closeout = False
+        self.resume_from = 0
         self.pool_xoff = False
 
     def drop_open_packets(self):
@@ -392,15 +406,18 @@ class WriteSide:
             if not cycle.aligned:
                 if self.aligned_before:
                     self.counters['ALIGN'] += 1
-                    self.closeout = True
+                    if not self.closeout:
+                        self.closeout = True
+                        self.closeout_from = k + CLOSEOUT_DELAY
+                    self.resume_from = max(self.resume_from, k + LOSS_HOLD)
                     self.burst = None
                     self.discarding = False
                 self.aligned_before = False
             else:
                 self.aligned_before = True
-            if self.closeout:
-                self.close_out()
-            elif cycle.valid and cycle.aligned:
+            if self.closeout and k >= self.closeout_from:
+                self.close_out(k)
+            if not self.closeout and k >= self.resume_from and cycle.valid and cycle.aligned:
                 self.decode(cycle, active)
         self.end_of_cycle(active)
         self.commit_closes(edge - 1)
@@ -699,22 +716,26 @@ class WriteSide:
             self.commits.setdefault(commit, []).append((channel.index, line))
         self.pending_closes = waiting
 
-    # alignment loss closes every open packet with an error, two a cycle
-    def close_out(self):
+    # alignment loss closes the open packets with an error, lowest channel first, one a cycle as a
+    # descriptor queue writes one; with closeout_waits a close waits while its queue has no room
+    def close_out(self, k):
         done = 0
         for channel in self.channels:
             packet = channel.packet
             if packet is None:
                 continue
-            if done == 2:
+            if done == self.params.closeout_rate:
                 return
-            if packet.words:
+            if packet.words and self.params.closeout_waits:
                 last_claimed = max(packet.start + 3, packet.last) if self.params.reservation else packet.last
                 line = channel.lines[last_claimed // SEGMENTS]
                 if self.ends[line] < 2 and not self.desc_room(self.ends[line]):
+                    self.stats.closeout_waits += 1
                     return
             packet.errored = True
             self.end_packet(channel, None)
+            self.stats.closeout_slots.append(k)
+            self.resume_from = max(self.resume_from, k + CLOSE_TO_RESUME)
             done += 1
         self.closeout = False
         self.burst = None

@@ -158,6 +158,52 @@ def test_alignment_loss_in_mid_traffic():
     assert errors and delivered_once(result)
 
 
+# every channel ends a packet at segment 3 of a fresh line and leaves a one-word packet open at
+# segment 4, so that every close of the alignment loss takes slot 1
+def slot_one_closeout(after, **params):
+    tokens = []
+    for c in range(CHANNELS):
+        segment = c % 8
+        first = 8 - segment if segment <= 4 else 16 - segment
+        tokens += ['B%ds' % c] + ['d'] * first
+        tokens += ['B%dse8' % c] + ['d'] * 4
+        tokens += ['B%dse8' % c, 'd', 'I', 'I', 'I']
+    rows = [' '.join(tokens[i:i + 8]) for i in range(0, len(tokens), 8)]
+    loss = len(rows)
+    rows += ['unaligned', 'unaligned']
+    rows += ['I'] * (after - 2) + ['B0s d d d d Ie4']
+    cycles = parse_case('\n'.join(rows))
+    result = Simulator(CaseSource(cycles), ReadyRoundRobin(), params=Params(**params)).run(len(cycles) + 60)
+    return result, loss
+
+
+def test_closeout_one_a_cycle_into_slot_1():
+    result, loss = slot_one_closeout(after=40)
+    assert clean(result) and delivered_once(result)
+    assert result.counters['ALIGN'] == 1
+    assert result.stats.closeout_slots == list(range(loss + 2, loss + 2 + CHANNELS))
+    assert not result.stats.desc_overflow and not result.stats.closeout_waits
+    assert result.stats.desc_peak[1] == 1
+    for c in range(CHANNELS):
+        segment = c % 8
+        first = 8 - segment if segment <= 4 else 16 - segment
+        assert outcomes(result, c)[:3] == [(STATUS_GOOD, 8 * first), (STATUS_GOOD, 32), (STATUS_ERROR, 8)]
+
+
+# input is taken again from the third cycle after the last close, n + 4 cycles after the loss
+@pytest.mark.parametrize('after,taken', [(CHANNELS + 4, True), (CHANNELS + 3, False)])
+def test_closeout_resumes_after_last_close(after, taken):
+    result, loss = slot_one_closeout(after=after)
+    assert result.stats.closeout_slots[-1] + 3 == loss + after + (0 if taken else 1)
+    assert (outcomes(result, 0)[3:] == [(STATUS_GOOD, 28)]) == taken
+
+
+def test_closeout_two_a_cycle_overflows_slot_1():
+    result, _ = slot_one_closeout(after=40, closeout_rate=2, closeout_waits=False)
+    assert 'desc_overflow' in result.violations
+    assert result.stats.desc_overflow == CHANNELS - 2 * 7
+
+
 def test_queue_full_at_line_boundary():
     result = scenarios.queue_full_at_boundary()
     assert clean(result)
