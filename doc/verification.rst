@@ -467,6 +467,29 @@ case (run)                traffic and what it checks                         cov
                           bytes, refused starts in TRNC, the free list,
                           counters. A listed miss: it fails on both
                           sources, so it runs alone (``make eco1-misses``).
+``owed_close_cap``        a channel that the switch never grants writes      reading 1
+(``register_clamps``)     four lines and then the three-end cycle of the
+                          specification, so that the second line's close is
+                          owed, and in the pass with the close owed a start
+                          at segment 6 needs the line taken in that pass.
+                          With a cap of 8 (7 lines in use, 6 by the
+                          count of a cycle earlier) the start is refused
+                          with no descriptor and counts in TRNC; with a cap
+                          of 10 it is taken whole. Every other packet, the
+                          free list, PKTS, ERRS and TRNC. A cap of 9, where
+                          the specification's count of a cycle earlier can
+                          be read as 6 or 7, is left out.
+``same_cycle_line``       channel 8 takes all 96 free lines, so channels 0   reading 2
+(none)                    and 1 move on with no ahead line; three lines
+                          come back, enough for a fragment but not for the
+                          maintenance slot. A word of channel 0 crossing
+                          into the next line, and a start of channel 1 at
+                          segment 5 whose claim needs it, each in the cycle
+                          in which that line is taken with a spare ready,
+                          must be taken whole. Both sources truncate the
+                          word (64 of 69 bytes) and refuse the start, so
+                          the RTL differs from the specification here. A
+                          listed miss, run alone.
 ========================  =================================================  ========
 
 Every run of the patched bench prints ``descriptor digest D, by queue place

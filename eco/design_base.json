@@ -91,7 +91,7 @@
       "+test=ring,flush",
       "+test=disabled_channel,disabled_full",
       "+test=idle_align,align_slot0",
-      "+test=register_clamps"
+      "+test=register_clamps,owed_close_cap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -77,13 +77,18 @@ eco1-digests: $(ECO_DIR)/copy.done
 
 # cases that the patch does not yet meet, run alone on the patched copy and on release 1.1's sources;
 # the target fails when one of them passes, so that the list is kept
-ECO_MISSES = open_starts
+ECO_MISSES = open_starts same_cycle_line
 .PHONY: eco1-misses
 eco1-misses: $(ECO_DIR)/copy.done
 	for design in design design_base; do \
 	  $(PYTHON) -c "import json, sys; d = json.load(open('eco/' + sys.argv[1] + '.json')); d['bench']['plusargs'] = ['+test=' + t for t in sys.argv[2:]]; json.dump(d, open('$(ECO_DIR)/misses_' + sys.argv[1] + '.json', 'w'), indent=2)" $$design $(ECO_MISSES); \
-	  if signoff run $(ECO_CONFIG) -D design=$(ECO_DIR)/misses_$$design.json --only bench --out $(BUILD)/signoff/$(ECO_NAME)_misses_$$design; then \
-	    echo "a listed miss passes on $$design: take it off the list"; exit 1; fi; \
+	  signoff run $(ECO_CONFIG) -D design=$(ECO_DIR)/misses_$$design.json --only bench \
+	    --out $(BUILD)/signoff/$(ECO_NAME)_misses_$$design > $(ECO_DIR)/misses_$$design.log 2>&1; \
+	  cat $(ECO_DIR)/misses_$$design.log; \
+	  for test in $(ECO_MISSES); do \
+	    grep -q "fail run/test=$$test:" $(ECO_DIR)/misses_$$design.log \
+	      || { echo "listed miss $$test does not fail on $$design: take it off the list"; exit 1; }; \
+	  done; \
 	done; echo "listed misses fail on both: $(ECO_MISSES)"
 
 # layout picture of the ECO, its cells marked

@@ -1,8 +1,8 @@
 diff --git a/tb/ilrx_tb.sv b/tb/ilrx_tb.sv
-index a36526c..04793a8 100644
+index a36526c..7875cd3 100644
 --- a/tb/ilrx_tb.sv
 +++ b/tb/ilrx_tb.sv
-@@ -1882,6 +1882,331 @@ module ilrx_tb;
+@@ -1882,6 +1882,503 @@ module ilrx_tb;
      check_counters();
    endtask
  
@@ -331,10 +331,182 @@ index a36526c..04793a8 100644
 +    traffic_after("run of starts on open channels");
 +  endtask
 +
++  // A three-end cycle moves channel c past two lines, and the close of the second is owed to
++  // the next pass. That pass starts a packet at segment 6 of the line after them, whose claim
++  // needs the line taken in the same pass. The channel is never granted, so seven lines are in
++  // use when the pass comes, counting the one taken in the three-end cycle. The new line counts
++  // as held only when that is at least three below the cap, so at a cap of 8, one line before
++  // the channel reaches it, the packet is refused, and at 10 it is taken whole.
++  task automatic owed_close_case(int c, int cap);
++    bit held;
++    string what;
++    held = 7 + 3 <= cap;
++    what = $sformatf("start at segment 6 in the pass with a close owed, 7 lines in use and a cap of %0d, %s", cap,
++                     held ? "must be taken whole" : "must be refused with no descriptor and counted in TRNC");
++    configure(REG_CHAN + c, 32'h801c_2400 | 32'(cap));
++    sw.grant_mask[c] = 0;
++    lossy_mode = !held;
++
++    // four whole lines
++    short_packets.burst(c, 1);
++    short_packets.expect_packet(c, 0, 256, "packet over four lines");
++    short_packets.data(c, 32);
++    short_packets.idle(4'b1000);
++    short_packets.pad();
++    repeat (cycle_words)
++      short_packets.idle();
++
++    // a packet at segment 0 and one left open over segments 4 to 7
++    repeat (3)
++      short_packets.idle();
++    short_packets.burst(c, 1);
++    short_packets.expect_packet(c, 0, 21, "packet at segment 0");
++    short_packets.data(c, 3);
++    short_packets.idle(4'b1101);
++    repeat (3)
++      short_packets.idle();
++    short_packets.burst(c, 1);
++    short_packets.expect_packet(c, 0, 32, "packet open at the end of its line");
++    short_packets.data(c, 4);
++
++    // three ends, the first closing the line and the last filling the next one
++    short_packets.burst(c, 1, 4'b1000);
++    short_packets.expect_packet(c, 0, 19, "second of three ends");
++    short_packets.data(c, 3);
++    short_packets.idle(4'b1011);
++    short_packets.burst(c, 1);
++    short_packets.expect_packet(c, 0, 6, "third of three ends, filling the next line");
++    short_packets.data(c, 1);
++    short_packets.idle(4'b1110);
++    repeat (cycle_words)
++      short_packets.idle();
++
++    // pass with the close owed
++    short_packets.burst(c, 1);
++    short_packets.expect_packet(c, 0, 48, "first packet of the pass with a close owed");
++    short_packets.data(c, 6);
++    short_packets.burst(c, 1, 4'b1000);
++    short_packets.expect_packet(c, held ? 0 : VANISHED, held ? 7 : 0, what);
++    short_packets.data(c, 1);
++    short_packets.idle(4'b1111);
++    short_packets.pad();
++    repeat (cycle_words)
++      short_packets.idle();
++    short_packets.burst(c, 1);
++    short_packets.expect_packet(c, 0, 16, "packet after the pass with a close owed");
++    short_packets.data(c, 2);
++    short_packets.idle(4'b1000);
++    short_packets.pad();
++    short_packets.send();
++    short_packets.settle();
++    lossy_mode = 0;
++    if (!held)
++      refused_starts[c]++;
++    core_cycles(20);
++    sw.grant_mask[c] = 1;
++  endtask
++
++  task automatic run_owed_close_cap();
++    int mark;
++    mark = packet_count;
++    owed_close_case(0, 8);
++    owed_close_case(8, 10);
++    drain();
++    short_packets.check_expected(mark);
++    configure(REG_CHAN + 0, register_reset(REG_CHAN + 0));
++    configure(REG_CHAN + 8, register_reset(REG_CHAN + 8));
++    traffic_after("close owed near the line cap");
++  endtask
++
++  // Channel 8, with a cap of 127 and no grants, takes all 96 free lines. Channels 0 and 1 then
++  // fill their current lines and move on with no ahead line. Three lines read back give the
++  // spares for a grant by a fragment but not the four that the maintenance slot needs, so a
++  // line is taken only in the cycle of each channel's next burst. In that cycle a word of
++  // channel 0 crosses into it and a start of channel 1 at segment 5 claims it. With a spare
++  // ready and 2 of 48 lines in use the line counts as held, so neither packet may be cut.
++  task automatic run_same_cycle_line();
++    int mark;
++    int filler = 8;
++    sw.granting = 0;
++    configure(REG_CHAN + filler, 32'h801c_247f);
++    mark = packet_count;
++    for (int k = 0; k < 12; k++) begin
++      short_packets.burst(filler, 1);
++      short_packets.expect_packet(filler, 0, 512, "packet taking free lines");
++      short_packets.data(filler, 64);
++      short_packets.idle(4'b1000);
++    end
++    short_packets.pad();
++    short_packets.send();
++    short_packets.settle();
++    core_cycles(20);
++
++    // current lines filled with the free list empty
++    lossy_mode = 1;
++    short_packets.burst(0, 1);
++    short_packets.expect_packet(0, 0, 64, "packet filling the current line");
++    short_packets.data(0, 8);
++    short_packets.idle(4'b1000);
++    repeat (3)
++      short_packets.idle();
++    short_packets.burst(1, 1);
++    short_packets.expect_packet(1, 0, 56, "packet filling the current line");
++    short_packets.data(1, 7);
++    short_packets.idle(4'b1000);
++    short_packets.burst(0, 1);
++    short_packets.expect_packet(0, 0, 69,
++      "word crossing into a line taken in its own cycle, with a spare line ready and 2 of 48 lines in use, must not truncate");
++    short_packets.data(0, 4);
++    short_packets.idle();
++    short_packets.burst(1, 1);
++    short_packets.expect_packet(1, 0, 40, "packet up to segment 4");
++    short_packets.data(1, 5);
++    short_packets.idle(4'b1000);
++    short_packets.pad();
++    short_packets.send();
++    short_packets.settle();
++
++    // three grants of the filler, each answered with a line
++    for (int k = 0; k < 3; k++) begin
++      sw.probe(filler, 3);
++      wait (sw.probe_channel < 0);
++    end
++    core_cycles(40);
++
++    // the bursts that need the line taken in their cycle
++    short_packets.burst(0, 0);
++    short_packets.data(0, 5);
++    short_packets.idle(4'b1101);
++    short_packets.pad();
++    repeat (2 * cycle_words)
++      short_packets.idle();
++    short_packets.burst(1, 1);
++    short_packets.expect_packet(1, 0, 24,
++      "start at segment 5 claiming a line taken in its own cycle, with a spare line ready and 2 of 48 lines in use, must not be refused");
++    short_packets.data(1, 3);
++    short_packets.idle(4'b1000);
++    short_packets.pad();
++    repeat (cycle_words)
++      short_packets.idle();
++    short_packets.burst(1, 1);
++    short_packets.expect_packet(1, 0, 16, "packet after the start at segment 5");
++    short_packets.data(1, 2);
++    short_packets.idle(4'b1000);
++    short_packets.pad();
++    short_packets.send();
++    short_packets.settle();
++    lossy_mode = 0;
++    sw.granting = 1;
++    drain();
++    short_packets.check_expected(mark);
++    configure(REG_CHAN + filler, register_reset(REG_CHAN + filler));
++    traffic_after("line taken in the cycle of a channel without an ahead line");
++  endtask
++
    // Each run is a process of its own, which keeps every compiled process small.
    int run_index = 0;
    bit run_done = 0;
-@@ -1976,6 +2301,36 @@ module ilrx_tb;
+@@ -1976,6 +2473,48 @@ module ilrx_tb;
      run_done = 1;
    end
  
@@ -368,10 +540,22 @@ index a36526c..04793a8 100644
 +    run_done = 1;
 +  end
 +
++  initial begin
++    wait (run_index == 21);
++    run_owed_close_cap();
++    run_done = 1;
++  end
++
++  initial begin
++    wait (run_index == 22);
++    run_same_cycle_line();
++    run_done = 1;
++  end
++
    // main
  
    string names [$];
-@@ -2025,6 +2380,11 @@ module ilrx_tb;
+@@ -2025,6 +2564,13 @@ module ilrx_tb;
          "disabled_channel": run_index = 13;
          "idle_align": run_index = 14;
          "register_clamps": run_index = 15;
@@ -380,10 +564,12 @@ index a36526c..04793a8 100644
 +        "align_resets": run_index = 18;
 +        "disabled_full": run_index = 19;
 +        "open_starts": run_index = 20;
++        "owed_close_cap": run_index = 21;
++        "same_cycle_line": run_index = 22;
          "short_packets": run_index = short_packets.RUN;
          default: fail($sformatf("unknown test %s", names[n]));
        endcase
-@@ -2037,6 +2397,7 @@ module ilrx_tb;
+@@ -2037,6 +2583,7 @@ module ilrx_tb;
      figure("deq_latency_cycles", real'(sw.max_latency));
      note($sformatf("%0d packets, %0d line responses, %0d descriptors, %0d aborted, %0d empty grants, %0d ring frames",
                     packet_count, sw.line_responses, sw.descriptors, sw.aborts, sw.idle_answers, ring.frames_checked));
