@@ -21,6 +21,17 @@ Interlaken padding can give (design review, rows S1 and S13 to S16). The
 change kept every port, width and budget, and the pin counts below are those
 of the earlier layouts.
 
+Release 1.2, in work, is a functional ECO on release 1.1's routed layout. It
+keeps every port, pin, width, budget and register of the ring, and the
+outline, placement and clock trees of release 1.1. At the ports one thing
+changes: after a loss of lane alignment the block closes its open packets
+with error descriptors one a cycle instead of two, so with n packets open it
+takes input again at the earliest n + 4 core cycles after the loss, up to 8
+cycles later than release 1.1 with 16 open packets. The descriptors are those
+of release 1.1, except that lines freed after a loss can be handed out in
+another order, so a later packet may start in a line of another number. The
+figures below are release 1.1's until release 1.2 is signed off.
+
 Outline and pins
 ----------------
 
