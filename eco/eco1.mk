@@ -7,7 +7,7 @@ ECO_NETLIST = $(ECO_DIR)/synth/ilrx.v
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_CONFIG = signoff/ilrx_$(ECO_NAME).toml
 
-.PHONY: eco1-registers eco1-copy eco1-synth eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1 eco1-digests eco1-misses
+.PHONY: eco1-registers eco1-copy eco1-synth eco1-patch eco1-layout eco1-gds function-eco1 bench-eco1-base signoff-early-eco1 eco1-digests eco1-misses signoff-eco1-layout eco1-cell-report
 
 eco1-copy: $(ECO_DIR)/copy.done
 eco1-synth: $(ECO_NETLIST)
@@ -24,7 +24,7 @@ $(ECO_DIR)/copy.done: $(STAMPS)/$(ECO_NAME)_copy.sha
 
 # synthesis of the patched sources, as release 1.1's
 $(STAMPS)/$(ECO_NAME)_synth.sha: FORCE | $(ECO_DIR)/copy.done
-	$(call stamp,$(ECO_DIR)/copy.done $(SDC_FUNC) tools/synth.tcl tools/tools.mk,every synthesis)
+	$(call stamp,$(or $(wildcard $(ECO_DIR)/rtl/*.sv),$(error no patched sources in $(ECO_DIR)/rtl)) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,every synthesis)
 
 $(ECO_NETLIST): SYNTH_DIR = $(ECO_DIR)/synth
 $(ECO_NETLIST): $(STAMPS)/$(ECO_NAME)_synth.sha
@@ -100,3 +100,43 @@ picture-eco1: $(ECO_LAYOUT)/final.def flow/picture_eco1.tcl flow/picture.tcl
 	  openroad -gui -exit -no_init flow/picture_eco1.tcl > $(ECO_LAYOUT)/logs/picture.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1)
 	magick $(ECO_PICTURE) -colors 32 -set comment "drawn by make picture-eco1 from the ECO layout's final.def" $(ECO_PICTURE)
+
+# the ECO stage: the changed cones found on release 1.1's routed netlist, patched into its routed
+# database, routed incrementally and streamed to GDS
+include eco/$(ECO_NAME)_settings.mk
+
+eco1-patch: $(ECO_PATCH)
+eco1-layout: $(ECO_LAYOUT)/final.def
+eco1-gds: $(ECO_LAYOUT)/final.gds
+
+$(STAMPS)/$(ECO_NAME)_patch.sha: FORCE | $(ECO_NETLIST) $(FLOW_DIR)/final.def
+	$(call stamp,$(ECO_START).v $(FLOW_DIR)/reports/chains.rpt $(ECO_NETLIST) scripts/eco_cones.py eco/$(ECO_NAME)_settings.mk,every synthesis scan)
+
+# the patch also gives the chains that it leaves, as the stitching's report does
+$(ECO_PATCH): $(STAMPS)/$(ECO_NAME)_patch.sha
+	@mkdir -p $(ECO_LAYOUT)/reports
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_START).v --new $(ECO_NETLIST) $(addprefix --liberty ,$(LIBERTY)) \
+	  --dont-use "$(SYNTH_DONT_USE)" --prefix $(ECO_PREFIX) --chains $(SCAN_CHAINS) \
+	  --stitch-report $(FLOW_DIR)/reports/chains.rpt --stitch-out $(ECO_LAYOUT)/reports/chains.rpt \
+	  --patch $@.tmp --report $(ECO_LAYOUT)/cones.rpt
+	mv $@.tmp $@
+
+$(STAMPS)/$(ECO_NAME)_layout.sha: FORCE | $(ECO_PATCH)
+	$(call stamp,$(ECO_START).odb $(ECO_PATCH) $(FLOW_COMMON) $(SDC_SHIFT) flow/$(ECO_NAME).tcl $(ROUTE_FINISH_HOOK) \
+	  $(SIGNOFF_TIMING_HOOK) eco/$(ECO_NAME)_settings.mk,every clock global detailed eco views)
+
+$(ECO_LAYOUT)/final.def: private FLOW_DIR = $(ECO_LAYOUT)
+$(ECO_LAYOUT)/final.def: $(STAMPS)/$(ECO_NAME)_layout.sha
+	@rm -f $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final_power.v
+	$(call layout,$(ECO_NAME))
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
+	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
+
+# the ECO's layout checks against release 1.1's layout
+signoff-eco1-layout: $(ECO_LAYOUT)/final.gds
+	signoff run $(ECO_CONFIG) --only frozen,equiv,routing,placement --out $(BUILD)/signoff/$(ECO_NAME)_layout
+
+eco1-cell-report: $(ECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory cell-report REPORT_DEF=$(ECO_LAYOUT)/final.def REPORT_DIR=$(ECO_LAYOUT)/reports

@@ -10,7 +10,8 @@ design = "eco/design.json"
 layout = "build/eco1/layout/final"
 start = "build/flow/final"
 
-# the outline is release 1.1's; hold at FF at least +10 ps, and setup no worse than release 1.1's
+# the outline is release 1.1's; hold at FF at least +10 ps, setup no worse than release 1.1's, and
+# the ECO adds at most 0.2% of the block's cells
 [[goal]]
 figure = "core_area_um2"
 max = 35445
@@ -31,7 +32,17 @@ max = 200
 [frozen]
 start = "$start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on release 1.1's routed layout: new cells only, placed beside their logic"
+# the gates that fed only the second pick's registers, which the patch holds at 0 from one tie cell,
+# as build/eco1/layout/patch.txt lists them
+except = [
+  "_181263_", "_179926_", "_181264_", "_181265_", "_179940_", "_181267_", "_181261_", "_181268_",
+  "_179394_", "_181266_", "_181244_", "_181240_", "_179927_", "_179924_", "_179925_", "_180034_",
+  "_175903_", "_179939_", "_144953_", "_181259_", "_179369_", "_179368_", "_162844_", "_181801_",
+  "_181066_", "_181075_", "_181067_", "_181068_", "_175229_", "_181069_", "_175750_", "_175961_",
+  "_181262_", "_179997_", "_175749_", "_166199_", "_175751_", "_175228_", "_175454_", "_175748_",
+  "_175225_", "_175224_", "_175343_", "_175342_", "_175901_", "_175900_", "_179923_"
+]
+reason = "a functional ECO on release 1.1's routed layout: the second pick's registers are held at 0 by one new tie cell and the gates that fed only them are removed; delay cells are added at scan inputs; no other cell moves"
 
 [files]
 synth = "build/eco1/synth/ilrx.v"
