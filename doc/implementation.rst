@@ -878,6 +878,54 @@ The patch adds no flop. Synthesis maps the whole design again, and its cell
 count moves by 200 (0.2%) where only the 16 cones changed, so the layout takes
 the changed cones alone and not the new netlist.
 
+The ECO stage (``flow/eco1.tcl``, ``make eco1-gds``, settings in
+``eco/eco1_settings.mk``) starts from release 1.1's ``final.odb``. First
+``scripts/eco_cones.py`` compares release 1.1's routed netlist with the
+patched synthesis: it simulates the fan-in cone of every register, port and
+SRAM input of both netlists on 4,096 random patterns from matching register
+values, proves each endpoint that differs with a solver, and writes a patch
+of new cells and nets, connections and removals (``build/eco1/layout/patch.txt``).
+Gate and net names differ between the netlists, so the cones are matched at
+their registers, ports and SRAM pins. A changed cone is copied from the
+patched netlist, or folded to a constant, and the gates that then drive
+nothing are removed. Scan chains are taken from release 1.1's stitch report
+and rewritten only where a flop is added or removed.
+
+The stage then applies the patch to the database, places each new cell at the
+centre of the cells that it connects, legalizes with every other cell
+``LOCKED``, and puts a delay cell (``HB1xp67``) at the scan input of every
+scan link whose hold at FF, by its own extraction, is below 10 ps, named among
+them the link from ``deq_data[242]`` to ``deq_data[243]``. The input is on
+the link alone, since the register's output net also drives its dequeue port.
+Each net whose pins changed or moved loses its wires and is routed again
+incrementally (``global_route -start_incremental`` ... ``-end_incremental``,
+``detailed_route``), with the release's retry for pins without access. The
+stage repairs setup and hold only where its own timing misses
+``ECO_SETUP_LEAST`` (4 ps) or ``ECO_HOLD_LEAST`` (10 ps), fills, and writes
+``build/eco1/layout/final.{odb,def,v}`` and ``final_power.v``; ``make
+eco1-gds`` merges the GDS as for release 1.1.
+
+==============================  ==================  ==================
+figure (the stage's timing)     release 1.1         ECO 1
+==============================  ==================  ==================
+setup at SS, func               +4.6 ps             +4.5 ps
+hold at FF, func                +4.9 ps             +12.1 ps
+hold at FF, shift               +4.9 ps             +10.6 ps
+hold buffer area                382.20 um2          387.97 um2
+cells added, removed            n/a                 100, 47
+cells resized, moved            n/a                 0, 0
+nets routed again               n/a                 235
+router violations               n/a                 0
+==============================  ==================  ==================
+
+For this patch the comparison finds 15 changed endpoints, the bits of
+``u_write.u_tracker.pick_second`` whose next state is now 0 (the lowest bit
+was already always 0, so the RTL comparison lists 16 and the simulation 15).
+One tie cell drives their D pins, 47 gates that fed only them are removed,
+and 99 delay cells stand at scan inputs. No repair was needed, and the stage
+took about 4 minutes at 8 threads. The figures are the stage's own
+(``build/eco1/layout/reports/eco1.rpt``); sign-off's are in the run records.
+
 GDS
 ---
 
