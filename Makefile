@@ -21,7 +21,7 @@ include eco/eco1.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function function-release test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds signoff signoff-release-1.1 own-checks reports picture ci ci-flow function function-release test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -180,11 +180,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
 	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
 
-# the whole sign-off of the routed layout, then the project's own checks
+# the whole sign-off of release 1.2: release 1.1's layout, the functional ECO on it, the ECO's
+# configuration and the project's own checks of the ECO layout (eco/eco1.mk)
 # four cores keep a run of this size within the machine's memory
-SIGNOFF_DIR = $(BUILD)/signoff/ilrx
 SIGNOFF_ARGS ?= -j 4
-signoff: $(FLOW_DIR)/final.gds
+signoff: signoff-eco1
+
+# the whole sign-off of release 1.1's routed layout, then the project's own checks
+SIGNOFF_DIR = $(BUILD)/signoff/ilrx
+signoff-release-1.1: $(FLOW_DIR)/final.gds
 	signoff run signoff/ilrx.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	  echo "signoff: exit $$status"; $(MAKE) own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
 
