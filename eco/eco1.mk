@@ -123,7 +123,7 @@ $(ECO_PATCH): $(STAMPS)/$(ECO_NAME)_patch.sha
 
 $(STAMPS)/$(ECO_NAME)_layout.sha: FORCE | $(ECO_PATCH)
 	$(call stamp,$(ECO_START).odb $(ECO_PATCH) $(FLOW_COMMON) $(SDC_SHIFT) flow/$(ECO_NAME).tcl $(ROUTE_FINISH_HOOK) \
-	  $(SIGNOFF_TIMING_HOOK) eco/$(ECO_NAME)_settings.mk,every clock global detailed eco views)
+	  $(SIGNOFF_TIMING_HOOK) $(ECO_REPAIR_HOOK) eco/$(ECO_NAME)_settings.mk,every clock global detailed eco views)
 
 $(ECO_LAYOUT)/final.def: private FLOW_DIR = $(ECO_LAYOUT)
 $(ECO_LAYOUT)/final.def: $(STAMPS)/$(ECO_NAME)_layout.sha

@@ -413,7 +413,8 @@ if {[llength $kinds]} {
   global_route -start_incremental
   if {"design" in $kinds} { repair_design }
   if {"setup" in $kinds} {
-    repair_timing -setup -setup_margin [flow::setting ECO_SETUP_TARGET] -few_cells -skip_pin_swap -skip_remap \
+    source [flow::setting ECO_REPAIR_HOOK]
+    repair_timing -setup -setup_margin [flow::setting ECO_SETUP_REPAIR] -few_cells -skip_pin_swap -skip_remap \
       -skip_cell_moves
   }
   if {"hold" in $kinds} {
