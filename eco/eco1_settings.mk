@@ -5,9 +5,10 @@ ECO_PREFIX = $(ECO_NAME)_
 # the worst hold at FF of release 1.1 is the scan link from deq_data[242] to deq_data[243] in shift mode
 ECO_DELAY_LOADS = u_read.deq_data[243]:SI
 ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
-# sign-off read the dequeue input 0.5 ps worse than the stage's extraction after the first ECO
-# (+3.96 against +4.5 ps), under release 1.1's +4.0 ps, so the stage repairs setup below 6 ps to 8 ps
-ECO_SETUP_LEAST = 6
+# the stage repairs setup below ECO_SETUP_LEAST to ECO_SETUP_REPAIR on its own extraction; sign-off
+# read the dequeue input 0.5 ps worse than that extraction (+3.96 against +4.5 ps), but a repair of
+# that path below 6 ps changed no cell, so the stage holds to release 1.1's figure
+ECO_SETUP_LEAST = 4
 ECO_SETUP_REPAIR = 8
 ECO_REPAIR_HOOK = tools/eco1_repair.tcl
 ECO_AREA_PER_PERIOD = 20
