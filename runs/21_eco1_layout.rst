@@ -1,0 +1,70 @@
+Run 21: the functional ECO on release 1.1's layout
+==================================================
+
+The ECO stage (``make eco1-gds`` at 8 threads, commit 8ec3df7) took release
+1.1's routed database from run 20 and the patched synthesis of
+``eco/eco1_rtl.patch`` (one close a cycle, the second pick's registers held
+at 0). It ran in about 4 minutes:
+
+- The cone comparison found 15 changed end points, the bits 1 to 15 of
+  ``u_write.u_tracker.pick_second`` (bit 0 was already 0), proved them, and
+  wrote a patch of one tie cell driving their D pins and 47 removed gates.
+- A delay cell (``HB1xp67``) went in front of the scan input of the link
+  from ``deq_data[242]`` to ``deq_data[243]`` and of each other scan link
+  under 12 ps of hold at FF by the stage's extraction, 99 in all. Release
+  1.1's sign-off already had several dequeue scan links under +10 ps
+  besides +4.2 ps, so one cell could not give +10 ps everywhere.
+- Every other cell stayed locked; 235 nets were routed again with no
+  violation; no repair was needed by the stage's timing.
+
+Sign-off, ``--only frozen,equiv,placement,slack,goals -j 4`` (28 min), and
+``--only structure,crossings`` in a second run that was then stopped to save
+memory for the first:
+
+::
+
+    PASS  placement    4 of 4 items passed, 138 s
+    PASS  frozen       7 of 7 items passed, 545 s
+    PASS  equiv        6 of 6 items passed, 981 s
+    PASS  slack        45 of 45 items passed, 1693 s
+    FAIL  goals        4 of 7 items passed, 0 s
+            fail setup_slack_ns: 0.003958 (at least 0.004)
+    PASS  structure    6 of 6 items passed, 181 s
+    PASS  crossings    10 of 10 items passed, 396 s
+
+The goals check also lists the two bench figures of the limits as not
+measured, since the bench was not part of these runs.
+
+==============================  ==================  ==================
+figure                          release 1.1         ECO 1 (run 21)
+==============================  ==================  ==================
+worst setup at SS (sign-off)    +4.001 ps           +3.958 ps
+worst hold at FF (sign-off)     +4.176 ps           +11.766 ps
+worst hold at SS, TT            n/a                 +25.9, +19.6 ps
+cells added, removed            n/a                 100, 47
+cells resized, moved            n/a                 0, 0
+nets rerouted (frozen check)    n/a                 283
+cell area                       17,024.5 um2        17,026.4 um2
+utilization                     56.42%              56.42%
+hold buffer area (stage)        382.20 um2          387.97 um2
+==============================  ==================  ==================
+
+Hold at FF is now at least +11.8 ps in both modes (worst: the scan link
+from ``deq_data[46]`` to ``deq_data[285]``). The worst setup path is release
+1.1's, ``deq_channel[0]`` to ``deq_ready[0]``, with unchanged logic; it lost
+0.04 ps in sign-off's extraction of the rerouted nets beside the dequeue
+registers, while the stage's extraction reads +4.5 ps before and after. The
+goal of no worse than release 1.1's +4.0 ps is therefore missed by 0.04 ps.
+
+Two attempts followed, each a full stage run in a separate build. The stage
+repaired setup below 6 ps to 8 ps on its own extraction: the router found the
+one path (+4.54 ps) and changed no cell (RSZ-0062, "further steps gained less
+than they cost"). With the router's area weight raised to 20 through a hook
+(``tools/eco1_repair.tcl``) it again changed no cell. The stage then stops on
+its own miss, so its floor was set back to 4 ps, which gives run 21's layout.
+A layout with fewer delay cells beside the dequeue registers, which would
+reroute fewer nets there, was not tried.
+
+Not run on this layout: the power, IR drop, DRC, LVS, electrical, clocks, rtl
+and gatesim checks, the own reports (hold buffers by cause, clocks, cells,
+port, scan shift) and the views. The routing check ran separately.
