@@ -191,6 +191,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - n/a
      - align_slot1 overfills D1 on release 1.1 and passes on the patch
+   * - 21 functional ECO 1 on release 1.1's layout
+     - 8ec3df7 (stage), 0e4e5c7 (record)
+     - ECO stage to GDS; sign-off in part (frozen, equiv, placement, slack, structure, crossings)
+     - +3.958 at SS (sign-off), 0.04 ps short of release 1.1
+     - 0
+     - +11.8 ps (sign-off)
+     - n/a
+     - 0 router violations
+     - 100 cells added, 47 removed, 17,026.4 um2
 
 Records
 -------
@@ -223,3 +232,5 @@ Records
   its release run (run 19).
 - ``20_eco1_fault.rst``: the close-out fault shown on release 1.1's RTL, and
   the ECO's bench on both sources.
+- ``21_eco1_layout.rst``: the functional ECO on release 1.1's layout, its
+  partial sign-off and the two repairs of the setup miss.
