@@ -51,8 +51,8 @@ $(ECO_REGISTERS): $(ECO_DIR)/copy.done scripts/eco_registers.py
 	$(PYTHON) scripts/eco_registers.py --before $(RTL) --after $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL))) \
 	  --macro rtl/macros/$(MACRO_MASTER).sv --out $@
 
-# the ECO's sign-off and the project's own checks on the ECO layout; the scan chains are release
-# 1.1's wherever the ECO adds or removes no flop
+# the ECO's sign-off and the project's own checks on the ECO layout, with the chains that the ECO
+# stage writes; the router's logs of the reports go to release 1.1's log folder
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/ilrx_$(ECO_NAME)
 ECO_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
 
@@ -62,7 +62,9 @@ signoff-eco1: $(ECO_LAYOUT)/final.gds
 	  echo "signoff: exit $$status"; $(MAKE) own-checks-eco1; own=$$?; test $$status -eq 0 -a $$own -eq 0
 
 own-checks-eco1: $(ECO_DIR)/copy.done
-	$(MAKE) own-checks FLOW_DIR=$(ECO_LAYOUT) SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics SCAN_DIR=$(ECO_DIR)/scan \
+	$(MAKE) own-checks REPORT_DB=$(ECO_LAYOUT)/final.odb REPORT_DEF=$(ECO_LAYOUT)/final.def \
+	  REPORT_DIR=$(ECO_LAYOUT)/reports SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+	  NETLIST_SCAN=$(ECO_LAYOUT)/final.v SCAN_DIR=$(ECO_DIR)/scan \
 	  SCAN_STITCH_REPORT=$(if $(wildcard $(ECO_LAYOUT)/reports/chains.rpt),$(ECO_LAYOUT)/reports/chains.rpt,$(FLOW_DIR)/reports/chains.rpt) \
 	  FOURSTATE_DIR=$(ECO_DIR)/fourstate FOURSTATE_RTL="$(ECO_SOURCES) rtl/macros/$(MACRO_MASTER).sv"
 
