@@ -339,7 +339,9 @@ Known misses and weaknesses
   A top that times this block flat may therefore read this link at about
   -2 to 0 ps at FF; that was not run here. Run 17 (a trial, not in the
   release) opened such links to the hold repair and gave +13.6 ps on the
-  router's extraction.
+  router's extraction. Release 1.2's ECO, in work, puts a delay cell at the
+  scan input of this link and of 98 more, on the link alone, and sign-off
+  then reads hold at FF at +11.8 ps or more everywhere (run 21).
 - The router's copy of the reference helper counts the SRAM clock pins among
   the sinks, where sign-off's leaves them out. In one trial layout it took an
   SRAM pin as sw_clk's reference. In release 1.1 every reference of the views
