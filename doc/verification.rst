@@ -501,6 +501,11 @@ compares them, run by run (``scripts/compare_digests.py``, tested with equal,
 moved, differing and missing digests in ``tests/test_digests.py``). The
 results are in run 20.
 
+On the patched copy with this bench, ``make function-eco1`` passes coverage
+and catches 27 of 30 and 17 of 20 mutants. The survivors are release 1.1's
+(18, 21, 27, 97, 108 and 109, see Mutants), and the mutant draw of the
+patched copy left none in the changed close-out logic.
+
 =================  ============================================================
 run                figures
 =================  ============================================================
