@@ -96,5 +96,22 @@ own report's +9.6 ps is below the +10 ps target. Its hold buffer area counts the
 named by the hold repairs only: the ECO's 99 delay cells (eco1_delay*, about
 5.8 um2, 0.03%) are not in it.
 
-Not run on this layout: the power, IR drop, DRC, LVS, rtl and gatesim
-checks, the views and the read-back.
+Two more partial runs on the same layout, started after the first, gave::
+
+    PASS  grid         7 of 7 items passed, 260 s
+    PASS  macros       7 of 7 items passed, 1852 s
+    PASS  power        6 of 6 items passed, 2808 s
+    PASS  electrical   13 of 13 items passed, 3514 s
+    PASS  parasitics   3 of 3 items passed, 3519 s
+    PASS  corners      11 of 11 items passed, 3522 s
+    PASS  ir           2 of 2 items passed, 3725 s
+    PASS  lvs          7 of 7 items passed, 498 s
+    PASS  rtl          6 of 6 items passed, 1874 s
+    PASS  drc          3 of 3 items passed, 3328 s
+
+The clocks, sdc, constrained and exceptions checks of the second of these
+runs had not ended when the work stopped, and have no result here.
+
+Not run on this layout: gatesim, the bench, coverage and mutants through the
+whole configuration (they ran on the patched copy in CI), the record, the
+views and the read-back, and ``make signoff`` from a clean checkout.
