@@ -193,7 +193,7 @@ sign-off command's. Hold is the worst hold slack at FF.
      - align_slot1 overfills D1 on release 1.1 and passes on the patch
    * - 21 functional ECO 1 on release 1.1's layout
      - 8ec3df7 (stage), 0e4e5c7 (record)
-     - ECO stage to GDS; sign-off in part (frozen, equiv, placement, slack, structure, crossings)
+     - ECO stage to GDS; sign-off in part (frozen, equiv, rtl, slack, routing, power, IR, DRC, LVS and more; clocks not ended)
      - +3.958 at SS (sign-off), 0.04 ps short of release 1.1
      - 0
      - +11.8 ps (sign-off)
