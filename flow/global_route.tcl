@@ -14,6 +14,7 @@ foreach mode {func shift} {
   define_scene ${mode}_fast -mode $mode -liberty $fast
 }
 source [flow::setting PLATFORM_DIR]/setRC.tcl
+set_dont_use [flow::setting SYNTH_DONT_USE]
 set_mode func
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 set_routing_layers -signal [flow::setting SIGNAL_LAYERS] -clock [flow::setting SIGNAL_LAYERS]

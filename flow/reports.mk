@@ -65,7 +65,7 @@ cell-report: $(REPORT_DEF)
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) scripts/cell_report.py --def $(REPORT_DEF) --lef $(LEFS) --core-margin $(CORE_MARGIN) \
 	  --slvt-max $(SLVT_SHARE_MAX) --utilization-max $(FINAL_UTILIZATION_MAX) \
-	  --utilization-target $(CORE_UTILIZATION) --out $(REPORT_DIR)/cells.rpt
+	  --utilization-target $(CORE_UTILIZATION) --dont-use "$(SYNTH_DONT_USE)" --out $(REPORT_DIR)/cells.rpt
 
 # the dequeue port's worst paths at SS and FF, in both modes, as sign-off and as the hand-off views
 # time them; PORT_LEAST is the least slack that the views must give each dequeue input and output

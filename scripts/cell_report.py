@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import pathlib
 import re
 import sys
@@ -81,13 +82,15 @@ def read_def(path):
     return units, die, components
 
 
-def count(masters, units, die, components, core_margin):
+def count(masters, units, die, components, core_margin, dont_use):
     figures = {"flavours": collections.Counter(), "excluded": collections.Counter(),
-               "cells": 0.0, "taps": 0.0, "macros": 0.0, "macro_count": 0}
+               "cells": 0.0, "taps": 0.0, "macros": 0.0, "macro_count": 0, "barred": collections.Counter()}
     for name, master_name in components.items():
         master = masters.get(master_name)
         if master is None:
             raise CannotRun(f"no LEF for {master_name} ({name})")
+        if any(fnmatch.fnmatchcase(master_name, pattern) for pattern in dont_use):
+            figures["barred"][master_name] += 1
         area = master.width * master.height
         if master.kind.startswith("BLOCK"):
             figures["macros"] += area
@@ -130,6 +133,10 @@ def report(figures, slvt_max, utilization_max, utilization_target):
     share = figures["flavours"]["SLVT"] / total
     if share > slvt_max:
         faults.append(f"SLVT is {100 * share:.1f}% of the instances, over {100 * slvt_max:.0f}%")
+    barred = ", ".join(f"{number} {name}" for name, number in sorted(figures["barred"].items()))
+    lines.append(f"masters on the dont-use list: {barred or 'none'}")
+    if barred:
+        faults.append(f"masters on the dont-use list: {barred}")
 
     used = figures["cells"] + figures["taps"] + figures["macros"]
     utilization = used / figures["core"]
@@ -152,12 +159,16 @@ def main():
     parser.add_argument("--slvt-max", type=float, required=True)
     parser.add_argument("--utilization-max", type=float, required=True)
     parser.add_argument("--utilization-target", type=float, required=True)
+    parser.add_argument("--dont-use", required=True, help="the synthesis dont-use patterns, in one argument")
     parser.add_argument("--out", type=pathlib.Path)
     arguments = parser.parse_args()
 
     try:
+        dont_use = arguments.dont_use.split()
+        if not dont_use:
+            raise CannotRun("no dont-use pattern given")
         masters = read_lef(arguments.lef)
-        figures = count(masters, *read_def(arguments.layout), arguments.core_margin)
+        figures = count(masters, *read_def(arguments.layout), arguments.core_margin, dont_use)
         lines, faults = report(figures, arguments.slvt_max, arguments.utilization_max, arguments.utilization_target)
         lines.insert(0, f"layout: {arguments.layout}")
         lines += [f"cell_report: {fault}" for fault in faults]

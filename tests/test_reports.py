@@ -36,6 +36,7 @@ CLOCK_CASES = [
 
 CELL_CASES = [
     ("slvt.def", "SLVT is 41.7% of the instances, over 28%"),
+    ("barred.def", "masters on the dont-use list: 1 INVxp33_ASAP7_75t_R"),
     ("utilization.def", "utilization 71.73% is over 60%"),
     ("flavour.def", "INVx1_PLAIN (inv_l2) has no threshold-voltage suffix"),
     ("master.def", "no LEF for NAND2xp5_ASAP7_75t_L (inv_l1)"),
@@ -72,7 +73,7 @@ def clock_report(raws):
 def cell_report(layout):
     return run("scripts/cell_report.py", "--def", layout, "--lef", CASES / "cells" / "cells.lef",
                "--core-margin", "2.16", "--slvt-max", "0.28", "--utilization-max", "0.60",
-               "--utilization-target", "0.53")
+               "--utilization-target", "0.53", "--dont-use", "*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*")
 
 
 def test_hold_report_passes_on_good_reports(tmp_path):

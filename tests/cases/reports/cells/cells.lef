@@ -12,6 +12,11 @@ MACRO INVx1_ASAP7_75t_R
   SIZE 1.0 BY 0.27 ;
 END INVx1_ASAP7_75t_R
 
+MACRO INVxp33_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.0 BY 0.27 ;
+END INVxp33_ASAP7_75t_R
+
 MACRO INVx1_ASAP7_75t_L
   CLASS CORE ;
   SIZE 1.0 BY 0.27 ;
