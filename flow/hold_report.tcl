@@ -179,7 +179,13 @@ proc cause {buffer} {
   return functional
 }
 
-set pattern [flow::setting HOLD_BUFFER_PATTERN]
+# every cell that a hold repair or an ECO adds for hold, by the name its origin gives it
+set patterns {}
+foreach entry [flow::setting HOLD_CELL_PATTERNS] {
+  if {![regexp {^([a-z]+)=(.+)$} $entry -> origin pattern]} { error "HOLD_CELL_PATTERNS entry $entry is not ORIGIN=PATTERN" }
+  lappend patterns $origin $pattern
+}
+if {![llength $patterns]} { error "HOLD_CELL_PATTERNS is empty" }
 set cell_area 0.0
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -187,9 +193,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
   set area [flow::area $inst]
   set cell_area [expr {$cell_area + $area}]
-  if {![string match $pattern [$inst getName]]} continue
+  set origin ""
+  foreach {name pattern} $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set origin $name
+      break
+    }
+  }
+  if {$origin eq ""} continue
   if {![is_buffer $inst]} { error "[$inst getName] matches $pattern but is no buffer ([$master getName])" }
-  puts $raw "buffer [$inst getName] [$master getName] [format %.4f $area] [cause $inst]"
+  puts $raw "buffer [$inst getName] [$master getName] [format %.4f $area] [cause $inst] $origin"
   incr count
 }
 puts $raw "buffers $count"

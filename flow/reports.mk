@@ -9,8 +9,10 @@ REPORT_THREADS ?= 4
 REPORT_PARASITICS ?= spef
 SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 
-# the hold repair names the buffers it inserts hold<N>
+# the cells added for hold, ORIGIN=PATTERN by instance name: the flow's hold repairs name theirs
+# hold<N>, and an ECO stage its delay cells <ECO>_delay<N>
 HOLD_BUFFER_PATTERN ?= hold[0-9]*
+HOLD_CELL_PATTERNS ?= repair=$(HOLD_BUFFER_PATTERN) eco=*_delay[0-9]*
 
 # limits of the specification
 HOLD_AREA_MAX ?= 0.08
@@ -19,7 +21,7 @@ CLOCK_INSERTION_MAX ?= 350
 SLVT_SHARE_MAX ?= 0.28
 FINAL_UTILIZATION_MAX ?= 0.60
 
-export REPORT_DB REPORT_DIR REPORT_PARASITICS SPEF_DIR HOLD_BUFFER_PATTERN
+export REPORT_DB REPORT_DIR REPORT_PARASITICS SPEF_DIR HOLD_BUFFER_PATTERN HOLD_CELL_PATTERNS
 
 HOLD_RAW = $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/hold_$(corner).raw)
 CLOCK_RAW = $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_$(corner).raw)

@@ -8,7 +8,9 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 CAUSES = {"shift": "shift", "macro": "macro pins", "port": "ports", "functional": "functional paths"}
 
-Buffer = collections.namedtuple("Buffer", "name master area cause")
+ORIGINS = {"repair": "hold repairs", "eco": "ECO delay cells"}
+
+Buffer = collections.namedtuple("Buffer", "name master area cause origin")
 
 
 class CannotRun(Exception):
@@ -42,8 +44,8 @@ def read_raw(path):
             elif key == "hold" and len(words) == 4 and words[1] in MODES:
                 slack = None if words[2] == "none" else float(words[2])
                 raw["hold"][words[1]] = (slack, int(words[3]))
-            elif key == "buffer" and len(words) == 5 and words[4] in CAUSES:
-                raw["buffers"].append(Buffer(words[1], words[2], float(words[3]), words[4]))
+            elif key == "buffer" and len(words) == 6 and words[4] in CAUSES and words[5] in ORIGINS:
+                raw["buffers"].append(Buffer(words[1], words[2], float(words[3]), words[4], words[5]))
             elif key == "buffers" and len(words) == 2:
                 raw["buffer_count"] = int(words[1])
             elif key == "standard_cell_area" and len(words) == 2:
@@ -57,7 +59,7 @@ def read_raw(path):
     if missing:
         raise CannotRun(f"{path}: sections missing: {', '.join(missing)}")
     if raw["buffer_count"] != len(raw["buffers"]):
-        raise CannotRun(f"{path}: {raw['buffer_count']} hold buffers counted, {len(raw['buffers'])} listed")
+        raise CannotRun(f"{path}: {raw['buffer_count']} cells added for hold counted, {len(raw['buffers'])} listed")
     return raw
 
 
@@ -88,10 +90,10 @@ def read_corners(paths, parasitics, database):
     first = corners[CORNERS[0]]
     for corner in CORNERS[1:]:
         if corners[corner]["buffers"] != first["buffers"] or corners[corner]["cell_area"] != first["cell_area"]:
-            raise CannotRun(f"the hold buffers of {corner} differ from those of {CORNERS[0]}, "
+            raise CannotRun(f"the cells added for hold at {corner} differ from those of {CORNERS[0]}, "
                             f"so the reports come from different databases")
     if not first["buffers"]:
-        raise CannotRun("no instance matches the hold-buffer pattern, so the pattern or the database is wrong")
+        raise CannotRun("no instance matches the patterns of cells added for hold, so the patterns or the database are wrong")
     return corners
 
 
@@ -120,20 +122,25 @@ def causes(raw, area_max):
     lines = []
     faults = []
     cell_area = raw["cell_area"]
-    lines.append(f"{'cause':18}{'buffers':>9}{'area':>13}{'share':>9}")
+    lines.append(f"{'origin':18}{'cause':18}{'cells':>9}{'area':>13}{'share':>9}")
+    for origin, source in ORIGINS.items():
+        for cause, title in CAUSES.items():
+            chosen = [buffer for buffer in raw["buffers"] if buffer.cause == cause and buffer.origin == origin]
+            area = sum(buffer.area for buffer in chosen)
+            lines.append(f"{source:18}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
     for cause, title in CAUSES.items():
         chosen = [buffer for buffer in raw["buffers"] if buffer.cause == cause]
         area = sum(buffer.area for buffer in chosen)
-        lines.append(f"{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
+        lines.append(f"{'both':18}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
     area = sum(buffer.area for buffer in raw["buffers"])
     share = area / cell_area
-    lines.append(f"{'total':18}{len(raw['buffers']):>9}{area:>9.2f} um2{100 * share:>8.2f}%  "
+    lines.append(f"{'total':36}{len(raw['buffers']):>9}{area:>9.2f} um2{100 * share:>8.2f}%  "
                  f"(limit {100 * area_max:.2f}%)")
     masters = collections.Counter(buffer.master for buffer in raw["buffers"])
     lines.append("masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
     lines.append(f"standard-cell area: {cell_area:.2f} um2, without taps, fill and decap")
     if share > area_max:
-        faults.append(f"hold buffers take {100 * share:.2f}% of the standard-cell area, over {100 * area_max:.2f}%")
+        faults.append(f"cells added for hold take {100 * share:.2f}% of the standard-cell area, over {100 * area_max:.2f}%")
     return lines, faults
 
 

@@ -14,12 +14,13 @@ HOLD_CASES = [
     ("missing_section", "sections missing: hold shift"),
     ("unparsed", "cannot read 'buffer hold104 BUFx2_ASAP7_75t_R 0.0729 clock'"),
     ("truncated", "was not written to the end"),
-    ("over_limit", "hold buffers take 9.26% of the standard-cell area, over 8.00%"),
+    ("over_limit", "cells added for hold take 9.26% of the standard-cell area, over 8.00%"),
     ("negative_slack", "FF func: worst hold slack -2.3 ps, 4 ends under 0"),
     ("estimate", "parasitics are estimate, not spef as asked"),
     ("unannotated", "12 loaded nets have no parasitics"),
-    ("different", "the hold buffers of FF differ from those of SS"),
-    ("no_buffers", "no instance matches the hold-buffer pattern"),
+    ("different", "the cells added for hold at FF differ from those of SS"),
+    ("no_buffers", "no instance matches the patterns of cells added for hold"),
+    ("origin", "cannot read 'buffer hold105 BUFx2_ASAP7_75t_R 0.0729 functional resize'"),
     ("rewritten", "the database was written again between the corners"),
 ]
 
