@@ -1,4 +1,3 @@
-RTL_DIR ?= rtl
 BUILD ?= build
 PYTHON ?= python3
 
@@ -8,20 +7,24 @@ export NETLIST = $(SYNTH_DIR)/ilrx.v
 export SDC_FUNC = constraints/ilrx_func.sdc
 export SDC_SHIFT = constraints/ilrx_shift.sdc
 STAMPS = $(BUILD)/stamps
-RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+include patch/patch.mk
+
+# release 1.2's sources are the patched copy of rtl/
+RTL_DIR = $(PATCHED_DIR)/rtl
+RTL = $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv))))
 
 include flow/settings.mk
 include tools/tools.mk
 include flow/reports.mk
 include tests/scan/scan.mk
 include flow/views.mk
-include eco/eco1.mk
 
 # a stage is redone when its inputs or its sections of the settings change
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute route eco gds signoff signoff-release-1.1 own-checks reports picture ci ci-flow function function-release test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function function-release test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -33,7 +36,7 @@ route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/final.def
 
 # synthesis
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: FORCE | $(PATCHED_DIR)/copy.done
 	$(call stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,every synthesis)
 
 # the sources are copied first, so that equivalence compares with exactly what was synthesized
@@ -122,18 +125,18 @@ test-checks:
 equivalence: $(FLOW_DIR)/placed.def
 	$(call equivalence,$(SYNTH_DIR)/rtl/*.sv,$(FLOW_DIR)/placed.v)
 
-signoff-early: $(FLOW_DIR)/placed.def
+signoff-early: $(FLOW_DIR)/placed.def $(PATCHED_DIR)/copy.done
 	signoff run signoff/ilrx.toml --early $(FLOW_DIR)/placed.def
 
 ci-flow: test-checks check-timing check-layout equivalence signoff-early
 
-# testbench, mutants and the reference model
-function:
+# testbench, mutants and the reference model of release 1.2
+function: $(PATCHED_DIR)/copy.done
 	signoff run signoff/ilrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# release 1.1's sources and bench are locked, so CI runs their mutants and coverage only through the ECO's copy
+# release 1.1's locked sources and bench
 function-release:
-	signoff run signoff/ilrx.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/ilrx.toml -D design=design.json --only lock,design,bench --out $(BUILD)/signoff/function_1_1
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -141,18 +144,18 @@ test:
 # four-state reset check, and the same check on a copy with a planted reset fault
 FOURSTATE_DIR = $(BUILD)/fourstate
 FOURSTATE_TB = tests/fourstate/ilrx_fourstate_tb.sv
-FOURSTATE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") rtl/macros/$(MACRO_MASTER).sv
+FOURSTATE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))") rtl/macros/$(MACRO_MASTER).sv
 
-fourstate:
+fourstate: $(PATCHED_DIR)/copy.done
 	@mkdir -p $(FOURSTATE_DIR)
 	$(call fourstate_sim,$(FOURSTATE_TB),$(FOURSTATE_RTL),$(FOURSTATE_DIR)/good.log); status=$$?; \
 	  grep "FOURSTATE" $(FOURSTATE_DIR)/good.log; echo "fourstate: exit $$status"; \
 	  test $$status -eq 0 && grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/good.log
 
-fourstate-fault:
+fourstate-fault: $(PATCHED_DIR)/copy.done
 	@rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
-	cp -r rtl $(FOURSTATE_DIR)/bad/
-	patch -p1 -d $(FOURSTATE_DIR)/bad < tests/fourstate/bad_reset.patch
+	cp --parents $(FOURSTATE_RTL) $(FOURSTATE_DIR)/bad/
+	patch -p1 -d $(FOURSTATE_DIR)/bad/$(PATCHED_DIR) < tests/fourstate/bad_reset.patch
 	$(call fourstate_sim,$(FOURSTATE_TB),$(addprefix $(FOURSTATE_DIR)/bad/,$(FOURSTATE_RTL)),$(FOURSTATE_DIR)/bad.log); status=$$?; \
 	  grep "FOURSTATE" $(FOURSTATE_DIR)/bad.log; echo "fourstate-fault: exit $$status, a failure is expected"; \
 	  test $$status -ne 0 && grep -q "^FOURSTATE FAIL" $(FOURSTATE_DIR)/bad.log
@@ -160,7 +163,7 @@ fourstate-fault:
 # every run of the bench in four states from the sources under BENCH_ROOT, seed 1
 BENCH_ROOT ?= .
 BENCH_FOURSTATE_DIR ?= $(BUILD)/bench_fourstate
-design_field = $(shell $(PYTHON) -c "import json; design = json.load(open('design.json')); print($(1))")
+design_field = $(shell $(PYTHON) -c "import json; design = json.load(open('$(DESIGN_JSON)')); print($(1))")
 BENCH_TOP = $(call design_field,design['bench']['top'])
 BENCH_SOURCES = $(addprefix $(BENCH_ROOT)/,$(FOURSTATE_RTL) $(call design_field,' '.join(design['bench']['files'])))
 BENCH_RUNS = $(patsubst +test=%,%,$(call design_field,' '.join(design['bench']['plusargs'])))
@@ -170,7 +173,7 @@ BENCH_PERIOD = $(call design_field,design['clocks'][0]['period_ns'])
 model:
 	$(MAKE) -C formal model
 
-ci: function-release function-eco1 test ci-flow signoff-early-eco1
+ci: function-release function test ci-flow
 
 # gds of the routed layout, cells from the kit's libraries and the srams as empty abstracts
 GDS_LIBRARIES = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -180,15 +183,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
 	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
 
-# the whole sign-off of release 1.2: release 1.1's layout, the functional ECO on it, the ECO's
-# configuration and the project's own checks of the ECO layout (eco/eco1.mk)
+# the whole sign-off of release 1.2's routed layout, then the project's own checks
 # four cores keep a run of this size within the machine's memory
 SIGNOFF_ARGS ?= -j 4
-signoff: signoff-eco1
-
-# the whole sign-off of release 1.1's routed layout, then the project's own checks
 SIGNOFF_DIR = $(BUILD)/signoff/ilrx
-signoff-release-1.1: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(PATCHED_DIR)/copy.done
 	signoff run signoff/ilrx.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	  echo "signoff: exit $$status"; $(MAKE) own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
 

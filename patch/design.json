@@ -1,0 +1,117 @@
+{
+  "top": "ilrx",
+  "files": [
+    "build/patched/rtl/ilrx.sv",
+    "build/patched/rtl/ilrx_bank_queue.sv",
+    "build/patched/rtl/ilrx_burst_plan.sv",
+    "build/patched/rtl/ilrx_burst_tracker.sv",
+    "build/patched/rtl/ilrx_cfg_sync.sv",
+    "build/patched/rtl/ilrx_clock_mux.sv",
+    "build/patched/rtl/ilrx_counters.sv",
+    "build/patched/rtl/ilrx_crossbar.sv",
+    "build/patched/rtl/ilrx_decoder.sv",
+    "build/patched/rtl/ilrx_desc_queue.sv",
+    "build/patched/rtl/ilrx_desc_writer.sv",
+    "build/patched/rtl/ilrx_free_fifo.sv",
+    "build/patched/rtl/ilrx_line_pool.sv",
+    "build/patched/rtl/ilrx_read.sv",
+    "build/patched/rtl/ilrx_registers.sv",
+    "build/patched/rtl/ilrx_reset_ctrl.sv",
+    "build/patched/rtl/ilrx_reset_sync.sv",
+    "build/patched/rtl/ilrx_ring.sv",
+    "build/patched/rtl/ilrx_sram_128x64.sv",
+    "build/patched/rtl/ilrx_stat_sync.sv",
+    "build/patched/rtl/ilrx_sync.sv",
+    "build/patched/rtl/ilrx_write.sv",
+    "build/patched/rtl/ilrx_xoff.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "sw_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sw_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ilrx_tb",
+    "files": [
+      "build/patched/tb/ilrx_tb_pkg.sv",
+      "build/patched/tb/ilrx_tb_pcs.sv",
+      "build/patched/tb/ilrx_tb_switch.sv",
+      "build/patched/tb/ilrx_tb_ring.sv",
+      "build/patched/tb/ilrx_tb_short.sv",
+      "build/patched/tb/ilrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=channels",
+      "+test=in_step,short_mix,short_packets",
+      "+test=line_ends",
+      "+test=bank_overflow",
+      "+test=queue_full",
+      "+test=align_crc,align_slot1",
+      "+test=reset_core,reset_sw,align_resets",
+      "+test=ring,flush",
+      "+test=disabled_channel,disabled_full",
+      "+test=idle_align,align_slot0",
+      "+test=register_clamps,owed_close_cap"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ilrx_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/ilrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbyte_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
