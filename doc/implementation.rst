@@ -52,12 +52,16 @@ the SRAMs at their Liberty area of 2,752 um2.
 Size
 ----
 
-The planned size of ILRX is about 100,000 instances, which is the count at
-WQ_DEPTH 4, the least bank write-queue depth that keeps sixteen channels in
-step free of truncation. The first estimate of the plan was about 50,000
-instances, half of that. The synthesized netlist may hold up to 1.5 times the
-planned size, and the flat synthesis has 100,921 instances in run 11 (100,535
-before the change for three packet ends a cycle).
+The requirements plan ILRX at about 50,000 instances, with the bank
+write-queue depth (2 to 6 accepted) as the main lever on size at the same
+throughput; the synthesized netlist may hold up to 1.5 times that, 75,000
+cells without buffers and ties. ILRX misses it: release 1.2's synthesis
+(commit b6adc5a, the close-out patch alone) has 101,111 cells, 100,234 of them
+without buffers and ties, and 19,682 registers. WQ_DEPTH is 4, the least depth
+that keeps sixteen channels in step free of truncation, and the eight bank
+queues hold only 12 % of the cells (table below); the line pool, the burst
+tracker, the descriptor writer and the descriptor queues hold half of them.
+The sign-off size check fails, and signoff/pending lists it.
 
 The size of each unit comes from a second synthesis with the same libraries,
 settings and constraints, in which every module keeps its borders.

@@ -1,7 +1,7 @@
 # ilrx: interlaken receive segment splitter, one 600G host port
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
