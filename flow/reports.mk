@@ -21,6 +21,9 @@ CLOCK_INSERTION_MAX ?= 350
 SLVT_SHARE_MAX ?= 0.28
 FINAL_UTILIZATION_MAX ?= 0.60
 
+# the scan swap puts scan flops, which synthesis may not use, in place of the registers
+SCAN_FLOP_MASTERS ?= SDFH*_ASAP7* SDFL*_ASAP7*
+
 export REPORT_DB REPORT_DIR REPORT_PARASITICS SPEF_DIR HOLD_BUFFER_PATTERN HOLD_CELL_PATTERNS
 
 HOLD_RAW = $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/hold_$(corner).raw)
@@ -67,7 +70,8 @@ cell-report: $(REPORT_DEF)
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) scripts/cell_report.py --def $(REPORT_DEF) --lef $(LEFS) --core-margin $(CORE_MARGIN) \
 	  --slvt-max $(SLVT_SHARE_MAX) --utilization-max $(FINAL_UTILIZATION_MAX) \
-	  --utilization-target $(CORE_UTILIZATION) --dont-use "$(SYNTH_DONT_USE)" --out $(REPORT_DIR)/cells.rpt
+	  --utilization-target $(CORE_UTILIZATION) --dont-use "$(SYNTH_DONT_USE)" \
+	  --allow "$(SCAN_FLOP_MASTERS)" --out $(REPORT_DIR)/cells.rpt
 
 # the dequeue port's worst paths at SS and FF, in both modes, as sign-off and as the hand-off views
 # time them; PORT_LEAST is the least slack that the views must give each dequeue input and output

@@ -82,15 +82,13 @@ def read_def(path):
     return units, die, components
 
 
-def count(masters, units, die, components, core_margin, dont_use):
+def count(masters, units, die, components, core_margin, dont_use, allowed):
     figures = {"flavours": collections.Counter(), "excluded": collections.Counter(),
                "cells": 0.0, "taps": 0.0, "macros": 0.0, "macro_count": 0, "barred": collections.Counter()}
     for name, master_name in components.items():
         master = masters.get(master_name)
         if master is None:
             raise CannotRun(f"no LEF for {master_name} ({name})")
-        if any(fnmatch.fnmatchcase(master_name, pattern) for pattern in dont_use):
-            figures["barred"][master_name] += 1
         area = master.width * master.height
         if master.kind.startswith("BLOCK"):
             figures["macros"] += area
@@ -106,6 +104,9 @@ def count(masters, units, die, components, core_margin, dont_use):
                 raise CannotRun(f"{master_name} ({name}) has no threshold-voltage suffix")
             figures["flavours"][FLAVOURS[match.group(1)]] += 1
             figures["cells"] += area
+            if any(fnmatch.fnmatchcase(master_name, pattern) for pattern in dont_use) and \
+                    not any(fnmatch.fnmatchcase(master_name, pattern) for pattern in allowed):
+                figures["barred"][master_name] += 1
         else:
             raise CannotRun(f"{master_name} ({name}) is of class {master.kind}, neither cell nor block")
     x0, y0, x1, y1 = die
@@ -160,6 +161,7 @@ def main():
     parser.add_argument("--utilization-max", type=float, required=True)
     parser.add_argument("--utilization-target", type=float, required=True)
     parser.add_argument("--dont-use", required=True, help="the synthesis dont-use patterns, in one argument")
+    parser.add_argument("--allow", default="", help="masters that the flow places on purpose, such as scan flops")
     parser.add_argument("--out", type=pathlib.Path)
     arguments = parser.parse_args()
 
@@ -168,7 +170,7 @@ def main():
         if not dont_use:
             raise CannotRun("no dont-use pattern given")
         masters = read_lef(arguments.lef)
-        figures = count(masters, *read_def(arguments.layout), arguments.core_margin, dont_use)
+        figures = count(masters, *read_def(arguments.layout), arguments.core_margin, dont_use, arguments.allow.split())
         lines, faults = report(figures, arguments.slvt_max, arguments.utilization_max, arguments.utilization_target)
         lines.insert(0, f"layout: {arguments.layout}")
         lines += [f"cell_report: {fault}" for fault in faults]
