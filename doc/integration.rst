@@ -347,9 +347,11 @@ Known misses and weaknesses
   SRAM pin as sw_clk's reference. In release 1.1 every reference of the views
   is a register, as in sign-off.
 - The bank write queues hold four entries (WQ_DEPTH 4). Traffic whose write
-  pointers meet on one segment truncates packets (the constructed pattern of
-  ILRX derived sizes, "Bank write-queue depth", truncates 14 packets in 20
-  rounds in the reference model). Random traffic on 16 channels overflows
+  pointers meet on one segment truncates packets: the constructed pattern of
+  ILRX derived sizes, "Bank write-queue depth", truncates 180 of its 320
+  packets at the ports, each at its first word with a descriptor of length 0
+  (the reference model, which starts the next packet after the last word
+  written, truncates 14). Random traffic on 16 channels overflows
   rarely: the model truncated none of 3,000 packets of 1 to 120, 1 to 300 or
   1 to 1,500 bytes at this depth. A truncated packet's descriptor has status
   2, and it counts in TRNC.

@@ -66,9 +66,9 @@ n+5         the switch samples the response
 
 ``deq_ready[c]`` is registered. It is formed in the cycle in which R1 handles
 the grant sampled at the last edge, from the read count after that grant, so it
-counts every grant sampled before the edge at which it changes. A grant sampled
-at that same edge is not yet counted, and an arbiter that grants one channel in
-two consecutive cycles must allow for it. ``deq_ready[c]`` is 1 for a channel
+counts every grant sampled before the edge at which it changes. It also counts
+the grant that the same edge samples at the pins, so the switch can grant one
+channel from ``deq_ready`` in consecutive cycles. ``deq_ready[c]`` is 1 for a channel
 with an abort pending, and all 16 bits are 0 while the free FIFO is full and
 while the switch side or its queue state is in reset.
 

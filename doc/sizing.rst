@@ -256,9 +256,14 @@ The stated overflow traffic for the testbench is the last row. Each channel c
 first receives one packet of 64 + 8 * ((8 - c) mod 8) bytes, one every 8
 cycles, which leaves every write pointer at segment 0. Channels 0 to 15 then
 receive 65-byte packets in turn at full rate. Bank 0 receives 32 words in 20
-cycles, a backlog of 12, and at WQ_DEPTH 4 the model truncates 14 packets in
-20 rounds, the first on channel 5 in the first round. Most lose their first
-word and so have no descriptor. Random traffic on 16 channels overflows
+cycles, a backlog of 12. At WQ_DEPTH 4 the model truncates 14 packets in 20
+rounds, the first on channel 5 in the first round; it starts the next packet
+after the last word written, and most of its truncated packets lose their
+first word and so have no descriptor (the model's rule). The specification and
+the RTL start the next packet after the last word received, so the pattern
+keeps its alignment: measured at the ports, the RTL truncates 180 of the 320
+packets of the 20 rounds, each at its first word, with a descriptor of length
+0 counted in TRNC. Random traffic on 16 channels overflows
 rarely. Of 3,000 packets each of 1 to 120, 1 to 300 and 1 to 1,500 bytes,
 WQ_DEPTH 3 truncates 10, 7 and 1, and WQ_DEPTH 4, 5 and 6 truncate none
 (``random_120_truncated_wqD``, ``random_300_truncated_wqD``,
@@ -419,12 +424,16 @@ are part of the reference behaviour.
   cycle, under the same line cap and free-list conditions. At most one line
   is taken this way per cycle. Without this rule legal traffic is refused
   with an empty buffer.
-- Ahead lines are refilled at the end of each cycle, lowest channel first.
-  The free list is first in, first out.
+- The model refills ahead lines at the end of each cycle, lowest channel
+  first. The RTL takes the next line when the current line closes (ILRX
+  specification, Closing, flushing and committing lines). The free list is
+  first in, first out.
 - A line closes only while the channel holds the line after it, so that its
   ``table_next`` is valid when the read side follows it. A flush waits for
   the ahead line in the same way, and the ahead line becomes the current line.
-- A packet with no byte in the buffer gets no descriptor and counts in TRNC.
+- In the model a packet with no byte in the buffer gets no descriptor and
+  counts in TRNC. The RTL gives a packet truncated at its first word a
+  descriptor of length 0, as the specification states, and counts it in TRNC.
 - eop_format 0010 to 0111 ends the packet with error.
 - A burst of a disabled channel closes an open packet of that channel with
   error, as the specification states.

@@ -111,9 +111,10 @@ A control word is processed in link order:
 An end of packet is ignored when no burst is open or the burst's channel has
 no open packet. A truncated packet already has its descriptor: its end of
 packet, a new start on its channel, an alignment loss or a CRC error writes no
-second one. eop_format 0010 to 0111 ends the packet with error. A good end
-counts 8(n - 1) + xyz bytes for n words written (xyz = 000 counts 8), and
-every other close counts 8n.
+second one. eop_format 0010 to 0111 ends the packet with error. An end with
+eop_format 1xyz counts 8(n - 1) + xyz bytes for n words written (xyz = 000
+counts 8), also when the packet is marked errored, and every other close
+counts 8n.
 
 Data words belong to the burst opened by the last accepted burst control
 word, and are discarded when no burst is open. An idle control word closes the
@@ -203,10 +204,12 @@ Closing, flushing and committing lines
 
 A channel's current line is the line of its next claimed segment: the segment
 that its next data word takes while a packet is open, or the one at which its
-next packet starts. A line becomes current when the next claimed segment enters
-it. A reservation that reaches into a later line while its packet is open does
-not move the current line. When that packet ends, its next claimed segment lies
-beyond its last claimed segment, and the line that holds it becomes current.
+next packet starts. The ahead line becomes current, and the next line is
+taken, when the current line closes. While the pointer stands at the start of
+the ahead line and an open packet's last claimed segment is still in the
+current line, the channel holds no line after the ahead line, so a start that
+needs one is taken only under the same-cycle rule. A reservation that reaches
+into a later line while its packet is open does not move the current line.
 
 A line is closed when no later event of its channel can place anything in it:
 the channel's next claimed segment lies in a later line, and no open packet has
@@ -218,8 +221,8 @@ rule without one stays open until the allocation. It is then no longer current
 and takes no flush, since the channel's next claimed segment lies beyond it.
 After the queue reset, the next line of line c (c below 16) is 16 + c.
 
-A current line that holds at least one packet end, and whose channel has no
-open packet, is also closed when the channel has been idle for the flush
+A current line that holds at least one packet end, or the end of a truncated
+packet, and whose channel has no open packet, is also closed when the channel has been idle for the flush
 interval (FLUSH, default 256 core_clk cycles). The rest of the line is left
 unused, and the channel's next packet starts in its ahead line at segment
 c mod 8, as after reset. A flush waits while the channel holds no ahead line.
@@ -231,7 +234,10 @@ reached their SRAMs. Each channel keeps a count of committed lines, which
 rises by one for each committed line and crosses to the read side in Gray
 code. A channel closes at most one line a cycle. A cycle with three ends can
 move a channel past two lines, for example when the first end closes a line
-that its packet's claim kept open and the last end fills the next line. The
+that its packet's claim kept open and the last end fills the next line. A
+cycle that begins with the pointer at the start of the ahead line while an
+open packet's last claimed segment is in the current line can too, for example
+``d d d d d B(end, start) d I(end)``. The
 first line is then closed in that cycle and the second at the channel's next
 pass through C3: in the next cycle when the channel has a fragment there,
 otherwise when the maintenance slot takes it. Nothing can be placed in the
@@ -298,7 +304,9 @@ aborted descriptor (``deq_valid`` = 0, ``deq_desc_valid``
 = 01, status 3). ``deq_ready`` of such a channel is 1 until that grant.
 The read side records, per channel, the line table continue bit of each line
 it delivers, and this record survives the queue reset, since the line itself
-may be reused by then.
+may be reused by then. The record is cleared when the abort becomes owed; an
+abort still owed at a further write side reset stays owed, and one already
+given is not owed again until a line with its continue bit set is delivered.
 
 After a reset of the read side alone, the write side drops every open packet
 without a descriptor; the rest of such a packet is discarded until the next
@@ -307,7 +315,9 @@ start.
 A ring reset restores the register reset values and ends with a forced
 configuration transfer. A core reset also ends with a configuration transfer
 that the write side requests; the write side takes traffic only after it.
-Counters are cleared by the core reset.
+Counters are cleared by the core reset. A ring reset also clears the ring
+side's copy of the counters, so a counter reads 0 until the first copy after
+the reset, within 12 ring_clk cycles of ring_rst_n rising.
 
 Derived sizes
 -------------

@@ -204,8 +204,9 @@ The queues hold 17 (D0) and 7 (D1) entries, the largest backlogs of any legal
 link sequence as counted in the ILRX derived sizes (Descriptor write-queue
 depth). The runs of the ILRX testbench reach 10 and 4.
 
-A good end has the length 8(n - 1) + xyz for n words written (xyz = 0 counts
-8). An error end, an error close and a close-out count 8n. A packet that is
+An end with eop_format 1xyz has the length 8(n - 1) + xyz for n words written
+(xyz = 0 counts 8), also when the packet is marked errored. Every other close
+(an error end, an error close, a close-out) counts 8n. A packet that is
 truncated at its first word gets a descriptor of length 0. The timestamp is
 the number of core cycles since the core reset at the cycle in which the start
 of packet was decoded (C1).
