@@ -52,7 +52,7 @@ mend-tests: $(PATCHED_DIR)/copy.done $(BEFORE_DIR)/copy.done
 
 # cases that release 1.2 does not meet, run alone on the patched copy; the target fails when one
 # of them passes, so that the list is kept
-MISSES = open_starts
+MISSES = open_starts same_cycle_line
 misses: $(PATCHED_DIR)/copy.done
 	$(call bench_alone,$(DESIGN_JSON),$(MISSES),misses)
 	@for test in $(MISSES); do \

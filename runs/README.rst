@@ -200,11 +200,22 @@ sign-off command's. Hold is the worst hold slack at FF.
      - n/a
      - 0 router violations
      - 100 cells added, 47 removed, 17,026.4 um2
+   * - 22 new layout of release 1.2's patched copy (close-out change alone), trial
+     - b6adc5a and 0ed8b3f's dont-use change
+     - flow to the last repair stage, which left setup and hold to repair; no sign-off
+     - -10.9 at SS (router's extraction)
+     - not read
+     - -5.0 ps (router's extraction)
+     - 0
+     - 0 router violations
+     - 101,111 cells synthesized
 
 Records
 -------
 
 - ``01_trial_synthesis.rst``: the write side's pointer loop and its fix.
+- ``22_new_layout_trial.rst``: release 1.2 as a new layout, and the dont-use
+  list in the global-route stage.
 - ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
