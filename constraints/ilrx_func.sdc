@@ -53,9 +53,10 @@ set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # resets
-# the resets are asserted asynchronously and reach only the reset synchronizers, so each is
-# bounded by its own domain's period instead of an input delay
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports core_rst_n]
+# the resets are asserted asynchronously and reach only the reset synchronizers and the four flops
+# of the queue reset handshake, so each is bounded by the shortest period of the domains it
+# reaches instead of an input delay; core_rst_n and sw_rst_n both reach core_clk and sw_clk
+set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 800 -ignore_clock_latency -from [get_ports sw_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # asynchronous resets have no hold check

@@ -12,7 +12,9 @@ made for S1 was reviewed in the same way (S13 to S16). The plan for release
 ECO of the descriptor path, was reviewed by one reviewer who had no part in
 the change and read the requirements, the plan, the specification, the write
 side and sizing documents and the descriptor path's RTL (E1 to E5); a reading
-of the same path and its protocol model while the ECO was written added E6 to E8. Rows whose
+of the same path and its protocol model while the ECO was written added E6 to E8. Probes at
+the ports of release 1.2 found five faults of the RTL, all in release 1.1 too, and two of the
+flow (F1 to F7). Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -311,3 +313,38 @@ protocol model document.
      - medium
      - None yet. Either the sequence is shown not to occur with the bank queues as built, or each queue gains an entry.
      - open; descriptor queue protocol model with full bank queues at the model's scale (overflow); no bench case yet
+   * - F1
+     - A cycle that passes two lines (a pass that begins with the pointer at the start of the ahead line while an open packet's last claim is in the current line) and ends a packet whose descriptor lies in the next line: the pass that takes the owed close cleared the end flag of the line that became current, so that line was never flushed and waited for the channel's next packet.
+     - high
+     - The end flag describes the line that becomes current when an owed close is taken, and every pass that takes one (the maintenance slot and the channel's next fragment) keeps it (write side, Write pointer loop).
+     - ``flush_two_lines`` (fails before the mend, passes after, ``make mend-tests``)
+   * - F2
+     - A second write side reset while an aborted descriptor was in the read pipeline dropped the response, after the owed state had been taken off at R1 and the record of the last delivered line cleared by the first reset: the abort was lost and the switch joined a partial packet to new data.
+     - high
+     - An abort whose response a reset drops in R1 to R3, also in the cycle of ``write_reset_seen``, is owed again (read side, Reset handshake).
+     - ``abort_second_reset``
+   * - F3
+     - A reset of one side during the other side's request and acknowledge handshake cleared its acknowledge a cycle before its request rose, so a queue reset was released for a cycle and Gray crossing values stepped by more than one bit.
+     - high
+     - The handshake that the line pool protocol model checks: one queue reset synchronizer per data domain on the AND of both resets, and levels that fall together and only rise (read side, Reset handshake).
+     - ``reset_overlap`` (the design's two Gray step assertions); line pool protocol model
+   * - F4
+     - A grant was checked against the spare lines by its slot, not by its rank among the cycle's grants, so a second fragment needed two spare lines, a third three and the maintenance slot four; and with no ahead line the pointer could advance only 8 segments even in a pass that took a line. A packet over every free line was truncated one line early.
+     - medium
+     - Each grant is checked against the spares at its rank, and a pass that takes a line may reach into it with or without an ahead line (write side, Write pointer loop).
+     - ``spare_rank``, ``same_cycle_line``
+   * - F5
+     - ALIGN counted a fall of pcs_aligned inside the close-out, where no input is taken.
+     - low
+     - Alignment is sampled only in cycles that take input, not in halted ones.
+     - ``align_halted``
+   * - F6
+     - The global-route stage's repairs ran without the dont-use list and placed barred masters.
+     - medium
+     - The stage applies the list as every other stage does; the cell report fails on a barred master.
+     - cell report test case ``barred``; run 23's cell report
+   * - F7
+     - The hold report counted only the hold repairs' buffers and left out delay cells that an ECO adds.
+     - low
+     - The report counts every cell added for hold, by origin and cause.
+     - hold report test case ``origin``

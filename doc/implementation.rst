@@ -243,9 +243,10 @@ chains are stitched. In run 11 18,948 flops became ``SDFH`` and 728 became
 ``SDFL``, all 728 from behind a clock inverter, and 2 clock inverters were
 removed (``build/flow/reports/scan_swap.rpt``).
 
-The six flops of the three reset synchronizers have an asynchronous reset and
-no scan twin, so they stay out of the chains. In shift mode ``scan_mode``
-bypasses them.
+The ten flops of the five reset synchronizers (three domain resets, two queue
+resets) and the four levels of the queue reset handshake have an asynchronous
+reset and no scan twin, so they stay out of the chains. In shift mode
+``scan_mode`` bypasses the synchronizers, and with it the handshake's resets.
 
 After a first timing-driven global placement the chains are stitched by
 location. The registers of each domain are found from the functional

@@ -133,8 +133,8 @@ ring                     the register reset values return and reach the write si
 =======================  =========================================================================
 
 While a handshake runs, ``xoff`` is all ones and ``deq_ready`` and the
-responses are 0. With both data resets pulsed together, the switch side runs
-again 10.4 ns and the core side 10.8 ns after the pulse. The top should hold
+responses are 0. Each side runs again 3.3 to 4.9 ns after the later of the
+two data resets rises (derived from the RTL, read side document). The top should hold
 ``scan_mode`` and ``scan_en`` at 0 during and after reset in functional
 operation, and should send PCS data only once ``xoff`` has a 0.
 The reset sequences are given in Read side, crossings and control (Reset
@@ -209,8 +209,9 @@ chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one
 domain: 13 on core_clk (1,223 or 1,224 flops), 2 on sw_clk (1,063 or 1,064)
 and 1 on ring_clk (1,643), in runs 11 and 16 alike. Every stage inverts,
 and a chain may begin with falling-edge flops. The lengths, heads, tails and
-inversions are in ``build/flow/reports/chains.rpt``. The six flops of the
-reset synchronizers are on no chain. The functional clocks must be held at 0
+inversions are in ``build/flow/reports/chains.rpt``. The ten flops of the
+reset synchronizers and the four levels of the queue reset handshake are on no
+chain. The functional clocks must be held at 0
 in shift, and ``scan_in`` is held at 0 in func.
 
 Views

@@ -616,11 +616,12 @@ other's level, and starts to run at the edge after it sees both levels at 1. The
 synchronized commit counts and free FIFO pointers are part of the queue state.
 
 Because the levels are cleared at the same instant in both domains and then only
-rise, no stale level survives a reset and none can be missed. An earlier draft
-used request and acknowledge levels that outlived a reset. It failed when
-sw_rst_n was asserted while the read side was acknowledging a write side reset.
-The read side took the stale request as a new one, cleared its queue and ran,
-while the write side never cleared again.
+rise, no stale level survives a reset and none can be missed. The RTL builds
+this scheme (``ilrx_reset_ctrl``, read side document, Reset handshake). A
+scheme of request and acknowledge levels that outlive a reset fails: when
+sw_rst_n is asserted while the read side acknowledges a write side reset, the
+read side takes the stale request as a new one, clears its queue and runs,
+while the write side never clears again.
 
 Findings and tests
 ------------------

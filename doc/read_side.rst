@@ -111,58 +111,61 @@ Reset handshake
 
 Each domain reset is released through a two-flop reset synchronizer, which is
 bypassed by ``scan_mode``. The queue state of the two data domains is reset
-through a handshake of levels between them:
+through a queue reset synchronizer in each data domain and a handshake of
+levels between them:
 
 ====================  ==================================================================
 signal                meaning
 ====================  ==================================================================
-``core_config_rst``   core reset as seen at the pin, held until its handshake ends, for
+``core_config_rst``   core reset as seen at the pin, held until the write side runs, for
                       the configuration transfer and the FIFO read pointer
-``core_rst``          the write side's domain reset, asserted once the switch side holds
+``core_rst``          the write side's domain reset, the same as ``core_config_rst``
 ``core_queue_rst``    the write side's queue state is held in reset
-``sw_rst``            switch reset as seen at the pin, held until its handshake ends
+``sw_rst``            switch reset as seen at the pin, held until the read side runs
 ``sw_queue_rst``      the read side's queue state is held in reset
 ``write_reset_seen``  one-cycle pulse on the switch side: the core was reset alone
 ====================  ==================================================================
 
-A reset of one side leaves a pending request on that side, which keeps its
-domain in reset until the handshake ends. The request rises once the other
-side's last acknowledge has fallen. The other side holds its queue state in
-reset as soon as it sees the request and acknowledges one cycle later. Only
-then does the requesting side clear its own queue state, because until the
-other side holds it still reads that state (line table, commit counts and free
-FIFO). The request falls two cycles after that clear, and only when the domain
-reset has been released, so that the cleared values cross ahead of the fall.
-The other side then releases its hold, and the requesting side releases its
-own when it sees the acknowledge fall.
+The input of both queue reset synchronizers is the AND of ``core_rst_n`` and
+``sw_rst_n``. Either reset pin therefore asserts the queue reset of both
+domains at once, asynchronously, and each synchronizer releases two edges of
+its own clock after both pins are high. While its queue reset is asserted, a
+side holds its queue state in reset and clears two flops: a level that says its
+queue state is clear, and a level that says it runs. After the release, the
+side clears its queue state at every edge and sets its cleared level at the
+first edge. Each side takes the other's cleared level through a two-flop
+synchronizer, and starts to run (``core_queue_rst`` or ``sw_queue_rst`` falls)
+at the edge after it sees both cleared levels at 1. Both levels fall at the
+same instant in both domains and then only rise, so no level from before a
+reset is taken. A domain reset is held until its own side runs. The line pool
+protocol model checks this scheme (protocol models document, Queue reset
+handshake).
 
 A reset of a single cycle therefore still clears both sides, and a second
-reset during the handshake extends it. The write side clears its queue state on
-either of its two resets, so its domain reset ``core_rst`` is asserted only
-while its queue state is held. It takes no input before that, because the
-configuration transfer, and with it ``cfg_ready``, is reset at once. The FIFO's
-read pointer is also cleared at once, and the FIFO offers nothing while its
-read side is in reset.
+reset before both sides run restarts the handshake in both. The write side
+clears its queue state on either of its two resets and takes no input before
+it runs, because the configuration transfer, and with it ``cfg_ready``, is
+reset at once. The FIFO's read pointer is also cleared at once, and the FIFO
+offers nothing while its read side is in reset.
 
-Times from the reset pin, with 833 ps and 800 ps clocks:
-
-=======================  ============  ==========  ===========  =========
-case                     switch side   core side   switch side  core side
-                         holds         holds       runs again   runs again
-=======================  ============  ==========  ===========  =========
-core pulse of one cycle  3.5 ns        6.7 ns      11.5 ns      13.3 ns
-switch pulse             6.4 ns        3.6 ns      12.8 ns      11.1 ns
-both together            4.0 ns        3.3 ns      10.4 ns      10.8 ns
-=======================  ============  ==========  ===========  =========
+Counted from the later of the two reset pins rising, derived from the RTL with
+833 ps and 800 ps clocks (zero delays, not measured): each side releases its
+queue reset at its second edge and sets its cleared level at its third, and
+runs at the third of its own edges after the other side's level rises. Each
+side therefore runs again 3.3 to 4.9 ns after the later pin rises; both hold at
+once when a pin falls.
 
 The core then waits for its configuration transfer before it takes traffic.
 
-After a reset of the write side alone, the read side sees the core's request
-rise while it is out of reset and pulses ``write_reset_seen``. Each channel
+After a reset of the write side alone, the read side sees its queue reset rise,
+through a two-flop synchronizer, while its own domain is out of reset, and
+pulses ``write_reset_seen``. Each channel
 whose last delivered line had its continue bit set then owes an aborted
 descriptor, which is given on its next grant once the hold has ended. The abort
 state is cleared by a switch reset only, and a switch reset during a core reset
-suppresses the pulse.
+suppresses the pulse. An owed abort is taken off at its R1 lookup; when a
+reset stops the read pipeline while that response is in R1 to R3, including
+the cycle of ``write_reset_seen``, the abort is owed again.
 
 Configuration transfer
 ----------------------

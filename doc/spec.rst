@@ -226,6 +226,11 @@ packet, and whose channel has no open packet, is also closed when the channel ha
 interval (FLUSH, default 256 core_clk cycles). The rest of the line is left
 unused, and the channel's next packet starts in its ahead line at segment
 c mod 8, as after reset. A flush waits while the channel holds no ahead line.
+The flush takes the maintenance slot, one channel a cycle, lowest first: it
+closes the line FLUSH + 3 to FLUSH + 3 + n core_clk cycles after the cycle of
+the channel's last event, counted at the same pipeline stage, where n is the
+number of channels that wait for the maintenance slot at the same time; a
+start in that time may find the line flushed or not.
 A line is never closed inside a packet for idleness, and a truncated packet
 counts as open until its end.
 
@@ -284,17 +289,21 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop reset synchronizer. All other flops have synchronous resets
-or none. In ``shift`` the synchronizers are bypassed by ``scan_mode``.
+through a two-flop reset synchronizer. Each data domain also has a queue reset
+synchronizer on the AND of core_rst_n and sw_rst_n. The flops of the
+synchronizers and the two levels of each side of the queue reset handshake
+have asynchronous resets; all other flops have synchronous resets or none. In
+``shift`` the synchronizers are bypassed by ``scan_mode``.
 
 The queue state of both data domains (line table, free list, channel state,
 commit counts, read pointers, free FIFO) is held in reset while either data
 domain is in reset, and released only after both sides have acknowledged,
-through synchronized levels, that their own queue state is clear. A side that
-is reset first stops, the other side then holds and acknowledges, and only
-then does the reset side clear its queue state, so that neither side reads
-state that the other is clearing. A reset pulse of one cycle runs the whole
-handshake. The sequence and its timing are given in the read side document.
+through synchronized levels, that their own queue state is clear. Either reset
+holds both sides at once; after both resets end, each side clears its queue
+state, raises its level, and runs once it sees both levels, so that neither
+side reads state that the other is clearing. A reset pulse of one cycle runs
+the whole handshake, and a reset during it restarts it. The sequence and its
+timing are given in the read side document.
 Neither side takes a transfer before the handshake ends: pcs input is ignored
 and ``xoff`` is all ones, and ``deq_ready`` and responses are 0.
 
@@ -310,7 +319,9 @@ given is not owed again until a line with its continue bit set is delivered.
 
 After a reset of the read side alone, the write side drops every open packet
 without a descriptor; the rest of such a packet is discarded until the next
-start.
+start. A packet counts when its descriptor is formed; at a read side reset, a
+packet whose descriptor is formed before the write side holds is counted
+although the reset clears its line, and the others are dropped uncounted.
 
 A ring reset restores the register reset values and ends with a forced
 configuration transfer. A core reset also ends with a configuration transfer

@@ -431,7 +431,7 @@ Release 1.2 bench
 ~~~~~~~~~~~~~~~~~
 
 The bench of release 1.1 is locked. Release 1.2's cases are a patch
-(``eco/eco1_tb.patch``) that the build applies to a copy, and each new case
+(``patch/tb.patch``) that the build applies to a copy, and each new case
 joins one of the twelve runs after the locked tests in it, so that those keep
 their traffic.
 
@@ -465,8 +465,8 @@ case (run)                traffic and what it checks                         cov
                           about three descriptors a cycle. No descriptor
                           over another, one descriptor for each packet with
                           bytes, refused starts in TRNC, the free list,
-                          counters. A listed miss: it fails on both
-                          sources, so it runs alone (``make eco1-misses``).
+                          counters. A listed miss: it fails on release
+                          1.2, so it runs alone (``make misses``).
 ``owed_close_cap``        a channel that the switch never grants writes      reading 1
 (``register_clamps``)     four lines and then the three-end cycle of the
                           specification, so that the second line's close is
@@ -479,17 +479,42 @@ case (run)                traffic and what it checks                         cov
                           free list, PKTS, ERRS and TRNC. A cap of 9, where
                           the specification's count of a cycle earlier can
                           be read as 6 or 7, is left out.
-``same_cycle_line``       channel 8 takes all 96 free lines, so channels 0   reading 2
-(none)                    and 1 move on with no ahead line; three lines
+``same_cycle_line``       channel 8 takes all 96 free lines, so channels 0   F4
+(``line_ends``)           and 1 move on with no ahead line; three lines
                           come back, enough for a fragment but not for the
                           maintenance slot. A word of channel 0 crossing
                           into the next line, and a start of channel 1 at
                           segment 5 whose claim needs it, each in the cycle
                           in which that line is taken with a spare ready,
-                          must be taken whole. Both sources truncate the
-                          word (64 of 69 bytes) and refuse the start, so
-                          the RTL differs from the specification here. A
-                          listed miss, run alone.
+                          must be taken whole.
+``flush_two_lines``       channel 0: a cycle that passes two lines and       F1
+(``register_clamps``)     ends a one-word packet whose descriptor takes
+                          the next line, then idle; again with the owed
+                          close taken by a burst that starts no packet.
+                          The line with that descriptor flushed FLUSH - 4
+                          to FLUSH + 60 cycles after the end, every
+                          descriptor exact, counters.
+``abort_second_reset``    16 channels with a packet open and a line read,    F2
+(``disabled_channel``)    a core reset, then each channel granted at a
+                          sw_clk edge that a second 1 ns core reset
+                          precedes by 0.05 to 1.60 ns, and two core resets
+                          10 ns apart with the switch granting on
+                          deq_ready. Each abort given, or still owed after
+                          the second reset and given at a later grant.
+``reset_overlap``         22 overlapping resets after lines committed and    F3
+(``channels``)            read: a core reset and a switch reset 4.8 to 6.0
+                          ns later, and the reverse 4.0 to 4.8 ns later.
+                          The design's Gray step assertions, and all
+                          traffic checks.
+``spare_rank``            channel 8 (cap 127) with one packet over every     F4
+(``bank_overflow``)       free line, bursts with 2, 7 and 12 idle cycles
+                          between, the burst that takes the last line once
+                          the third fragment of its cycle. Truncated at
+                          the end of its 98th line (6,272 bytes).
+``align_halted``          ten times: 4 to 12 packets open, pcs_aligned 0,    F5
+(``idle_align``)          1, 0 inside the close-out, then 1. ALIGN reads
+                          10, every packet closed with error and its exact
+                          length.
 ========================  =================================================  ========
 
 Every run of the patched bench prints ``descriptor digest D, by queue place

@@ -139,14 +139,24 @@ A cycle with three ends can move a channel past two lines. The pointer is
 shifted by one line, the first line is closed, and the pointer stays past the
 end of the new current line, so the second line is closed at the channel's
 next pass through C3, by its role or by the maintenance slot. No other state
-records the owed close.
+records the owed close. The end flag then describes the line after the one
+closed, which becomes current when the owed close is taken, so that the pass
+that takes it keeps the ends of that line and a later flush finds them.
 
 A packet that starts where its four reserved segments need a line that the
 channel does not hold is refused. A word that needs such a line truncates its
 packet, and the pointer stops at the end of the last line held. A line taken in
 the same cycle counts as held when a spare line is ready and the channel's
 lines in use, as counted a cycle earlier, are at least three below its line
-cap. The register file sends a line cap of 3 or more, and the line pool
+cap; the pointer may then reach into that line, with or without an ahead line
+held. The cycle's grants are ranked: roles without an ahead line first, then
+roles that close into their ahead line, then the maintenance slot, each group
+in role order. A spare line is ready for a grant when the free list offers
+more spare lines than the grants ranked before it. In the pointer loop a role
+counts every valid role of a rank before its own, so that the line pool's
+counts stay off the loop; the final grants count the grants made before them,
+and the maintenance slot's counts every role that may close into its ahead
+line. The register file sends a line cap of 3 or more, and the line pool
 compares with it as it arrives. When the pointer leaves the current line, and
 no open packet has its last claimed segment in it, the line is closed and the
 ahead line becomes current. The pointer alone moves the current line: a

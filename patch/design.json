@@ -81,17 +81,17 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
-      "+test=channels",
+      "+test=channels,reset_overlap",
       "+test=in_step,short_mix,short_packets",
-      "+test=line_ends",
-      "+test=bank_overflow",
+      "+test=line_ends,same_cycle_line",
+      "+test=bank_overflow,spare_rank",
       "+test=queue_full",
       "+test=align_crc,align_slot1",
       "+test=reset_core,reset_sw,align_resets",
       "+test=ring,flush",
-      "+test=disabled_channel,disabled_full",
-      "+test=idle_align,align_slot0",
-      "+test=register_clamps,owed_close_cap"
+      "+test=disabled_channel,disabled_full,abort_second_reset",
+      "+test=idle_align,align_slot0,align_halted",
+      "+test=register_clamps,owed_close_cap,flush_two_lines"
     ]
   },
   "spec": "doc/spec.rst",

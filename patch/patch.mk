@@ -43,19 +43,14 @@ MEND_TESTS = flush_two_lines abort_second_reset reset_overlap spare_rank align_h
 mend-tests: $(PATCHED_DIR)/copy.done $(BEFORE_DIR)/copy.done
 	$(call bench_alone,patch/design_before.json,$(MEND_TESTS),mend_before)
 	$(call bench_alone,$(DESIGN_JSON),$(MEND_TESTS),mend_after)
-	@for test in $(MEND_TESTS); do \
-	  grep -q "fail run/test=$$test:" $(PATCHED_DIR)/mend_before.log \
-	    || { echo "$$test does not fail on the sources before the mend"; exit 1; }; \
-	  grep -q "pass run/test=$$test:" $(PATCHED_DIR)/mend_after.log \
-	    || { echo "$$test does not pass on the patched copy"; exit 1; }; \
-	done; echo "each mend's test fails before and passes after: $(MEND_TESTS)"
+	$(PYTHON) scripts/bench_items.py $(BUILD)/signoff/mend_before/report.json fail $(MEND_TESTS)
+	$(PYTHON) scripts/bench_items.py $(BUILD)/signoff/mend_after/report.json pass $(MEND_TESTS)
+	@echo "each mend's test fails before and passes after: $(MEND_TESTS)"
 
 # cases that release 1.2 does not meet, run alone on the patched copy; the target fails when one
 # of them passes, so that the list is kept
-MISSES = open_starts same_cycle_line
+MISSES = open_starts
 misses: $(PATCHED_DIR)/copy.done
 	$(call bench_alone,$(DESIGN_JSON),$(MISSES),misses)
-	@for test in $(MISSES); do \
-	  grep -q "fail run/test=$$test:" $(PATCHED_DIR)/misses.log \
-	    || { echo "listed miss $$test does not fail: take it off the list"; exit 1; }; \
-	done; echo "listed misses fail: $(MISSES)"
+	$(PYTHON) scripts/bench_items.py $(BUILD)/signoff/misses/report.json fail $(MISSES)
+	@echo "listed misses fail: $(MISSES)"

@@ -41,22 +41,29 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_free_fifo.read_gray", "u_free_fifo.write_gray", "u_write.u_line_pool.gray_q", "u_cfg_sync.request", "u_cfg_sync.acknowledge", "u_cfg_sync.need", "u_stat_sync.request", "u_stat_sync.acknowledge", "u_reset_ctrl.core_request", "u_reset_ctrl.core_acknowledge", "u_reset_ctrl.sw_request", "u_reset_ctrl.sw_acknowledge"]
-reason = "Gray-coded pointers of the free-line FIFO and the commit counts, and the request and acknowledge levels of the configuration, statistics and reset handshakes, each into a two-flop synchronizer"
+from = ["u_free_fifo.read_gray", "u_free_fifo.write_gray", "u_write.u_line_pool.gray_q", "u_cfg_sync.request", "u_cfg_sync.acknowledge", "u_cfg_sync.need", "u_stat_sync.request", "u_stat_sync.acknowledge", "u_reset_ctrl.core_cleared", "u_reset_ctrl.sw_cleared"]
+reason = "Gray-coded pointers of the free-line FIFO and the commit counts, and the request and acknowledge levels of the configuration and statistics handshakes, and the cleared levels of the queue reset handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_ctrl.u_core_reset_sync.stage"]
+to = ["u_reset_ctrl.u_core_reset_sync.stage", "u_reset_ctrl.u_core_queue_reset_sync.stage", "u_reset_ctrl.u_sw_queue_reset_sync.stage"]
 modes = ["func"]
-reason = "core_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on core_clk"
+reason = "core_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on core_clk, and, ANDed with sw_rst_n, through the queue reset synchronizers on core_clk and sw_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["sw_rst_n"]
-to = ["u_reset_ctrl.u_sw_reset_sync.stage"]
+to = ["u_reset_ctrl.u_sw_reset_sync.stage", "u_reset_ctrl.u_core_queue_reset_sync.stage", "u_reset_ctrl.u_sw_queue_reset_sync.stage"]
 modes = ["func"]
-reason = "sw_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on sw_clk"
+reason = "sw_rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on sw_clk, and, ANDed with core_rst_n, through the queue reset synchronizers on core_clk and sw_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sw_rst_n"]
+to = ["u_reset_ctrl.core_cleared", "u_reset_ctrl.core_running", "u_reset_ctrl.sw_cleared", "u_reset_ctrl.sw_running"]
+modes = ["func"]
+reason = "the queue reset handshake's levels are reset asynchronously by the output of their domain's queue reset synchronizer on the AND of both reset pins (asserted at once, released after two edges), so both sides' levels fall together and then only rise; the scheme is the one the line pool protocol model checks, and the bench's reset_overlap case watches the crossings' Gray steps around it"
 
 [[crossing]]
 scheme = "reset"
