@@ -215,6 +215,10 @@ proc flow::output_path_nets {patterns} {
   foreach port [get_ports $patterns -filter "direction == output"] {
     set net [get_nets -of_objects $port]
     while {$net ne ""} {
+      # a net that also feeds another load inside the block, such as a scan link from the output
+      # register, stays open to the hold repairs, so the walk stops before it
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1 && \
+          [llength [get_ports -quiet -of_objects $net]] == 0} break
       lappend found $net
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} break
