@@ -34,9 +34,10 @@ unit                  function
 The core_clk period is taken from ``+period_ns`` (0.8333 ns at sign-off).
 sw_clk runs at 0.8 ns, ring_clk at 5 ns and scan_clk at 10 ns. The clocks start
 at unrelated phases and toggle through every run, so the workload run gives
-the activity for power. ``scan_mode``, ``scan_en`` and ``scan_in`` are 0. The
-time unit is 1 ns with a precision of 1 fs, which makes the 416.65 ps half
-period of core_clk exact. ``queue_full`` once holds core_clk low for 200 ns,
+the activity for power. ``scan_mode``, ``scan_en`` and ``scan_in`` are 0,
+except that ``scan_reset`` holds ``scan_mode`` at 1 for about 25 scan_clk
+cycles. The time unit is 1 ns with a precision of 1 fs, which makes the
+416.65 ps half period of core_clk exact. ``queue_full`` once holds core_clk low for 200 ns,
 which is one slow core cycle, so that no freed line leaves the free FIFO.
 
 Each run starts with all three resets low for about 40 ns. Outputs are judged
@@ -515,6 +516,15 @@ case (run)                traffic and what it checks                         cov
 (``idle_align``)          1, 0 inside the close-out, then 1. ALIGN reads
                           10, every packet closed with error and its exact
                           length.
+``scan_reset``            ``scan_mode`` 1 and ``scan_en`` 0, so every        DR7
+(``reset_core``)          domain runs on scan_clk and the reset pins act
+                          directly. ``core_rst_n`` and ``sw_rst_n`` held
+                          for 4 scan_clk cycles, then ``xoff`` must leave
+                          all ones within 30 cycles (queue reset handshake
+                          and configuration transfer). Then ``scan_mode``
+                          0 under reset, a reset of all three domains and
+                          one packet on each of channels 0 to 3, delivered
+                          and counted.
 ========================  =================================================  ========
 
 Every run of the patched bench prints ``descriptor digest D, by queue place
@@ -526,10 +536,45 @@ compares them, run by run (``scripts/compare_digests.py``, tested with equal,
 moved, differing and missing digests in ``tests/test_digests.py``). The
 results are in run 20.
 
-On the patched copy with this bench, ``make function-eco1`` passes coverage
-and catches 27 of 30 and 17 of 20 mutants. The survivors are release 1.1's
-(18, 21, 27, 97, 108 and 109, see Mutants), and the mutant draw of the
-patched copy left none in the changed close-out logic.
+On release 1.2's patched copy with this bench, ``make function`` passes
+the bench and coverage and catches 25 of 30 mutants over all modules (26
+needed) and 16 of 20 in control logic (14 needed). The mutants check fails,
+and the miss is on the pending list. The five survivors of the draw over all
+modules change no output that the documents fix, as argued below; none of the
+arguments is a proof, and none was checked by a model. ``scan_reset`` was
+added for mutant 17, which it catches
+(``xoff ffff 30 scan_clk cycles after the resets in scan capture``).
+
+======  =============================================================================
+mutant  analysis
+======  =============================================================================
+4       ``fin_grant[3]`` inverted in the line pool's bypass that gives a channel
+        granted a line in the last cycle with no ahead line that line as its ahead
+        line; index 3 is the maintenance slot. The maintenance slot's channel is
+        never active in its own pass, and the crossbar reads ``ahead_line`` only for
+        the role channels of that pass, so the changed value is never used.
+18      The write clock of bank 4's SRAM inverted, as in release 1.1's draw (see
+        Mutants): no output changes in zero-delay simulation.
+20      The request flop of the counter copy loses its ring reset, as release 1.1's
+        mutant 21 (see Mutants). The copy is still cleared and reads 0 until the
+        first copy after the reset, which comes no later than without the mutant,
+        so the specification's bound of 12 ring_clk cycles holds; only an earlier
+        first copy differs, and no document gives an earliest time. A case
+        that required the first read after a ring reset to be 0 passed on a hand
+        copy of this mutant and was withdrawn.
+26      ``ends_initial & pointer_initial[r][16]`` stuck at 0 in the end flag of the
+        line after next (role c alone in the netlist). Role c's one fragment follows
+        the second burst control word of its cycle, at word 5 or later under
+        BurstShort, so it ends its open packet after at most one data word; the end
+        position never exceeds segment 16 and the term is never 1 within the packet
+        rules. A case with burst control words closer than five words was outside
+        the rules and was withdrawn.
+28      Bit 13 of role b's pointer sum stuck at 0. The amount is one-hot, so only sums
+        of 0 to 3 segments matter; a result of 14 or more needs a pass that starts
+        with no packet open and the pointer at 11 or more, while the specification's
+        bounds keep the pointer within the current and ahead lines after each pass
+        and leave the owed-close pointer at 9 at most, as in its example.
+======  =============================================================================
 
 =================  ============================================================
 run                figures

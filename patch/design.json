@@ -87,7 +87,7 @@
       "+test=bank_overflow,spare_rank",
       "+test=queue_full",
       "+test=align_crc,align_slot1",
-      "+test=reset_core,reset_sw,align_resets",
+      "+test=reset_core,reset_sw,align_resets,scan_reset",
       "+test=ring,flush",
       "+test=disabled_channel,disabled_full,abort_second_reset",
       "+test=idle_align,align_slot0,align_halted",
