@@ -543,9 +543,16 @@ timing keeps its shape, while in shift the gap to the scan_clk reference
 closes. Stages of buffers, not wire, are used so that the delay follows the
 core_clk tree's own buffers over the corners. In run 15e three stages (22.4,
 16.7 and 16.4 ps at SS) moved the sw_clk mean from about 272 to 318.8 ps
-against 325.7 ps for core_clk, in the tree stage's estimate. The stage stops
-if more than ``CLOCK_DELAY_STAGES_MAX`` (6) stages would be needed. ring_clk
-may be listed as well, and after the pins' change its tree needed no stage.
+against 325.7 ps for core_clk, in the tree stage's estimate. The stages stop
+at ``CLOCK_DELAY_STAGES_MAX`` (3), which the insertion limit sets: the
+tree's latest sinks, the SRAM read clocks (each behind a BUFx16f driving the
+25 fF pin) and the 16 late ``deq_ready`` registers, end some 35 ps after its
+mean. In run 23 five stages brought the tree's estimated mean to the core_clk
+tree's, but after routing those sinks reached 360 to 377 ps at SS, over
+350 ps. With three stages the sw_clk mean ends before the core_clk mean (the
+figures of run 24), and in shift the dequeue outputs' hold at FF, +43 ps in
+run 23, loses about as much as the tree moves. ring_clk may be listed as
+well, and after the pins' change its tree needed no stage.
 
 The longer tree spreads the derated arrivals further apart. The input paths
 launch from the reference's late arrival and are captured at the early one,

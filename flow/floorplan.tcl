@@ -101,6 +101,16 @@ set height_min [expr {$column_height + 2 * ($halo + [flow::setting COLUMN_CLEARA
 set core_height [expr {max([flow::snap [expr {sqrt($core_area * $aspect)}] $grid], [flow::snap [expr {$height_min + $grid / 2}] $grid])}]
 set core_width [flow::snap [expr {$core_area / $core_height}] $grid]
 
+# the frozen outline, where one is set, in place of the derived one
+set derived [list $core_width $core_height]
+set outline [flow::setting CORE_OUTLINE]
+if {[llength $outline] == 2} {
+  lassign $outline core_width core_height
+  if {$core_height < $height_min} {
+    error "floorplan.tcl: the frozen core height $core_height um is below the columns' [format %.2f $height_min] um"
+  }
+}
+
 # channel from the area of its logic at the density of the rest of the core
 set density [expr {($cell_area + $scan_growth + $taps * $tap_area) / ($core_width * $core_height - $macro_area)}]
 set channel_width [expr {max([flow::setting CHANNEL_MIN], $channel_area / ($density * $column_height) + 2 * $halo)}]
@@ -108,6 +118,9 @@ set channel_width [flow::snap [expr {$channel_width + $grid_x / 2}] $grid_x]
 set region_min [expr {[flow::setting ROW_MIN_WIDTH] + 2 * $halo}]
 set width_min [expr {$channel_width + 3 * $macro_width + 6 * $halo + 2 * $region_min}]
 if {$core_width < $width_min} {
+  if {[llength $outline] == 2} {
+    error "floorplan.tcl: the frozen core width $core_width um is below the least that fits, [format %.2f $width_min] um"
+  }
   set core_width [flow::snap [expr {$width_min + $grid / 2}] $grid]
 }
 
@@ -178,6 +191,7 @@ puts $report "channel_area_um2 [format %.1f $channel_area]"
 puts $report "channel_width_um [format %.3f [expr {$east_x - $west_x - $macro_width}]]"
 puts $report "core_width_um [format %.3f $core_width]"
 puts $report "core_height_um [format %.3f $core_height]"
+puts $report "derived_core_um [format %.3f [lindex $derived 0]] [format %.3f [lindex $derived 1]]"
 puts $report "die_width_um [format %.3f [expr {$core_width + 2 * $margin}]]"
 puts $report "die_height_um [format %.3f [expr {$core_height + 2 * $margin}]]"
 puts $report "utilization [format %.4f [expr {($cell_area + $scan_growth + $tap_total + $macro_area) / ($core_width * $core_height)}]]"

@@ -20,6 +20,10 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL
 
 # floorplan
 export CORE_UTILIZATION = 0.53
+# core outline frozen with the RTL of release 1.0 (width and height in um), a goal of the sign-off
+# configuration; the floorplan takes it instead of the outline derived from the utilization, and
+# fails when the columns and regions do not fit in it
+export CORE_OUTLINE = 153.36 231.12
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 2.16
 export FLOORPLAN_GRID = 2.16
@@ -64,7 +68,9 @@ export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 export CLOCK_DELAYED_TREES = sw_clk
 export CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
-export CLOCK_DELAY_STAGES_MAX = 6
+# at most three root stages: with five, the routed sw_clk tree's sram read clocks and late dequeue
+# ready registers reached 360 to 377 ps at SS, over the 350 ps insertion limit
+export CLOCK_DELAY_STAGES_MAX = 3
 export CLOCK_LATE_PORTS = deq_ready*
 export CLOCK_LATE_BUFFER = BUFx12f_ASAP7_75t_L
 export HOLD_FREE_OUTPUTS = deq_*
