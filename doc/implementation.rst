@@ -265,12 +265,12 @@ buffers and ``scan_en`` a buffer tree from design repair.
 ==========  ======  ===================  ===============================
 domain      chains  flops per chain      head
 ==========  ======  ===================  ===============================
-core_clk    13      1,223 or 1,224       falling-edge flops where found
-sw_clk      2       1,063 or 1,064       falling-edge flops where found
+core_clk    13      1,223                falling-edge flops where found
+sw_clk      2       1,061                falling-edge flops where found
 ring_clk    1       1,643                rising-edge flops only
 ==========  ======  ===================  ===============================
 
-In run 11 the chains hold 19,676 flops. Chains 0 and 8 of core_clk and chain
+In run 24 (release 1.2) the chains hold 19,664 flops (run 11: 19,676). Chains 0 and 8 of core_clk and chain
 14 of sw_clk found no falling-edge flop in their stripes and begin with a
 rising-edge one.
 ``build/flow/reports/chains.rpt`` lists each chain's domain, length, first

@@ -206,8 +206,8 @@ Scan
 In shift (``scan_mode`` = 1, ``scan_en`` = 1) scan_clk reaches every flop
 through the three muxes and the reset synchronizers are bypassed. The 16
 chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one
-domain: 13 on core_clk (1,223 or 1,224 flops), 2 on sw_clk (1,063 or 1,064)
-and 1 on ring_clk (1,643), in runs 11 and 16 alike. Every stage inverts,
+domain: 13 on core_clk (1,223 flops), 2 on sw_clk (1,061) and 1 on ring_clk
+(1,643) in release 1.2 (run 24). Every stage inverts,
 and a chain may begin with falling-edge flops. The lengths, heads, tails and
 inversions are in ``build/flow/reports/chains.rpt``. The ten flops of the
 reset synchronizers and the four levels of the queue reset handshake are on no

@@ -209,6 +209,24 @@ sign-off command's. Hold is the worst hold slack at FF.
      - 0
      - 0 router violations
      - 101,111 cells synthesized
+   * - 23 whole sign-off of release 1.2 with the mends
+     - 72d65ac
+     - make signoff --record from a clean checkout: SIGNOFF FAIL (goals: core and die one grid step wide; mutants), own clock report failed (sw_clk insertion 377.8 ps)
+     - +6.1 (sign-off)
+     - 0
+     - +12.8 ps
+     - 0
+     - 0
+     - 102,605 cells without buffers and ties
+   * - 24 whole sign-off of release 1.2
+     - dc678b9
+     - make signoff --record from a clean checkout: SIGNOFF OPEN (mutants, size pending); own port report failed (view outputs +9.4 ps)
+     - +6.6 (sign-off)
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 17,290.8 um2 cells, 102,605 without buffers and ties
 
 Records
 -------
@@ -216,6 +234,9 @@ Records
 - ``01_trial_synthesis.rst``: the write side's pointer loop and its fix.
 - ``22_new_layout_trial.rst``: release 1.2 as a new layout, and the dont-use
   list in the global-route stage.
+- ``23_release_1_2_signoff.rst``: the first whole sign-off of release 1.2
+  with the mends; the outline goals and the sw_clk insertion.
+- ``24_release_1_2_signoff.rst``: release 1.2's whole sign-off and own checks.
 - ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
