@@ -488,6 +488,15 @@ case (run)                traffic and what it checks                         cov
                           segment 5 whose claim needs it, each in the cycle
                           in which that line is taken with a spare ready,
                           must be taken whole.
+``waiting_flush``         channel 8 takes all 96 free lines, and channels    F4
+(``line_ends``)           0 to 11 but 8 end a packet in their ahead lines
+                          with no line after them, so every flush waits.
+                          24 lines come back, handed out one a cycle from
+                          channel 0 up. Meanwhile channel 11 starts a
+                          packet with three words at the end of a cycle,
+                          in the line taken in that cycle: it must start
+                          at segment 3 of that line with every word in its
+                          own segment, and every other packet exact.
 ``flush_two_lines``       channel 0: a cycle that passes two lines and       F1
 (``register_clamps``)     ends a one-word packet whose descriptor takes
                           the next line, then idle; again with the owed
@@ -537,13 +546,18 @@ moved, differing and missing digests in ``tests/test_digests.py``). The
 results are in run 20.
 
 On release 1.2's patched copy with this bench, ``make function`` passes
-the bench and coverage and catches 25 of 30 mutants over all modules (26
-needed) and 16 of 20 in control logic (14 needed). The mutants check fails,
-and the miss is on the pending list. The five survivors of the draw over all
-modules change no output that the documents fix, as argued below; none of the
-arguments is a proof, and none was checked by a model. ``scan_reset`` was
-added for mutant 17, which it catches
+the bench and coverage and catches 26 of 30 mutants over all modules (26
+needed) and 16 of 20 in control logic (14 needed). The four survivors of the
+draw over all modules change no output that the documents fix, as argued
+below; none of the arguments is a proof, and none was checked by a model.
+``scan_reset`` was added for mutant 17, which it catches
 (``xoff ffff 30 scan_clk cycles after the resets in scan capture``).
+``waiting_flush`` was added for mutant 28, bit 13 of role b's pointer sum
+stuck at 0, which it catches (``channel 11 packet 2360 word 2 is
+bee7103ff8f91ecd, expected bee71024df5ad91c``). Such a sum of 14 or more
+needs a pass with no packet open and the pointer at 11 or more. A flush that
+waits for a line leaves the pointer at 8 + c mod 8 until the line is taken,
+so channel 11 reaches it with 11 and a start of three words.
 
 ======  =============================================================================
 mutant  analysis
@@ -568,12 +582,9 @@ mutant  analysis
         BurstShort, so it ends its open packet after at most one data word; the end
         position never exceeds segment 16 and the term is never 1 within the packet
         rules. A case with burst control words closer than five words was outside
-        the rules and was withdrawn.
-28      Bit 13 of role b's pointer sum stuck at 0. The amount is one-hot, so only sums
-        of 0 to 3 segments matter; a result of 14 or more needs a pass that starts
-        with no packet open and the pointer at 11 or more, while the specification's
-        bounds keep the pointer within the current and ahead lines after each pass
-        and leave the owed-close pointer at 9 at most, as in its example.
+        the rules and was withdrawn. A flush that waits for a line leaves the
+        pointer at up to 15, but with no packet open, and the pass that opens one
+        from there takes the line and moves the pointer back into the current line.
 ======  =============================================================================
 
 =================  ============================================================

@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=channels,reset_overlap",
       "+test=in_step,short_mix,short_packets",
-      "+test=line_ends,same_cycle_line",
+      "+test=line_ends,same_cycle_line,waiting_flush",
       "+test=bank_overflow,spare_rank",
       "+test=queue_full",
       "+test=align_crc,align_slot1",
