@@ -261,16 +261,41 @@ report_clock_latency -scenes func_slow -digits 1 > [flow::report cts_latency_tre
 report_clock_skew -setup -scenes func_slow -digits 1 > [flow::report cts_skew_tree.rpt]
 set report [open [flow::report cts.rpt] w]
 
+# dequeue outputs: one hold buffer each, scan links off the path
+# in shift the sw_clk tree reaches the output registers up to about 45 ps (FF) before the outputs'
+# scan_clk reference, so each output path needs about one buffer's delay for hold. the router's
+# timer reads that reference's late arrival and padded the paths with two or three buffers, which
+# cost the hand-off views' output setup its margin, so the flow puts in one buffer at the register
+# and keeps the rest of the path out of the repairs. a scan link from the output register gets a
+# buffer of its own, behind which the repairs pad the link alone
+set link_count 0
+set output_hold_count 0
+foreach path [flow::output_paths [flow::setting HOLD_FREE_OUTPUTS]] {
+  lassign $path steps register
+  foreach step $steps {
+    foreach pin [get_pins -quiet -of_objects [lindex $step 0] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "SI"} continue
+      insert_buffer -load_pins [list $pin] -buffer_cell [flow::setting SCAN_LINK_BUFFER] \
+        -buffer_name scan_link -net_name scan_link
+      incr link_count
+    }
+  }
+  set first [lindex $steps end 1]
+  if {$register eq "" || $first eq ""} continue
+  insert_buffer -load_pins [list $first] -buffer_cell [flow::setting OUTPUT_HOLD_BUFFER] \
+    -buffer_name output_hold -net_name output_hold
+  incr output_hold_count
+}
+puts "flow: $output_hold_count output hold buffers, $link_count scan links off the dequeue output paths"
+estimate_parasitics -placement
+
 # repairs in both modes at both corners
+# the setup repair mends hold misses too, so the output paths stay closed through both
+set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
+set_dont_touch $hold_free
 repair_timing -setup -setup_margin [flow::setting SETUP_MARGIN]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-# the router's timer reads the reference register's late arrival for an output's hold check, where
-# sign-off reads its early one, about 30 ps more strictly at FF; with the hold margin that gave
-# dequeue outputs hold buffers of up to 97 ps at SS that sign-off does not ask for, so their paths
-# are left out of the hold repair, and the port report and sign-off judge their hold
-set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
-set_dont_touch $hold_free
 repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN]
 unset_dont_touch $hold_free
 set hold_count 0
@@ -281,6 +306,8 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + [flow::area $inst]}]
   }
 }
+puts $report "output_hold_buffers $output_hold_count"
+puts $report "scan_link_buffers $link_count"
 puts $report "hold_buffers $hold_count"
 puts $report "hold_buffer_area [format %.1f $hold_area]"
 

@@ -135,16 +135,16 @@ if {[llength $kinds] || $changes ne "none"} {
   # named changes first, then the repairs, which keep the logic as it is
   if {$changes ne "none"} { source $changes }
   if {"design" in $kinds} { repair_design }
+  set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
+  set_dont_touch $hold_free
   if {"setup" in $kinds} {
     repair_timing -setup -setup_margin [flow::setting ECO_SETUP_TARGET] -few_cells -skip_pin_swap -skip_remap \
       -skip_cell_moves
   }
   if {"hold" in $kinds} {
-    set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
-    set_dont_touch $hold_free
     repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN] -skip_pin_swap -skip_remap -skip_cell_moves
-    unset_dont_touch $hold_free
   }
+  unset_dont_touch $hold_free
 
   # only new and resized cells move in legalization
   set locked {}

@@ -34,9 +34,9 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [flow::setting SETUP_MARGIN]
 set hold_free [flow::output_path_nets [flow::setting HOLD_FREE_OUTPUTS]]
 set_dont_touch $hold_free
+repair_timing -setup -setup_margin [flow::setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [flow::setting HOLD_MARGIN]
 unset_dont_touch $hold_free
 detailed_placement

@@ -208,26 +208,39 @@ proc flow::remove_dead_logic {net} {
   }
 }
 
-# nets from each output port matched by the patterns back through one-input cells to the register
-# that launches it
-proc flow::output_path_nets {patterns} {
-  set found {}
+# each output port matched by the patterns, walked back through one-input cells to the register
+# that launches it: a list of {net pin} steps, pin being the path's own load on the net and empty on
+# the port's net, and the register, or empty where the walk ends on another cell
+proc flow::output_paths {patterns} {
+  set paths {}
   foreach port [get_ports $patterns -filter "direction == output"] {
     set net [get_nets -of_objects $port]
+    set pin ""
+    set steps {}
+    set register ""
     while {$net ne ""} {
-      # a net that also feeds another load inside the block, such as a scan link from the output
-      # register, stays open to the hold repairs, so the walk stops before it
-      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1 && \
-          [llength [get_ports -quiet -of_objects $net]] == 0} break
-      lappend found $net
+      lappend steps [list $net $pin]
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} break
       set inst [get_cells -of_objects $driver]
-      if {[flow::is_register [sta::sta_to_db_inst $inst]]} break
+      if {[flow::is_register [sta::sta_to_db_inst $inst]]} {
+        set register $inst
+        break
+      }
       set inputs [get_pins -of_objects $inst -filter "direction == input"]
       if {[llength $inputs] != 1} break
+      set pin $inputs
       set net [get_nets -quiet -of_objects $inputs]
     }
+    lappend paths [list $steps $register]
+  }
+  return $paths
+}
+
+proc flow::output_path_nets {patterns} {
+  set found {}
+  foreach path [flow::output_paths $patterns] {
+    foreach step [lindex $path 0] { lappend found [lindex $step 0] }
   }
   return $found
 }

@@ -10,9 +10,13 @@ REPORT_PARASITICS ?= spef
 SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 
 # the cells added for hold, ORIGIN=PATTERN by instance name: the flow's hold repairs name theirs
-# hold<N>, and an ECO stage its delay cells <ECO>_delay<N>
+# hold<N>, its one buffer on each dequeue output path output_hold<N>, the buffers that take scan
+# links off those paths scan_link<N>, and an ECO stage its delay cells <ECO>_delay<N> (eco1_delay<N>;
+# the sw_clk root stages are sw_clk_delay<N> and no hold cells)
 HOLD_BUFFER_PATTERN ?= hold[0-9]*
-HOLD_CELL_PATTERNS ?= repair=$(HOLD_BUFFER_PATTERN) eco=*_delay[0-9]*
+HOLD_CELL_PATTERNS ?= repair=$(HOLD_BUFFER_PATTERN) output=output_hold[0-9]* link=scan_link[0-9]* eco=eco[0-9]*_delay[0-9]*
+# the hold cells on a dequeue path in the port report: the repairs' and the output hold buffer
+PORT_HOLD_PATTERN ?= *hold[0-9]*
 
 # limits of the specification
 HOLD_AREA_MAX ?= 0.08
@@ -93,7 +97,7 @@ $(PORT_DIR)/%.paths: flow/port_report.tcl scripts/handoff_sdc.py $(wildcard $(RE
 	cp $(FLOW_DIR)/logs/port_report.log $(PORT_DIR)/$*.log
 
 port-report: $(PORT_RAW)
-	$(PYTHON) scripts/port_report.py --hold-pattern '$(HOLD_BUFFER_PATTERN)' --least $(PORT_LEAST) \
+	$(PYTHON) scripts/port_report.py --hold-pattern '$(PORT_HOLD_PATTERN)' --least $(PORT_LEAST) \
 	  --out $(REPORT_DIR)/port.rpt $(PORT_RAW)
 
 test-reports:

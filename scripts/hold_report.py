@@ -8,7 +8,8 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 CAUSES = {"shift": "shift", "macro": "macro pins", "port": "ports", "functional": "functional paths"}
 
-ORIGINS = {"repair": "hold repairs", "eco": "ECO delay cells"}
+ORIGINS = {"repair": "hold repairs", "output": "output hold buffers", "link": "scan link buffers",
+           "eco": "ECO delay cells"}
 
 Buffer = collections.namedtuple("Buffer", "name master area cause origin")
 
@@ -131,7 +132,7 @@ def causes(raw, area_max):
     for cause, title in CAUSES.items():
         chosen = [buffer for buffer in raw["buffers"] if buffer.cause == cause]
         area = sum(buffer.area for buffer in chosen)
-        lines.append(f"{'both':18}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
+        lines.append(f"{'all':18}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
     area = sum(buffer.area for buffer in raw["buffers"])
     share = area / cell_area
     lines.append(f"{'total':36}{len(raw['buffers']):>9}{area:>9.2f} um2{100 * share:>8.2f}%  "
