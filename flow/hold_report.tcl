@@ -119,6 +119,11 @@ proc is_buffer {inst} {
   expr {$cell ne "NULL" && [$cell is_buffer]}
 }
 
+proc is_inverter {inst} {
+  set cell [[sta::db_inst_to_sta $inst] liberty_cell]
+  expr {$cell ne "NULL" && [$cell is_inverter]}
+}
+
 proc pin_net {inst output} {
   foreach iterm [$inst getITerms] {
     if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} { return [$iterm getNet] }
@@ -133,7 +138,7 @@ proc has_port {net direction} {
   return 0
 }
 
-# the pins that a hold buffer feeds, through buffers, decide its cause: a scan input is shift, an
+# the pins that a hold buffer feeds, through buffers and inverters, decide its cause: a scan input is shift, an
 # sram input is macro, a block output or a chain from a block input is port, anything else is
 # functional
 proc cause {buffer} {
@@ -147,7 +152,7 @@ proc cause {buffer} {
     if {[has_port $net OUTPUT]} { lappend kinds port }
     foreach load [flow::loads $net] {
       set inst [$load getInst]
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || [is_inverter $inst]} {
         if {![dict exists $seen [$inst getName]]} {
           dict set seen [$inst getName] 1
           lappend work [pin_net $inst 1]
@@ -169,7 +174,7 @@ proc cause {buffer} {
       break
     }
     set driver [flow::driver $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+    if {$driver eq "" || !([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} break
     set net [pin_net [$driver getInst] 0]
   }
 

@@ -123,19 +123,19 @@ def causes(raw, area_max):
     lines = []
     faults = []
     cell_area = raw["cell_area"]
-    lines.append(f"{'origin':18}{'cause':18}{'cells':>9}{'area':>13}{'share':>9}")
+    lines.append(f"{'origin':21}{'cause':18}{'cells':>9}{'area':>13}{'share':>9}")
     for origin, source in ORIGINS.items():
         for cause, title in CAUSES.items():
             chosen = [buffer for buffer in raw["buffers"] if buffer.cause == cause and buffer.origin == origin]
             area = sum(buffer.area for buffer in chosen)
-            lines.append(f"{source:18}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
+            lines.append(f"{source:21}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
     for cause, title in CAUSES.items():
         chosen = [buffer for buffer in raw["buffers"] if buffer.cause == cause]
         area = sum(buffer.area for buffer in chosen)
-        lines.append(f"{'all':18}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
+        lines.append(f"{'all':21}{title:18}{len(chosen):>9}{area:>9.2f} um2{100 * area / cell_area:>8.2f}%")
     area = sum(buffer.area for buffer in raw["buffers"])
     share = area / cell_area
-    lines.append(f"{'total':36}{len(raw['buffers']):>9}{area:>9.2f} um2{100 * share:>8.2f}%  "
+    lines.append(f"{'total':39}{len(raw['buffers']):>9}{area:>9.2f} um2{100 * share:>8.2f}%  "
                  f"(limit {100 * area_max:.2f}%)")
     masters = collections.Counter(buffer.master for buffer in raw["buffers"])
     lines.append("masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
