@@ -273,6 +273,11 @@ protocol model document.
        core_clk tree's, and the output paths are left out of the router's hold
        repairs, whose timer reads the reference's late arrival for output hold.
      - runs 14, 15 (15c, 15e) and 16; port report in both modes
+   * - P5
+     - The output register's own net also starts its scan link. Opening that net to the hold repairs, so that the link gets padded, let the router's output hold check, which reads the reference's late arrival, pad the outputs two or three times over: the hand-off view's output setup fell to +9.4 ps at SS (``deq_data[94]``, three hold buffers).
+     - medium
+     - Each output path gets one ``BUFx2`` at its register (the repairs may resize it), enough for hold in shift, and its nets are closed to every setup and hold repair; a ``BUFx2`` in front of the scan input takes the link off the path, and the repairs pad the link behind it.
+     - runs 24, 25 and 26; port report in both modes
    * - E1
      - The loss within the packet rules overfills D1, not D0. Fourteen or more channels each end a packet at segment 3 of a fresh line and open a one-word packet at segment 4, and then ``pcs_aligned`` falls. Each close lies in a line that already holds an end, so it takes slot 1. The first pair reaches the queues seven cycles after the loss, D1 takes two a cycle and writes one, and holds 8 of its 7 entries six cycles later. The sizing document said that the close-out waits for the queues; it does not.
      - high

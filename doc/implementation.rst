@@ -551,7 +551,8 @@ mean. In run 23 five stages brought the tree's estimated mean to the core_clk
 tree's, but after routing those sinks reached 360 to 377 ps at SS, over
 350 ps. With three stages the sw_clk mean ends before the core_clk mean (the
 figures of run 24), and in shift the dequeue outputs' hold at FF, +43 ps in
-run 23, loses about as much as the tree moves. ring_clk may be listed as
+run 23, loses about as much as the tree moves, so each output path carries
+one hold buffer (see Repair). ring_clk may be listed as
 well, and after the pins' change its tree needed no stage.
 
 The longer tree spreads the derated arrivals further apart. The input paths
@@ -650,13 +651,23 @@ cells after each.
 
 The dequeue output paths, from the launching register through its inverter
 and port buffer to the pin (``HOLD_FREE_OUTPUTS``, found by walking back from
-each port through one-input cells), are set dont_touch during every hold
-repair and released after it. The router's timer reads the reference
+each port through one-input cells), are set dont_touch during every setup and
+hold repair and released after it. The setup repair is included because it
+mends hold misses of its own. The router's timer reads the reference
 register's late arrival for an output's hold check, where sign-off reads its
-early one, which at FF is about 30 ps stricter. With the hold margin that left
-a hold buffer of up to 97 ps at SS on dequeue outputs that sign-off does not
-ask to pad (run 15c). Their hold is judged by the port report, in both modes
-with sign-off's and with the hand-off constraints, and by sign-off.
+early one, which at FF is about 30 ps stricter, and with the hold margin the
+repairs padded these paths two or three times over (runs 15c and 24). In
+shift the sw_clk tree still reaches the output registers before the outputs'
+scan_clk reference, so each output needs about one buffer's delay for hold:
+before the repairs, the clock tree stage puts one ``BUFx2``
+(``OUTPUT_HOLD_BUFFER``, named ``output_hold<N>``) at the register end of
+every output path. The repairs may resize it, and in run 26 213 of the 670
+are ``BUFx4``. The output register's own net also starts the scan link
+to the next register of its chain. A ``BUFx2`` (``SCAN_LINK_BUFFER``, named
+``scan_link<N>``) in front of that scan input takes the link off the path,
+and the repairs pad the link behind it. The hold of the outputs is judged by
+the port report, in both modes with sign-off's and with the hand-off
+constraints, and by sign-off.
 
 - The clock tree stage repairs on placement wires.
 - The global route stage repairs on parasitics estimated from the global

@@ -5,32 +5,37 @@ ILRX is delivered as a hardened block of ASAP7 standard cells and ten
 ``fakeregfile_128x64`` SRAMs, with its own supply straps on M7 and nothing
 above M7. The chip places it whole, joins its VDD and VSS straps from M8,
 drives its four clocks and three resets, and times its ports with the views
-that ``make views`` writes. The figures in this document come from the layout
-of release 1.1 (commit de0a33c), which run 16, ``make signoff`` from a clean
-checkout, built and signed off, and which is byte for byte the layout of run
-15e: the sign-off checks on that layout, the own layout reports and ``make
-views`` with its read-back. Run 19, the release run of the same commit on
-its layout built again, passed with every sign-off figure equal. Release 1.1
-keeps release 1.0's RTL, constraints and ports and changes the clock trees,
-the pins and the hand-off constraints (design review, rows P1 to P4).
-Figures that rest on the SRAM's timing or power are estimates, because the
-SRAM has a typical view only.
+that ``make views`` writes. Figures that rest on the SRAM's timing or power
+are estimates, because the SRAM has a typical view only.
 
-The RTL of run 11 takes up to three packet ends in one cycle, which legal
-Interlaken padding can give (design review, rows S1 and S13 to S16). The
-change kept every port, width and budget, and the pin counts below are those
-of the earlier layouts.
+This document describes release 1.2. Its layout is built by commit 0184bec
+from release 1.1's locked RTL and testbench with the patches of release 1.2
+applied. Run 26, ``make signoff --record`` from a clean clone of 0184bec,
+built the layout and gives the sign-off figures below and those of the own
+port, hold, clock, cell and scan chain reports. The views and their read-back
+were made on the same layout (its DEF byte for byte that of run 26), built in
+a working tree at commit 0184bec and read with run 26's parasitics. Run 26
+ends SIGNOFF OPEN, so release 1.2 is not signed off: 26 checks pass, and the
+size check, whose cell count is over its limit, is open. The own checks after
+sign-off (hold, clock, cell and port reports, scan shift and the four-state
+run) pass.
 
-Release 1.2, in work, is a functional ECO on release 1.1's routed layout. It
-keeps every port, pin, width, budget and register of the ring, and the
-outline, placement and clock trees of release 1.1. At the ports one thing
-changes: after a loss of lane alignment the block closes its open packets
-with error descriptors one a cycle instead of two, so with n packets open it
-takes input again at the earliest n + 4 core cycles after the loss, up to 8
-cycles later than release 1.1 with 16 open packets. The descriptors are those
-of release 1.1, except that lines freed after a loss can be handed out in
-another order, so a later packet may start in a line of another number. The
-figures below are release 1.1's until release 1.2 is signed off.
+Release 1.2 keeps every port, pin, width and budget of release 1.1 and the
+same die and core outline. At the ports one thing changes: after a loss of
+lane alignment the block closes its open packets with error descriptors one a
+cycle instead of two, so with n packets open it takes input again at the
+earliest n + 4 core cycles after the loss, up to 8 cycles later than release
+1.1 with 16 open packets. This mends the loss of descriptors of releases 1.0
+and 1.1 when an alignment loss within the packet rules overfills a descriptor
+queue (design review, row E1). The descriptors are those of release 1.1,
+except that lines freed after a loss can be handed out in another order, so a
+later packet may start in a line of another number. The release also mends
+five faults of release 1.1 in the line flush, the aborted descriptor owed
+after a second write side reset, the queue reset handshake, the grant of spare
+lines and the ALIGN count (design review, rows F1 to F5). In the layout each
+dequeue output path carries one hold buffer at its register, and each scan
+link that starts on such a path has a buffer of its own (design review, row
+P5, and ILRX implementation, Repair).
 
 Outline and pins
 ----------------
@@ -51,10 +56,10 @@ north    M5     41      the four clocks, the three resets, ``scan_mode``, ``scan
                         ``scan_in``, ``scan_out``
 =======  =====  ======  =============================================================
 
-The pin counts were read from the LEF and the GDS together by ``make
-views-layout`` on the views of release 1.1, which also checks that
-every LEF pin has a label of its name on its layer in the GDS. Ports, widths
-and formats are given in ILRX interface.
+The pin counts were read from the LEF and the GDS of release 1.2's views
+together by ``make views-layout``, which also checks that every LEF pin has a
+label of its name on its layer in the GDS. Ports, widths and formats are given
+in ILRX interface.
 
 Supplies
 --------
@@ -66,15 +71,15 @@ last VSS strap alone at the east edge. Below them the block's grid runs M5 and
 M6 straps at 5.4 um and the M1 and M2 rails. The top joins each strap from M8
 with via arrays of its own. The block has one supply and no power domains.
 
-In run 11 the sign-off drop analysis fed each net at all its M7 straps and
-loaded the block with its TT power (139.1 mW at 0.7 V), of which the ten SRAMs
-took 87.5 mW (8.75 mW each, from the power check's activity on the SRAM's
-typical Liberty, an estimate). The worst static drop inside the block was
-12.5 mV (1.78%) on VSS and 12.4 mV (1.78%) on VDD, both at bank 0, and run 16
-gave the same drops at 139.1 mW (139.06 against 139.13 mW). With a
-limit of 3% at the cells, the top's grid down to the M7 straps may take 1.22%
-(8.5 mV) at the block's current. The block draws its current over the whole
-outline, with the SRAM columns in the middle of it.
+Run 26's drop analysis fed each net at all its M7 straps and loaded the block
+with its power at TT in func mode (139.7 mW at 0.7 V, on the power check's
+workload), of which the ten SRAMs took 87.6 mW (about 8.76 mW each, from the
+power check's activity on the SRAM's typical Liberty, an estimate). The worst
+static drop inside the block was 12.5 mV on VSS (1.79%) and 12.5 mV on VDD
+(1.78%), both at bank 0. With a limit of 3% at the cells, the top's grid down
+to the M7 straps may take 1.21% (8.5 mV) at the block's current. The block
+draws its current over the whole outline, with the SRAM columns in the middle
+of it. Release 1.1 drew 139.1 mW (run 16).
 
 Clocks
 ------
@@ -82,30 +87,32 @@ Clocks
 ==========  =========  ==========================================  ========================
 clock       period     domain                                      insertion SS/TT/FF
 ==========  =========  ==========================================  ========================
-core_clk    833.3 ps   write side, SRAM write ports, counters      331.8 / 249.5 / 203.8 ps
-sw_clk      800 ps     read side, dequeue port, SRAM read ports    341.1 / 253.1 / 203.8 ps
-ring_clk    5 ns       register ring node and register file        315.1 / 236.3 / 192.0 ps
-scan_clk    10 ns      every flop, in shift mode only              342.5 / 254.0 / 204.4 ps
+core_clk    833.3 ps   write side, SRAM write ports, counters      343.7 / 260.0 / 213.3 ps
+sw_clk      800 ps     read side, dequeue port, SRAM read ports    346.2 / 260.0 / 212.1 ps
+ring_clk    5 ns       register ring node and register file        304.4 / 223.0 / 179.2 ps
+scan_clk    10 ns      every flop, in shift mode only              347.2 / 260.6 / 213.3 ps
 ==========  =========  ==========================================  ========================
 
 The insertions are the latest clock arrival at a register or SRAM clock pin,
-from the clock's edge at the port and without derates, as the own clock report
-measures them on the layout of run 16 with sign-off's parasitics. For
-scan_clk the latest of the three trees in shift is given, which is now the
-sw_clk tree. The earliest arrivals at SS are 314.9 (core_clk), 313.2 (sw_clk)
-and 310.3 ps (ring_clk), and the skew inside one tree is 27.9 ps at most. The
-sw_clk tree starts with three ``BUFx12f`` stages after its mux, so that it
-ends with the core_clk tree and the dequeue port needs no hold buffers in
-shift mode, and its 16 ``deq_ready`` registers stand one ``BUFx12f`` after
-their leaf buffers, 16.4 ps after the tree's mean at SS (ILRX implementation,
-Clock trees). The three functional clocks are asynchronous to each
-other. Every path between them is a listed crossing inside the block, bounded
-by ``set_max_delay`` and without hold check, and none leaves the block, so the
+from the clock's edge at the port and without derates, as run 26's own clock
+report measures them on sign-off's parasitics. For scan_clk the latest of the
+three trees in shift is given, which is the sw_clk tree at SS and TT and the
+core_clk tree at FF. The earliest arrivals at SS are 327.5
+(core_clk), 305.4 (sw_clk) and 295.5 ps (ring_clk), and the skew inside one
+tree is 40.8 ps at most (sw_clk, SS). The sw_clk tree starts with three
+``BUFx12f`` stages after its mux, which bring it near the core_clk tree, and
+each dequeue output path carries one hold buffer (``output_hold<N>``) for
+shift mode. The 16 ``deq_ready`` registers stand one ``BUFx12f`` after their
+leaf buffers (ILRX implementation, Clock trees). At SS their mean derated
+arrival is 316.2 ps, against 299.9 ps for the whole sw_clk domain (port
+report). The three functional clocks are asynchronous to each other. Every
+path between them is a listed crossing inside the block, bounded by
+``set_max_delay`` and without hold check, and none leaves the block, so the
 top needs no relation between them. Each port is buffered
 (``BUFx12f_ASAP7_75t_L``) and then enters a clock mux, flattened by synthesis
 into one gate, that selects scan_clk when ``scan_mode`` is 1. Each SRAM clock
 pin is driven by a ``BUFx16f_ASAP7_75t_L`` of its own at the leaf level of its
-register tree. There are no clock gates in release 1.1.
+register tree. There are no clock gates in release 1.2.
 
 The clock tree path arcs of each model give the insertion at its corner, so
 that the top's tree can be balanced against it.
@@ -172,33 +179,45 @@ an input delay gets the arrival added and an output delay gets it subtracted,
 for the maximum and the minimum alike. The outside thus gets exactly its
 budget (520 ps, 375 ps, 2 ns) from the reference's edge, and the top derates
 its own launch and capture paths against it. For sw_clk at SS the reference
-arrives at 297.2 ps, which gives 817.2 ps for the grant and 222.8 ps for the
-outputs. The arrivals of release 1.1 are:
+arrives at 287.2 ps, which gives 807.2 ps for the grant and 232.8 ps for the
+outputs. The arrivals of release 1.2 are:
 
 ==========  ======  =========================  =========================  =========================
 clock       mode    SS, no derates             TT, no derates             FF, no derates
-                    (early / late)             (early / late)             (early / late)
+                    (early / late derated)     (early / late derated)     (early / late derated)
 ==========  ======  =========================  =========================  =========================
-core_clk    func    296.6 (272.9 / 321.2) ps   223.6 (206.1 / 241.8) ps   183.1 (169.3 / 197.5) ps
-sw_clk      func    297.2 (274.0 / 321.1) ps   220.3 (203.7 / 237.5) ps   177.4 (164.5 / 190.7) ps
-ring_clk    func    288.1 (266.5 / 310.4) ps   216.1 (200.2 / 232.4) ps   175.6 (163.0 / 188.7) ps
-scan_clk    shift   295.3 (270.9 / 320.7) ps   222.0 (203.8 / 240.9) ps   181.2 (166.9 / 196.0) ps
+core_clk    func    307.9 (283.3 / 333.4) ps   232.9 (214.8 / 251.8) ps   191.6 (177.3 / 206.4) ps
+sw_clk      func    287.2 (264.2 / 311.1) ps   213.4 (196.9 / 230.5) ps   172.4 (159.5 / 185.8) ps
+ring_clk    func    275.9 (256.2 / 296.3) ps   204.9 (189.8 / 220.6) ps   165.2 (153.1 / 177.8) ps
+scan_clk    shift   302.0 (276.9 / 328.1) ps   227.5 (208.9 / 246.8) ps   186.2 (171.4 / 201.6) ps
 ==========  ======  =========================  =========================  =========================
 
 The comment lines of each hand-off file name its reference registers and give
 these arrivals.
 
-Sign-off reads the same budgets with the reference's derated arrivals, and
-takes for each check the lenient side for outputs and the strict side for
-inputs: an output's setup counts from the reference's late arrival and its
-hold from the early one, while an input launches from the late arrival for
-setup and from the early one for hold. Its port figures therefore differ from
-the views' by about half the reference's spread. At SS in func mode the
-dequeue outputs read +45.5 ps in sign-off and +21.5 ps in the views,
-and the worst dequeue input reads +4.0 ps in sign-off and +44.1 ps in the
-views. Release 1.0's hand-off constraints counted the outputs' maximum delay
-from the early arrival and the minimum from the late one, which gave the
-outside 540 ps and read its outputs 20.4 ps worse still (run 14).
+Sign-off reads the same budgets against a reference register of its own
+choice with its derated arrivals, and takes for each check the lenient side
+for outputs and the strict side for inputs: an output's setup counts from the
+reference's late arrival and its hold from the early one, while an input
+launches from the late arrival for setup and from the early one for hold. In
+release 1.2 sign-off's reference is the views' register only for sw_clk at SS
+and TT. Its port figures therefore differ from the views'. The dequeue port
+reads as follows at SS in func mode (sign-off of run 26 against the port
+report's view rows, in ps):
+
+==========================  ========  =====
+path group                  sign-off  views
+==========================  ========  =====
+dequeue outputs, setup      +40.8     +16.9
+dequeue inputs, setup       +7.4      +47.7
+==========================  ========  =====
+
+On both sides the worst output is ``deq_desc0[60]`` and the worst input path
+runs from ``deq_channel[0]`` to ``deq_ready[10]``. The port report also times
+sign-off's constraints in the router's timer, whose sign-off rows read
++25.9 ps for the outputs and +8.7 ps for the input. That timer takes the
+strict side of the reference's arrival for outputs as well (ILRX
+implementation, Repair).
 
 Scan
 ----
@@ -207,12 +226,14 @@ In shift (``scan_mode`` = 1, ``scan_en`` = 1) scan_clk reaches every flop
 through the three muxes and the reset synchronizers are bypassed. The 16
 chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one
 domain: 13 on core_clk (1,223 flops), 2 on sw_clk (1,061) and 1 on ring_clk
-(1,643) in release 1.2 (run 24). Every stage inverts,
-and a chain may begin with falling-edge flops. The lengths, heads, tails and
-inversions are in ``build/flow/reports/chains.rpt``. The ten flops of the
-reset synchronizers and the four levels of the queue reset handshake are on no
-chain. The functional clocks must be held at 0
-in shift, and ``scan_in`` is held at 0 in func.
+(1,643). Every stage inverts, and a chain may begin with falling-edge flops.
+The lengths, heads, tails and inversions are in
+``build/flow/reports/chains.rpt``. The ten flops of the reset synchronizers
+and the four levels of the queue reset handshake are on no chain. Each of the
+669 scan links that start on a dequeue output path has a ``BUFx2`` of its own
+(``scan_link<N>``) at the next register's scan input, and the hold repairs pad
+the link behind it. The functional clocks must be held at 0 in shift, and
+``scan_in`` is held at 0 in func.
 
 Views
 -----
@@ -221,11 +242,11 @@ Views
 ``build/flow/final.*`` holds, with the parasitics that sign-off extracted for
 it. Those files are written by the ECO stage, which follows detailed routing
 and repairs the routed layout where its own timing asks for it (ILRX
-implementation, ECO). In run 11 it resized 156 cells for setup and added none,
-and in run 16 it found nothing to repair and changed no cell.
-Each file whose format allows a comment begins with a line that names what it
-was made from and by which step. The GDS has no such line, and is a byte copy
-of ``build/flow/final.gds``.
+implementation, ECO). On release 1.2's layout it found nothing to repair
+(setup +9.3 ps at SS in func and hold +9.1 ps at FF in shift by its own
+timing) and changed no cell. Each file whose format allows a comment begins
+with a line that names what it was made from and by which step. The GDS has no
+such line, and is a byte copy of ``build/flow/final.gds``.
 
 ==================================  =========  ========  ==============================================
 file                                corner     mode      contents
@@ -263,44 +284,44 @@ the timer warns about them.
 ``make views-readback`` times the block flat (routed netlist with the SPEF)
 and as its model inside ``tests/readback/ilrx_readback.v``, both with the
 hand-off constraints, in both modes at SS and FF. In shift mode the resets and
-the scan ports are timed too. On the views of release 1.1 the worst slack of
+the scan ports are timed too. On the views of release 1.2 the worst slack of
 each port group agreed within 0.5 ps, against a tolerance of 5 ps (ILRX
-implementation, Hand-off views).
+implementation, Hand-off views). The slacks are in ps.
 
 ======  ======  ====================  ==========  ==========  ==========  ==========
 mode    corner  ports                 setup,      setup,      hold,       hold,
                                       flat        model       flat        model
 ======  ======  ====================  ==========  ==========  ==========  ==========
-func    SS      ``pcs_*`` in          252.7       252.7       52.2        52.2
-func    SS      ``deq_*`` in          44.1        44.1        58.4        58.4
-func    SS      ``ring_*`` in         2547.0      2547.0      48.1        48.1
-func    SS      ``xoff``              233.0       232.7       94.9        94.8
-func    SS      ``deq_*`` out         21.5        21.4        70.5        70.5
-func    SS      ``ring_*`` out        2600.8      2600.6      137.3       137.3
-func    FF      ``pcs_*`` in          348.7       348.7       33.5        33.5
-func    FF      ``deq_*`` in          141.4       141.4       41.7        41.7
-func    FF      ``ring_*`` in         2698.1      2698.1      33.2        33.2
-func    FF      ``xoff``              338.7       338.6       36.3        36.2
-func    FF      ``deq_*`` out         138.6       138.4       29.9        29.9
-func    FF      ``ring_*`` out        2732.0      2732.0      55.5        55.5
-shift   SS      ``pcs_*`` in          6519.1      6519.1      50.3        50.3
-shift   SS      ``deq_*`` in          6487.8      6487.8      55.7        55.7
-shift   SS      ``ring_*`` in         6387.5      6387.5      54.6        54.6
-shift   SS      ``xoff``              6497.8      6497.5      94.6        94.6
-shift   SS      ``deq_*`` out         6462.8      6462.7      70.1        70.1
-shift   SS      ``ring_*`` out        6457.2      6457.0      127.8       127.8
-shift   SS      resets                5346.8      5346.8      65.0        65.0
-shift   SS      ``scan_in``           1507.1      1507.1      56.0        56.0
-shift   SS      ``scan_out``          6235.5      6235.1      144.1       143.9
-shift   FF      ``pcs_*`` in          6615.9      6615.9      31.5        31.5
-shift   FF      ``deq_*`` in          6580.1      6580.1      45.3        45.3
-shift   FF      ``ring_*`` in         6541.0      6541.0      38.5        38.5
-shift   FF      ``xoff``              6603.5      6603.3      36.9        36.8
-shift   FF      ``deq_*`` out         6586.2      6586.0      24.7        24.6
-shift   FF      ``ring_*`` out        6587.3      6587.3      48.4        48.4
-shift   FF      resets                6037.4      6037.4      41.0        41.0
-shift   FF      ``scan_in``           1595.3      1595.3      41.0        41.0
-shift   FF      ``scan_out``          6466.4      6465.9      67.6        67.6
+func    SS      ``pcs_*`` in          285.7       285.7       55.3        55.3
+func    SS      ``deq_*`` in          47.7        47.6        55.4        55.4
+func    SS      ``ring_*`` in         2548.4      2548.4      47.9        47.9
+func    SS      ``xoff``              230.7       230.3       91.9        91.9
+func    SS      ``deq_*`` out         16.9        16.6        84.2        84.0
+func    SS      ``ring_*`` out        2569.3      2569.0      150.8       150.8
+func    FF      ``pcs_*`` in          360.6       360.6       34.0        34.0
+func    FF      ``deq_*`` in          143.7       143.7       37.5        37.5
+func    FF      ``ring_*`` in         2701.8      2701.8      31.6        31.6
+func    FF      ``xoff``              336.1       336.0       35.9        35.8
+func    FF      ``deq_*`` out         139.0       138.9       37.5        37.5
+func    FF      ``ring_*`` out        2716.2      2716.1      64.6        64.6
+shift   SS      ``pcs_*`` in          6556.4      6556.4      49.1        49.1
+shift   SS      ``deq_*`` in          6474.4      6474.4      69.6        69.6
+shift   SS      ``ring_*`` in         6370.0      6370.0      73.2        73.2
+shift   SS      ``xoff``              6491.1      6490.8      96.0        96.0
+shift   SS      ``deq_*`` out         6475.2      6474.8      67.0        66.8
+shift   SS      ``ring_*`` out        6444.6      6444.3      122.4       122.4
+shift   SS      resets                5310.7      5310.7      55.0        55.0
+shift   SS      ``scan_in``           1531.2      1531.2      54.4        54.4
+shift   SS      ``scan_out``          6223.2      6222.8      182.5       182.5
+shift   FF      ``pcs_*`` in          6631.1      6631.1      28.8        28.8
+shift   FF      ``deq_*`` in          6572.2      6572.2      51.3        51.3
+shift   FF      ``ring_*`` in         6529.3      6529.3      52.4        52.4
+shift   FF      ``xoff``              6597.6      6597.5      39.7        39.6
+shift   FF      ``deq_*`` out         6596.8      6596.7      22.0        21.9
+shift   FF      ``ring_*`` out        6587.0      6586.8      42.1        42.0
+shift   FF      resets                6019.0      6019.0      35.6        35.6
+shift   FF      ``scan_in``           1604.6      1604.6      32.7        32.7
+shift   FF      ``scan_out``          6453.2      6452.7      78.5        78.5
 ======  ======  ====================  ==========  ==========  ==========  ==========
 
 What the top must constrain
@@ -324,29 +345,32 @@ What the top must constrain
 Known misses and weaknesses
 ---------------------------
 
-- The dequeue input path from ``deq_channel`` to the ``deq_ready`` registers
-  has the block's worst setup slack in sign-off, +4.0 ps at SS (release 1.0:
-  +1.3 ps). Its seven gates take about 180 ps, and the ``deq_ready``
-  registers already stand one buffer after the tree's mean. A later clock for
-  them would make them the tree's latest sinks over the insertion limit of
-  350 ps (run 15).
-- The dequeue output paths are left out of the router's hold repairs. Where a
-  scan chain link runs from an output register's output, which is on that
-  path, to the next register, it is left out too, and the block's worst hold
-  is such a link: ``deq_data[242]`` to ``deq_data[243]``, +4.2 ps at FF in
-  sign-off (release 1.0: +16.6 ps on another link). The sign-off command's
-  help ("closing", ASAP7 at 20,000 cells and more) reports hold inside a
-  block read 4 to 6 ps worse in a top's flat timing than in the block alone.
-  A top that times this block flat may therefore read this link at about
-  -2 to 0 ps at FF; that was not run here. Run 17 (a trial, not in the
-  release) opened such links to the hold repair and gave +13.6 ps on the
-  router's extraction. Release 1.2's ECO, in work, puts a delay cell at the
-  scan input of this link and of 98 more, on the link alone, and sign-off
-  then reads hold at FF at +11.8 ps or more everywhere (run 21).
+- Run 26's sign-off timing gives the block's worst setup slack, +7.4 ps at SS
+  in func mode, on the dequeue input path from ``deq_channel[0]`` to the
+  ``deq_ready[10]`` register (release 1.1: +4.0 ps). Its logic takes
+  177.3 ps at SS (port report). The ``deq_ready`` registers already stand one
+  buffer after the tree's mean, and the sw_clk tree's insertion is already
+  346.2 ps at SS against the limit of 350 ps, so a later clock for them has no
+  room.
+- The worst hold slack in run 26's sign-off is +15.3 ps at FF in shift mode
+  (``pcs_data[507]`` to its decoder register), and +16.1 ps at FF in func mode
+  on a path inside the write side. The sign-off command's help ("closing",
+  ASAP7 at 20,000 cells and more) reports hold inside a block read 4 to 6 ps
+  worse in a top's flat timing than in the block alone. No flat timing of a
+  top with this block was run.
+- Each dequeue output path carries one hold buffer at its register, put in as
+  a ``BUFx2`` before the repairs, which are kept off the path (ILRX
+  implementation, Repair), so its hold in shift rests on that buffer. In the
+  routed netlist 213 of the 670 output hold buffers are ``BUFx4`` and 457
+  ``BUFx2``, so a later step resized some of them. At FF sign-off reads the
+  outputs' hold at +50.5 ps in func and +36.3 ps in shift (``deq_data[17]``),
+  and the views' read-back at +37.5 and +22.0 ps. The own hold report, whose
+  timer counts an output's hold from the reference's late arrival, reads the
+  same output at +7.8 ps in shift at FF and gives that as its worst.
 - The router's copy of the reference helper counts the SRAM clock pins among
   the sinks, where sign-off's leaves them out. In one trial layout it took an
-  SRAM pin as sw_clk's reference. In release 1.1 every reference of the views
-  is a register, as in sign-off.
+  SRAM pin as sw_clk's reference. In release 1.2 every reference of the views
+  is a register, as in sign-off, though not always the same register.
 - The bank write queues hold four entries (WQ_DEPTH 4). Traffic whose write
   pointers meet on one segment truncates packets: the constructed pattern of
   ILRX derived sizes, "Bank write-queue depth", truncates 180 of its 320
@@ -356,23 +380,16 @@ Known misses and weaknesses
   rarely: the model truncated none of 3,000 packets of 1 to 120, 1 to 300 or
   1 to 1,500 bytes at this depth. A truncated packet's descriptor has status
   2, and it counts in TRNC.
-- Releases 1.0 and 1.1 lose descriptors on an alignment loss within the
-  packet rules. The close-out closes two open packets a cycle whatever the
-  descriptor queues hold, and when fourteen or more channels each have an
-  end at segment 3 of a line and a one-word packet open at segment 4, every
-  close takes slot 1 and the 7-entry D1 queue overflows. Descriptors not yet
-  written are lost and the lines concerned are undefined. D0 overflows the
-  same way when every close is a first end and D0 already holds ten or more
-  entries (review row E1). Release 1.2 closes one packet a cycle.
 - The descriptor queues are sized for traffic within the Interlaken packet
   rules. A run of starts on channels whose packets are still open, bursts of
   disabled channels and bursts shorter than BurstShort (all outside the
   rules) can overfill them, and the block does not guard against it:
-  descriptors not yet written are lost (review rows S14, E2, E3 and E6, open
-  in every release so far).
-- Release 1.1 has no clock gates, so the clock power is spent in every cycle
-  (12.2 mW of 139.1 mW at TT in run 11; the split was not taken again in run
-  16, whose total is 139.1 mW).
+  descriptors not yet written are lost (design review, rows S14 and E2 to E7,
+  open in release 1.2). Whether a full bank queue at the first word of every
+  packet of a sequence can overfill them within the rules (row E8) was not
+  checked.
+- Release 1.2 has no clock gates, so the clock power is spent in every cycle
+  (12.3 mW of 139.7 mW at TT in run 26).
 - The SRAM has a typical view only. Its timing at SS and FF, its share of the
   power and the drop it causes are estimates.
 - The func models' arcs from the resets and to ``scan_out`` come from bounds

@@ -30,8 +30,9 @@ IR drop                        1.78%           1.79%           1.79%
 Own checks (``make own-checks`` in the same checkout):
 
 - hold report: PASS, hold cells 2.33% of cell area (limit 8%): hold repairs
-  for shift 0.64%, ports 0.54%, functional paths 1.15%, 3 ECO delay cells at
-  SRAM pins; worst hold +8.9 ps at FF in both modes.
+  for shift 0.64%, ports 0.54%, functional paths 1.15%, and 3 cells
+  counted as ECO delay cells at SRAM pins, which were the sw_clk root stages
+  matched by the pattern then in use (run 25); worst hold +8.9 ps at FF in both modes.
 - clock report: PASS, insertion 345.7 ps at most (SS, shift, sw_clk tree),
   skew 41.0 ps at most (sw_clk); with five root stages (run 23) the sw_clk tree
   reached 377.8 ps.

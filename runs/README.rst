@@ -227,6 +227,24 @@ sign-off command's. Hold is the worst hold slack at FF.
      - 0
      - 0
      - 17,290.8 um2 cells, 102,605 without buffers and ties
+   * - 25 one hold buffer on each dequeue output path (trials a to c)
+     - 0184bec (trial c)
+     - flow to GDS in the working tree, router's timing: every output path with its one buffer and no repair cell (run 24: 651 with two or three)
+     - +9.3 (router)
+     - n/a
+     - +9.1 ps (router)
+     - 0
+     - 0
+     - n/a
+   * - 26 whole sign-off of release 1.2 with the output hold buffers
+     - 0184bec
+     - make signoff --record from a clean checkout: SIGNOFF OPEN (size pending); every own check passed
+     - +7.4 (sign-off)
+     - 0
+     - +15.3 ps
+     - 0
+     - 0
+     - 17,481.5 um2 cells, 102,605 without buffers and ties
 
 Records
 -------
@@ -237,6 +255,9 @@ Records
 - ``23_release_1_2_signoff.rst``: the first whole sign-off of release 1.2
   with the mends; the outline goals and the sw_clk insertion.
 - ``24_release_1_2_signoff.rst``: release 1.2's whole sign-off and own checks.
+- ``25_output_hold.rst``: the dequeue outputs' hold buffers, three trials.
+- ``26_release_1_2_signoff.rst``: release 1.2's whole sign-off with one hold
+  buffer per output, and its own checks.
 - ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
