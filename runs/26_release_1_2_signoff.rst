@@ -58,3 +58,24 @@ Own checks (``make own-checks`` in the same checkout): all pass.
 ``make views`` ran in the working tree at commit 0184bec on the same layout
 with this run's parasitics: passed, read-back within 0.5 ps of the model at
 every port group, LEF and GDS agree.
+
+Excerpt of the run's output (chosen lines, cut at 96 characters)::
+
+   OPEN  size         1 of 2 items passed, 31 s
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  lvs          7 of 7 items passed, 872 s
+   PASS  coverage     3 of 3 items passed, 886 s
+   PASS  gatesim      24 of 24 items passed, 1813 s
+   PASS  slack        48 of 48 items passed, 1818 s
+   PASS  drc          3 of 3 items passed, 2309 s
+   PASS  mutants      2 of 2 items passed, 2762 s
+   PASS  ir           2 of 2 items passed, 3469 s
+   PASS  clocks       16 of 16 items passed, 3866 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN ilrx (not signed off): 26 passed; open: size; not applicable: lock, frozen, antenna
+   hold_report: PASS
+   clock_report: PASS
+   cell_report: PASS
+   port_report: PASS
+   SCAN SHIFT PASS: 16 chains shifted 1707 cycles of scan_clk
+   own checks passed: hold-report clock-report cell-report port-report scan-shift fourstate
