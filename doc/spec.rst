@@ -228,9 +228,12 @@ unused, and the channel's next packet starts in its ahead line at segment
 c mod 8, as after reset. A flush waits while the channel holds no ahead line.
 The flush takes the maintenance slot, one channel a cycle, lowest first: it
 closes the line FLUSH + 3 to FLUSH + 3 + n core_clk cycles after the cycle of
-the channel's last event, counted at the same pipeline stage, where n is the
-number of channels that wait for the maintenance slot at the same time; a
-start in that time may find the line flushed or not.
+the channel's last event (its burst control word, data word or end, or a cycle
+taken while its burst is open), counted at the same pipeline stage, where n is
+the number of channels that wait for the maintenance slot at the same time; a
+start in that time may find the line flushed or not. The maintenance slot is
+not served while an alignment close-out runs, so a flush that falls due then
+comes after the last close.
 A line is never closed inside a packet for idleness, and a truncated packet
 counts as open until its end.
 

@@ -94,7 +94,9 @@ reservation end        burst tracker            end of the four segments of the 
 open, ahead, end seen  burst tracker            open packet, ahead line held, a
                                                 descriptor in the current line
 idle count             burst tracker            10 bits, cycles without a burst control
-                                                word, data word or end of the channel
+                                                word, data word or end of the channel,
+                                                and without a cycle taken while its
+                                                burst is open
 drop                   crossbar                 the open packet lost a word to a full
                                                 bank queue
 packet state           descriptor writer        pending, start line and segment,
