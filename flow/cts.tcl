@@ -194,6 +194,18 @@ foreach cell [get_fanin -to $ready_ports -startpoints_only -only_cells] {
 if {[llength $ready_registers] != [llength $ready_ports]} {
   error "[llength $ready_registers] registers drive the [llength $ready_ports] ports [flow::setting CLOCK_LATE_PORTS]"
 }
+
+# synthesis picks each register's threshold flavour, and the closed output path keeps the repairs
+# from changing it, so the registers that capture the worst input path are set to the fast flavour here
+foreach cell $ready_registers {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [[$inst getMaster] getName]
+  set wanted [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_[flow::setting CLOCK_LATE_FLAVOUR]]
+  set master [[ord::get_db] findMaster $wanted]
+  if {$master eq "NULL"} { error "no master $wanted for [$inst getName]" }
+  if {$wanted ne $name} { $inst swapMaster $master }
+}
+
 set leaf_nets [dict create]
 foreach pin [get_pins -of_objects $ready_registers -filter "name == CLK"] {
   dict lappend leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
@@ -208,15 +220,17 @@ dict for {net pins} $leaf_nets {
     set y [expr {$y + $pin_y}]
   }
   set count [llength $pins]
-  insert_buffer -load_pins $pins -buffer_cell [flow::setting CLOCK_LATE_BUFFER] \
-    -location [list [flow::microns [expr {$x / $count}]] [flow::microns [expr {$y / $count}]]] \
-    -buffer_name deq_ready_clock_$index -net_name deq_ready_clock_$index
+  for {set stage 0} {$stage < [flow::setting CLOCK_LATE_STAGES]} {incr stage} {
+    insert_buffer -load_pins $pins -buffer_cell [flow::setting CLOCK_LATE_BUFFER] \
+      -location [list [flow::microns [expr {$x / $count}]] [flow::microns [expr {$y / $count}]]] \
+      -buffer_name deq_ready_clock_${index}_$stage -net_name deq_ready_clock_${index}_$stage
+  }
   incr index
 }
 foreach net [$block getNets] {
   if {[string match deq_ready_clock_* [$net getName]]} { $net setSigType CLOCK }
 }
-puts "flow: [llength $ready_registers] registers late behind $index buffers"
+puts "flow: [llength $ready_registers] registers late behind $index buffers of [flow::setting CLOCK_LATE_STAGES] stages"
 estimate_parasitics -placement
 
 # trunk nets at double width and spacing
