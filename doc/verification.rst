@@ -525,6 +525,18 @@ case (run)                traffic and what it checks                         cov
 (``idle_align``)          1, 0 inside the close-out, then 1. ALIGN reads
                           10, every packet closed with error and its exact
                           length.
+``cap_lowered``           channel 8 (cap 127) takes every free line, so      F8
+(``register_clamps``)     channels 0 to 14 but 8 hold no ahead line, and
+                          channel 15 fills its current and ahead lines
+                          with a packet left open. Channel 8's lines come
+                          back at one a cycle while channel 15 streams
+                          eight words a cycle, each pass crossing into the
+                          line taken in its own cycle, and CHAN_15 is
+                          written to a line cap of 4 that applies in the
+                          middle of the stream. That packet truncated with
+                          status 2 at the end of a line taken in the
+                          stream, every other packet exact, the free list
+                          and the counters.
 ``scan_reset``            ``scan_mode`` 1 and ``scan_en`` 0, so every        DR7
 (``reset_core``)          domain runs on scan_clk and the reset pins act
                           directly. ``core_rst_n`` and ``sw_rst_n`` held

@@ -91,7 +91,7 @@
       "+test=ring,flush",
       "+test=disabled_channel,disabled_full,abort_second_reset",
       "+test=idle_align,align_slot0,align_halted",
-      "+test=register_clamps,owed_close_cap,flush_two_lines"
+      "+test=register_clamps,owed_close_cap,flush_two_lines,cap_lowered"
     ]
   },
   "spec": "doc/spec.rst",
