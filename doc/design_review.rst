@@ -14,7 +14,8 @@ the change and read the requirements, the plan, the specification, the write
 side and sizing documents and the descriptor path's RTL (E1 to E5); a reading
 of the same path and its protocol model while the ECO was written added E6 to E8. Probes at
 the ports of release 1.2 found five faults of the RTL, all in release 1.1 too, and two of the
-flow (F1 to F7). Rows whose
+flow (F1 to F7), and a later probe with line caps rewritten while traffic runs found one more
+of the RTL (F8). Rows whose
 cover reads "open" are not yet fixed or tested. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 (``+test=NAME``), model test or flow run that covers it. Model tests are in
@@ -353,3 +354,8 @@ protocol model document.
      - low
      - The report counts every cell added for hold, by origin and cause.
      - hold report test case ``origin``
+   * - F8
+     - A line cap lowered while traffic runs reached the grant in the cycle it arrived, while the room for a grant that the pointer loop reads had been registered from the cap of the cycle before. In that cycle a pass without an ahead line reached into a line that the grant then refused, and its words were written into the line that the line map still named as the channel's ahead line: a word came back inside a later packet of the channel, or a descriptor was delivered twice. Release 1.1 has the same split on its third-line path only, which no traffic within the packet rules reaches.
+     - high
+     - The line pool registers the caps once more, and the grant and the room for a grant compare with the same registered cap in every cycle. A new cap applies one core_clk cycle later (write side, Write pointer loop).
+     - ``cap_lowered`` (fails on release 1.2 before the mend, passes after, ``make mend-tests``)

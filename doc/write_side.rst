@@ -158,8 +158,11 @@ more spare lines than the grants ranked before it. In the pointer loop a role
 counts every valid role of a rank before its own, so that the line pool's
 counts stay off the loop; the final grants count the grants made before them,
 and the maintenance slot's counts every role that may close into its ahead
-line. The register file sends a line cap of 3 or more, and the line pool
-compares with it as it arrives. When the pointer leaves the current line, and
+line. The register file sends a line cap of 3 or more. The line pool registers
+the caps once more and compares every grant with that register. The room for a
+grant that the pointer loop reads is registered from the caps as they arrive,
+so the loop and the grant read the same cap in every cycle, also in the cycle
+in which a new cap applies. When the pointer leaves the current line, and
 no open packet has its last claimed segment in it, the line is closed and the
 ahead line becomes current. The pointer alone moves the current line: a
 reservation that reaches into the ahead line while its packet is open leaves
