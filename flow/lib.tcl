@@ -244,3 +244,33 @@ proc flow::output_path_nets {patterns} {
   }
   return $found
 }
+
+# moves every cell of each dequeue output path, the register included, to the core's east edge at
+# the given height, its port pin's where the pin is placed and else the register's own
+proc flow::pull_output_paths {patterns by_pin} {
+  set block [ord::get_db_block]
+  set edge [expr {[[$block getCoreArea] xMax] - [flow::setting OUTPUT_PULL_INSET]}]
+  set moved 0
+  foreach path [flow::output_paths $patterns] {
+    lassign $path steps register
+    if {$register eq ""} { error "an output path of $patterns starts at no register" }
+    set cells {}
+    foreach step $steps {
+      set driver [get_pins -of_objects [lindex $step 0] -filter "direction == output"]
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+    if {$by_pin} {
+      set port [get_ports -of_objects [lindex [lindex $steps 0] 0]]
+      set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set y [lindex [[sta::sta_to_db_inst $register] getLocation] 1]
+    }
+    foreach inst $cells {
+      $inst setLocation $edge $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
