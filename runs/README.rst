@@ -245,6 +245,24 @@ sign-off command's. Hold is the worst hold slack at FF.
      - 0
      - 0
      - 17,481.5 um2 cells, 102,605 without buffers and ties
+   * - 27 the line cap mend's layout (trials a to g)
+     - b4330b3 to 5ade6f4
+     - flow to GDS in copies of the build folder, sign-off's timing alone on trials b, d, f and g, own reports with its parasitics: the ready registers' flavour and clock, every dequeue output path at the east edge
+     - +11.3 (sign-off, trial g)
+     - 0
+     - +8.1 ps (trial g)
+     - 0
+     - n/a
+     - n/a
+   * - 28 whole sign-off of release 1.3
+     - 5ade6f4
+     - make signoff --record from a clean checkout: SIGNOFF OPEN (size pending); every own check passed; make views passed
+     - +11.3 (sign-off)
+     - 0
+     - +8.1 ps (TT, shift)
+     - 0
+     - 0
+     - 17,297.3 um2 cells, 102,222 without buffers and ties
 
 Records
 -------
@@ -258,6 +276,10 @@ Records
 - ``25_output_hold.rst``: the dequeue outputs' hold buffers, three trials.
 - ``26_release_1_2_signoff.rst``: release 1.2's whole sign-off with one hold
   buffer per output, and its own checks.
+- ``27_line_cap_layout.rst``: the line cap mend's layout, seven trials on
+  the ready registers and the placement of the dequeue output paths.
+- ``28_release_1_3_signoff.rst``: release 1.3's whole sign-off, its own
+  checks and views.
 - ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.

@@ -25,16 +25,16 @@ ilrx,bench_two_channels_gbyte_s,76.803
 ilrx,bench_two_channels_truncations,0
 ilrx,bench_two_descriptor_lines,595
 ilrx,bench_xoff_cycles,0
-ilrx,cell_area_um2,17481.5
+ilrx,cell_area_um2,17297.3
 ilrx,core_area_um2,35444.6
 ilrx,die_area_um2,37124.2
 ilrx,excepted_endpoints,2942
 ilrx,exceptions,19
-ilrx,hold_slack_ns,0.015333
+ilrx,hold_slack_ns,0.008057
 ilrx,max_delays_ns,6.6333
 ilrx,period_ns,0.8333
-ilrx,power_mw,139.734
-ilrx,setup_slack_ns,0.007449
-ilrx,synth_cells,103155
-ilrx,timed_endpoints,81515
-ilrx,wire_length_um,845929
+ilrx,power_mw,139.461
+ilrx,setup_slack_ns,0.011328
+ilrx,synth_cells,102698
+ilrx,timed_endpoints,81963
+ilrx,wire_length_um,836125
