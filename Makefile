@@ -10,7 +10,7 @@ STAMPS = $(BUILD)/stamps
 
 include patch/patch.mk
 
-# release 1.2's sources are the patched copy of rtl/
+# release 1.3's sources are the patched copy of rtl/
 RTL_DIR = $(PATCHED_DIR)/rtl
 RTL = $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv))))
 
@@ -130,7 +130,7 @@ signoff-early: $(FLOW_DIR)/placed.def $(PATCHED_DIR)/copy.done
 
 ci-flow: test-checks check-timing check-layout equivalence signoff-early
 
-# testbench, mutants and the reference model of release 1.2
+# testbench, mutants and the reference model of release 1.3
 function: $(PATCHED_DIR)/copy.done
 	signoff run signoff/ilrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
@@ -183,7 +183,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
 	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
 
-# the whole sign-off of release 1.2's routed layout, then the project's own checks
+# the whole sign-off of release 1.3's routed layout, then the project's own checks
 # four cores keep a run of this size within the machine's memory
 SIGNOFF_ARGS ?= -j 4
 SIGNOFF_DIR = $(BUILD)/signoff/ilrx

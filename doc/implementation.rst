@@ -281,7 +281,17 @@ Placement
 
 Global placement is timing driven at a target density of 0.62. Port buffers
 are added after the chains are stitched, and the pins and cells are placed
-again incrementally. Design repair then fixes slew, capacitance and fanout (the
+again incrementally. Every cell of each dequeue output path (the register,
+its output inverter and, once inserted, the port buffer) is moved to the
+core's east edge twice: after the first global placement at the register's
+height, so that the chains, the pins and the port buffers follow it, and
+before legalization at the pin's height (``flow::pull_output_paths``,
+``OUTPUT_PULL_INSET`` of 2 um). No repair may touch these paths (see
+Repair), so a register left inside the core drives the wire to its pin
+unbuffered. Placed freely in run 27a, many of the 670 registers stood 63 to
+98 um from the west edge, and the hand-off views read the outputs' setup at
++4.7 ps. In run 27f every register stands within 9 um of its pin and the
+legalizer moves no cell more than 11 um. Design repair then fixes slew, capacitance and fanout (the
 ``scan_en`` tree among them), and detailed placement and its improvement
 legalize the cells. Setup is timed at SS with ideal clocks, the scan flops and
 the derates of the constraints, and the target is a worst setup slack within
@@ -561,11 +571,20 @@ without reconvergence credit, and in run 15c, without more, the worst input
 path from ``deq_channel`` missed by 15.8 ps in the router's timing. The 16
 ``deq_ready`` registers that end those paths drive only the ``deq_ready``
 outputs, whose setup has room once they carry no hold buffer, so each leaf net
-that clocks them gets one ``BUFx12f`` (``CLOCK_LATE_BUFFER``) placed amid its
-registers. They are found as the registers behind the ports
+that clocks them gets ``BUFx12f`` stages (``CLOCK_LATE_BUFFER``) placed amid
+its registers. They are found as the registers behind the ports
 ``CLOCK_LATE_PORTS``. A ``BUFx4`` there (runs 15a and 15b) put them 30 ps
 after the mean at SS, made them the tree's latest sinks at 373.1 ps (limit
-350 ps) and drew hold buffers onto the input paths.
+350 ps) and drew hold buffers onto the input paths. Since release 1.3 each
+leaf net gets two ``BUFx12f`` stages (``CLOCK_LATE_STAGES``), the second
+adding about 14 ps at SS. With the output registers left where global
+placement put them, two stages brought the insertion to 352.1 ps (run 27b).
+With every output path at the east edge the tree ends at 324.6 ps with one
+stage and at 342.0 ps with two (runs 27f and 27g). The same step sets these
+registers to the low threshold flavour (``CLOCK_LATE_FLAVOUR``). Synthesis
+chooses each register's flavour, and in run 27a four of them came out in the
+regular one, whose setup time is about 10 ps longer. The closed output paths
+keep every repair from changing it.
 
 The trees are built from ``BUFx16f``, ``BUFx12f``, ``BUFx12``, ``BUFx8`` and
 ``BUFx4`` (LVT) with a skew limit of 80 ps per domain, and clock wires are
@@ -661,8 +680,8 @@ shift the sw_clk tree still reaches the output registers before the outputs'
 scan_clk reference, so each output needs about one buffer's delay for hold:
 before the repairs, the clock tree stage puts one ``BUFx2``
 (``OUTPUT_HOLD_BUFFER``, named ``output_hold<N>``) at the register end of
-every output path. The repairs may resize it, and in run 26 213 of the 670
-are ``BUFx4``. The output register's own net also starts the scan link
+every output path. The repairs may resize it: in run 26 213 of the 670 were
+``BUFx4``, and in run 28, with every output path at the east edge, 8. The output register's own net also starts the scan link
 to the next register of its chain. A ``BUFx2`` (``SCAN_LINK_BUFFER``, named
 ``scan_link<N>``) in front of that scan input takes the link off the path,
 and the repairs pad the link behind it. The hold of the outputs is judged by
@@ -1402,18 +1421,15 @@ Not done
 - Sections that name run 09 were not remade on the layout of run 11, whose
   whole sign-off run (SIGNOFF PASS) and own checks are recorded in the runs
   folder.
-- The insertion is 342.5 ps at SS in run 16 (scan_clk in shift on the
-  sw_clk tree, which now ends with the core_clk tree), within the limit of
+- The insertion is 342.0 ps at SS in run 28 (scan_clk in shift on the
+  sw_clk tree), within the limit of
   350 ps but over the aim of 330 ps.
-- The worst setup slack of the block is +4.0 ps at SS (``deq_channel[0]`` to
-  ``u_read.deq_ready[0]``, run 16; +1.3 ps in run 11), short of the aim of
-  +10 ps. A later clock for the ``deq_ready`` registers than one buffer made
-  them the tree's latest sinks over 350 ps (run 15).
-- The worst hold slack of the block is +4.2 ps at FF (run 16), on a scan link
-  that starts on a dequeue output register's own output net, which the hold
-  repairs leave alone with the output path. Taking only the nets with no other
-  load into the dont_touch set let the repair pad such links in a trial (run
-  17: +13.6 ps on the router's extraction), which is not in release 1.1.
+- The worst setup slack of the block is +11.3 ps at SS (``deq_channel[1]`` to
+  ``u_read.deq_ready[0]``, run 28; +7.4 ps in run 26, +4.0 ps in run 16),
+  1.3 ps over the aim of +10 ps, on two late clock stages. The logic of that
+  path is mapped anew by synthesis with each change of the RTL (run 27a).
+- The worst hold slack of the block is +8.1 ps at TT in shift (run 28,
+  ``ring_rst_n`` to its synchronizer).
 - core_clk misses the placement target (-74.2 ps against -41.7 ps in run 09).
   The repairs of the later stages close it.
 - The tree builder does not balance scan_clk across the three trees; the

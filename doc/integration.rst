@@ -8,28 +8,37 @@ drives its four clocks and three resets, and times its ports with the views
 that ``make views`` writes. Figures that rest on the SRAM's timing or power
 are estimates, because the SRAM has a typical view only.
 
-This document describes release 1.2. Its layout is built by commit 0184bec
-from release 1.1's locked RTL and testbench with the patches of release 1.2
-applied. Run 26, ``make signoff --record`` from a clean clone of 0184bec,
+This document describes release 1.3. Its layout is built by commit 5ade6f4
+from release 1.1's locked RTL and testbench with the patches of release 1.3
+applied. Run 28, ``make signoff --record`` from a clean clone of 5ade6f4,
 built the layout and gives the sign-off figures below and those of the own
 port, hold, clock, cell and scan chain reports. The views and their read-back
-were made on the same layout (its DEF byte for byte that of run 26), built in
-a working tree at commit 0184bec and read with run 26's parasitics. Run 26
-ends SIGNOFF OPEN, so release 1.2 is not signed off: 26 checks pass, and the
-size check, whose cell count is over its limit, is open. The own checks after
+were made in the same checkout with run 28's parasitics. Run 28 ends SIGNOFF
+OPEN, so release 1.3 is not signed off: RUN28_PASSED checks pass, and the size
+check, whose cell count is over its limit, is open. The own checks after
 sign-off (hold, clock, cell and port reports, scan shift and the four-state
 run) pass.
 
-Release 1.2 keeps every port, pin, width and budget of release 1.1 and the
-same die and core outline. At the ports one thing changes: after a loss of
-lane alignment the block closes its open packets with error descriptors one a
+Release 1.3 keeps every port, pin, width and budget of releases 1.1 and 1.2
+and the same die and core outline. It mends one fault of release 1.2 (design
+review, row F8): a line cap lowered over the ring while traffic ran could let
+a channel write into a line that it was never granted, so that data of one
+packet came back inside another or a descriptor was delivered twice. A new
+line cap now applies one core_clk cycle later than in release 1.2, still
+within the 40 ring_clk cycles of the interface. In the layout every dequeue
+output register stands beside its pin, and the ``deq_ready`` registers are
+clocked two buffer stages late (ILRX implementation, Placement and Clock
+trees).
+
+Release 1.2 changed the following against release 1.1. After a loss of lane
+alignment the block closes its open packets with error descriptors one a
 cycle instead of two, so with n packets open it takes input again at the
 earliest n + 4 core cycles after the loss, up to 8 cycles later than release
 1.1 with 16 open packets. This mends the loss of descriptors of releases 1.0
 and 1.1 when an alignment loss within the packet rules overfills a descriptor
 queue (design review, row E1). The descriptors are those of release 1.1,
 except that lines freed after a loss can be handed out in another order, so a
-later packet may start in a line of another number. The release also mends
+later packet may start in a line of another number. Release 1.2 also mends
 five faults of release 1.1 in the line flush, the aborted descriptor owed
 after a second write side reset, the queue reset handshake, the grant of spare
 lines and the ALIGN count (design review, rows F1 to F5). In the layout each
@@ -56,7 +65,7 @@ north    M5     41      the four clocks, the three resets, ``scan_mode``, ``scan
                         ``scan_in``, ``scan_out``
 =======  =====  ======  =============================================================
 
-The pin counts were read from the LEF and the GDS of release 1.2's views
+The pin counts were read from the LEF and the GDS of release 1.3's views
 together by ``make views-layout``, which also checks that every LEF pin has a
 label of its name on its layer in the GDS. Ports, widths and formats are given
 in ILRX interface.
@@ -71,15 +80,15 @@ last VSS strap alone at the east edge. Below them the block's grid runs M5 and
 M6 straps at 5.4 um and the M1 and M2 rails. The top joins each strap from M8
 with via arrays of its own. The block has one supply and no power domains.
 
-Run 26's drop analysis fed each net at all its M7 straps and loaded the block
-with its power at TT in func mode (139.7 mW at 0.7 V, on the power check's
-workload), of which the ten SRAMs took 87.6 mW (about 8.76 mW each, from the
+Run 28's drop analysis fed each net at all its M7 straps and loaded the block
+with its power at TT in func mode (139.5 mW at 0.7 V, on the power check's
+workload), of which the ten SRAMs took 87.5 mW (about 8.75 mW each, from the
 power check's activity on the SRAM's typical Liberty, an estimate). The worst
-static drop inside the block was 12.5 mV on VSS (1.79%) and 12.5 mV on VDD
-(1.78%), both at bank 0. With a limit of 3% at the cells, the top's grid down
-to the M7 straps may take 1.21% (8.5 mV) at the block's current. The block
+static drop inside the block was 13.6 mV on VSS (1.95%) and 13.2 mV on VDD
+(1.88%), both at bank 2. With a limit of 3% at the cells, the top's grid down
+to the M7 straps may take 1.05% (7.4 mV) at the block's current. The block
 draws its current over the whole outline, with the SRAM columns in the middle
-of it. Release 1.1 drew 139.1 mW (run 16).
+of it. Release 1.2 drew 139.7 mW (run 26) and release 1.1 139.1 mW (run 16).
 
 Clocks
 ------
@@ -87,32 +96,32 @@ Clocks
 ==========  =========  ==========================================  ========================
 clock       period     domain                                      insertion SS/TT/FF
 ==========  =========  ==========================================  ========================
-core_clk    833.3 ps   write side, SRAM write ports, counters      343.7 / 260.0 / 213.3 ps
-sw_clk      800 ps     read side, dequeue port, SRAM read ports    346.2 / 260.0 / 212.1 ps
-ring_clk    5 ns       register ring node and register file        304.4 / 223.0 / 179.2 ps
-scan_clk    10 ns      every flop, in shift mode only              347.2 / 260.6 / 213.3 ps
+core_clk    833.3 ps   write side, SRAM write ports, counters      321.7 / 240.1 / 194.6 ps
+sw_clk      800 ps     read side, dequeue port, SRAM read ports    341.3 / 251.8 / 201.8 ps
+ring_clk    5 ns       register ring node and register file        287.0 / 215.4 / 175.5 ps
+scan_clk    10 ns      every flop, in shift mode only              342.0 / 252.2 / 202.1 ps
 ==========  =========  ==========================================  ========================
 
 The insertions are the latest clock arrival at a register or SRAM clock pin,
-from the clock's edge at the port and without derates, as run 26's own clock
+from the clock's edge at the port and without derates, as run 28's own clock
 report measures them on sign-off's parasitics. For scan_clk the latest of the
-three trees in shift is given, which is the sw_clk tree at SS and TT and the
-core_clk tree at FF. The earliest arrivals at SS are 327.5
-(core_clk), 305.4 (sw_clk) and 295.5 ps (ring_clk), and the skew inside one
-tree is 40.8 ps at most (sw_clk, SS). The sw_clk tree starts with three
+three trees in shift is given, which is the sw_clk tree at every corner. The
+earliest arrivals at SS are 303.5 (core_clk), 300.0 (sw_clk) and 279.4 ps
+(ring_clk), and the skew inside one tree is 41.4 ps at most (sw_clk, SS,
+shift). The sw_clk tree starts with three
 ``BUFx12f`` stages after its mux, which bring it near the core_clk tree, and
 each dequeue output path carries one hold buffer (``output_hold<N>``) for
-shift mode. The 16 ``deq_ready`` registers stand one ``BUFx12f`` after their
-leaf buffers (ILRX implementation, Clock trees). At SS their mean derated
-arrival is 316.2 ps, against 299.9 ps for the whole sw_clk domain (port
-report). The three functional clocks are asynchronous to each other. Every
+shift mode. The 16 ``deq_ready`` registers stand two ``BUFx12f`` stages after
+their leaf buffers (ILRX implementation, Clock trees). At SS their mean
+derated arrival is 327.0 ps, against 295.1 ps for the whole sw_clk domain
+(port report). The three functional clocks are asynchronous to each other. Every
 path between them is a listed crossing inside the block, bounded by
 ``set_max_delay`` and without hold check, and none leaves the block, so the
 top needs no relation between them. Each port is buffered
 (``BUFx12f_ASAP7_75t_L``) and then enters a clock mux, flattened by synthesis
 into one gate, that selects scan_clk when ``scan_mode`` is 1. Each SRAM clock
 pin is driven by a ``BUFx16f_ASAP7_75t_L`` of its own at the leaf level of its
-register tree. There are no clock gates in release 1.2.
+register tree. There are no clock gates in release 1.3.
 
 The clock tree path arcs of each model give the insertion at its corner, so
 that the top's tree can be balanced against it.
@@ -179,17 +188,17 @@ an input delay gets the arrival added and an output delay gets it subtracted,
 for the maximum and the minimum alike. The outside thus gets exactly its
 budget (520 ps, 375 ps, 2 ns) from the reference's edge, and the top derates
 its own launch and capture paths against it. For sw_clk at SS the reference
-arrives at 287.2 ps, which gives 807.2 ps for the grant and 232.8 ps for the
-outputs. The arrivals of release 1.2 are:
+arrives at 281.2 ps, which gives 801.2 ps for the grant and 238.8 ps for the
+outputs. The arrivals of release 1.3 are:
 
 ==========  ======  =========================  =========================  =========================
 clock       mode    SS, no derates             TT, no derates             FF, no derates
                     (early / late derated)     (early / late derated)     (early / late derated)
 ==========  ======  =========================  =========================  =========================
-core_clk    func    307.9 (283.3 / 333.4) ps   232.9 (214.8 / 251.8) ps   191.6 (177.3 / 206.4) ps
-sw_clk      func    287.2 (264.2 / 311.1) ps   213.4 (196.9 / 230.5) ps   172.4 (159.5 / 185.8) ps
-ring_clk    func    275.9 (256.2 / 296.3) ps   204.9 (189.8 / 220.6) ps   165.2 (153.1 / 177.8) ps
-scan_clk    shift   302.0 (276.9 / 328.1) ps   227.5 (208.9 / 246.8) ps   186.2 (171.4 / 201.6) ps
+core_clk    func    288.9 (265.8 / 313.0) ps   216.8 (200.0 / 234.2) ps   176.5 (163.3 / 190.2) ps
+sw_clk      func    281.2 (258.6 / 304.8) ps   209.1 (192.7 / 226.1) ps   169.0 (156.2 / 182.4) ps
+ring_clk    func    259.8 (239.2 / 281.3) ps   196.2 (181.1 / 212.0) ps   160.8 (148.5 / 173.5) ps
+scan_clk    shift   285.2 (261.8 / 309.6) ps   213.6 (196.1 / 231.8) ps   173.7 (160.0 / 187.9) ps
 ==========  ======  =========================  =========================  =========================
 
 The comment lines of each hand-off file name its reference registers and give
@@ -200,22 +209,22 @@ choice with its derated arrivals, and takes for each check the lenient side
 for outputs and the strict side for inputs: an output's setup counts from the
 reference's late arrival and its hold from the early one, while an input
 launches from the late arrival for setup and from the early one for hold. In
-release 1.2 sign-off's reference is the views' register only for sw_clk at SS
-and TT. Its port figures therefore differ from the views'. The dequeue port
-reads as follows at SS in func mode (sign-off of run 26 against the port
-report's view rows, in ps):
+release 1.3 sign-off's reference is the views' register only for sw_clk at SS
+and TT and for ring_clk at SS. Its port figures therefore differ from the
+views'. The dequeue port reads as follows at SS in func mode (sign-off of run
+28 against the port report's view rows, in ps):
 
 ==========================  ========  =====
 path group                  sign-off  views
 ==========================  ========  =====
-dequeue outputs, setup      +40.8     +16.9
-dequeue inputs, setup       +7.4      +47.7
+dequeue outputs, setup      +65.2     +41.4
+dequeue inputs, setup       +11.3     +46.7
 ==========================  ========  =====
 
-On both sides the worst output is ``deq_desc0[60]`` and the worst input path
-runs from ``deq_channel[0]`` to ``deq_ready[10]``. The port report also times
-sign-off's constraints in the router's timer, whose sign-off rows read
-+25.9 ps for the outputs and +8.7 ps for the input. That timer takes the
+On both sides the worst output is ``deq_data[344]`` and the worst input path
+runs from ``deq_channel[1]`` to ``deq_ready[0]``. The port report also times sign-off's
+constraints in the router's timer, whose sign-off rows read +48.4 ps for the
+outputs and +12.3 ps for the input. That timer takes the
 strict side of the reference's arrival for outputs as well (ILRX
 implementation, Repair).
 
@@ -225,7 +234,7 @@ Scan
 In shift (``scan_mode`` = 1, ``scan_en`` = 1) scan_clk reaches every flop
 through the three muxes and the reset synchronizers are bypassed. The 16
 chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays in one
-domain: 13 on core_clk (1,223 flops), 2 on sw_clk (1,061) and 1 on ring_clk
+domain: 13 on core_clk (1,231 or 1,232 flops), 2 on sw_clk (1,061) and 1 on ring_clk
 (1,643). Every stage inverts, and a chain may begin with falling-edge flops.
 The lengths, heads, tails and inversions are in
 ``build/flow/reports/chains.rpt``. The ten flops of the reset synchronizers
@@ -242,9 +251,9 @@ Views
 ``build/flow/final.*`` holds, with the parasitics that sign-off extracted for
 it. Those files are written by the ECO stage, which follows detailed routing
 and repairs the routed layout where its own timing asks for it (ILRX
-implementation, ECO). On release 1.2's layout it found nothing to repair
-(setup +9.3 ps at SS in func and hold +9.1 ps at FF in shift by its own
-timing) and changed no cell. Each file whose format allows a comment begins
+implementation, ECO). On release 1.3's layout it found nothing to repair
+(setup +5.4 ps at SS in func and hold +10.9 ps at FF by its own timing) and
+changed no cell. Each file whose format allows a comment begins
 with a line that names what it was made from and by which step. The GDS has no
 such line, and is a byte copy of ``build/flow/final.gds``.
 
@@ -284,44 +293,44 @@ the timer warns about them.
 ``make views-readback`` times the block flat (routed netlist with the SPEF)
 and as its model inside ``tests/readback/ilrx_readback.v``, both with the
 hand-off constraints, in both modes at SS and FF. In shift mode the resets and
-the scan ports are timed too. On the views of release 1.2 the worst slack of
-each port group agreed within 0.5 ps, against a tolerance of 5 ps (ILRX
+the scan ports are timed too. On the views of release 1.3 the worst slack of
+each port group agreed within 0.4 ps, against a tolerance of 5 ps (ILRX
 implementation, Hand-off views). The slacks are in ps.
 
 ======  ======  ====================  ==========  ==========  ==========  ==========
 mode    corner  ports                 setup,      setup,      hold,       hold,
                                       flat        model       flat        model
 ======  ======  ====================  ==========  ==========  ==========  ==========
-func    SS      ``pcs_*`` in          285.7       285.7       55.3        55.3
-func    SS      ``deq_*`` in          47.7        47.6        55.4        55.4
-func    SS      ``ring_*`` in         2548.4      2548.4      47.9        47.9
-func    SS      ``xoff``              230.7       230.3       91.9        91.9
-func    SS      ``deq_*`` out         16.9        16.6        84.2        84.0
-func    SS      ``ring_*`` out        2569.3      2569.0      150.8       150.8
-func    FF      ``pcs_*`` in          360.6       360.6       34.0        34.0
-func    FF      ``deq_*`` in          143.7       143.7       37.5        37.5
-func    FF      ``ring_*`` in         2701.8      2701.8      31.6        31.6
-func    FF      ``xoff``              336.1       336.0       35.9        35.8
-func    FF      ``deq_*`` out         139.0       138.9       37.5        37.5
-func    FF      ``ring_*`` out        2716.2      2716.1      64.6        64.6
-shift   SS      ``pcs_*`` in          6556.4      6556.4      49.1        49.1
-shift   SS      ``deq_*`` in          6474.4      6474.4      69.6        69.6
-shift   SS      ``ring_*`` in         6370.0      6370.0      73.2        73.2
-shift   SS      ``xoff``              6491.1      6490.8      96.0        96.0
-shift   SS      ``deq_*`` out         6475.2      6474.8      67.0        66.8
-shift   SS      ``ring_*`` out        6444.6      6444.3      122.4       122.4
-shift   SS      resets                5310.7      5310.7      55.0        55.0
-shift   SS      ``scan_in``           1531.2      1531.2      54.4        54.4
-shift   SS      ``scan_out``          6223.2      6222.8      182.5       182.5
-shift   FF      ``pcs_*`` in          6631.1      6631.1      28.8        28.8
-shift   FF      ``deq_*`` in          6572.2      6572.2      51.3        51.3
-shift   FF      ``ring_*`` in         6529.3      6529.3      52.4        52.4
-shift   FF      ``xoff``              6597.6      6597.5      39.7        39.6
-shift   FF      ``deq_*`` out         6596.8      6596.7      22.0        21.9
-shift   FF      ``ring_*`` out        6587.0      6586.8      42.1        42.0
-shift   FF      resets                6019.0      6019.0      35.6        35.6
-shift   FF      ``scan_in``           1604.6      1604.6      32.7        32.7
-shift   FF      ``scan_out``          6453.2      6452.7      78.5        78.5
+func    SS      ``pcs_*`` in          308.7       308.7       44.1        44.1
+func    SS      ``deq_*`` in          46.7        46.7        50.9        50.9
+func    SS      ``ring_*`` in         2572.8      2572.8      48.5        48.5
+func    SS      ``xoff``              206.0       205.8       95.0        95.0
+func    SS      ``deq_*`` out         41.4        41.3        80.5        80.3
+func    SS      ``ring_*`` out        2596.0      2595.7      151.9       151.8
+func    FF      ``pcs_*`` in          369.0       369.0       29.4        29.4
+func    FF      ``deq_*`` in          144.4       144.4       37.8        37.8
+func    FF      ``ring_*`` in         2711.4      2711.4      32.6        32.6
+func    FF      ``xoff``              324.7       324.5       39.2        39.2
+func    FF      ``deq_*`` out         146.6       146.4       34.6        34.5
+func    FF      ``ring_*`` out        2729.3      2729.2      64.6        64.5
+shift   SS      ``pcs_*`` in          6577.6      6577.6      39.8        39.8
+shift   SS      ``deq_*`` in          6484.6      6484.6      53.9        53.9
+shift   SS      ``ring_*`` in         6395.3      6395.3      72.9        72.9
+shift   SS      ``xoff``              6468.3      6468.1      97.2        97.2
+shift   SS      ``deq_*`` out         6488.4      6488.2      74.3        74.2
+shift   SS      ``ring_*`` out        6470.4      6470.1      124.4       124.2
+shift   SS      resets                5638.2      5638.2      33.7        33.7
+shift   SS      ``scan_in``           1507.8      1507.8      49.0        49.0
+shift   SS      ``scan_out``          6205.7      6205.3      150.3       150.1
+shift   FF      ``pcs_*`` in          6637.2      6637.2      26.4        26.4
+shift   FF      ``deq_*`` in          6582.4      6582.3      42.1        42.1
+shift   FF      ``ring_*`` in         6547.1      6547.1      45.1        45.1
+shift   FF      ``xoff``              6588.5      6588.3      40.7        40.7
+shift   FF      ``deq_*`` out         6594.9      6594.7      28.5        28.4
+shift   FF      ``ring_*`` out        6591.8      6591.7      50.3        50.2
+shift   FF      resets                6163.1      6163.1      23.9        23.9
+shift   FF      ``scan_in``           1601.9      1601.9      32.5        32.5
+shift   FF      ``scan_out``          6462.4      6461.9      71.7        71.7
 ======  ======  ====================  ==========  ==========  ==========  ==========
 
 What the top must constrain
@@ -345,31 +354,32 @@ What the top must constrain
 Known misses and weaknesses
 ---------------------------
 
-- Run 26's sign-off timing gives the block's worst setup slack, +7.4 ps at SS
-  in func mode, on the dequeue input path from ``deq_channel[0]`` to the
-  ``deq_ready[10]`` register (release 1.1: +4.0 ps). Its logic takes
-  177.3 ps at SS (port report). The ``deq_ready`` registers already stand one
-  buffer after the tree's mean, and the sw_clk tree's insertion is already
-  346.2 ps at SS against the limit of 350 ps, so a later clock for them has no
-  room.
-- The worst hold slack in run 26's sign-off is +15.3 ps at FF in shift mode
-  (``pcs_data[507]`` to its decoder register), and +16.1 ps at FF in func mode
-  on a path inside the write side. The sign-off command's help ("closing",
-  ASAP7 at 20,000 cells and more) reports hold inside a block read 4 to 6 ps
-  worse in a top's flat timing than in the block alone. No flat timing of a
-  top with this block was run.
+- Run 28's sign-off timing gives the block's worst setup slack, +11.3 ps at
+  SS in func mode, on the dequeue input path from ``deq_channel[1]`` to the
+  ``deq_ready[0]`` register (release 1.2: +7.4 ps). Its logic takes
+  195.2 ps at SS (port report), about 42 ps of it in one ``AO331x1``. The ``deq_ready``
+  registers stand two buffer stages after their leaf buffers, and the sw_clk
+  tree's insertion is 342.0 ps at SS against the limit of 350 ps, so a
+  third stage has little room.
+- The worst hold slack in run 28's sign-off is +8.1 ps at TT in shift mode
+  (``ring_rst_n`` to its synchronizer, whose reset pin acts directly in
+  shift), and +10.5 ps at FF in both modes on a path inside the
+  configuration copy (``u_cfg_sync.held``). Release 1.2 read +15.3 ps. The
+  sign-off command's help ("closing", ASAP7 at 20,000 cells and more) reports
+  hold inside a block read 4 to 6 ps worse in a top's flat timing than in the
+  block alone. No flat timing of a top with this block was run.
 - Each dequeue output path carries one hold buffer at its register, put in as
   a ``BUFx2`` before the repairs, which are kept off the path (ILRX
   implementation, Repair), so its hold in shift rests on that buffer. In the
-  routed netlist 213 of the 670 output hold buffers are ``BUFx4`` and 457
-  ``BUFx2``, so a later step resized some of them. At FF sign-off reads the
-  outputs' hold at +50.5 ps in func and +36.3 ps in shift (``deq_data[17]``),
-  and the views' read-back at +37.5 and +22.0 ps. The own hold report, whose
-  timer counts an output's hold from the reference's late arrival, reads the
-  same output at +7.8 ps in shift at FF and gives that as its worst.
+  routed netlist 8 of the 670 output hold buffers are ``BUFx4`` and 662
+  ``BUFx2``, so a later step resized a few of them. At FF sign-off reads the
+  outputs' hold at +47.4 ps in func and +42.2 ps in shift (``deq_line[4]``),
+  and the views' read-back at +34.6 and +28.5 ps. The port report's rows on
+  sign-off's constraints, whose timer counts an output's hold from the
+  reference's late arrival, read +15.4 ps in shift at FF.
 - The router's copy of the reference helper counts the SRAM clock pins among
   the sinks, where sign-off's leaves them out. In one trial layout it took an
-  SRAM pin as sw_clk's reference. In release 1.2 every reference of the views
+  SRAM pin as sw_clk's reference. In release 1.3 every reference of the views
   is a register, as in sign-off, though not always the same register.
 - The bank write queues hold four entries (WQ_DEPTH 4). Traffic whose write
   pointers meet on one segment truncates packets: the constructed pattern of
@@ -385,11 +395,11 @@ Known misses and weaknesses
   disabled channels and bursts shorter than BurstShort (all outside the
   rules) can overfill them, and the block does not guard against it:
   descriptors not yet written are lost (design review, rows S14 and E2 to E7,
-  open in release 1.2). Whether a full bank queue at the first word of every
+  open in release 1.3). Whether a full bank queue at the first word of every
   packet of a sequence can overfill them within the rules (row E8) was not
   checked.
-- Release 1.2 has no clock gates, so the clock power is spent in every cycle
-  (12.3 mW of 139.7 mW at TT in run 26).
+- Release 1.3 has no clock gates, so the clock power is spent in every cycle
+  (12.0 mW of 139.5 mW at TT in run 28).
 - The SRAM has a typical view only. Its timing at SS and FF, its share of the
   power and the drop it causes are estimates.
 - The func models' arcs from the resets and to ``scan_out`` come from bounds

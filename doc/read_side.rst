@@ -190,9 +190,10 @@ core side takes no copy while it is in reset, so a ring write made during a core
 reset takes effect with the transfer that follows the reset. A transfer round
 takes six ring_clk cycles, and up to two more when the synchronizers resolve
 late. A write therefore takes effect on the write side within nine ring_clk
-cycles of its acknowledge, against the 40 that the interface allows. The
-register file sends a line cap below 3 as 3 and a pool_xon above 96 as 96, and
-the registers read back the values written.
+cycles of its acknowledge, against the 40 that the interface allows (the line
+pool applies a line cap one core_clk cycle after the copy, see the write side
+document). The register file sends a line cap below 3 as 3 and a pool_xon
+above 96 as 96, and the registers read back the values written.
 
 Counter copies
 --------------

@@ -557,9 +557,10 @@ compares them, run by run (``scripts/compare_digests.py``, tested with equal,
 moved, differing and missing digests in ``tests/test_digests.py``). The
 results are in run 20.
 
-On release 1.2's patched copy with this bench, ``make function`` passes
-the bench and coverage and catches 26 of 30 mutants over all modules (26
-needed) and 16 of 20 in control logic (14 needed). The four survivors of the
+On release 1.3's patched copy with this bench (sign-off run 28),
+``make function``'s checks pass the bench and coverage and catch 26 of 30
+mutants over all modules (26 needed) and 16 of 20 in control logic (14
+needed), with the same survivors as on release 1.2. The four survivors of the
 draw over all modules change no output that the documents fix, as argued
 below; none of the arguments is a proof, and none was checked by a model.
 ``scan_reset`` was added for mutant 17, which it catches

@@ -1,4 +1,4 @@
-# release 1.2: release 1.1's locked sources and bench with this folder's patches applied; the flow,
+# release 1.3: release 1.1's locked sources and bench with this folder's patches applied; the flow,
 # the sign-off configuration and the own checks take the patched copy
 PATCHED_DIR = $(BUILD)/patched
 PATCHES = patch/rtl.patch patch/line_cap.patch patch/tb.patch
@@ -71,7 +71,7 @@ mend-tests: $(PATCHED_DIR)/copy.done $(BEFORE_DIR)/copy.done $(RELEASE_DIR)/desi
 	$(PYTHON) scripts/bench_items.py $(BUILD)/signoff/cap_after/report.json pass $(CAP_TESTS)
 	@echo "the line cap mend's test fails on release 1.2 as laid out in run 26 and passes after: $(CAP_TESTS)"
 
-# cases that release 1.2 does not meet, run alone on the patched copy; the target fails when one
+# cases that release 1.3 does not meet, run alone on the patched copy; the target fails when one
 # of them passes, so that the list is kept
 MISSES = open_starts
 misses: $(PATCHED_DIR)/copy.done

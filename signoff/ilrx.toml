@@ -2,7 +2,7 @@ include = "signoff/ilrx.limits.toml"
 design = "$design"
 patience = 3
 
-# release 1.2: the patched copy of the sources and bench that make patched writes into
+# release 1.3: the patched copy of the sources and bench that make patched writes into
 # build/patched, and its routed layout; -D design=design.json takes release 1.1's locked sources
 # and bench, and another stage's DEF can be judged with -D layout=build/flow/placed
 [vars]
