@@ -55,9 +55,9 @@ Size
 The requirements plan ILRX at about 50,000 instances, with the bank
 write-queue depth (2 to 6 accepted) as the main lever on size at the same
 throughput; the synthesized netlist may hold up to 1.5 times that, 75,000
-cells without buffers and ties. ILRX misses it: release 1.2's synthesis
-(commit b6adc5a, the close-out patch alone) has 101,111 cells, 100,234 of them
-without buffers and ties, and 19,682 registers. WQ_DEPTH is 4, the least depth
+cells without buffers and ties. ILRX misses it: release 1.3's synthesis
+(run 28) has 102,698 cells, 102,222 of them without buffers and ties, and
+19,790 registers. WQ_DEPTH is 4, the least depth
 that keeps sixteen channels in step free of truncation, and the eight bank
 queues hold only 12 % of the cells (table below); the line pool, the burst
 tracker, the descriptor writer and the descriptor queues hold half of them.
