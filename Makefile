@@ -8,11 +8,8 @@ export SDC_FUNC = constraints/ilrx_func.sdc
 export SDC_SHIFT = constraints/ilrx_shift.sdc
 STAMPS = $(BUILD)/stamps
 
-include patch/patch.mk
-
-# release 1.3's sources are the patched copy of rtl/
-RTL_DIR = $(PATCHED_DIR)/rtl
-RTL = $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv))))
+DESIGN_JSON = design.json
+RTL = $(sort $(wildcard rtl/*.sv))
 
 include flow/settings.mk
 include tools/tools.mk
@@ -24,7 +21,7 @@ include flow/views.mk
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) --settings flow/settings.mk $(foreach section,$(2),--section "$(section)")
 FLOW_COMMON = flow/lib.tcl tools/tools.mk $(SDC_FUNC)
 
-.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function function-release test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
+.PHONY: synth floorplan place cts groute route eco gds signoff own-checks reports picture ci ci-flow function misses test model check-timing check-layout test-checks equivalence signoff-early fourstate fourstate-fault bench-fourstate clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -36,12 +33,12 @@ route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/final.def
 
 # synthesis
-$(STAMPS)/synth.sha: FORCE | $(PATCHED_DIR)/copy.done
+$(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,every synthesis)
 
 # the sources are copied first, so that equivalence compares with exactly what was synthesized
 $(NETLIST): $(STAMPS)/synth.sha
-	@test -n "$(RTL)" || (echo "no sources in $(RTL_DIR)"; exit 1)
+	@test -n "$(RTL)" || (echo "no sources in rtl"; exit 1)
 	@rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL) $(SYNTH_DIR)/rtl/
 	$(call synthesize,$(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL))))
@@ -125,18 +122,32 @@ test-checks:
 equivalence: $(FLOW_DIR)/placed.def
 	$(call equivalence,$(SYNTH_DIR)/rtl/*.sv,$(FLOW_DIR)/placed.v)
 
-signoff-early: $(FLOW_DIR)/placed.def $(PATCHED_DIR)/copy.done
+signoff-early: $(FLOW_DIR)/placed.def
 	signoff run signoff/ilrx.toml --early $(FLOW_DIR)/placed.def
 
 ci-flow: test-checks check-timing check-layout equivalence signoff-early
 
-# testbench, mutants and the reference model of release 1.3
-function: $(PATCHED_DIR)/copy.done
+# lock, testbench, coverage, mutants and the reference model
+function:
 	signoff run signoff/ilrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# release 1.1's locked sources and bench
-function-release:
-	signoff run signoff/ilrx.toml -D design=design.json --only lock,design,bench --out $(BUILD)/signoff/function_1_1
+# runs of chosen bench cases alone: $(1) cases, $(2) name; leaves $(BUILD)/bench_alone/$(2).log
+BENCH_ALONE_DIR = $(BUILD)/bench_alone
+define bench_alone
+@mkdir -p $(BENCH_ALONE_DIR)
+$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); d['bench']['plusargs'] = ['+test=' + t for t in sys.argv[3:]]; \
+  json.dump(d, open(sys.argv[2], 'w'), indent=2)" $(DESIGN_JSON) $(BENCH_ALONE_DIR)/$(2).json $(1)
+signoff run signoff/ilrx.toml -D design=$(BENCH_ALONE_DIR)/$(2).json --only bench --out $(BUILD)/signoff/$(2) \
+  > $(BENCH_ALONE_DIR)/$(2).log 2>&1; cat $(BENCH_ALONE_DIR)/$(2).log
+endef
+
+# cases that the design does not meet, run alone; the target fails when one of them passes, so
+# that the list is kept
+MISSES = open_starts
+misses:
+	$(call bench_alone,$(MISSES),misses)
+	$(PYTHON) scripts/bench_items.py $(BUILD)/signoff/misses/report.json fail $(MISSES)
+	@echo "listed misses fail: $(MISSES)"
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -146,16 +157,16 @@ FOURSTATE_DIR = $(BUILD)/fourstate
 FOURSTATE_TB = tests/fourstate/ilrx_fourstate_tb.sv
 FOURSTATE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))") rtl/macros/$(MACRO_MASTER).sv
 
-fourstate: $(PATCHED_DIR)/copy.done
+fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	$(call fourstate_sim,$(FOURSTATE_TB),$(FOURSTATE_RTL),$(FOURSTATE_DIR)/good.log); status=$$?; \
 	  grep "FOURSTATE" $(FOURSTATE_DIR)/good.log; echo "fourstate: exit $$status"; \
 	  test $$status -eq 0 && grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/good.log
 
-fourstate-fault: $(PATCHED_DIR)/copy.done
+fourstate-fault:
 	@rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
 	cp --parents $(FOURSTATE_RTL) $(FOURSTATE_DIR)/bad/
-	patch -p1 -d $(FOURSTATE_DIR)/bad/$(PATCHED_DIR) < tests/fourstate/bad_reset.patch
+	patch -p1 -d $(FOURSTATE_DIR)/bad < tests/fourstate/bad_reset.patch
 	$(call fourstate_sim,$(FOURSTATE_TB),$(addprefix $(FOURSTATE_DIR)/bad/,$(FOURSTATE_RTL)),$(FOURSTATE_DIR)/bad.log); status=$$?; \
 	  grep "FOURSTATE" $(FOURSTATE_DIR)/bad.log; echo "fourstate-fault: exit $$status, a failure is expected"; \
 	  test $$status -ne 0 && grep -q "^FOURSTATE FAIL" $(FOURSTATE_DIR)/bad.log
@@ -173,7 +184,7 @@ BENCH_PERIOD = $(call design_field,design['clocks'][0]['period_ns'])
 model:
 	$(MAKE) -C formal model
 
-ci: function-release function test ci-flow
+ci: function test ci-flow
 
 # gds of the routed layout, cells from the kit's libraries and the srams as empty abstracts
 GDS_LIBRARIES = $(foreach flavour,$(patsubst %VT,%,$(FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -183,11 +194,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
 	  $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --empty $(MACRO_MASTER) --out $@
 
-# the whole sign-off of release 1.3's routed layout, then the project's own checks
+# the whole sign-off of the routed layout, then the project's own checks
 # four cores keep a run of this size within the machine's memory
 SIGNOFF_ARGS ?= -j 4
 SIGNOFF_DIR = $(BUILD)/signoff/ilrx
-signoff: $(FLOW_DIR)/final.gds $(PATCHED_DIR)/copy.done
+signoff: $(FLOW_DIR)/final.gds
 	signoff run signoff/ilrx.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	  echo "signoff: exit $$status"; $(MAKE) own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
 

@@ -81,17 +81,17 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
-      "+test=channels",
+      "+test=channels,reset_overlap",
       "+test=in_step,short_mix,short_packets",
-      "+test=line_ends",
-      "+test=bank_overflow",
+      "+test=line_ends,same_cycle_line,waiting_flush",
+      "+test=bank_overflow,spare_rank",
       "+test=queue_full",
-      "+test=align_crc",
-      "+test=reset_core,reset_sw",
+      "+test=align_crc,align_slot1",
+      "+test=reset_core,reset_sw,align_resets,scan_reset",
       "+test=ring,flush",
-      "+test=disabled_channel",
-      "+test=idle_align",
-      "+test=register_clamps"
+      "+test=disabled_channel,disabled_full,abort_second_reset",
+      "+test=idle_align,align_slot0,align_halted",
+      "+test=register_clamps,owed_close_cap,flush_two_lines,cap_lowered"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,3 +1,5 @@
+# Not included in the build or CI. These targets run at commit 1aa8ed4, where the Makefile includes
+# this file and rtl/ and tb/ hold release 1.1's sources and bench.
 # functional ECO 1 on release 1.1's routed layout: the patched sources and bench, their synthesis,
 # and the ECO stage; rtl/, tb/ and release 1.1's flow stay as they are
 ECO_NAME = eco1

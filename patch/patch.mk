@@ -1,3 +1,6 @@
+# Not included in the build or CI, since rtl/ and tb/ now hold release 1.3's sources and bench.
+# These targets run at commit 3aa58f2, where the Makefile includes this file and rtl/ and tb/ hold
+# release 1.1's sources and bench.
 # release 1.3: release 1.1's locked sources and bench with this folder's patches applied; the flow,
 # the sign-off configuration and the own checks take the patched copy
 PATCHED_DIR = $(BUILD)/patched

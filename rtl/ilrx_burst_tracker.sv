@@ -249,9 +249,18 @@ module ilrx_burst_tracker (
   logic [2:0]   open_in;
   logic [2:0]   ahead;
   logic [2:0]   has_end_in;
+  logic [2:0]   asking;
+  logic [2:0]   holding;
+  logic [2:0]   rank_bound [3];
+  logic [2:0]   taken;
   logic [2:0]   third;
   logic [1:0]   limit [3];
   logic [W-1:0] mask_limit [3];
+
+  // spare line for the grant at a rank among the cycle's grants
+  function automatic logic spare_at(input logic [3:0] spares, input logic [2:0] rank);
+    return rank[2] ? 1'b0 : spares[rank[1:0]];
+  endfunction
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -269,10 +278,30 @@ module ilrx_burst_tracker (
           has_end_in[r] = last_has_end[k];
         end
       end
-      // a third line is in reach when the cap and the spares leave room for a grant in any case
-      third[r] = ahead[r] & ((select[r] & third_ok) != 16'd0) & spare_ok[r];
-      limit[r] = {third[r], ahead[r] & ~third[r]};
-      mask_limit[r] = third[r] ? W'(24'hffffff) : ahead[r] ? W'(16'hffff) : W'(8'hff);
+    end
+
+    // Grants rank roles without an ahead line first, then roles with one, then the maintenance
+    // slot. A line in reach must be granted, so its rank is bounded by every valid role before it,
+    // which keeps the line pool's counts off the pointer loop.
+    asking = valid & ~ahead;
+    holding = valid & ahead;
+    for (int r = 0; r < 3; r++) begin
+      rank_bound[r] = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (ahead[r]) begin
+          rank_bound[r] = rank_bound[r] + 3'(asking[j]) + 3'(holding[j] && j < r);
+        end else begin
+          rank_bound[r] = rank_bound[r] + 3'(asking[j] && j < r);
+        end
+      end
+    end
+
+    // a line taken in this cycle is in reach when its grant is certain
+    for (int r = 0; r < 3; r++) begin
+      taken[r] = ((select[r] & third_ok) != 16'd0) & spare_at(spare_ok, rank_bound[r]);
+      third[r] = ahead[r] & taken[r];
+      limit[r] = {third[r], ahead[r] ^ taken[r]};
+      mask_limit[r] = third[r] ? W'(24'hffffff) : (ahead[r] | taken[r]) ? W'(16'hffff) : W'(8'hff);
     end
   end
 
@@ -372,7 +401,7 @@ module ilrx_burst_tracker (
       active[c] = (valid[0] & select[0][c]) | (valid[1] & select[1][c]) | (valid[2] & select[2][c]);
       closed_now[c] = effective_pointer[c][8] | (effective_pointer[c][7] & (~effective_open[c] | effective_reserve_end[c][8]));
       flush_due[c] = expired_q[c] & effective_has_end[c] & ~effective_open[c] & ~effective_pointer[c][7];
-      candidates[c] = ~active[c] & ~maintenance_q[c] & ((closed_now[c] & (effective_ahead[c] | (alloc_ok[c] & spare_ok[3]))) | flush_due[c] | (~effective_ahead[c] & alloc_ok[c] & spare_ok[3]));
+      candidates[c] = ~active[c] & ~maintenance_q[c] & ((closed_now[c] & (effective_ahead[c] | (alloc_ok[c] & spare_ok[0]))) | flush_due[c] | (~effective_ahead[c] & alloc_ok[c] & spare_ok[0]));
     end
     maintenance_pointer_in = '0;
     maintenance_reserve = '0;
@@ -406,6 +435,8 @@ module ilrx_burst_tracker (
   logic [3:0]   final_valid;
   logic [15:0]  final_select [4];
   logic [3:0]   closed;
+  logic [3:0]   below_cap;
+  logic [2:0]   early_grant;
   logic [3:0]   grant;
   logic [3:0]   shift;
   logic [S-1:0] next_pointer [4];
@@ -413,6 +444,12 @@ module ilrx_burst_tracker (
   logic [3:0]   next_ahead;
 
   always_comb begin
+    logic [2:0] asks;
+    logic [2:0] closes;
+    logic [2:0] may_close;
+    logic [2:0] early_rank;
+    logic [2:0] late_rank;
+    logic [2:0] role_bound;
     for (int r = 0; r < 3; r++) begin
       final_pointer[r] = role_pointer[r];
       final_reserve_end[r] = role_reserve_end[r];
@@ -426,8 +463,30 @@ module ilrx_burst_tracker (
     final_valid = {maintenance_valid, valid};
     for (int k = 0; k < 4; k++) begin
       closed[k] = final_pointer[k][8] | (final_pointer[k][7] & (~final_open[k] | final_reserve_end[k][8]));
-      grant[k] = final_valid[k] & (closed[k] | ~final_ahead[k]) & ((k == 3) ? maintenance_allocate : ((final_select[k] & alloc_ok) != 16'd0)) & spare_ok[k];
-      shift[k] = final_valid[k] & closed[k] & (final_ahead[k] | grant[k]);
+      below_cap[k] = final_valid[k] & ((k == 3) ? maintenance_allocate : ((final_select[k] & alloc_ok) != 16'd0));
+    end
+
+    // grants in rank order: roles without an ahead line, roles that close into theirs, and the
+    // maintenance slot against every line the roles may take, so that no other close feeds a shift
+    asks = below_cap[2:0] & ~ahead;
+    closes = below_cap[2:0] & ahead & closed[2:0];
+    may_close = below_cap[2:0] & ahead;
+    early_rank = '0;
+    for (int r = 0; r < 3; r++) begin
+      early_grant[r] = asks[r] & spare_at(spare_ok, early_rank);
+      early_rank = early_rank + 3'(asks[r]);
+    end
+    late_rank = early_rank;
+    role_bound = early_rank;
+    for (int r = 0; r < 3; r++) begin
+      grant[r] = early_grant[r] | (closes[r] & spare_at(spare_ok, late_rank));
+      late_rank = late_rank + 3'(closes[r]);
+      role_bound = role_bound + 3'(may_close[r]);
+    end
+    grant[3] = below_cap[3] & (closed[3] | ~final_ahead[3]) & spare_at(spare_ok, role_bound);
+
+    for (int k = 0; k < 4; k++) begin
+      shift[k] = final_valid[k] & closed[k] & (final_ahead[k] | ((k == 3) ? grant[3] : early_grant[k]));
       next_pointer[k] = shift[k] ? final_pointer[k][S+7:8] : final_pointer[k][S-1:0];
       next_reserve_end[k] = shift[k] ? final_reserve_end[k][S+7:8] : final_reserve_end[k][S-1:0];
       next_ahead[k] = shift[k] ? (final_ahead[k] & grant[k]) : (final_ahead[k] | grant[k]);
@@ -437,6 +496,7 @@ module ilrx_burst_tracker (
   // descriptors placed by each role, for the flush condition
   logic [3:0] descriptor_any;
   logic [3:0] descriptor_beyond;
+  logic [3:0] descriptor_third;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -449,39 +509,49 @@ module ilrx_burst_tracker (
       ends_second = has_second[r] & ~refused_first[r] & ~refused_second[r] & second_closes[r] & ~truncated_second[r];
       cut = truncated_initial[r] | (has_first[r] & ~refused_first[r] & truncated_first[r]) | (has_second[r] & ~refused_first[r] & ~refused_second[r] & truncated_second[r]);
       descriptor_any[r] = ends_initial | ends_first | ends_second | cut;
-      descriptor_beyond[r] = (ends_initial & pointer_initial[r][8]) | (ends_first & pointer_first[r][8]) | (ends_second & pointer_second[r][8]) | (cut & (ahead[r] | third[r]));
+      descriptor_beyond[r] = (ends_initial & pointer_initial[r][8]) | (ends_first & pointer_first[r][8]) | (ends_second & pointer_second[r][8]) | (cut & (limit[r] != 2'd0));
+      descriptor_third[r] = (ends_initial & pointer_initial[r][16]) | (ends_first & pointer_first[r][16]) | (ends_second & pointer_second[r][16]) | (cut & limit[r][1]);
     end
     descriptor_any[3] = 1'b0;
     descriptor_beyond[3] = 1'b0;
+    descriptor_third[3] = 1'b0;
   end
 
+  // The end flag is that of the current line, or of the ahead line while the pointer is past the
+  // current one, since that line becomes current when the owed close is taken.
   logic [3:0] final_has_end;
 
   always_comb begin
+    logic maintenance_has_end;
     for (int r = 0; r < 3; r++) begin
-      final_has_end[r] = shift[r] ? descriptor_beyond[r] : (has_end_in[r] | descriptor_any[r]);
+      if (!shift[r]) begin
+        final_has_end[r] = has_end_in[r] | descriptor_any[r];
+      end else if (final_pointer[r][16]) begin
+        final_has_end[r] = descriptor_third[r];
+      end else begin
+        final_has_end[r] = descriptor_beyond[r] | (has_end_in[r] & pointer_in[r][8]);
+      end
     end
-    final_has_end[3] = 1'b0;
+    maintenance_has_end = 1'b0;
     for (int c = 0; c < 16; c++) begin
-      final_has_end[3] = final_has_end[3] | (maintenance_q[c] & effective_has_end[c] & ~shift[3] & ~maintenance_flush);
+      maintenance_has_end = maintenance_has_end | (maintenance_q[c] & effective_has_end[c]);
     end
+    final_has_end[3] = maintenance_has_end & ~maintenance_flush & (~shift[3] | maintenance_pointer_in[8]);
   end
 
-  // close-out: two lowest open channels a cycle, picked one cycle ahead and kept out of the next pick
+  // close-out: the lowest open channel a cycle, picked one cycle ahead and kept out of the next pick.
+  // A descriptor queue writes one a cycle, so one close a cycle never makes a queue grow. The second
+  // pick stays at 0.
   logic [15:0] in_flight;
   logic [15:0] remaining;
-  logic [15:0] remaining_rest;
   logic [15:0] next_first;
-  logic [15:0] next_second;
   logic [15:0] next_maintenance;
   logic        closing_q;
   logic        picked_q;
 
   assign in_flight = pick_first | pick_second | (p_closeout ? (role_select[0] | role_select[1]) : 16'd0);
   assign remaining = effective_open & ~in_flight;
-  assign remaining_rest = remaining & ~next_first;
   assign next_first = lowest(remaining);
-  assign next_second = lowest(remaining_rest);
   assign closeout_next = picked_q;
   assign closeout_busy = p_loss | closing_q | picked_q | p_closeout;
   assign next_maintenance = lowest(candidates);
@@ -496,7 +566,7 @@ module ilrx_burst_tracker (
       closing_q <= 1'b1;
       picked_q <= 1'b1;
       pick_first <= next_first;
-      pick_second <= next_second;
+      pick_second <= '0;
     end else begin
       closing_q <= 1'b0;
       picked_q <= 1'b0;
@@ -759,12 +829,14 @@ module ilrx_burst_tracker (
     r_had_ahead <= final_ahead;
   end
 
-  // a word beyond the ahead line needs the line granted in the same cycle
+  // a word beyond the lines held needs the line granted in the same cycle
   always_ff @(posedge clk) begin
     if (!clear) begin
       for (int r = 0; r < 3; r++) begin
         assert (!(valid[r] && (role_pointer[r][16] || (role_open[r] && role_reserve_end[r][16])) && !grant[r]))
           else $error("third line used without a grant");
+        assert (!(valid[r] && !ahead[r] && !pointer_in[r][8] && (role_pointer[r][8] || (role_open[r] && role_reserve_end[r][8])) && !grant[r]))
+          else $error("line without an ahead line used without a grant");
       end
     end
   end

@@ -291,8 +291,9 @@ module ilrx_decoder (
       discard_q <= 1'b0;
       burst_channel_q <= '0;
     end else begin
-      // alignment is watched only while input is taken, so no loss is counted before the configuration
-      aligned_q <= in_aligned & in_accepting;
+      // alignment is watched only while input is taken, so no loss is counted before the
+      // configuration or inside a close-out
+      aligned_q <= in_aligned & in_accepting & (~halted_q | resume);
       if (loss) begin
         halted_q <= 1'b1;
       end else if (resume) begin

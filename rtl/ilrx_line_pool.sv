@@ -86,12 +86,21 @@ module ilrx_line_pool #(
     end
   end
 
+  // The line caps as the grants read them, one register after the copy from the ring. The room for
+  // a grant that the pointer loop reads is registered from the incoming copy, so that it and the
+  // grant compare with the same cap in every cycle, also in the cycle in which a new cap applies.
+  logic [111:0] cap_q;
+
+  always_ff @(posedge clk) begin
+    cap_q <= cfg_line_cap;
+  end
+
   // the register file sends a line cap of 3 or more; this cycle's grants count already
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       logic [6:0] cap;
       logic       taking;
-      cap = cfg_line_cap[7*c +: 7];
+      cap = cap_q[7*c +: 7];
       taking = 1'b0;
       for (int f = 0; f < 4; f++) begin
         taking = taking | (fin_valid[f] & fin_grant[f] & (fin_channel[f] == 4'(c)));
@@ -116,10 +125,16 @@ module ilrx_line_pool #(
   logic [6:0] cur_q [16];
   logic [6:0] ahead_q [16];
 
+  // a channel granted a line in the last cycle without an ahead line wrote into it as its ahead line
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       cur_line[c] = cur_q[c];
       ahead_line[c] = ahead_q[c];
+      for (int f = 0; f < 4; f++) begin
+        if (fin_valid[f] && fin_grant[f] && !fin_had_ahead[f] && fin_channel[f] == 4'(c)) begin
+          ahead_line[c] = grant_line[f];
+        end
+      end
     end
   end
 
@@ -276,7 +291,8 @@ module ilrx_line_pool #(
           count = count - 7'd1;
         end
         in_use_q[c] <= count;
-        // one grant at most a cycle, so two below the cap leaves room for the next grant in any case
+        // one grant at most a cycle, so two below the cap leaves room for the next grant in any case;
+        // the incoming cap is the one that cap_q holds in the next cycle
         third_ok_q[c] <= 8'(in_use_q[c]) + 8'd2 < 8'(cfg_line_cap[7*c +: 7]);
       end
       for (int f = 0; f < 4; f++) begin

@@ -119,6 +119,7 @@ module ilrx_read (
     logic       waiting;
     logic       waiting_two;
     logic       pin_hit;
+    logic       abort_dropped;
 
     assign hit = line_hit && channel_r0 == 4'(c);
     assign delivered = line_hit_r3 && channel_r3 == 4'(c);
@@ -147,12 +148,16 @@ module ilrx_read (
       end
     end
 
-    // abort state survives the queue reset and is cleared by the switch reset only
+    // abort state survives the queue reset and is cleared by the switch reset only. an abort
+    // taken at R1 is owed again when a reset drops its response in R1 to R3
+    assign abort_dropped = stopped && ((abort_r1 && channel_r1 == 4'(c)) || (abort_r2 && channel_r2 == 4'(c))
+                                       || (abort_r3 && channel_r3 == 4'(c)));
+
     always_comb begin
       if (write_reset_seen) begin
-        abort_next[c] = abort_pending[c] || last_cont[c];
+        abort_next[c] = abort_pending[c] || last_cont[c] || abort_dropped;
       end else begin
-        abort_next[c] = abort_pending[c] && !(abort_hit && channel_r0 == 4'(c));
+        abort_next[c] = (abort_pending[c] && !(abort_hit && channel_r0 == 4'(c))) || abort_dropped;
       end
     end
 

@@ -2,11 +2,10 @@ include = "signoff/ilrx.limits.toml"
 design = "$design"
 patience = 3
 
-# release 1.3: the patched copy of the sources and bench that make patched writes into
-# build/patched, and its routed layout; -D design=design.json takes release 1.1's locked sources
-# and bench, and another stage's DEF can be judged with -D layout=build/flow/placed
+# the sources and bench in rtl/ and tb/ and their routed layout; another stage's DEF can be judged
+# with -D layout=build/flow/placed
 [vars]
-design = "patch/design.json"
+design = "design.json"
 layout = "build/flow/final"
 
 # the core outline is frozen with the RTL: 153.36 by 231.12 um inside a 2.16 um margin; the die goal is in the limits

@@ -1,6 +1,7 @@
 include = "signoff/ilrx.limits.toml"
 design = "$design"
 patience = 3
+# not run by the build or CI: this configuration is run at commit 1aa8ed4
 
 # release 1.2: functional ECO 1 on release 1.1's routed layout (build/flow/final), with the patched
 # sources and bench that make eco1-copy writes into build/eco1; -D design=eco/design_base.json runs

@@ -1882,6 +1882,1088 @@ module ilrx_tb;
     check_counters();
   endtask
 
+  // Every channel's next packet at segment 0 of a line that holds no end. A cycle of idle words
+  // after each packet keeps the bank queues from overflowing.
+  task automatic fresh_lines();
+    int words;
+    for (int c = 0; c < channel_count; c++) begin
+      words = 8 + (8 - c % 8) % 8;
+      short_packets.burst(c, 1);
+      short_packets.expect_packet(c, 0, 8 * words, "packet up to a line end");
+      short_packets.data(c, words);
+      short_packets.idle(4'b1000);
+      short_packets.pad();
+      repeat (cycle_words)
+        short_packets.idle();
+    end
+    short_packets.send();
+    short_packets.settle();
+  endtask
+
+  // From segment 0 of a fresh line, a 5-word packet and a packet of one to three words left open
+  // at segment 5, whose claim reaches into the next line. Its close is the first end there.
+  function automatic void open_across(int c);
+    int words;
+    words = 1 + c % 3;
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 40 - c % 4, "5-word packet before an open one");
+    short_packets.data(c, 5);
+    short_packets.burst(c, 1, {1'b1, 3'((40 - c % 4) % 8)});
+    short_packets.expect_packet(c, 1, 8 * words, "open packet closed in a line without an end");
+    short_packets.data(c, words);
+    repeat (4 - words)
+      short_packets.idle();
+  endfunction
+
+  // With POOL at 96 and 96, xoff stays low only while every line but the two of each channel
+  // is back in the free list.
+  task automatic check_free_list(string what);
+    bit quiet;
+    quiet = pcs.xoff_quiet;
+    pcs.xoff_quiet = 0;
+    configure(REG_POOL, 32'h0000_6060);
+    core_cycles(8);
+    if (xoff !== '0)
+      fail($sformatf("%s: xoff %h with pool_xoff 96 after the drain, lines missing from the free list", what, xoff));
+    configure(REG_POOL, register_reset(REG_POOL));
+    pcs.xoff_quiet = quiet;
+  endtask
+
+  // expectations of directed packets that are judged by the scoreboard alone
+  function automatic void forget_expected();
+    short_packets.expect_serial.delete();
+    short_packets.expect_channels.delete();
+    short_packets.expect_status.delete();
+    short_packets.expect_length.delete();
+    short_packets.expect_what.delete();
+  endfunction
+
+  // legal traffic after a directed case, then the free list and exact counters
+  task automatic traffic_after(string what);
+    fill_all(1, 64, 64);
+    core_cycles(600);
+    drain();
+    check_free_list(what);
+    exact_truncations = 1;
+    check_counters();
+  endtask
+
+  task automatic run_align_slot1();
+    int mark;
+    int words;
+    int bytes;
+
+    // Each channel ends a packet at segment 3 of a fresh line and leaves a one-word packet open
+    // at segment 4, so every close of the alignment loss is the second end of its line.
+    pcs.xoff_quiet = 1;
+    mark = packet_count;
+    fresh_lines();
+    for (int c = 0; c < channel_count; c++) begin
+      words = 1 + c % 4;
+      bytes = 8 * words - c % 3;
+      short_packets.burst(c, 1);
+      short_packets.expect_packet(c, 0, bytes, "packet ending at segment 3");
+      short_packets.data(c, words);
+      if (words < 4) begin
+        short_packets.idle({1'b1, 3'(bytes % 8)});
+        repeat (3 - words)
+          short_packets.idle();
+        short_packets.burst(c, 1);
+      end else begin
+        short_packets.burst(c, 1, {1'b1, 3'(bytes % 8)});
+      end
+      short_packets.expect_packet(c, 1, 8, "one-word packet at segment 4 closed by the alignment loss");
+      short_packets.data(c, 1);
+      repeat (3)
+        short_packets.idle();
+    end
+    short_packets.pad();
+    short_packets.send();
+    pcs.send_idle(40, 0);
+    drain();
+    short_packets.check_expected(mark);
+    traffic_after("slot 1 close-out");
+  endtask
+
+  task automatic run_align_slot0();
+    int mark;
+    int words;
+
+    // channels 0 to 7 leave a packet open whose close is the first end of its line
+    pcs.xoff_quiet = 1;
+    mark = packet_count;
+    fresh_lines();
+    for (int c = 0; c < 8; c++)
+      open_across(c);
+    short_packets.pad();
+
+    // channels 8 to 15 open a packet that ends at segment 7 in the burst below
+    for (int c = 8; c < channel_count; c++) begin
+      short_packets.burst(c, 1);
+      short_packets.expect_packet(c, 0, 64, "packet ending at segment 7");
+      short_packets.data(c, 7 - c % 4);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(30);
+
+    // Three first ends per channel in 16 words load D0 with about eight descriptors, and the
+    // alignment loss follows at once.
+    for (int c = 8; c < channel_count; c++) begin
+      words = 1 + c % 4;
+      short_packets.burst(c, 0, c == 8 ? 4'b0000 : 4'b1000);
+      short_packets.data(c, words);
+      if (words < 4) begin
+        short_packets.idle(4'b1000);
+        repeat (3 - words)
+          short_packets.idle();
+        short_packets.burst(c, 1);
+      end else begin
+        short_packets.burst(c, 1, 4'b1000);
+      end
+      short_packets.expect_packet(c, 0, 32, "4-word packet from segment 0");
+      short_packets.data(c, 4);
+      short_packets.burst(c, 1, 4'b1000);
+      short_packets.expect_packet(c, 0, 40, "5-word packet ending in the next line");
+      short_packets.data(c, 5);
+    end
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    pcs.send_idle(40, 0);
+    drain();
+    short_packets.check_expected(mark);
+    traffic_after("slot 0 close-out");
+  endtask
+
+  // A reset of one domain during the close-out of sixteen open packets, while the link runs at
+  // full rate, so that a PCS word, a grant or a ring frame falls in the first cycle after the
+  // reset. The read side's reset reaches the write side's queue state through the reset
+  // handshake about five cycles later, so it is asserted with the loss.
+  task automatic closeout_reset(int domain);
+    int guard;
+    if (domain != 0)
+      start();
+    fresh_lines();
+    for (int c = 0; c < channel_count; c++)
+      open_across(c);
+    short_packets.pad();
+    short_packets.send();
+    pcs.burst_words = 16;
+    fill_all(1, 64, 64);
+    pcs.aligned_low = domain == 2 ? 40 : 6;
+    guard = 0;
+    while (pcs_aligned !== 1'b0 && guard < 400) begin
+      core_cycles(1);
+      guard++;
+    end
+    core_cycles(domain == 1 ? 0 : 3);
+    case (domain)
+      0: begin
+        pulse(1, 8.0 * core_period, 3);
+        wait_accept();
+      end
+      1: begin
+        pulse(0, 3.7, 10);
+        wait_accept();
+      end
+      default: begin
+        note("ring reset");
+        ring_rst_n = 0;
+        ring.note_reset();
+        ring_cycles(4);
+        @(negedge ring_clk);
+        #0.2;
+        ring_rst_n = 1;
+        ring.note_release();
+        for (int k = 0; k < 4; k++)
+          ring.read(REG_ALIGN);
+        ring.settle();
+        ring_cycles(42);
+        config_defaults();
+      end
+    endcase
+    core_cycles(600);
+    drain();
+    forget_expected();
+
+    // the write side kept its state through the ring reset, so every count is exact once the
+    // counter copy is renewed
+    if (domain == 2) begin
+      check_free_list("ring reset in the close-out");
+      ring_cycles(205);
+      exact_truncations = 1;
+    end
+    check_counters();
+  endtask
+
+  task automatic run_align_resets();
+    closeout_reset(0);
+    closeout_reset(1);
+    closeout_reset(2);
+  endtask
+
+  // Channel 6 is disabled with a packet open whose claim reaches into a fresh line. The fifteen
+  // other channels then load D0 as far as the packet rules allow, to 15 of its 17 entries, and
+  // the burst of channel 6 at the end adds its error close.
+  task automatic run_disabled_full();
+    int mark;
+    int first;
+    int words;
+    int disabled = 6;
+
+    mark = packet_count;
+    for (int c = 0; c < channel_count; c++) begin
+      if (c == disabled) begin
+        short_packets.burst(c, 1);
+        short_packets.expect_packet(c, 1, 8, "packet closed by a burst of its disabled channel");
+        short_packets.data(c, 1);
+        repeat (3)
+          short_packets.idle();
+        continue;
+      end
+      first = 1 + c % 4;
+      words = 8 + (16 - first - c % 8) % 8;
+      short_packets.burst(c, 1);
+      short_packets.expect_packet(c, 0, 8 * (words + first), "packet ending at segment 7");
+      short_packets.data(c, words);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    configure(REG_CHAN + disabled, 32'h001c_2430);
+
+    // each enabled channel ends its open packet, a 4-word and a 5-word packet, all first ends
+    for (int c = 0; c < channel_count; c++) begin
+      if (c == disabled)
+        continue;
+      first = 1 + c % 4;
+      short_packets.burst(c, 0, c == 0 ? 4'b0000 : 4'b1000);
+      short_packets.data(c, first);
+      if (first < 4) begin
+        short_packets.idle(4'b1000);
+        repeat (3 - first)
+          short_packets.idle();
+        short_packets.burst(c, 1);
+      end else begin
+        short_packets.burst(c, 1, 4'b1000);
+      end
+      short_packets.expect_packet(c, 0, 32, "4-word packet from segment 0");
+      short_packets.data(c, 4);
+      short_packets.burst(c, 1, 4'b1000);
+      short_packets.expect_packet(c, 0, 40, "5-word packet ending in the next line");
+      short_packets.data(c, 5);
+    end
+    short_packets.burst(disabled, 0, 4'b1000);
+    short_packets.data(disabled, 2);
+    repeat (3)
+      short_packets.idle();
+    short_packets.pad();
+    short_packets.send();
+    drain();
+    short_packets.check_expected(mark);
+    configure(REG_CHAN + disabled, 32'h801c_2430);
+    traffic_after("disabled channel with D0 loaded");
+  endtask
+
+  // Outside the packet rules: every channel holds a packet open over a whole fresh line, and a
+  // run of starts then closes each with error while its burst control word ends the packet of
+  // the burst before, so D0 takes about three descriptors a cycle. A refused start may write no
+  // byte and must count in TRNC; every other packet must get its own descriptor.
+  task automatic run_open_starts();
+    int mark;
+    pcs.xoff_quiet = 1;
+    fresh_lines();
+    for (int c = 0; c < channel_count; c++) begin
+      short_packets.burst(c, 1);
+      short_packets.data(c, 8);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(30);
+    lossy_mode = 1;
+    mark = packet_count;
+    for (int c = 0; c < channel_count; c++) begin
+      short_packets.burst(c, 1, c == 0 ? 4'b0000 : 4'b1000);
+      short_packets.data(c, 4);
+    end
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    lossy_mode = 0;
+    drain();
+    forget_expected();
+    for (int id = mark - channel_count; id < packet_count; id++) begin
+      if (id < mark)
+        expect_result(id, 1, 64, "packet closed by a start on its channel");
+      else if (packets[id].result == VANISHED)
+        refused_starts[packets[id].channel]++;
+      else if (packets[id].result != 2)
+        expect_result(id, 0, 32, "packet started on a channel with a packet open");
+    end
+    traffic_after("run of starts on open channels");
+  endtask
+
+  // A three-end cycle moves channel c past two lines, and the close of the second is owed to
+  // the next pass. That pass starts a packet at segment 6 of the line after them, whose claim
+  // needs the line taken in the same pass. The channel is never granted, so seven lines are in
+  // use when the pass comes, counting the one taken in the three-end cycle. The new line counts
+  // as held only when that is at least three below the cap, so at a cap of 8, one line before
+  // the channel reaches it, the packet is refused, and at 10 it is taken whole.
+  task automatic owed_close_case(int c, int cap);
+    bit held;
+    string what;
+    held = 7 + 3 <= cap;
+    what = $sformatf("start at segment 6 in the pass with a close owed, 7 lines in use and a cap of %0d, %s", cap,
+                     held ? "must be taken whole" : "must be refused with no descriptor and counted in TRNC");
+    configure(REG_CHAN + c, 32'h801c_2400 | 32'(cap));
+    sw.grant_mask[c] = 0;
+    lossy_mode = !held;
+
+    // four whole lines
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 256, "packet over four lines");
+    short_packets.data(c, 32);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    repeat (cycle_words)
+      short_packets.idle();
+
+    // a packet at segment 0 and one left open over segments 4 to 7
+    repeat (3)
+      short_packets.idle();
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 21, "packet at segment 0");
+    short_packets.data(c, 3);
+    short_packets.idle(4'b1101);
+    repeat (3)
+      short_packets.idle();
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 32, "packet open at the end of its line");
+    short_packets.data(c, 4);
+
+    // three ends, the first closing the line and the last filling the next one
+    short_packets.burst(c, 1, 4'b1000);
+    short_packets.expect_packet(c, 0, 19, "second of three ends");
+    short_packets.data(c, 3);
+    short_packets.idle(4'b1011);
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 6, "third of three ends, filling the next line");
+    short_packets.data(c, 1);
+    short_packets.idle(4'b1110);
+    repeat (cycle_words)
+      short_packets.idle();
+
+    // pass with the close owed
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 48, "first packet of the pass with a close owed");
+    short_packets.data(c, 6);
+    short_packets.burst(c, 1, 4'b1000);
+    short_packets.expect_packet(c, held ? 0 : VANISHED, held ? 7 : 0, what);
+    short_packets.data(c, 1);
+    short_packets.idle(4'b1111);
+    short_packets.pad();
+    repeat (cycle_words)
+      short_packets.idle();
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 16, "packet after the pass with a close owed");
+    short_packets.data(c, 2);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    lossy_mode = 0;
+    if (!held)
+      refused_starts[c]++;
+    core_cycles(20);
+    sw.grant_mask[c] = 1;
+  endtask
+
+  task automatic run_owed_close_cap();
+    int mark;
+    mark = packet_count;
+    owed_close_case(0, 8);
+    owed_close_case(8, 10);
+    drain();
+    short_packets.check_expected(mark);
+    configure(REG_CHAN + 0, register_reset(REG_CHAN + 0));
+    configure(REG_CHAN + 8, register_reset(REG_CHAN + 8));
+    traffic_after("close owed near the line cap");
+  endtask
+
+  // Channel 8, with a cap of 127 and no grants, takes all 96 free lines. Channels 0 and 1 then
+  // fill their current lines and move on with no ahead line. Three lines read back give the
+  // spares for a grant by a fragment but not the four that the maintenance slot needs, so a
+  // line is taken only in the cycle of each channel's next burst. In that cycle a word of
+  // channel 0 crosses into it and a start of channel 1 at segment 5 claims it. With a spare
+  // ready and 2 of 48 lines in use the line counts as held, so neither packet may be cut.
+  task automatic run_same_cycle_line();
+    int mark;
+    int filler = 8;
+    sw.granting = 0;
+    configure(REG_CHAN + filler, 32'h801c_247f);
+    mark = packet_count;
+    for (int k = 0; k < 12; k++) begin
+      short_packets.burst(filler, 1);
+      short_packets.expect_packet(filler, 0, 512, "packet taking free lines");
+      short_packets.data(filler, 64);
+      short_packets.idle(4'b1000);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(20);
+
+    // current lines filled with the free list empty
+    lossy_mode = 1;
+    short_packets.burst(0, 1);
+    short_packets.expect_packet(0, 0, 64, "packet filling the current line");
+    short_packets.data(0, 8);
+    short_packets.idle(4'b1000);
+    repeat (3)
+      short_packets.idle();
+    short_packets.burst(1, 1);
+    short_packets.expect_packet(1, 0, 56, "packet filling the current line");
+    short_packets.data(1, 7);
+    short_packets.idle(4'b1000);
+    short_packets.burst(0, 1);
+    short_packets.expect_packet(0, 0, 69,
+      "word crossing into a line taken in its own cycle, with a spare line ready and 2 of 48 lines in use, must not truncate");
+    short_packets.data(0, 4);
+    short_packets.idle();
+    short_packets.burst(1, 1);
+    short_packets.expect_packet(1, 0, 40, "packet up to segment 4");
+    short_packets.data(1, 5);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+
+    // three grants of the filler, each answered with a line
+    for (int k = 0; k < 3; k++) begin
+      sw.probe(filler, 3);
+      wait (sw.probe_channel < 0);
+    end
+    core_cycles(40);
+
+    // the bursts that need the line taken in their cycle
+    short_packets.burst(0, 0);
+    short_packets.data(0, 5);
+    short_packets.idle(4'b1101);
+    short_packets.pad();
+    repeat (2 * cycle_words)
+      short_packets.idle();
+    short_packets.burst(1, 1);
+    short_packets.expect_packet(1, 0, 24,
+      "start at segment 5 claiming a line taken in its own cycle, with a spare line ready and 2 of 48 lines in use, must not be refused");
+    short_packets.data(1, 3);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    repeat (cycle_words)
+      short_packets.idle();
+    short_packets.burst(1, 1);
+    short_packets.expect_packet(1, 0, 16, "packet after the start at segment 5");
+    short_packets.data(1, 2);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    lossy_mode = 0;
+    sw.granting = 1;
+    drain();
+    short_packets.check_expected(mark);
+    configure(REG_CHAN + filler, register_reset(REG_CHAN + filler));
+    traffic_after("line taken in the cycle of a channel without an ahead line");
+  endtask
+
+  // Channel 8, with a cap of 127 and no grants, takes every free line. Channels 0 to 11 but 8
+  // then end a packet in their ahead lines with no line after them, so after the flush interval
+  // every flush waits for a line. Twenty-four lines read back go to the waiting channels through
+  // the maintenance slot, one a cycle and lowest first. While the channels below 11 are served,
+  // channel 11 starts a packet as the first burst control word of a cycle with three words in
+  // it, so the line after the flushed one is taken in the same cycle and the packet starts at its
+  // segment 3. The start comes 16 cycles after the first grant, near the middle of the cycles in
+  // which a spare line is ready and channel 11 still waits.
+  task automatic run_waiting_flush();
+    int mark;
+    int filler = 8;
+    int c = 11;
+    sw.granting = 0;
+    configure(REG_CHAN + filler, 32'h801c_247f);
+    mark = packet_count;
+    for (int k = 0; k < 12; k++) begin
+      short_packets.burst(filler, 1);
+      short_packets.expect_packet(filler, 0, 512, "packet taking free lines");
+      short_packets.data(filler, 64);
+      short_packets.idle(4'b1000);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(20);
+
+    // packet ends in ahead lines with the free list empty
+    for (int k = 0; k <= c; k++)
+      if (k != filler) begin
+        short_packets.burst(k, 1);
+        short_packets.expect_packet(k, 0, 64, "packet ending in the ahead line with the free list empty");
+        short_packets.data(k, 8);
+        short_packets.idle(4'b1000);
+        short_packets.pad();
+      end
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(cfg_flush + 40);
+
+    // lines read back, and the start while they are handed out
+    sw.probe(filler, 3);
+    repeat (16 * cycle_words + 4)
+      short_packets.idle();
+    short_packets.burst(c, 1);
+    short_packets.expect_packet(c, 0, 32,
+      "start at segment 3 of a line taken in its own cycle after a flush that waited for it, each word in its own segment");
+    short_packets.data(c, 4);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    wait (sw.probe_channel < 0);
+    for (int k = 1; k < 24; k++) begin
+      sw.probe(filler, 3);
+      wait (sw.probe_channel < 0);
+    end
+    short_packets.settle();
+    sw.granting = 1;
+    drain();
+    short_packets.check_expected(mark);
+    configure(REG_CHAN + filler, register_reset(REG_CHAN + filler));
+    traffic_after("flushes waiting for a line");
+  endtask
+
+  // Channel 0 passes two lines in one cycle, so the close of the second is owed to its next
+  // pass, and the line after them holds the end of packet Y. That line must still be flushed
+  // once the channel idles. With next_burst the owed close is taken by a burst of the channel in
+  // the next cycle that starts no packet, else by the maintenance slot.
+  task automatic two_lines_case(bit next_burst);
+    int mark;
+    int ids [$];
+    real wait_ns;
+    string what;
+    if (next_burst)
+      what = "close owed to a burst that starts no packet";
+    else
+      what = "close owed to the maintenance slot";
+    pcs.xoff_quiet = 1;
+    mark = packet_count;
+
+    // pointer at segment 1 of the line after the packet's first
+    short_packets.burst(0, 1);
+    short_packets.expect_packet(0, 0, 72, "9-word packet from segment 0");
+    short_packets.data(0, 9);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    repeat (cycle_words)
+      short_packets.idle();
+
+    // X over segments 1 to 7 and 8 to 12, Y at segment 13 claiming the line after
+    short_packets.burst(0, 1);
+    short_packets.expect_packet(0, 0, 96, "packet X ending in the cycle that passes two lines");
+    short_packets.data(0, 12);
+    short_packets.burst(0, 1, 4'b1000);
+    short_packets.expect_packet(0, 0, 4, {"packet Y, ", what});
+    short_packets.data(0, 1);
+    short_packets.idle(4'b1100);
+    if (next_burst) begin
+      short_packets.idle();
+      short_packets.idle();
+      short_packets.burst(0, 0);
+      short_packets.data(0, 1);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(cfg_flush + 80);
+
+    if (packets_since(mark, 0, ids) != 3) begin
+      fail($sformatf("%s: %0d packets of channel 0 started, expected 3", what, ids.size()));
+    end else if (packets[ids[2]].result != 0) begin
+      fail($sformatf("%s: the line that holds the end of packet Y is not flushed %0d cycles after the end, deq_ready %h",
+                     what, cfg_flush + 80, deq_ready));
+    end else begin
+      wait_ns = packets[ids[2]].delivered_ns - packets[ids[2]].end_ns;
+      if (wait_ns < (cfg_flush - 4) * core_period || wait_ns > (cfg_flush + 60) * core_period)
+        fail($sformatf("%s: packet Y delivered %0.1f ns after its end, flush interval %0d cycles", what, wait_ns, cfg_flush));
+    end
+    drain();
+    short_packets.check_expected(mark);
+  endtask
+
+  task automatic run_flush_two_lines();
+    two_lines_case(0);
+    check_counters();
+    start();
+    two_lines_case(1);
+    check_counters();
+  endtask
+
+  // Every channel with a long packet open past its first line, which the switch has read.
+  task automatic open_everywhere();
+    int guard;
+    bit held;
+    pcs.burst_words = 16;
+    for (int c = 0; c < channel_count; c++)
+      pcs.add_packet(c, 400);
+    held = 0;
+    guard = 0;
+    while (!held && guard < 2000) begin
+      core_cycles(1);
+      guard++;
+      held = 1;
+      for (int c = 0; c < channel_count; c++) begin
+        if (pcs.busy[c] && pcs.sent_words[c] >= 16)
+          pcs.hold_mask[c] = 1;
+        held = held && pcs.hold_mask[c];
+      end
+    end
+    for (int c = 0; c < channel_count; c++)
+      if (pcs.sent_words[c] != 16)
+        fail($sformatf("channel %0d sent %0d words before it was held, expected 16", c, pcs.sent_words[c]));
+    guard = 0;
+    while ((deq_ready !== '0 || sw.outstanding() || sw.line_count[15] == 0) && guard < 2000) begin
+      core_cycles(1);
+      guard++;
+    end
+    for (int c = 0; c < channel_count; c++)
+      if (sw.line_count[c] == 0)
+        fail($sformatf("channel %0d: first line of its open packet not read", c));
+  endtask
+
+  // core_rst_n low for width, as a reset of the write side alone
+  task automatic core_pin(real width, bit tell_switch);
+    core_rst_n = 0;
+    pcs.core_reset = 1;
+    pcs.core_reset_cycle = pcs.cycle;
+    pcs.note_reset(1);
+    if (tell_switch)
+      sw.note_reset(1, 0);
+    else
+      sw.ts_base_known = 0;
+    #(width);
+    core_rst_n = 1;
+    pcs.core_reset = 0;
+  endtask
+
+  // After a write side reset every channel owes an aborted descriptor. Channel c is then granted
+  // at an edge that a second write side reset precedes by first + 0.05c ns. The abort must be
+  // given, or be owed again once the second reset's handshake is over.
+  task automatic abort_sweep(real first);
+    real offset;
+    int guard;
+    open_everywhere();
+    sw.granting = 0;
+    pulse(1, 1.0, 0);
+    wait_accept();
+    guard = 0;
+    while ((sw.switch_pending || deq_ready !== '1) && guard < 200) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (deq_ready !== '1)
+      fail($sformatf("deq_ready %h after a write side reset with a packet open on every channel, expected ffff", deq_ready));
+    for (int c = 0; c < channel_count; c++)
+      if (sw.abort_state[c] != ABORT_MUST)
+        fail($sformatf("channel %0d: the switch model expects no aborted descriptor", c));
+
+    for (int c = 0; c < channel_count; c++) begin
+      offset = first + 0.05 * c;
+      @(negedge sw_clk);
+
+      // grant sampled 2.8 ns after this falling edge
+      fork
+        begin
+          #(2.8 - offset);
+          core_pin(1.0, 0);
+        end
+        begin
+          #1.7;
+          sw.probe(c, sw.ANSWER_NONE_OR_ABORT);
+        end
+      join
+      wait_accept();
+      repeat (8)
+        @(negedge sw_clk);
+      if (sw.abort_state[c] == ABORT_SEEN) begin
+        if (deq_ready[c] !== 1'b0)
+          fail($sformatf("channel %0d: deq_ready still 1 after its aborted descriptor, second reset %0.2f ns before the grant", c, offset));
+        continue;
+      end
+      if (deq_ready[c] !== 1'b1) begin
+        fail($sformatf("channel %0d: grant %0.2f ns after a second write side reset fell got no aborted descriptor, and deq_ready[%0d] is 0 once the reset is over",
+                       c, offset, c));
+        continue;
+      end
+      sw.probe(c, sw.ANSWER_IF_READY);
+      repeat (8)
+        @(negedge sw_clk);
+      if (sw.abort_state[c] != ABORT_SEEN)
+        fail($sformatf("channel %0d: owed aborted descriptor not given after a second reset %0.2f ns before a grant", c, offset));
+    end
+    sw.granting = 1;
+    drain();
+    if (sw.aborts_missing() != 0)
+      fail($sformatf("%0d channels never received their aborted descriptor", sw.aborts_missing()));
+  endtask
+
+  task automatic run_abort_second_reset();
+    int missing;
+    abort_sweep(0.05);
+    start();
+    abort_sweep(0.85);
+
+    // two write side resets 10 ns apart while the switch grants on deq_ready
+    start();
+    open_everywhere();
+    core_pin(1.0, 1);
+    #9.0;
+    core_pin(1.0, 1);
+    wait_accept();
+    core_cycles(100);
+    drain();
+    missing = 0;
+    for (int c = 0; c < channel_count; c++)
+      if (sw.abort_state[c] == ABORT_MUST) begin
+        note($sformatf("channel %0d: no aborted descriptor after two write side resets 10 ns apart, deq_ready %h", c, deq_ready));
+        missing++;
+      end
+    if (missing != 0)
+      fail($sformatf("%0d channels lost their aborted descriptor to two write side resets 10 ns apart", missing));
+    check_counters();
+  endtask
+
+  // Lines committed and read on every channel, two more on channel 0, so that the commit counts
+  // and the free FIFO's write pointer stand more than one Gray bit from 0. Then both data
+  // domains are reset, the second pin falling offset ns after the first.
+  task automatic overlap_case(bit core_first, real first_width, real offset, real second_width);
+    int guard;
+    for (int c = 0; c < channel_count; c++)
+      pcs.add_packet(c, 128);
+    pcs.add_packet(0, 128);
+    short_packets.settle();
+    core_cycles(40);
+    guard = 0;
+    while ((deq_ready !== '0 || sw.outstanding()) && guard < 400) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (core_first)
+      note($sformatf("core reset for %0.3f ns, sw reset %0.3f ns later for %0.3f ns", first_width, offset, second_width));
+    else
+      note($sformatf("sw reset for %0.3f ns, core reset %0.3f ns later for %0.3f ns", first_width, offset, second_width));
+    pcs.note_reset(1);
+    sw.note_reset(1, 1);
+    fork
+      begin
+        if (!core_first) begin
+          #(offset);
+          pcs.note_reset(1);
+          sw.note_reset(1, 1);
+        end
+        core_rst_n = 0;
+        pcs.core_reset = 1;
+        pcs.core_reset_cycle = pcs.cycle;
+        #(core_first ? first_width : second_width);
+        core_rst_n = 1;
+        pcs.core_reset = 0;
+      end
+      begin
+        if (core_first) begin
+          #(offset);
+          pcs.note_reset(1);
+          sw.note_reset(1, 1);
+        end
+        sw_rst_n = 0;
+        sw.sw_reset = 1;
+        sw.sw_reset_edge = sw.edge_count;
+        #(core_first ? second_width : first_width);
+        sw_rst_n = 1;
+        sw.sw_reset = 0;
+      end
+    join
+    wait_accept();
+    core_cycles(20);
+  endtask
+
+  // A reset of one side during the other side's handshake must extend the queue reset, which
+  // the design's Gray step assertions watch.
+  task automatic run_reset_overlap();
+    real widths [3] = '{1.0, 0.5, 0.001};
+    pcs.xoff_quiet = 1;
+    for (int k = 0; k <= 12; k++)
+      overlap_case(1, widths[k % 3], 4.8 + 0.1 * k, k % 2 == 0 ? 1.0 : 0.4);
+    for (int k = 0; k <= 8; k++)
+      overlap_case(0, 1.0, 4.0 + 0.1 * k, widths[k % 3]);
+    pcs.add_packet(3, 200);
+    pcs.add_packet(12, 64);
+    drain();
+    check_counters();
+  endtask
+
+  // One packet of channel c in bursts of 32 words, gap idle cycles after each, with every other
+  // channel idle and no grants, takes all 96 free lines. Its data must fill the last line, so
+  // the cut comes at the end of its 98th line. The packet starts at segment 0 of a line after a
+  // flush, so the word that takes the last line is the first of a burst. With third_fragment a
+  // 4-word packet of channel 9 comes first in that cycle.
+  task automatic spare_case(int c, int gap, bit third_fragment);
+    int mark;
+    int words;
+    string what;
+    words = 98 * 8 - c % 8;
+    what = $sformatf("packet over every free line, %0d idle cycles after each burst", gap);
+    if (third_fragment)
+      what = {what, ", the last line taken by the third fragment"};
+    what = {what, ", cut at the end of its 98th line"};
+    short_packets.burst(c, 1);
+    short_packets.data(c, 1);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(cfg_flush + 40);
+    drain();
+
+    sw.granting = 0;
+    lossy_mode = 1;
+    mark = packet_count;
+    for (int k = 0; k < 31; k++) begin
+      if (third_fragment && k == 24) begin
+        short_packets.burst(9, 1);
+        short_packets.expect_packet(9, 0, 32, "packet of the second fragment before the one that takes the last line");
+        short_packets.data(9, 4);
+        short_packets.burst(c, 0, 4'b1000);
+      end else begin
+        short_packets.burst(c, k == 0);
+      end
+      if (k == 0)
+        short_packets.expect_packet(c, 2, 8 * words, what);
+      short_packets.data(c, 32);
+      if (k == 30)
+        short_packets.idle(4'b1000);
+      short_packets.pad();
+      repeat (gap * cycle_words)
+        short_packets.idle();
+    end
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(20);
+    lossy_mode = 0;
+    sw.granting = 1;
+    drain();
+    short_packets.check_expected(mark);
+  endtask
+
+  task automatic run_spare_rank();
+    int c = 8;
+    configure(REG_CHAN + c, 32'h807e_7f7f);
+    configure(REG_POOL, 32'h0000_0000);
+    configure(REG_FLUSH, 32'h0000_0020);
+    core_cycles(80);
+    spare_case(c, 2, 0);
+    spare_case(c, 7, 1);
+    spare_case(c, 12, 0);
+    configure(REG_CHAN + c, register_reset(REG_CHAN + c));
+    configure(REG_POOL, register_reset(REG_POOL));
+    configure(REG_FLUSH, register_reset(REG_FLUSH));
+    traffic_after("every free line taken by one packet");
+  endtask
+
+  // Open packets on 4 to 12 channels, then pcs_aligned low for one to three cycles, high for one
+  // and low for one, all inside the close-out, ten times. Each time is one alignment loss.
+  task automatic run_align_halted();
+    int mark;
+    int count;
+    int words;
+    int c;
+    int losses;
+    pcs.xoff_quiet = 1;
+    mark = packet_count;
+    losses = align_losses;
+    for (int r = 0; r < 10; r++) begin
+      count = 4 + (5 * r) % 9;
+      for (int k = 0; k < count; k++) begin
+        c = (3 * r + k) % 16;
+        words = 1 + (r + k) % 4;
+        short_packets.burst(c, 1);
+        short_packets.expect_packet(c, 1, 8 * words, "packet closed by a loss with pcs_aligned high for a cycle in the close-out");
+        short_packets.data(c, words);
+        repeat (4 - words)
+          short_packets.idle();
+      end
+      short_packets.pad();
+      short_packets.send();
+      pcs.send_idle(1 + (r + 1) % 3, 0);
+      pcs.send_idle(1, 1);
+      pcs.send_idle(1, 0);
+      pcs.send_idle(24, 1);
+      short_packets.settle();
+    end
+    drain();
+    short_packets.check_expected(mark);
+
+    // The link model counts the fall after the rise too, but it follows a cycle whose input the
+    // write side did not take.
+    align_losses = losses + 10;
+    check_counters();
+  endtask
+
+  // Capture with scan_mode = 1 and scan_en = 0, every domain on scan_clk and the reset pins
+  // acting directly. The queue reset handshake and the configuration transfer that the core
+  // reset requests must then end with xoff leaving all ones. scan_mode changes only while
+  // scan_clk is low and both data resets are asserted, because the clock muxes can pass a
+  // short pulse at the switch.
+  task automatic run_scan_reset();
+    int guard;
+    pcs.checking = 0;
+    sw.checking = 0;
+    ring.checking = 0;
+    sw.granting = 0;
+
+    // enter with both data resets asserted
+    @(negedge scan_clk);
+    core_rst_n = 0;
+    sw_rst_n = 0;
+    scan_mode = 1;
+    scan_en = 0;
+    repeat (4) @(negedge scan_clk);
+    if (xoff !== '1)
+      fail($sformatf("xoff %h during a core reset in scan capture", xoff));
+    #1.0;
+    core_rst_n = 1;
+    sw_rst_n = 1;
+
+    // handshake and one transfer round, with margin
+    guard = 0;
+    while ((xoff === '1 || $isunknown(xoff)) && guard < 30) begin
+      @(negedge scan_clk);
+      guard++;
+    end
+    if (xoff === '1 || $isunknown(xoff))
+      fail($sformatf("xoff %h 30 scan_clk cycles after the resets in scan capture", xoff));
+    else
+      note($sformatf("scan capture: xoff %h after %0d scan_clk cycles", xoff, guard));
+
+    // back to functional clocks under reset
+    @(negedge scan_clk);
+    core_rst_n = 0;
+    sw_rst_n = 0;
+    repeat (2) @(negedge scan_clk);
+    scan_mode = 0;
+    core_cycles(4);
+    start();
+    for (int c = 0; c < 4; c++)
+      pcs.add_packet(c, 200);
+    while (!pcs.idle())
+      core_cycles(1);
+    drain();
+    check_counters();
+  endtask
+
+  // Channel 8, with a cap of 127 and no grants, takes every free line once channel 15 holds two
+  // more. The channels below 15 but 8 then cross into their ahead lines and hold none after them,
+  // and channel 15 fills its current and ahead lines, leaving its packet open at the start of the
+  // next line. Lines of channel 8 then come back at one a cycle, and the maintenance slot hands
+  // them to the lower channels first, one a cycle, so channel 15 still waits for one when its
+  // stream of eight words a cycle begins about seven cycles later. From then on every pass of the
+  // stream crosses into a line taken in its own cycle, with the one spare line that each cycle
+  // brings back, so a new line cap applied in any cycle of the stream meets a pass without an
+  // ahead line. The cap of 4 applies about 20 cycles into the 40, some three ring_clk cycles from
+  // either end, and the packet must be truncated at the end of a line taken in the stream.
+  task automatic run_cap_lowered();
+    int mark;
+    int filler = 8;
+    int c = 15;
+    int stream_cycles = 40;
+    int ids [$];
+    sw.granting = 0;
+    configure(REG_CHAN + filler, 32'h801c_247f);
+    mark = packet_count;
+
+    // two more lines for channel c, then every free line for the filler
+    short_packets.burst(c, 1);
+    short_packets.data(c, 9);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    for (int k = 0; k < 12; k++) begin
+      short_packets.burst(filler, 1);
+      short_packets.data(filler, k < 11 ? 64 : 48);
+      short_packets.idle(4'b1000);
+    end
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    core_cycles(20);
+
+    // crossings into the ahead lines with the free list empty
+    for (int k = 0; k < c; k++)
+      if (k != filler) begin
+        short_packets.burst(k, 1);
+        short_packets.data(k, 9 - k % 8);
+        short_packets.idle(4'b1000);
+        short_packets.pad();
+      end
+    short_packets.send();
+    short_packets.settle();
+    lossy_mode = 1;
+    short_packets.burst(c, 1);
+    short_packets.data(c, 16);
+    short_packets.pad();
+    short_packets.send();
+    short_packets.settle();
+    lossy_mode = 0;
+    core_cycles(20);
+
+    // lines read back, the stream and the lowered cap
+    sw.grant_mask = 16'(1) << filler;
+    sw.granting = 1;
+    repeat (15 * cycle_words)
+      short_packets.idle();
+    short_packets.burst(c, 0);
+    short_packets.data(c, 8 * stream_cycles - 1);
+    short_packets.idle(4'b1000);
+    short_packets.pad();
+    short_packets.send();
+    core_cycles(18);
+    ring.write(REG_CHAN + c, 32'h801c_2404);
+    ring.settle();
+    in_force(REG_CHAN + c, 32'h801c_2404);
+    short_packets.settle();
+    core_cycles(20);
+    sw.grant_mask = '1;
+    configure(REG_CHAN + c, register_reset(REG_CHAN + c));
+    drain();
+
+    for (int k = 0; k < c; k++) begin
+      if (packets_since(mark, k, ids) != (k == filler ? 12 : 1)) begin
+        fail($sformatf("line cap case: %0d packets of channel %0d started", ids.size(), k));
+        continue;
+      end
+      foreach (ids[j])
+        expect_result(ids[j], 0, k != filler ? 8 * (9 - k % 8) : j < 11 ? 512 : 384, "line cap case, packet of another channel");
+    end
+    if (packets_since(mark, c, ids) != 2) begin
+      fail($sformatf("line cap case: %0d packets of channel %0d started, expected 2", ids.size(), c));
+    end else begin
+      expect_result(ids[0], 0, 72, "line cap case, packet before the stream");
+      if (packets[ids[1]].result != 2 || packets[ids[1]].result_bytes % 64 != 0 || packets[ids[1]].result_bytes < 192
+          || packets[ids[1]].result_bytes > 64 * stream_cycles)
+        fail($sformatf("line cap lowered while a pass without an ahead line takes a line: packet %0d result %0d with %0d bytes, expected 2 with 192 to %0d bytes",
+                       ids[1], packets[ids[1]].result, packets[ids[1]].result_bytes, 64 * stream_cycles));
+    end
+    configure(REG_CHAN + filler, register_reset(REG_CHAN + filler));
+    traffic_after("line cap lowered in a stream without an ahead line");
+  endtask
+
   // Each run is a process of its own, which keeps every compiled process small.
   int run_index = 0;
   bit run_done = 0;
@@ -1976,6 +3058,96 @@ module ilrx_tb;
     run_done = 1;
   end
 
+  initial begin
+    wait (run_index == 16);
+    run_align_slot1();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 17);
+    run_align_slot0();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 18);
+    run_align_resets();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 19);
+    run_disabled_full();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 20);
+    run_open_starts();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 21);
+    run_owed_close_cap();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 22);
+    run_same_cycle_line();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 23);
+    run_flush_two_lines();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 24);
+    run_abort_second_reset();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 25);
+    run_reset_overlap();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 26);
+    run_spare_rank();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 27);
+    run_align_halted();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 28);
+    run_scan_reset();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 29);
+    run_waiting_flush();
+    run_done = 1;
+  end
+
+  initial begin
+    wait (run_index == 30);
+    run_cap_lowered();
+    run_done = 1;
+  end
+
   // main
 
   string names [$];
@@ -2025,6 +3197,21 @@ module ilrx_tb;
         "disabled_channel": run_index = 13;
         "idle_align": run_index = 14;
         "register_clamps": run_index = 15;
+        "align_slot1": run_index = 16;
+        "align_slot0": run_index = 17;
+        "align_resets": run_index = 18;
+        "disabled_full": run_index = 19;
+        "open_starts": run_index = 20;
+        "owed_close_cap": run_index = 21;
+        "same_cycle_line": run_index = 22;
+        "flush_two_lines": run_index = 23;
+        "abort_second_reset": run_index = 24;
+        "reset_overlap": run_index = 25;
+        "spare_rank": run_index = 26;
+        "align_halted": run_index = 27;
+        "scan_reset": run_index = 28;
+        "waiting_flush": run_index = 29;
+        "cap_lowered": run_index = 30;
         "short_packets": run_index = short_packets.RUN;
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
@@ -2037,6 +3224,7 @@ module ilrx_tb;
     figure("deq_latency_cycles", real'(sw.max_latency));
     note($sformatf("%0d packets, %0d line responses, %0d descriptors, %0d aborted, %0d empty grants, %0d ring frames",
                    packet_count, sw.line_responses, sw.descriptors, sw.aborts, sw.idle_answers, ring.frames_checked));
+    note($sformatf("descriptor digest %08h, by queue place %08h, over %0d descriptors", sw.digest, sw.place_digest, sw.digest_count));
     if (errors == 0)
       $display("BENCH PASS");
     else

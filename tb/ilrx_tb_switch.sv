@@ -77,7 +77,16 @@ module ilrx_tb_switch
   longint idle_answers = 0;
   longint two_slot_lines = 0;
 
+  // FNV-1a over every descriptor received, in order, so that runs on two versions of the design
+  // can be compared from their logs. The second digest takes each start line by its place in
+  // the channel's queue, since the free list may hand out other line numbers.
+  bit [31:0] digest = 32'h811c_9dc5;
+  bit [31:0] place_digest = 32'h811c_9dc5;
+  longint digest_count = 0;
+  bit trace = 0;
+
   initial begin
+    void'($value$plusargs("trace_descriptors=%d", trace));
     deq_grant = 0;
     deq_channel = 0;
     for (int k = 0; k < 64; k++) begin
@@ -142,8 +151,12 @@ module ilrx_tb_switch
     int flushed;
     string must;
     string may;
+    int owed [CHANNELS];
     must = "";
     may = "";
+    // an abort still owed at a further write side reset stays owed; a read side reset clears it
+    for (int c = 0; c < channel_count; c++)
+      owed[c] = (switch_core && (abort_state[c] == ABORT_MUST || abort_state[c] == ABORT_MAY)) ? abort_state[c] : ABORT_NONE;
     for (int c = 0; c < channel_count; c++) begin
       abort_state[c] = ABORT_NONE;
       if (!switch_core || line_count[c] == 0)
@@ -169,6 +182,10 @@ module ilrx_tb_switch
         abort_state[c] = ABORT_MAY;
       if (abort_state[c] == ABORT_MUST && (packets[first].lossy || packets[first].words == 0))
         abort_state[c] = ABORT_MAY;
+    end
+    for (int c = 0; c < channel_count; c++) begin
+      if (owed[c] == ABORT_MUST || (owed[c] == ABORT_MAY && abort_state[c] == ABORT_NONE))
+        abort_state[c] = owed[c];
       if (abort_state[c] == ABORT_MUST)
         must = $sformatf("%s %0d", must, c);
       if (abort_state[c] == ABORT_MAY)
@@ -249,6 +266,7 @@ module ilrx_tb_switch
       return;
     end
     words = (length + 7) / 8;
+    place_digest = fnv(fnv(place_digest, {desc[63:58], 7'd0, desc[50:0]}), 64'(start / 8));
 
     // the packet it closes
     if (length > 0) begin
@@ -372,6 +390,19 @@ module ilrx_tb_switch
     set_result(id, status, length);
   endfunction
 
+  function automatic bit [31:0] fnv(bit [31:0] hash, bit [63:0] word);
+    for (int b = 0; b < 8; b++)
+      hash = (hash ^ 32'(word[8*b +: 8])) * 32'h0100_0193;
+    return hash;
+  endfunction
+
+  function automatic void add_digest(int c, bit [63:0] desc);
+    digest = fnv(digest, desc);
+    digest_count++;
+    if (trace)
+      note($sformatf("descriptor %0d on channel %0d: %h", digest_count, c, desc));
+  endfunction
+
   function automatic void take_line(int c, int line, bit [511:0] data, bit [1:0] desc_valid, bit [63:0] desc0, bit [63:0] desc1);
     int index;
     index = line_count[c];
@@ -396,6 +427,10 @@ module ilrx_tb_switch
     if (desc_valid == 2'b11)
       two_slot_lines++;
     if (desc_valid[0])
+      add_digest(c, desc0);
+    if (desc_valid[1])
+      add_digest(c, desc1);
+    if (desc_valid[0])
       check_descriptor(c, index, desc0);
     if (desc_valid[1])
       check_descriptor(c, index, desc1);
@@ -403,6 +438,8 @@ module ilrx_tb_switch
 
   function automatic void take_abort(int c, bit [1:0] desc_valid, bit [63:0] desc);
     aborts++;
+    add_digest(c, desc);
+    place_digest = fnv(place_digest, desc);
     if (desc_valid != 2'b01 || desc != {2'b11, 4'(c), 58'b0}) begin
       fail($sformatf("response without a line on channel %0d: deq_desc_valid %b, descriptor %h", c, desc_valid, desc));
       return;
