@@ -14,7 +14,7 @@ applied. Run 28, ``make signoff --record`` from a clean clone of 5ade6f4,
 built the layout and gives the sign-off figures below and those of the own
 port, hold, clock, cell and scan chain reports. The views and their read-back
 were made in the same checkout with run 28's parasitics. Run 28 ends SIGNOFF
-OPEN, so release 1.3 is not signed off: RUN28_PASSED checks pass, and the size
+OPEN, so release 1.3 is not signed off: 26 checks pass, and the size
 check, whose cell count is over its limit, is open. The own checks after
 sign-off (hold, clock, cell and port reports, scan shift and the four-state
 run) pass.
