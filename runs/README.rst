@@ -263,6 +263,15 @@ sign-off command's. Hold is the worst hold slack at FF.
      - 0
      - 0
      - 17,297.3 um2 cells, 102,222 without buffers and ties
+   * - 29 release 1.3's sources in rtl/, whole sign-off
+     - 8995b62
+     - make signoff --record from a clean checkout: SIGNOFF OPEN (size pending), figures equal to run 28's; every own check passed; make views passed; the mends' cases fail on the earlier sources and pass on rtl/
+     - +11.3 (sign-off)
+     - 0
+     - +8.1 ps (TT, shift)
+     - 0
+     - 0
+     - 17,297.3 um2 cells, 102,222 without buffers and ties
 
 Records
 -------
@@ -280,6 +289,9 @@ Records
   the ready registers and the placement of the dequeue output paths.
 - ``28_release_1_3_signoff.rst``: release 1.3's whole sign-off, its own
   checks and views.
+- ``29_rtl_signoff.rst``: release 1.3's sources copied into ``rtl/`` and
+  ``tb/``, the mends' cases on the sources before them, and the whole
+  sign-off, own checks and views of the layout built from ``rtl/``.
 - ``02_sizing.rst``: WQ_DEPTH and the descriptor queues from the model.
 - ``03_placement.rst``: the first placement on the designed floorplan.
 - ``04_bench_integration.rst``: the first testbench runs on the whole RTL.
