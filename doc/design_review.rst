@@ -283,26 +283,26 @@ protocol model document.
      - The loss within the packet rules overfills D1, not D0. Fourteen or more channels each end a packet at segment 3 of a fresh line and open a one-word packet at segment 4, and then ``pcs_aligned`` falls. Each close lies in a line that already holds an end, so it takes slot 1. The first pair reaches the queues seven cycles after the loss, D1 takes two a cycle and writes one, and holds 8 of its 7 entries six cycles later. The sizing document said that the close-out waits for the queues; it does not.
      - high
      - The close-out closes one open packet a cycle, lowest channel first. Its descriptors follow those of the last input cycle, so a queue holds at most the bound of the packet rules when the close-out begins, and one descriptor in and one written a cycle never make it grow. This is smaller than the plan's close-out that waits on each queue, and gives the same outcome; the derivation is in the derived sizes.
-     - ``align_slot1`` (fails on release 1.1's RTL with the D1 queue's assertion, passes on the patched copy, run 20), ``align_slot0`` and ``align_resets``; descriptor queue protocol model: two closes a cycle overflow D1, one a cycle passes for every link within the packet rules at the model's scale
+     - ``align_slot1`` (fails on release 1.1's sources with the D1 queue's assertion, passes on ``rtl/``, run 29), ``align_slot0`` and ``align_resets``; descriptor queue protocol model: two closes a cycle overflow D1, one a cycle passes for every link within the packet rules at the model's scale
    * - E2
      - Room reserved for the close of every open packet refuses legal traffic: 16 packets can be open within the rules, and with 7 entries in D1 the eighth channel's one-word packet of the E1 case would be refused where release 1.1 takes it. Depths that avoid it are about 33 and 23 entries with those in flight, some 2,500 flops behind five write ports.
      - high
      - Planned: an error close that finds no room promised in its queue is owed by its channel (one at most) and written when the queue has room, and a start on a channel that owes is refused whole and counted in TRNC. Not built yet.
-     - open; ``open_starts`` (starts on open channels at full rate, then legal traffic) fails on both sources and is a listed miss; the protocol model finds the planned owed closes (room promised with the descriptors in flight) overflow on starts on open channels, and its close-out then waits within the packet rules
+     - open; ``open_starts`` (starts on open channels at full rate, then legal traffic) fails on ``rtl/`` and on release 1.1's sources and is a listed miss (``make misses``); the protocol model finds the planned owed closes (room promised with the descriptors in flight) overflow on starts on open channels, and its close-out then waits within the packet rules
    * - E3
      - An owed close is in no queue, so the commit rule (a line commits once no queue head is older than its close) does not hold its line back. A channel with an end at segment 3 of a line and an open one-word packet in segments 4 to 7 owes its close, its next claimed segment is in the next line, so the line closes and commits about 8 cycles later while the close waits behind up to 15 others. The switch reads the line with a stale slot 1, and the late write lands on a committed line. A flush has the same hole.
      - high
-     - Planned: a line that holds an owed close neither closes nor is flushed until the close is in its queue. Not built yet; release 1.2 as it stands owes no close.
+     - Planned: a line that holds an owed close neither closes nor is flushed until the close is in its queue. Not built yet; the design in ``rtl/`` owes no close.
      - open; protocol model with owed closes and the commit rule, directed case of an owed close in a line that would otherwise flush, and the assertion that no write reaches a committed line
    * - E4
      - Claimed: the ECO's sign-off configuration cannot pass the lock check, since a configuration must include the locked limits of its own name.
      - medium
      - None needed. The lock check passes on ``signoff/ilrx_eco1.toml``, which includes ``signoff/ilrx.limits.toml``.
-     - ``signoff run signoff/ilrx_eco1.toml --only lock``: PASS, 0 of 31 locked files missing or changed
+     - ``signoff run signoff/ilrx_eco1.toml --only lock`` at commit 1aa8ed4: PASS, 0 of 31 locked files missing or changed
    * - E5
      - The ECO's synthesis ran inside a stage that follows release 1.1's routed database, which CI does not build, so the patch, its bench cases, coverage and mutants would run only in the whole sign-off, and a change in ``eco/`` could land with a failing bench.
      - medium
-     - The patched copy (``make eco1-copy``) and its synthesis (``make eco1-synth``) have make targets ahead of the layout. CI runs the ECO configuration's lock, design, bench, coverage and mutants on the copy and its early check on the patched netlist.
+     - The mends are in ``rtl/`` and ``tb/``, which synthesis, the layout and CI take directly: CI runs the lock, design, bench, coverage and mutant checks on them, the flow through placement and the early check.
      - CI on every landing
    * - E6
      - The depths are derived for bursts at least five words apart (BurstShort). Bursts closer than that, outside the packet rules, end packets faster. Sixteen open packets placed as in E1, each then ended by a burst of its channel two a cycle, bring D1 to about 8 by the count of the derived sizes, with no start on an open channel and no alignment loss. The plan's owed closes cover error closes only.
@@ -323,27 +323,27 @@ protocol model document.
      - A cycle that passes two lines (a pass that begins with the pointer at the start of the ahead line while an open packet's last claim is in the current line) and ends a packet whose descriptor lies in the next line: the pass that takes the owed close cleared the end flag of the line that became current, so that line was never flushed and waited for the channel's next packet.
      - high
      - The end flag describes the line that becomes current when an owed close is taken, and every pass that takes one (the maintenance slot and the channel's next fragment) keeps it (write side, Write pointer loop).
-     - ``flush_two_lines`` (fails before the mend, passes after, ``make mend-tests``)
+     - ``flush_two_lines`` (fails on release 1.1's sources, passes on ``rtl/``, run 29)
    * - F2
      - A second write side reset while an aborted descriptor was in the read pipeline dropped the response, after the owed state had been taken off at R1 and the record of the last delivered line cleared by the first reset: the abort was lost and the switch joined a partial packet to new data.
      - high
      - An abort whose response a reset drops in R1 to R3, also in the cycle of ``write_reset_seen``, is owed again (read side, Reset handshake).
-     - ``abort_second_reset``
+     - ``abort_second_reset`` (fails on release 1.1's sources, passes on ``rtl/``, run 29)
    * - F3
      - A reset of one side during the other side's request and acknowledge handshake cleared its acknowledge a cycle before its request rose, so a queue reset was released for a cycle and Gray crossing values stepped by more than one bit.
      - high
      - The handshake that the line pool protocol model checks: one queue reset synchronizer per data domain on the AND of both resets, and levels that fall together and only rise (read side, Reset handshake).
-     - ``reset_overlap`` (the design's two Gray step assertions); line pool protocol model
+     - ``reset_overlap`` (the design's two Gray step assertions; fails on release 1.1's sources, passes on ``rtl/``, run 29); line pool protocol model
    * - F4
      - A grant was checked against the spare lines by its slot, not by its rank among the cycle's grants, so a second fragment needed two spare lines, a third three and the maintenance slot four; and with no ahead line the pointer could advance only 8 segments even in a pass that took a line. A packet over every free line was truncated one line early.
      - medium
      - Each grant is checked against the spares at its rank, and a pass that takes a line may reach into it with or without an ahead line (write side, Write pointer loop).
-     - ``spare_rank``, ``same_cycle_line``
+     - ``spare_rank``, ``same_cycle_line`` (each fails on release 1.1's sources and passes on ``rtl/``, run 29)
    * - F5
      - ALIGN counted a fall of pcs_aligned inside the close-out, where no input is taken.
      - low
      - Alignment is sampled only in cycles that take input, not in halted ones.
-     - ``align_halted``
+     - ``align_halted`` (fails on release 1.1's sources, passes on ``rtl/``, run 29)
    * - F6
      - The global-route stage's repairs ran without the dont-use list and placed barred masters.
      - medium
@@ -358,4 +358,4 @@ protocol model document.
      - A line cap lowered while traffic runs reached the grant in the cycle it arrived, while the room for a grant that the pointer loop reads had been registered from the cap of the cycle before. In that cycle a pass without an ahead line reached into a line that the grant then refused, and its words were written into the line that the line map still named as the channel's ahead line: a word came back inside a later packet of the channel, or a descriptor was delivered twice. Release 1.1 has the same split on its third-line path only, which no traffic within the packet rules reaches.
      - high
      - The line pool registers the caps once more, and the grant and the room for a grant compare with the same registered cap in every cycle. A new cap applies one core_clk cycle later (write side, Write pointer loop).
-     - ``cap_lowered`` (fails on release 1.2 before the mend, passes after, ``make mend-tests``)
+     - ``cap_lowered`` (fails on release 1.2's sources, passes on ``rtl/``, run 29)

@@ -9,6 +9,12 @@ the SRAMs by their master ``fakeregfile_128x64``, their roles by the names
 ``bank`` and ``desc`` in their instance paths, the ports by the start of their
 names and the registers of each clock domain by the functional constraints.
 
+The flow lays out the sources in ``rtl/``, release 1.3's. Run 29, ``make
+signoff --record`` from a clean checkout of commit 8995b62, built the layout
+that the block hands over, and its figures and those of its own checks equal
+run 28's, the earlier layout of the same sources at commit 5ade6f4. Where a
+section gives a figure of another run, it names that run.
+
 The RTL now takes up to three packet ends a cycle (design review, rows S1 and
 S13 to S16). The synthesis, floorplan, scan, clock tree and hold figures below
 are those of run 11 (commit 2578cde), the layout of that RTL, whose whole
@@ -55,8 +61,8 @@ Size
 The requirements plan ILRX at about 50,000 instances, with the bank
 write-queue depth (2 to 6 accepted) as the main lever on size at the same
 throughput; the synthesized netlist may hold up to 1.5 times that, 75,000
-cells without buffers and ties. ILRX misses it: release 1.3's synthesis
-(run 28) has 102,698 cells, 102,222 of them without buffers and ties, and
+cells without buffers and ties. ILRX misses it: the synthesis of ``rtl/``
+(run 29) has 102,698 cells, 102,222 of them without buffers and ties, and
 19,790 registers. WQ_DEPTH is 4, the least depth
 that keeps sixteen channels in step free of truncation, and the eight bank
 queues hold only 12 % of the cells (table below); the line pool, the burst
@@ -681,7 +687,7 @@ scan_clk reference, so each output needs about one buffer's delay for hold:
 before the repairs, the clock tree stage puts one ``BUFx2``
 (``OUTPUT_HOLD_BUFFER``, named ``output_hold<N>``) at the register end of
 every output path. The repairs may resize it: in run 26 213 of the 670 were
-``BUFx4``, and in run 28, with every output path at the east edge, 8. The output register's own net also starts the scan link
+``BUFx4``, and in run 29, with every output path at the east edge, 8. The output register's own net also starts the scan link
 to the next register of its chain. A ``BUFx2`` (``SCAN_LINK_BUFFER``, named
 ``scan_link<N>``) in front of that scan input takes the link off the path,
 and the repairs pad the link behind it. The hold of the outputs is judged by
@@ -893,80 +899,14 @@ and +18.4 ps (FF). Sign-off's slack check of the same layout gives +1.3 ps.
 Functional ECO 1
 ----------------
 
-Release 1.2 changes the RTL of release 1.1 as an ECO. ``eco/eco1_rtl.patch``
-and ``eco/eco1_tb.patch`` are applied to copies of ``rtl/`` and ``tb/`` in
-``build/eco1`` (``make eco1-copy``), and the copy is synthesized exactly as
-release 1.1 is (``make eco1-synth``, ``build/eco1/synth/ilrx.v``). The patch
-holds the close-out's second pick at 0 and keeps its 16 registers, so that the
-burst plan's role selects and the tracker's early reads keep their cones. An
-earlier form that removed the registers changed the cones of 195 register
-bits, among them the tracker's pointer loop.
-
-``make eco1-registers`` elaborates both RTL trees flat (assertions removed,
-arrays taken as registers) and compares each register bit's fan-in cone,
-read back to registers, ports and SRAM outputs
-(``scripts/eco_registers.py``). For this patch it lists the 16 bits of
-``u_write.pick_second`` and no added or removed register.
-
-==========================  ==================  ==================
-synthesis                   release 1.1         patched copy
-==========================  ==================  ==================
-cells                       100,921             101,121
-registers                   19,682              19,682
-cell area                   17,096.9 um2        17,075.4 um2
-==========================  ==================  ==================
-
-The patch adds no flop. Synthesis maps the whole design again, and its cell
-count moves by 200 (0.2%) where only the 16 cones changed, so the layout takes
-the changed cones alone and not the new netlist.
-
-The ECO stage (``flow/eco1.tcl``, ``make eco1-gds``, settings in
-``eco/eco1_settings.mk``) starts from release 1.1's ``final.odb``. First
-``scripts/eco_cones.py`` compares release 1.1's routed netlist with the
-patched synthesis: it simulates the fan-in cone of every register, port and
-SRAM input of both netlists on 4,096 random patterns from matching register
-values, proves each endpoint that differs with a solver, and writes a patch
-of new cells and nets, connections and removals (``build/eco1/layout/patch.txt``).
-Gate and net names differ between the netlists, so the cones are matched at
-their registers, ports and SRAM pins. A changed cone is copied from the
-patched netlist, or folded to a constant, and the gates that then drive
-nothing are removed. Scan chains are taken from release 1.1's stitch report
-and rewritten only where a flop is added or removed.
-
-The stage then applies the patch to the database, places each new cell at the
-centre of the cells that it connects, legalizes with every other cell
-``LOCKED``, and puts a delay cell (``HB1xp67``) at the scan input of every
-scan link whose hold at FF, by its own extraction, is below 10 ps, named among
-them the link from ``deq_data[242]`` to ``deq_data[243]``. The input is on
-the link alone, since the register's output net also drives its dequeue port.
-Each net whose pins changed or moved loses its wires and is routed again
-incrementally (``global_route -start_incremental`` ... ``-end_incremental``,
-``detailed_route``), with the release's retry for pins without access. The
-stage repairs setup and hold only where its own timing misses
-``ECO_SETUP_LEAST`` (4 ps) or ``ECO_HOLD_LEAST`` (10 ps), fills, and writes
-``build/eco1/layout/final.{odb,def,v}`` and ``final_power.v``; ``make
-eco1-gds`` merges the GDS as for release 1.1.
-
-==============================  ==================  ==================
-figure (the stage's timing)     release 1.1         ECO 1
-==============================  ==================  ==================
-setup at SS, func               +4.6 ps             +4.5 ps
-hold at FF, func                +4.9 ps             +12.1 ps
-hold at FF, shift               +4.9 ps             +10.6 ps
-hold buffer area                382.20 um2          387.97 um2
-cells added, removed            n/a                 100, 47
-cells resized, moved            n/a                 0, 0
-nets routed again               n/a                 235
-router violations               n/a                 0
-==============================  ==================  ==================
-
-For this patch the comparison finds 15 changed endpoints, the bits of
-``u_write.u_tracker.pick_second`` whose next state is now 0 (the lowest bit
-was already always 0, so the RTL comparison lists 16 and the simulation 15).
-One tie cell drives their D pins, 47 gates that fed only them are removed,
-and 99 delay cells stand at scan inputs. No repair was needed, and the stage
-took about 4 minutes at 8 threads. The figures are the stage's own
-(``build/eco1/layout/reports/eco1.rpt``); sign-off's are in the run records.
+Release 1.2 was first built as a functional ECO on release 1.1's routed
+layout: ``eco/eco1_rtl.patch`` and ``eco/eco1_tb.patch`` on copies of the
+sources, the changed cones found by ``scripts/eco_cones.py`` and put into the
+routed database by ``flow/eco1.tcl`` (``make eco1-gds``). Its targets
+(``eco/eco1.mk``) and its sign-off configuration (``signoff/ilrx_eco1.toml``)
+are outside the build and run at commit 1aa8ed4; runs 20 and 21 record them.
+The layout of ``rtl/`` is built by the whole flow above and uses no ECO of
+the sources.
 
 GDS
 ---
@@ -1421,14 +1361,14 @@ Not done
 - Sections that name run 09 were not remade on the layout of run 11, whose
   whole sign-off run (SIGNOFF PASS) and own checks are recorded in the runs
   folder.
-- The insertion is 342.0 ps at SS in run 28 (scan_clk in shift on the
+- The insertion is 342.0 ps at SS in run 29 (scan_clk in shift on the
   sw_clk tree), within the limit of
   350 ps but over the aim of 330 ps.
 - The worst setup slack of the block is +11.3 ps at SS (``deq_channel[1]`` to
-  ``u_read.deq_ready[0]``, run 28; +7.4 ps in run 26, +4.0 ps in run 16),
+  ``u_read.deq_ready[0]``, run 29; +7.4 ps in run 26, +4.0 ps in run 16),
   1.3 ps over the aim of +10 ps, on two late clock stages. The logic of that
   path is mapped anew by synthesis with each change of the RTL (run 27a).
-- The worst hold slack of the block is +8.1 ps at TT in shift (run 28,
+- The worst hold slack of the block is +8.1 ps at TT in shift (run 29,
   ``ring_rst_n`` to its synchronizer).
 - core_clk misses the placement target (-74.2 ps against -41.7 ps in run 09).
   The repairs of the later stages close it.

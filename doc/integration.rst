@@ -8,16 +8,15 @@ drives its four clocks and three resets, and times its ports with the views
 that ``make views`` writes. Figures that rest on the SRAM's timing or power
 are estimates, because the SRAM has a typical view only.
 
-This document describes release 1.3. Its layout is built by commit 5ade6f4
-from release 1.1's locked RTL and testbench with the patches of release 1.3
-applied. Run 28, ``make signoff --record`` from a clean clone of 5ade6f4,
-built the layout and gives the sign-off figures below and those of the own
-port, hold, clock, cell and scan chain reports. The views and their read-back
-were made in the same checkout with run 28's parasitics. Run 28 ends SIGNOFF
-OPEN, so release 1.3 is not signed off: 26 checks pass, and the size
-check, whose cell count is over its limit, is open. The own checks after
-sign-off (hold, clock, cell and port reports, scan shift and the four-state
-run) pass.
+This document describes release 1.3, whose sources and bench are in
+``rtl/`` and ``tb/``. Its layout is built from them by commit 8995b62. Run 29,
+``make signoff --record`` from a clean clone of 8995b62, built the layout and
+gives the sign-off figures below and those of the own port, hold, clock, cell
+and scan chain reports. The views and their read-back were made in the same
+checkout with run 29's parasitics. Run 29 ends SIGNOFF OPEN, so release 1.3 is
+not signed off: 26 checks pass, and the size check, whose cell count is over
+its limit, is open. The own checks after sign-off (hold, clock, cell and port
+reports, scan shift and the four-state run) pass.
 
 Release 1.3 keeps every port, pin, width and budget of releases 1.1 and 1.2
 and the same die and core outline. It mends one fault of release 1.2 (design
@@ -80,7 +79,7 @@ last VSS strap alone at the east edge. Below them the block's grid runs M5 and
 M6 straps at 5.4 um and the M1 and M2 rails. The top joins each strap from M8
 with via arrays of its own. The block has one supply and no power domains.
 
-Run 28's drop analysis fed each net at all its M7 straps and loaded the block
+Run 29's drop analysis fed each net at all its M7 straps and loaded the block
 with its power at TT in func mode (139.5 mW at 0.7 V, on the power check's
 workload), of which the ten SRAMs took 87.5 mW (about 8.75 mW each, from the
 power check's activity on the SRAM's typical Liberty, an estimate). The worst
@@ -103,7 +102,7 @@ scan_clk    10 ns      every flop, in shift mode only              342.0 / 252.2
 ==========  =========  ==========================================  ========================
 
 The insertions are the latest clock arrival at a register or SRAM clock pin,
-from the clock's edge at the port and without derates, as run 28's own clock
+from the clock's edge at the port and without derates, as run 29's own clock
 report measures them on sign-off's parasitics. For scan_clk the latest of the
 three trees in shift is given, which is the sw_clk tree at every corner. The
 earliest arrivals at SS are 303.5 (core_clk), 300.0 (sw_clk) and 279.4 ps
@@ -212,7 +211,7 @@ launches from the late arrival for setup and from the early one for hold. In
 release 1.3 sign-off's reference is the views' register only for sw_clk at SS
 and TT and for ring_clk at SS. Its port figures therefore differ from the
 views'. The dequeue port reads as follows at SS in func mode (sign-off of run
-28 against the port report's view rows, in ps):
+29 against the port report's view rows, in ps):
 
 ==========================  ========  =====
 path group                  sign-off  views
@@ -354,14 +353,14 @@ What the top must constrain
 Known misses and weaknesses
 ---------------------------
 
-- Run 28's sign-off timing gives the block's worst setup slack, +11.3 ps at
+- Run 29's sign-off timing gives the block's worst setup slack, +11.3 ps at
   SS in func mode, on the dequeue input path from ``deq_channel[1]`` to the
   ``deq_ready[0]`` register (release 1.2: +7.4 ps). Its logic takes
   195.2 ps at SS (port report), about 42 ps of it in one ``AO331x1``. The ``deq_ready``
   registers stand two buffer stages after their leaf buffers, and the sw_clk
   tree's insertion is 342.0 ps at SS against the limit of 350 ps, so a
   third stage has little room.
-- The worst hold slack in run 28's sign-off is +8.1 ps at TT in shift mode
+- The worst hold slack in run 29's sign-off is +8.1 ps at TT in shift mode
   (``ring_rst_n`` to its synchronizer, whose reset pin acts directly in
   shift), and +10.5 ps at FF in both modes on a path inside the
   configuration copy (``u_cfg_sync.held``). Release 1.2 read +15.3 ps. The
@@ -399,7 +398,7 @@ Known misses and weaknesses
   packet of a sequence can overfill them within the rules (row E8) was not
   checked.
 - Release 1.3 has no clock gates, so the clock power is spent in every cycle
-  (12.0 mW of 139.5 mW at TT in run 28).
+  (12.0 mW of 139.5 mW at TT in run 29).
 - The SRAM has a typical view only. Its timing at SS and FF, its share of the
   power and the drop it causes are estimates.
 - The func models' arcs from the resets and to ``scan_out`` come from bounds

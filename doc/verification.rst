@@ -428,13 +428,17 @@ The bench list of the design holds twelve runs: ``workload``, ``channels``,
 Every run prints ``FIGURE deq_latency_cycles``. A line ``FIGURE NAME VALUE``
 becomes the figure ``bench_NAME``.
 
-Release 1.2 bench
-~~~~~~~~~~~~~~~~~
+Cases added after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of release 1.1 is locked. Release 1.2's cases are a patch
-(``patch/tb.patch``) that the build applies to a copy, and each new case
-joins one of the twelve runs after the locked tests in it, so that those keep
-their traffic.
+The bench in ``tb/`` holds the cases below beside those of release 1.1. Each
+joins one of the twelve runs after release 1.1's tests in it, so that those
+keep their traffic. Each case of a mend (rows E1, F1 to F5 and F8 of the
+design review) fails on the sources before the mend and passes on ``rtl/``:
+``scripts/release_cases.sh`` showed it in run 29 for ``align_slot1``,
+``same_cycle_line``, ``flush_two_lines``, ``abort_second_reset``,
+``reset_overlap``, ``spare_rank`` and ``align_halted`` on release 1.1's
+sources, and for ``cap_lowered`` on release 1.2's.
 
 ========================  =================================================  ========
 case (run)                traffic and what it checks                         covers
@@ -466,8 +470,8 @@ case (run)                traffic and what it checks                         cov
                           about three descriptors a cycle. No descriptor
                           over another, one descriptor for each packet with
                           bytes, refused starts in TRNC, the free list,
-                          counters. A listed miss: it fails on release
-                          1.2, so it runs alone (``make misses``).
+                          counters. A listed miss: it fails on
+                          ``rtl/``, so it runs alone (``make misses``).
 ``owed_close_cap``        a channel that the switch never grants writes      reading 1
 (``register_clamps``)     four lines and then the three-end cycle of the
                           specification, so that the second line's close is
@@ -548,18 +552,17 @@ case (run)                traffic and what it checks                         cov
                           and counted.
 ========================  =================================================  ========
 
-Every run of the patched bench prints ``descriptor digest D, by queue place
-P, over N descriptors``: D hashes every descriptor that the switch side
-receives, in order, and P the same with each start line taken as its place
-in its channel's queue. ``make eco1-digests`` runs the twelve locked runs with
-the patched bench on release 1.1's sources and on the patched copy and
-compares them, run by run (``scripts/compare_digests.py``, tested with equal,
-moved, differing and missing digests in ``tests/test_digests.py``). The
-results are in run 20.
+Every run of the bench prints ``descriptor digest D, by queue place P, over
+N descriptors``: D hashes every descriptor that the switch side receives, in
+order, and P the same with each start line taken as its place in its
+channel's queue. At commit 1aa8ed4, ``make eco1-digests`` ran release 1.1's
+twelve runs with release 1.2's bench on release 1.1's sources and on release
+1.2's and compared them, run by run (``scripts/compare_digests.py``, tested
+with equal, moved, differing and missing digests in ``tests/test_digests.py``).
+The results are in run 20.
 
-On release 1.3's patched copy with this bench (sign-off run 28),
-``make function``'s checks pass the bench and coverage and catch 26 of 30
-mutants over all modules (26 needed) and 16 of 20 in control logic (14
+On ``rtl/`` with this bench (sign-off run 29), the bench and coverage
+checks pass and the mutant check catches 26 of 30 mutants over all modules (26 needed) and 16 of 20 in control logic (14
 needed), with the same survivors as on release 1.2. The four survivors of the
 draw over all modules change no output that the documents fix, as argued
 below; none of the arguments is a proof, and none was checked by a model.
